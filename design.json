@@ -1,0 +1,34 @@
+{
+  "top": "gossamer_lbt",
+  "files": [
+    "rtl/sram_re_bank.sv",
+    "rtl/sram_llr.sv",
+    "rtl/regfile_decision.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/gossamer_lbt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9042, "target_ns": 0.9042},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "gossamer_lbt_tb",
+    "files": ["tb/gossamer_lbt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gossamer_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_decode_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["thesis on low-power differential coherent preamble detection"]}
+}

@@ -1,0 +1,435 @@
+Gossamer-LBT specification
+==========================
+
+Gossamer-LBT is the LBT outcome detector of an NR-U handset modem. It takes the
+control symbol of one unlicensed carrier of up to 80 MHz (four 20 MHz RB sets at
+30 kHz, 217 RBs), detects the group-common PDCCH DMRS in each RB set, decodes DCI
+format 2_0 with a CRC-aided polar list decoder, and drives a 217-bit RB mask
+that tells the downlink front end which RB sets the gNB won. The modem holds two
+copies, one per carrier. The block is hardened flat on ASAP7 at 1105.92 MHz
+(nine times the 122.88 MHz sample rate), with about 50,000 cells and eight SRAM
+macros.
+
+Ports, registers and the behaviour seen at them are in the interface notes
+(interface.rst). This document gives the function, the arithmetic, the units,
+the clocking and the floorplan. Where the two meet, the interface notes are the
+reference for what a port or register does, and this document for how a result
+is computed.
+
+Names
+-----
+
+=========================  ==================================================
+item                       name
+=========================  ==================================================
+level and top module       ``gossamer_lbt`` (flat, the only level)
+clocks                     ``core_clk`` 1105.92 MHz (904.2 ps), ``fab_clk``
+                           400 MHz (2.5 ns), asynchronous to each other
+modes                      ``func``; ``shift`` (both clocks 10 ns,
+                           ``scan_en`` = 1, ``test_mode`` = 1)
+resets                     ``core_rst_n`` asynchronous, ``fab_rst_n`` (AHB
+                           HRESETn, released synchronously to ``fab_clk``),
+                           both active low
+port prefixes              ``re_``, ``mask_``, ``dci_``, ``ahb_``, ``scan_``
+sizing parameter           ``PE_PER_PATH``, planned 8, allowed 4 to 16
+=========================  ==================================================
+
+Data flow
+---------
+
+One occasion is one control symbol. Software writes the configuration through
+AHB-Lite and then commits it. The core adopts a commit only between occasions,
+and each adopted commit admits exactly one symbol. After adoption the four DMRS
+sequence generators run forward to their first pilot, and ``re_ready`` rises.
+
+The stream delivers the CORESET's REs of all four subbands together, one RE of
+each subband per beat, in increasing subcarrier order. A CORESET has
+``N_RB`` = 6, 12, ..., 48 RBs per subband (``BUNDLES`` = ``N_RB`` / 6), so a
+symbol has 12 · ``N_RB`` beats. Beat ``b`` carries subcarrier ``b mod 12`` of
+CORESET RB ``b div 12``. Subcarriers 1, 5 and 9 of each RB are DMRS REs, the
+other nine are data REs.
+
+The units, in the order of the data:
+
+1. ``re_ingress`` registers each beat, scales each RE to 10 bits, and tags it
+   as pilot or data.
+2. Four ``dmrs_lane`` units, one per subband, despread the pilots, accumulate
+   the differential metric and the pilot energy, apply the threshold test, and
+   keep a complex pilot sum per REG bundle.
+3. ``re_buffer`` stores the data REs in two 256x128 SRAM banks.
+4. After the symbol, ``demapper`` turns the data REs of each configured PDCCH
+   candidate into 8-bit channel LLRs in codeword order, in one 64x256 SRAM.
+5. ``polar_decoder`` decodes the candidates in order and stops at the first
+   that passes its CRC.
+6. ``rb_mapper`` forms the 217-bit RB mask from the DCI's available-RB-set
+   field, or from the four outcome bits when no candidate passes.
+7. The result goes out on the ``mask_`` and ``dci_`` ports and, through
+   ``cdc_status``, to the AHB status registers.
+
+``ahb_regs`` holds the configuration on ``fab_clk``. ``cdc_config`` carries a
+committed configuration into the core and ``cdc_status`` carries each result
+back. ``core_control`` sequences an occasion in the core.
+
+An occasion comes at most once per slot (552,960 core cycles), so the block is
+sized for latency and for the decoder's cycle count. The core handles one
+occasion at a time: it adopts no new commit until the previous occasion's
+result has been handed to ``cdc_status``.
+
+Arithmetic
+----------
+
+All values are two's complement. The following operators are used throughout.
+
+``rhu(x, s)``
+   Round half up and shift right: ``floor((x + 2^(s-1)) / 2^s)`` for s > 0,
+   and ``x`` for s = 0.
+
+``sat(x, lo, hi)``
+   ``min(max(x, lo), hi)``.
+
+``sat10(x)`` = ``sat(x, -512, 511)``; ``sat8(x)`` = ``sat(x, -127, 127)``;
+``sat6(x)`` = ``sat(x, -31, 31)``. The LLR saturations are symmetric so that a
+negation never leaves the range.
+
+RE scaling
+   Each 16-bit I and Q value becomes ``sat10(rhu(x, RE_SHIFT))`` with
+   ``RE_SHIFT`` from 0 to 7.
+
+Gold sequence
+   ``c(n)`` is the length-31 Gold sequence of the NR physical layer:
+   ``x1(n+31) = x1(n+3) xor x1(n)``, ``x2(n+31) = x2(n+3) xor x2(n+2) xor
+   x2(n+1) xor x2(n)``, ``x1(0) = 1`` and ``x1(1..30) = 0``, ``x2(i)`` bit i of
+   ``c_init``, and ``c(n) = x1(n + 1600) xor x2(n + 1600)``.
+
+DMRS detection
+--------------
+
+Sequence
+   For a symbol at index ``SYMBOL`` of slot ``SLOT`` the DMRS seed is
+   ``c_init = (2^17 · (14 · SLOT + SYMBOL + 1) · (2 · DMRS_ID + 1) +
+   2 · DMRS_ID) mod 2^31``. Pilot ``k'`` (0, 1, 2 for subcarriers 1, 5, 9) of
+   common RB ``n`` uses ``m = 3n + k'`` and the signs ``a = 1 - 2c(2m)``,
+   ``b = 1 - 2c(2m+1)``. CORESET RB ``r`` of subband ``s`` is common RB
+   ``FIRST_RB[s] + r``, so lane ``s`` starts at sequence step
+   ``6 · FIRST_RB[s]`` after the 1,600-step warm-up.
+
+Despreading
+   A scaled pilot ``(I, Q)`` is multiplied by the conjugate of its QPSK symbol:
+   ``pI = aI + bQ``, ``pQ = aQ - bI``. Both are 12 bits wide. An 11-bit form
+   would wrap at ``I = Q = -512`` with ``a = b = -1`` (``pI`` = +1024), which a
+   strong clipped signal produces on a quarter of its pilots.
+
+Differential metric and energy
+   Over the pilots ``k = 0 .. 3·N_RB - 1`` of the subband, in frequency order,
+   ``M = sum over k >= 1 of pI(k-1)·pI(k) + pQ(k-1)·pQ(k)`` and
+   ``E = sum over k of pI(k)^2 + pQ(k)^2``. This is the real part of
+   ``p(k-1)* · p(k)``, the differential combining of the thesis on low-power
+   differential coherent preamble detection (Section 2.5, and Section 3.2.3
+   with its Equation 3.8), applied between neighbouring pilots in frequency.
+   Neighbouring pilots are four subcarriers apart everywhere, so the channel
+   phase cancels in each product.
+
+   ``M`` is held in a 24-bit signed and ``E`` in a 24-bit unsigned
+   accumulator. Both stop together: a pilot whose terms would take either
+   accumulator out of its range is not added to either, nor is any later pilot
+   of the symbol, and the lane's saturation flag is set. Without this, a strong
+   burst that saturated the energy first and the metric later would read as a
+   detection.
+
+Threshold test
+   The outcome bit of subband ``s`` is 1 when ``256 · M > ALPHA · E``, with the
+   8-bit fraction ``ALPHA`` (``ALPHA`` / 256 of the pilot energy). This is the
+   comparison with a threshold of the thesis (Section 3.2.3, Section 4.3.1),
+   with the threshold scaled by the measured energy so that the test does not
+   depend on the received level.
+
+Bundle sums
+   For each REG bundle ``j`` (CORESET RBs ``6j .. 6j+5``) the lane keeps
+   ``H(j) = sum of (pI, pQ)`` over the bundle's 18 pilots, 17 bits each part.
+   The demapper equalizes with it.
+
+Latency
+   From the edge that takes the beat with ``re_last`` to the edge at which
+   ``mask_outcome_valid`` is high there are at most 12 core cycles. The path
+   has a registered stage for each of: the ingress register, the scaling, the
+   despreading, the two pilot multiplies (products, then their sum), the
+   accumulation, the threshold multiply (two stages, 24 by 8 bits), the
+   compare and the output register. Each multiply is split so that the stage
+   delays after routing lie within 20% of the period of each other.
+
+Demapper
+--------
+
+Candidates
+   A candidate is one PDCCH position of DCI 2_0: a subband, a first CCE
+   (0 to 7) and an aggregation level ``AL`` of 1, 2, 4 or 8. The CORESET uses
+   the non-interleaved CCE-to-REG mapping with bundles of six REGs, so CCE
+   ``j`` is REG bundle ``j``, CORESET RBs ``6j .. 6j+5``. A candidate whose CCEs
+   run past ``BUNDLES`` is skipped, as is one with ``K > E``; a skipped
+   candidate counts as a CRC failure. Up to four candidates are enabled.
+
+Bits and REs
+   The candidate's data REs are taken in frequency order, 54 per CCE, and give
+   ``E = 108 · AL`` coded bits. Data RE ``i`` gives bits ``2i`` and ``2i+1``.
+
+Equalization and LLRs
+   For a scaled data RE ``(yI, yQ)`` of bundle ``j`` with ``(HI, HQ) = H(j)``
+   of its subband, ``zI = yI·HI + yQ·HQ`` and ``zQ = yQ·HI - yI·HQ``. The LLRs
+   are ``L(2i) = sat8(rhu(zI, LLR_SHIFT))`` and
+   ``L(2i+1) = sat8(rhu(zQ, LLR_SHIFT))``, with ``LLR_SHIFT`` from 0 to 31. A
+   positive LLR favours bit 0.
+
+Descrambling
+   ``L(k)`` is negated where the scrambling sequence ``c(k)`` is 1, with the
+   Gold sequence seeded by ``c_init = (SCRAMBLE_RNTI · 2^16 + SCRAMBLE_ID)
+   mod 2^31`` and restarted at ``k = 0`` for every candidate.
+
+Rate recovery
+   The demapper undoes the rate matching of the NR polar code (the standard's
+   bit selection after the 32-block sub-block interleaver) for the
+   candidate's ``K``, ``E`` and ``N`` (see the decoder below). With
+   ``J(n) = P(floor(32n/N)) · N/32 + (n mod N/32)`` and ``P`` = (0, 1, 2, 4, 3,
+   5, 6, 7, 8, 16, 9, 17, 10, 18, 11, 19, 12, 20, 13, 21, 14, 22, 15, 23, 24, 25,
+   26, 28, 27, 29, 30, 31), received bit ``k`` goes to codeword position:
+
+   - ``J(k mod N)`` when ``E >= N`` (repetition);
+   - ``J(k + N - E)`` when ``E < N`` and ``16K <= 7E`` (puncturing);
+   - ``J(k)`` when ``E < N`` and ``16K > 7E`` (shortening).
+
+   The channel LLR of position ``p`` is ``sat8`` of the exact sum of all the
+   LLRs that go to it, 0 where none does, and +127 at a shortened position
+   (``p = J(n)`` with ``n >= E``). Repetition gives at most two LLRs a
+   position, so the sum needs 9 bits.
+
+LLR store
+   The demapper's 64x256 SRAM holds 16 words per candidate (candidate ``c`` at
+   words ``16c .. 16c+15``), each of 32 LLRs of 8 bits. Word ``w`` holds
+   positions ``16w .. 16w+15`` in its low half and ``N/2 + 16w .. N/2 + 16w +
+   15`` in its high half, LLR ``j`` of a half in bits ``8j+7 .. 8j`` of that
+   half, for ``w < N/32``. The decoder's first step reads pairs ``(i, i + N/2)``
+   straight from it. The demapper writes every candidate before the decoder
+   starts, so the macro is never shared in one cycle.
+
+Polar decoder
+-------------
+
+Code parameters
+   ``A`` = ``DCI_SIZE`` payload bits (1 to 128), ``K = A + 24``, ``E`` from the
+   aggregation level, and ``N = 2^n`` with ``n = max(min(n1, n2, 9), 5)``,
+   ``n2 = ceil(log2(8K))``, and ``n1 = ceil(log2 E) - 1`` when
+   ``8E <= 9 · 2^(ceil(log2 E) - 1)`` and ``16K < 9E``, else ``ceil(log2 E)``.
+
+Frozen set
+   The pre-frozen set is empty for ``E >= N``. For puncturing it is
+   ``{J(n) : n < N - E}`` together with ``{0 .. T - 1}``, where
+   ``T = ceil((3N - 2E) / 4)`` when ``4E >= 3N`` and ``T = ceil((9N - 4E) / 16)``
+   otherwise. For shortening it is ``{J(n) : n >= E}``. The information set is
+   the ``K`` most reliable positions below ``N`` that are not pre-frozen. The
+   other positions are frozen to 0.
+
+   Reliability follows the polarization weight ``W(i) = sum over bits j of i
+   of 2^(j/4)``, highest first. The order is nested, so one 512-entry table
+   (rtl/polar_reliability_rom.sv, generated by model/gen_reliability_rom.py)
+   serves every ``N``: positions at or above ``N`` are passed over. This order
+   is not the reliability table of the NR standard, which we do not have in the
+   project; see the open items.
+
+Encoding, for reference
+   ``u`` carries the ``K`` bits ``a(0) .. a(A-1), r(0) .. r(23)`` on the
+   information positions in increasing order, and the codeword is
+   ``d = u · F^(⊗n)`` with ``F = [[1, 0], [1, 1]]`` (no bit reversal). The CRC
+   is CRC-24C (``D^24 + D^23 + D^21 + D^20 + D^17 + D^15 + D^13 + D^12 + D^8 +
+   D^4 + D^2 + D + 1``) over 24 ones followed by ``a``, and its last 16 bits are
+   XORed with ``DCI_RNTI``, most significant bit first. There is no CRC
+   interleaver and no parity-check bit; see the open items.
+
+Decoder input
+   Each channel LLR is ``sat6`` of the 8-bit value.
+
+Tree
+   Successive cancellation runs over the tree of ``d``: a node of size ``2S``
+   with LLRs ``α`` gives its left child ``f(α(i), α(i+S))`` and, once the left
+   child's partial sums ``β_L`` are known, its right child
+   ``g(α(i), α(i+S), β_L(i))``, for ``i < S``. ``f(a, b) = sign(a) · sign(b) ·
+   min(|a|, |b|)`` (unscaled min-sum, sign(0) = +1) and
+   ``g(a, b, u) = sat6(b + (1 - 2u) · a)``. The node's partial sums are
+   ``(β_L xor β_R, β_R)``.
+
+Rate-0 nodes
+   A node whose leaves are all frozen is not descended. Each path adds
+   ``S0 = sum of |α(i)| over α(i) < 0`` to its metric and takes ``β = 0``. The
+   decoder uses the largest such nodes (a node is skipped when it is all frozen
+   and its parent is not).
+
+Path metrics
+   A metric is 12 bits unsigned and every addition saturates at 4,095:
+   ``PM' = min(PM + Δ, 4095)``. At a frozen leaf (one not inside a skipped
+   node) with LLR ``λ``, ``Δ = |λ|`` when ``λ < 0``, else 0.
+
+List
+   The list holds up to ``L`` = 8 paths in slots 0 to 7. Decoding starts with
+   one active path in slot 0, metric 0. At an information leaf each active
+   path ``l`` with LLR ``λ`` offers two candidates ``(l, u)``, ``u`` = 0 and 1,
+   with metric ``PM(l) + Δ(u)``, where ``Δ(u) = |λ|`` when ``u`` differs from the
+   hard decision (1 when ``λ < 0``, else 0) and 0 otherwise. The candidates
+   are ordered by metric, then by ``2l + u``. The first ``min(2A', 8)`` of them
+   survive, ``A'`` being the number of active paths, and the survivor of rank
+   ``r`` becomes slot ``r``: it takes all the state of its parent path ``l``
+   and appends ``u``.
+
+Selection
+   After the last leaf, each active path's ``K`` information bits are checked
+   against the CRC. The decoder chooses, of the paths that pass, the one with
+   the smallest metric, then the smallest slot. The candidate passes when one
+   does, and its payload ``a`` is the chosen path's first ``A`` information bits.
+
+Candidate order
+   Enabled candidates are decoded in index order, 0 to 3, and decoding stops
+   at the first that passes.
+
+Cycle budget
+   A codeword of ``N`` = 512 must take at most 1,750 core cycles at
+   ``PE_PER_PATH`` = 8, from the cycle the decoder starts on it to its CRC
+   verdict. The schedule that meets this on the four single-port LLR macros is
+   in the decoder schedule section below.
+
+.. _decoder-schedule:
+
+Decoder schedule
+----------------
+
+To be completed with the decoder's RTL: the memory layout of the four
+intermediate-LLR macros, the step schedule for the worst case (``N`` = 512,
+``K`` = 152, ``E`` = 864) and the cycle count it reaches.
+
+For that case the polarization-weight frozen set leaves 428 f and g
+operations after Rate-0 nodes are skipped (2 of 256 outputs, 4 of 128, 8 of
+64, 14 of 32, 22 of 16, 36 of 8, 62 of 4, 104 of 2 and 176 of 1), 63 skipped
+nodes and 152 information leaves. At eight outputs a step, the operations take
+670 steps.
+
+RB mask
+-------
+
+RB set ``s`` covers common RBs ``SET_START[s] .. SET_END[s]``, and the sets
+are in increasing order. When a candidate passes, set ``s`` is available when
+payload bit ``a(AVAIL_POS + s)`` is 1 (``a(AVAIL_POS)`` is the first bit sent).
+Otherwise set ``s`` is available when its outcome bit is 1. ``mask_rb[r]`` is 1
+when RB ``r`` lies in an available set, or in the guard band between sets
+``s`` and ``s+1`` (``SET_END[s] < r < SET_START[s+1]``) when both are
+available. Every other bit is 0.
+
+Clocks, resets and modes
+------------------------
+
+- ``core_clk`` clocks everything except ``ahb_regs`` and the fabric halves of
+  the two crossings, which are on ``fab_clk``.
+- Each DMRS lane and the decoder has its own clock gate (ICG cell), enabled
+  while the unit has work or its domain is in reset, with the test enable tied
+  to ``test_mode``. The reset term lets the flops behind a closed gate see
+  reset at power-up.
+- ``core_rst_n`` is asserted asynchronously into a two-flop synchroniser
+  (DFFASRHQNx1). Its output passes through two more ``core_clk`` flops without
+  reset, and only the last drives the synchronous resets and the clock-gate
+  enables, so both edges of the core reset are timed. The core is in reset from
+  the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge
+  after it rises. In ``test_mode`` the port drives the core reset directly.
+- ``fab_rst_n`` is the AHB HRESETn. The system releases it synchronously to
+  ``fab_clk``, so it is a synchronous reset timed as a ``fab_clk`` input, and
+  the slave takes a transfer in the first cycle after release.
+- Every other flop has a synchronous reset, because the ASAP7 scan flops have
+  no asynchronous one. The payload registers at the source side of each
+  crossing have no reset (see the crossings below).
+- ``shift`` mode: both clocks at 10 ns, ``scan_en`` and ``test_mode`` high.
+  There are eight scan chains, each inside one domain so that no lockup latch
+  is needed: chains 0 to 6 on ``core_clk`` and chain 7 on ``fab_clk``. No chain
+  ends on a synchroniser's first stage. Scan flops are swapped in and stitched
+  by placement in the flow.
+
+Crossings
+---------
+
+Both crossings are four-phase level handshakes: the source raises a request
+with its data held, the destination takes the data on the rising edge of its
+synchronised request and raises an acknowledge, the source drops the request
+when it sees the acknowledge, and the destination drops the acknowledge when
+it sees the request low. Request and acknowledge each pass a two-flop
+synchroniser. The idle state, request and acknowledge both low, is the reset
+state of both halves, so a reset of either domain alone cannot create a
+transfer.
+
+The source payload registers have no reset, and a source changes them only
+when its handshake is idle and has been idle since the destination could have
+seen the request low. After a reset of the source domain, the source waits 16
+of its own cycles and for a low synchronised acknowledge before it starts a
+transfer. A reset of the source therefore never changes the data that the
+destination is taking.
+
+Each reset alone:
+
+- A core reset clears the datapath and drops the symbol in flight, with no
+  result. The core then has no configuration. A commit still in its handshake
+  is taken once the reset ends, and a commit that the core had already taken
+  is lost with the symbol. A result that the core had offered and the fabric
+  had not yet taken may still be taken by the fabric, and is a complete result.
+- A fabric reset returns the registers to their defaults and drops a commit
+  that the core has not taken. The core finishes the symbol in flight with the
+  configuration that it holds. A result that completes while the fabric is in
+  reset waits in the core and is taken once the fabric is out of reset.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect 2.2:1 with the long edge north, at 54%
+starting utilization of cells and macros. The first synthesis sets the cell
+area; the flow derives the outline from it, and the outline is fixed at RTL
+freeze.
+
+::
+
+   north pins:  re_*               | mask_*                    | dci_*
+   +--------------------------------------------------------------------------+
+   | ingress, scaling      | DMRS lanes 0-3, rb_mapper  | DCI output regs      |
+   |--------------------------------------------------------------------------|
+   | ahb  | RE0 RE1 >  demapper   | decoder PEs, sort, CRC, partial sums | dec |
+   | regs |                       |                                      | RF  |
+   | cdc  | demap LLR >           | LLR0 > channel < LLR1   LLR2 > channel < LLR3 |
+   +--------------------------------------------------------------------------+
+   west pins: ahb_*, clocks, resets, scan        (> and < mark a macro's pin edge)
+
+- The north band holds the port registers, the lanes and the mask logic under
+  their pins. About 487 pins share the north edge in the downlink front end's
+  order (constraints/pin_order.txt). The decoder sits behind them and sends
+  only the 128-bit payload north.
+- Macro pins are on the macro's left edge (M4). Only R0, MX, MY and R180 are
+  used, so a pin edge faces west or east, toward a channel that opens to the
+  unit that uses it. The four decoder LLR macros stand in two facing pairs
+  with a shared channel of about 20 um for their port registers and hold
+  buffers.
+- Signals are routed on M1 to M7. Power uses M1 and M2 rails and M8 and M9
+  straps, joined by via stacks, with M4 connections to the macros.
+
+Timing
+------
+
+- Setup is checked at SS, 0.63 V, 100 C with 5% OCV and 27 ps of uncertainty
+  on ``core_clk`` (75 ps on ``fab_clk``), hold at SS, TT and FF with 10 ps.
+  The SRAMs have a typical view only and carry a 10% derate.
+- SRAM outputs are registered before any logic, and SRAM inputs come straight
+  from flops.
+- Port budgets in ``func``: the RE stream 360 ps in and out, the mask 400 ps
+  out, the DCI payload 450 ps out, AHB-Lite and ``fab_rst_n`` 1.0 ns in and
+  1.1 ns out. Every functional port has a register next to its pin.
+- Node-control and survivor-select registers that feed every PE and LLR write
+  port are cloned from placed timing so that none drives more than 24 sinks.
+  The clones and their sinks are a hand-off file.
+- SLVT cells are at most 25% of all cells.
+
+Open items
+----------
+
+- The frozen set uses the polarization-weight order, not the NR standard's
+  reliability table, and the payload has no CRC interleaving. Both match the
+  project's reference model, so the block decodes codewords made by that
+  model. Decoding DCI from a real gNB needs the standard's table and CRC
+  interleaver pattern in the ROMs.
