@@ -63,7 +63,8 @@ between beats.
 A symbol has exactly ``12 · N_RB`` beats. ``re_first`` must be high on its first
 beat only and ``re_last`` on its last beat only. The symbol ends at the first
 beat with ``re_last`` high or at beat ``12 · N_RB - 1``, whichever comes first.
-Either mismatch (``re_first`` wrong on any beat, ``re_last`` early or missing)
+A beat with ``re_first`` high after the first beat does not start a new
+symbol. Either mismatch (``re_first`` wrong on any beat, ``re_last`` early or missing)
 sets ``RESULT.framing_error``. Such a symbol still gives its outcome bits, over
 the pilots received, but the decoder is not run and the mask comes from the
 outcome bits.
@@ -93,7 +94,8 @@ transfer is taken in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. An access with ``ahb_hsize`` other than 2, or to an
 address not in the map, or with ``ahb_haddr[1:0]`` not zero, gets the two-cycle
 ERROR response and has no effect. Writes to read-only fields and reads of
-write-only fields are ignored and read 0. IDLE and BUSY transfers get OKAY.
+write-only fields are ignored and read 0. Bits outside the listed fields are
+not stored and read 0. IDLE and BUSY transfers get OKAY.
 
 Register map
 ------------
@@ -149,13 +151,16 @@ The defaults give ``RE_SHIFT`` 6, ``LLR_SHIFT`` 10, ``ALPHA`` 128 (0.5),
 106, 111 to 161 and 166 to 216 of a nominal 80 MHz carrier. Software writes the
 edges of the carrier that it uses.
 
+A COMMIT write with bit 0 clear has no effect. When no candidate passes, or
+after a framing error, ``RESULT.candidate`` and ``PAYLOAD0..3`` read 0.
+
 Decoder cycles in ``RESULT`` are those of the last codeword that was decoded,
 saturating at 65,535, and 0 when none was.
 
 Commit
 ------
 
-A write of 1 to ``COMMIT`` copies every configuration register into the
+A write with bit 0 of ``COMMIT`` set copies every configuration register into the
 snapshot of ``cdc_config`` and starts a transfer. The registers may be written
 again at once; the snapshot does not change until the transfer is done. A
 commit adopted by the core configures exactly one symbol.

@@ -134,7 +134,8 @@ Differential metric and energy
    accumulator out of its range is not added to either, nor is any later pilot
    of the symbol, and the lane's saturation flag is set. Without this, a strong
    burst that saturated the energy first and the metric later would read as a
-   detection.
+   detection. The stop applies to ``M`` and ``E`` only; the bundle sums take
+   every pilot of the symbol.
 
 Threshold test
    The outcome bit of subband ``s`` is 1 when ``256 · M > ALPHA · E``, with the
@@ -196,10 +197,11 @@ Rate recovery
    - ``J(k + N - E)`` when ``E < N`` and ``16K <= 7E`` (puncturing);
    - ``J(k)`` when ``E < N`` and ``16K > 7E`` (shortening).
 
-   The channel LLR of position ``p`` is ``sat8`` of the exact sum of all the
-   LLRs that go to it, 0 where none does, and +127 at a shortened position
-   (``p = J(n)`` with ``n >= E``). Repetition gives at most two LLRs a
-   position, so the sum needs 9 bits.
+   The channel LLR of position ``p`` starts at 0, or at +127 at a shortened
+   position (``p = J(n)`` with ``n >= E``). Each LLR that goes to it is added
+   in order of ``k``, with ``sat8`` after each addition. Repetition gives up to
+   four LLRs a position (``A`` of 8 or less at aggregation level 8, where
+   ``N`` = 256), and the order matters only there.
 
 LLR store
    The demapper's 64x256 SRAM holds 16 words per candidate (candidate ``c`` at
@@ -284,8 +286,17 @@ Selection
    does, and its payload ``a`` is the chosen path's first ``A`` information bits.
 
 Candidate order
-   Enabled candidates are decoded in index order, 0 to 3, and decoding stops
-   at the first that passes.
+   Enabled candidates that are not skipped are decoded in index order, 0 to 3,
+   whatever the outcome bit of their subband, and decoding stops at the first
+   that passes.
+
+Near misses
+   A codeword whose CRC was masked with an RNTI one bit away from
+   ``DCI_RNTI`` can pass. Flipping the last information bit costs a path at
+   most 31 in metric with 6-bit LLRs, so that path stays on the list and the
+   CRC accepts it. List decoding spends about three bits of the CRC on the
+   choice among eight paths; the RNTI check is correspondingly weaker than
+   24 bits.
 
 Cycle budget
    A codeword of ``N`` = 512 must take at most 1,750 core cycles at
@@ -298,9 +309,147 @@ Cycle budget
 Decoder schedule
 ----------------
 
-To be completed with the decoder's RTL: the memory layout of the four
-intermediate-LLR macros, the step schedule for the worst case (``N`` = 512,
-``K`` = 152, ``E`` = 864) and the cycle count it reaches.
+The eight list paths run in lockstep. A step applies ``PE_PER_PATH`` (``P``)
+processing elements per path to one chunk of ``P`` outputs of one node, so 64
+PEs work at once at ``P`` = 8. Each PE computes both ``f`` and ``g``. The order
+of the steps depends only on the frozen set, and a sequencer walks the tree
+with it.
+
+Storage
+   Level ``s`` holds the ``2^s`` LLRs of the current node of that size. Levels
+   1 to ``log2(2P)`` (1 to 4 at ``P`` = 8, 30 LLRs a path) are in flops, one
+   copy per slot. The larger levels up to 8 are in the four LLR macros, and the
+   channel level is read from the demapper's macro. Level 0 is not stored.
+
+   The four macros are addressed together as one row. Row ``(s, w)`` holds, for
+   every slot ``k``, the LLRs ``P·w .. P·w + P - 1`` of level ``s`` and the LLRs
+   ``2^(s-1) + P·w ..`` of the same level, 6 bits each, which is exactly the
+   pair ``α(i), α(i + S)`` that one step of a child reads. Slot ``k`` takes 96
+   bits, so macro ``m`` holds slots ``2m`` and ``2m + 1`` in bits 0 to 191 and
+   bits 192 to 255 are written as 0.
+
+   =====  ==============  =======
+   level  rows (``P`` 8)  address
+   =====  ==============  =======
+   8      16              0-15
+   7      8               16-23
+   6      4               24-27
+   5      2               28-29
+   =====  ==============  =======
+
+   At ``P`` = 4 levels 4 to 8 take 62 rows of 48 bits a slot. At ``P`` = 16 a
+   slot takes 192 bits, a row fills six macros, and levels 6 to 8 take 14 rows.
+
+Lazy copy
+   Each path has a pointer per level (3 bits, levels 1 to 8) naming the slot
+   that holds its LLRs. Every op writes into the slot of its own path and sets
+   that pointer to its own slot, and a survivor takes its parent's pointers. An
+   ``f`` op reads its own slot, because its parent node was written by the op
+   just before it. A ``g`` op reads through the pointers.
+
+Partial sums
+   When the ``g`` op of level ``m`` runs, the partial sums ``β_L`` of the left
+   child are stored as ``B_m`` in flops of the path's own slot, under the same
+   pointer as level ``m``. The partial sums of a left child ``X`` at level ``t``
+   follow from those stored on its right spine. With ``b`` the level where the
+   spine ends (0 at a leaf, or the level of a skipped right child),
+   ``β_X(i) = u_last ⊕ XOR over b <= m < t with bit m of i = 0 of
+   B_m(i mod 2^m)``, where ``u_last`` is the last leaf's decision and is used
+   only when ``b`` = 0. ``B_0`` and ``u_last`` are kept per path and copied at
+   each survivor step. The ``g`` op forms ``β`` one chunk at a time from the
+   chunks of ``B_1 .. B_7`` (254 bits a slot).
+
+Decisions
+   The decision register file holds the information bits by traceback, not by
+   copies. Word ``j`` (0 to 30) holds the information bits ``5j .. 5j + 4`` of
+   every slot ``k`` in bits ``8k .. 8k + 4``, and in bits ``8k + 5 .. 8k + 7``
+   the slot that held bits ``5j - 5 .. 5j - 1`` of the same path. A path's
+   current five bits and that back pointer are in flops and are copied at each
+   survivor step. After the verdict the chosen path is traced back from its
+   last word, 31 cycles at most, to give the payload. Words 32 to 53 hold the
+   information positions in increasing order, seven 9-bit positions a word,
+   and words 56 to 63 hold the information mask while it is built.
+
+Pipeline
+   A step goes through these stages, counted from the cycle ``t`` in which it
+   is issued.
+
+   =====  =====  =======================================================
+   stage  cycle  work
+   =====  =====  =======================================================
+   I      t      sequencer issues the step, request flops are loaded
+   M1     t+1    request at the LLR macros or the demapper's macro
+   M2     t+2    macro output is registered
+   M3     t+3    8:1 selection by pointer and ``β`` from the partial sums
+   M4     t+4    PEs, with channel LLRs (after ``sat6``) and own-slot flop
+                 levels entering here; results go to the flop levels, to
+                 ``B_s``, to the row register or to the leaf registers
+   M5     t+5    row written to the macros; penalty summed per path
+   M6     t+6    penalty added to the path metric
+   =====  =====  =======================================================
+
+   Consecutive ``f`` steps on the flop levels therefore follow each other in
+   consecutive cycles.
+
+Ports
+   An op writing level ``s`` to the macros takes its chunks in the order
+   ``0, H, 1, H + 1, ..`` with ``H = 2^s / 2P``, so that every two steps fill
+   one row, which is written in M5 of the second. A step that reads the
+   macros is not issued four cycles after a step that writes a row, so that
+   the read and the write never meet on a port. A step that both reads and
+   writes the macros therefore takes 1.5 cycles, and one that only reads or
+   only writes takes one. The first step of an ``f`` op that reads a level
+   written by the op before it waits until none of that op's writes is
+   pending. The demapper's macro is read once a step, word ``⌊P·c / 16⌋`` for
+   chunk ``c``.
+
+Rate-0 nodes
+   An op whose output is a skipped node sends its outputs to the penalty sum
+   and stores nothing. When the left child is skipped, its ``f`` outputs and
+   the ``g`` outputs of the right child (with ``β`` = 0) come from one pass of
+   the same operands, so the left child costs no step of its own.
+
+Leaf pairs
+   A node of two leaves is one step that computes ``λ0 = f(a, b)`` and the
+   two possible ``λ1 = g(a, b, 0)`` and ``g(a, b, 1)``. A frozen leaf then
+   takes one cycle to add its penalty. An information leaf takes the survivor
+   step, four stages of one cycle:
+
+   - A: the 16 candidate metrics, with a penalty still in M6 added in;
+   - B: the 120 comparisons of (metric, ``2l + u``);
+   - C: the rank of each candidate (a count of the comparisons it loses) and
+     the candidate that each slot takes;
+   - D: each slot copies its parent's pointers, metric, CRC state, decision
+     bits, back pointer and second-leaf ``λ``, and appends ``u``.
+
+   The op after a pair is a ``g`` op whose M3 must follow the last D, so it is
+   issued 10 cycles after the pair with two information leaves, 6 with a frozen
+   second leaf and 7 with a frozen first leaf.
+
+Frozen set build
+   Before the first tree step of a candidate the decoder clears the mask words
+   (8 cycles), reads the reliability ROM one entry a cycle and marks each
+   position that is below ``N`` and not pre-frozen until it has ``K`` of them
+   (at most 512 cycles), writes the sorted positions to the list words (about
+   ``K`` + 24 cycles) and loads the first two list words. This is at most
+   about 700 cycles. It runs after the demapper's ``done`` and does not
+   overlap it, and it is not part of the 1,750-cycle bound, which starts at the
+   first tree step.
+
+Cycle count
+   model/decoder_schedule.py walks the tree with the stage and port rules
+   above and counts from the first step to the verdict (the cycle after the
+   last survivor stage or penalty).
+
+   ===============  ======  =======  ========
+   ``P``            4       8        16
+   ===============  ======  =======  ========
+   N = 512 worst    1,830   1,381    1,175
+   ===============  ======  =======  ========
+
+   At ``P`` = 8 the count splits into 523 issued steps, 134 cycles in which a
+   step waits for a macro port and 711 cycles in which the sequencer waits for
+   a survivor step.
 
 For that case the polarization-weight frozen set leaves 428 f and g
 operations after Rate-0 nodes are skipped (2 of 256 outputs, 4 of 128, 8 of
@@ -313,7 +462,8 @@ RB mask
 
 RB set ``s`` covers common RBs ``SET_START[s] .. SET_END[s]``, and the sets
 are in increasing order. When a candidate passes, set ``s`` is available when
-payload bit ``a(AVAIL_POS + s)`` is 1 (``a(AVAIL_POS)`` is the first bit sent).
+payload bit ``a(AVAIL_POS + s)`` is 1 (``a(AVAIL_POS)`` is the first bit sent,
+and a bit ``a(i)`` with ``i >= A`` counts as 0).
 Otherwise set ``s`` is available when its outcome bit is 1. ``mask_rb[r]`` is 1
 when RB ``r`` lies in an available set, or in the guard band between sets
 ``s`` and ``s+1`` (``SET_END[s] < r < SET_START[s+1]``) when both are

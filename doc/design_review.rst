@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second round on the plan followed, with the cases
+S1 to S5. Each row gives the failing case, its severity, the fix that went into
+the specification, and the test or run that covers it. The covering runs are
+the bench runs named in design.json (``+test=NAME``) and the flow runs recorded
+in runs/.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - N = 512, K = 152, E = 864, L = 8, P = 8: one tree step a cycle moves
+       768 bits in and 384 out against four single-port 256-bit macros with
+       registered reads; a plain count gives 1,760 to 1,990 cycles against
+       the bound of 1,750.
+     - serious
+     - Rate-0 nodes skipped, small levels in flops, channel LLRs paired
+       (i, i + N/2) in the demapper's words; the decoder schedule in the
+       specification gives the worst-case count before the RTL.
+     - ``test=worst_decode`` and ``test=workload`` print
+       ``FIGURE decode_cycles``; goal bench_decode_cycles
+   * - R2
+     - Clean DMRS at channel phase 90 degrees: despreading by signs alone
+       leaves the pilots' QPSK phase in, the metric averages to 0 and the
+       bundle sums lose Im(h).
+     - serious
+     - Despread by the conjugate pilot, (aI + bQ) + j(aQ - bI).
+     - ``test=phases`` (0, 45, 90, 180, 270 degrees, outcome 1 and CRC pass
+       in every subband)
+   * - R3
+     - Occasions in slots n and n + 1 with a CORESET near RB 167: the lane
+       must run about 2,600 Gold steps from a new seed, and the plan had no
+       slot index nor time for it.
+     - serious
+     - Per-occasion values committed and adopted between occasions; the
+       lanes jump ahead several steps a cycle; ``re_ready`` low until every
+       lane is at its first pilot.
+     - ``test=back_to_back``
+   * - R4
+     - Toggle handshakes with separately reset halves make false transfers
+       after an odd number of earlier ones.
+     - serious
+     - Four-phase level handshakes whose idle state is the reset state of
+       both halves; data taken only on a rising request.
+     - ``test=reset_core``, ``test=reset_fabric`` (after odd and even
+       transfer counts)
+   * - R5
+     - Power-up with every clock-gate enable at 0: the flops behind a closed
+       gate never see reset.
+     - serious
+     - Gate enable is the unit's work flag OR the core reset.
+     - ``test=powerup``; four-state reset simulation
+   * - R6
+     - ``fab_rst_n`` through a two-flop synchroniser: a write in the first
+       cycle after release is answered OKAY and lost.
+     - serious
+     - ``fab_rst_n`` is the AHB HRESETn, released synchronously and timed as
+       a ``fab_clk`` input.
+     - ``test=reset_fabric`` (write and read-back in the first cycles);
+       ``test=reset_core`` (beat offered in the first cycle)
+   * - R7
+     - A strong burst without DMRS saturates the energy first and reads as
+       present; a strong DMRS saturates both and is missed.
+     - minor
+     - Both accumulators stop together; a flag records it.
+     - ``test=saturation_rate``
+   * - R8
+     - P chosen from a pre-hold cell count lands well above 50,000 after
+       hold repair.
+     - minor
+     - P set from the placed and routed count, hold buffers included.
+     - cell counts in runs/
+   * - R9
+     - LLR macros flush on the south edge in R0 or MY face their pins away
+       from the PEs.
+     - minor
+     - Facing pairs with a shared channel; pin edges toward their units.
+     - floorplan check in CI; layout picture in runs/
+   * - R10
+     - A single CI job over 20 minutes.
+     - minor
+     - Two CI jobs side by side.
+     - CI run time in runs/
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A clipped flat channel gives I = Q = -512; with a = b = -1 the
+       despread value is +1024, which wraps in 11 bits, so a quarter of the
+       pilots change sign and a clear outcome is lost.
+     - serious
+     - Despread values are 12 bits; products, energies and bundle sums widened
+       to match, in the RTL and the model.
+     - ``test=saturation_rate`` (clipped flat channel at zero phase); model
+       self-check
+   * - S2
+     - Software late with the next slot index: the core still holds a
+       configuration and would despread the next symbol with the old slot's
+       sequence.
+     - serious
+     - Each commit admits exactly one symbol; ``re_ready`` stays low until
+       the next commit is adopted.
+     - ``test=back_to_back``; ``test=framing_registers`` (no commit, no
+       ``re_ready``)
+   * - S3
+     - The synchroniser's asynchronous assertion reaches synchronous resets
+       and clock-gate enables on an untimed edge, so a mask can load half
+       reset.
+     - serious
+     - Two more ``core_clk`` stages without reset after the synchroniser;
+       only the last drives resets and gate enables.
+     - ``test=reset_core``; timing of the reset path in sign-off
+   * - S4
+     - A core reset clears a result while its request is crossing, and the
+       fabric takes the cleared data as a result.
+     - serious
+     - Source payload registers without reset; after a source reset, no new
+       request until the destination has seen the request low.
+     - ``test=reset_core`` (reset in the handshake window)
+   * - S5
+     - The plan named both a four-phase and a toggle handshake; the toggle
+       form makes a false transfer on a single-domain reset after an odd
+       number of transfers.
+     - serious
+     - Four-phase level handshakes only.
+     - ``test=reset_core``, ``test=reset_fabric``
