@@ -592,7 +592,7 @@ def case_registers():
             vector.write(address, written)
             vector.read(address, expected)
     vector.comment("each register keeps its own value")
-    values = {0x010: 0x4580210A, 0x014: 0x0000BEEF, 0x018: 0x12345678, 0x01C: 0x05141234,
+    values = {0x010: 0x45801102, 0x014: 0x0000BEEF, 0x018: 0x12345678, 0x01C: 0x05141234,
               0x020: 0x89ABCDEF, 0x024: 0x11223344, 0x028: 0x55667788, 0x02C: 0x99AABBCC, 0x030: 0x00000013}
     for address, value in values.items():
         vector.write(address, value)
