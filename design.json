@@ -7,6 +7,25 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/gold_sequence.sv",
+    "rtl/re_ingress.sv",
+    "rtl/dmrs_lane.sv",
+    "rtl/re_buffer.sv",
+    "rtl/demapper.sv",
+    "rtl/polar_code_params.sv",
+    "rtl/polar_reliability_rom.sv",
+    "rtl/polar_frozen_builder.sv",
+    "rtl/polar_pe.sv",
+    "rtl/polar_node_engine.sv",
+    "rtl/polar_survivor_sort.sv",
+    "rtl/polar_path_list.sv",
+    "rtl/polar_sequencer.sv",
+    "rtl/polar_decoder.sv",
+    "rtl/rb_mapper.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cdc_config.sv",
+    "rtl/cdc_status.sv",
+    "rtl/core_control.sv",
     "rtl/gossamer_lbt.sv"
   ],
   "inc": [],
@@ -22,7 +41,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=basic", "+test=phases", "+test=back_to_back", "+test=worst_decode",
+                 "+test=crc_fail_guard", "+test=saturation_rate", "+test=framing_registers", "+test=workload",
+                 "+test=reset_core", "+test=reset_fabric", "+test=powerup", "+test=stalls +seed=7"]
   },
   "spec": "doc/specification.rst",
   "model": "model/gossamer_model.py",
