@@ -315,18 +315,31 @@ PEs work at once at ``P`` = 8. Each PE computes both ``f`` and ``g``. The order
 of the steps depends only on the frozen set, and a sequencer walks the tree
 with it.
 
+The worst case is ``N`` = 512, ``K`` = 152 and ``E`` = 864.
+
+For that case the polarization-weight frozen set leaves 428 f and g
+operations after Rate-0 nodes are skipped (2 of 256 outputs, 4 of 128, 8 of
+64, 14 of 32, 22 of 16, 36 of 8, 62 of 4, 104 of 2 and 176 of 1), 63 skipped
+nodes and 152 information leaves. At eight outputs a step, the operations take
+670 steps.
+
+The schedule below merges some of these steps and issues 523 steps and 92
+fetches for that case.
+
 Storage
-   Level ``s`` holds the ``2^s`` LLRs of the current node of that size. Levels
-   1 to ``log2(2P)`` (1 to 4 at ``P`` = 8, 30 LLRs a path) are in flops, one
-   copy per slot. The larger levels up to 8 are in the four LLR macros, and the
-   channel level is read from the demapper's macro. Level 0 is not stored.
+   Level ``s`` holds the ``2^s`` LLRs of the current node of that size, as 6-bit
+   sign and magnitude. Levels 1 to ``log2(2P)`` (1 to 4 at ``P`` = 8, 30 LLRs a
+   path) are in flops, one copy per slot. The larger levels up to 8 are in the
+   four LLR macros, and the channel level is read from the demapper's macro.
+   Level 0 is not stored.
 
    The four macros are addressed together as one row. Row ``(s, w)`` holds, for
    every slot ``k``, the LLRs ``P·w .. P·w + P - 1`` of level ``s`` and the LLRs
-   ``2^(s-1) + P·w ..`` of the same level, 6 bits each, which is exactly the
-   pair ``α(i), α(i + S)`` that one step of a child reads. Slot ``k`` takes 96
-   bits, so macro ``m`` holds slots ``2m`` and ``2m + 1`` in bits 0 to 191 and
-   bits 192 to 255 are written as 0.
+   ``2^(s-1) + P·w ..`` of the same level, which is exactly the pair
+   ``α(i), α(i + S)`` that one step of a child reads, followed by two chunks of
+   the partial sums ``B_s`` described below. Slot ``k`` takes 112 bits, so
+   macro ``m`` holds slots ``2m`` and ``2m + 1`` in bits 0 to 223 and bits 224
+   to 255 are written as 0.
 
    =====  ==============  =======
    level  rows (``P`` 8)  address
@@ -337,8 +350,9 @@ Storage
    5      2               28-29
    =====  ==============  =======
 
-   At ``P`` = 4 levels 4 to 8 take 62 rows of 48 bits a slot. At ``P`` = 16 a
-   slot takes 192 bits, a row fills six macros, and levels 6 to 8 take 14 rows.
+   At ``P`` = 4 levels 4 to 8 take 62 rows of 56 bits a slot. At ``P`` = 16 a
+   slot takes 192 bits with no room for partial sums, a row fills six macros,
+   and levels 6 to 8 take 14 rows.
 
 Lazy copy
    Each path has a pointer per level (3 bits, levels 1 to 8) naming the slot
@@ -349,15 +363,19 @@ Lazy copy
 
 Partial sums
    When the ``g`` op of level ``m`` runs, the partial sums ``β_L`` of the left
-   child are stored as ``B_m`` in flops of the path's own slot, under the same
-   pointer as level ``m``. The partial sums of a left child ``X`` at level ``t``
-   follow from those stored on its right spine. With ``b`` the level where the
-   spine ends (0 at a leaf, or the level of a skipped right child),
+   child are stored as ``B_m`` in the path's own slot, under the same pointer as
+   level ``m``. The partial sums of a left child ``X`` at level ``t`` follow
+   from those stored on its right spine. With ``b`` the level where the spine
+   ends (0 at a leaf, or the level of a skipped right child),
    ``β_X(i) = u_last ⊕ XOR over b <= m < t with bit m of i = 0 of
    B_m(i mod 2^m)``, where ``u_last`` is the last leaf's decision and is used
    only when ``b`` = 0. ``B_0`` and ``u_last`` are kept per path and copied at
-   each survivor step. The ``g`` op forms ``β`` one chunk at a time from the
-   chunks of ``B_1 .. B_7`` (254 bits a slot).
+   each survivor step. ``B_1`` to ``B_4`` are in flops (30 bits a slot).
+   ``B_5`` to ``B_7`` share the rows of their level, so a skipped right child
+   above the flop levels writes its rows too. Before each pair of ``g`` steps
+   at levels 6 to 8, one fetch step per spine level reads the row that holds
+   the needed chunk of ``B_m``. The ``g`` op forms ``β`` one chunk at a time.
+   At ``P`` = 16 all of ``B_1`` to ``B_7`` are in flops.
 
 Decisions
    The decision register file holds the information bits by traceback, not by
@@ -381,21 +399,22 @@ Pipeline
    M1     t+1    request at the LLR macros or the demapper's macro
    M2     t+2    macro output is registered
    M3     t+3    8:1 selection by pointer and ``β`` from the partial sums
-   M4     t+4    PEs, with channel LLRs (after ``sat6``) and own-slot flop
-                 levels entering here; results go to the flop levels, to
-                 ``B_s``, to the row register or to the leaf registers
+   M4     t+4    PEs, with channel LLRs (after ``sat6``) entering here;
+                 results go to the flop levels, to ``B_s``, to the row
+                 register or to the leaf registers
    M5     t+5    row written to the macros; penalty summed per path
    M6     t+6    penalty added to the path metric
    =====  =====  =======================================================
 
-   Consecutive ``f`` steps on the flop levels therefore follow each other in
-   consecutive cycles.
+   An ``f`` step on the flop levels takes its operands in M3 straight from the
+   PE results of the step before it, so consecutive ``f`` steps there follow
+   each other in consecutive cycles.
 
 Ports
    An op writing level ``s`` to the macros takes its chunks in the order
    ``0, H, 1, H + 1, ..`` with ``H = 2^s / 2P``, so that every two steps fill
-   one row, which is written in M5 of the second. A step that reads the
-   macros is not issued four cycles after a step that writes a row, so that
+   one row, which is written in M5 of the second. A step or fetch that reads
+   the macros is not issued four cycles after a step that writes a row, so that
    the read and the write never meet on a port. A step that both reads and
    writes the macros therefore takes 1.5 cycles, and one that only reads or
    only writes takes one. The first step of an ``f`` op that reads a level
@@ -404,10 +423,10 @@ Ports
    chunk ``c``.
 
 Rate-0 nodes
-   An op whose output is a skipped node sends its outputs to the penalty sum
-   and stores nothing. When the left child is skipped, its ``f`` outputs and
-   the ``g`` outputs of the right child (with ``β`` = 0) come from one pass of
-   the same operands, so the left child costs no step of its own.
+   An op whose output is a skipped node sends its outputs to the penalty sum.
+   When the left child is skipped, its ``f`` outputs and the ``g`` outputs of
+   the right child (with ``β`` = 0) come from one pass of the same operands, so
+   the left child costs no step of its own.
 
 Leaf pairs
    A node of two leaves is one step that computes ``λ0 = f(a, b)`` and the
@@ -415,47 +434,46 @@ Leaf pairs
    takes one cycle to add its penalty. An information leaf takes the survivor
    step, four stages of one cycle:
 
-   - A: the 16 candidate metrics, with a penalty still in M6 added in;
+   - A: for each path the metric with the hard decision and with the other
+     one, with a penalty still in M6 added in;
    - B: the 120 comparisons of (metric, ``2l + u``);
    - C: the rank of each candidate (a count of the comparisons it loses) and
      the candidate that each slot takes;
    - D: each slot copies its parent's pointers, metric, CRC state, decision
      bits, back pointer and second-leaf ``λ``, and appends ``u``.
 
-   The op after a pair is a ``g`` op whose M3 must follow the last D, so it is
-   issued 10 cycles after the pair with two information leaves, 6 with a frozen
-   second leaf and 7 with a frozen first leaf.
+   A zero LLR decides ``u`` = 0 whatever its sign bit. The op after a pair is a
+   ``g`` op whose M3 must follow the last D, so it is issued 10 cycles after the
+   pair with two information leaves, 6 with a frozen second leaf and 7 with a
+   frozen first leaf.
 
 Frozen set build
    Before the first tree step of a candidate the decoder clears the mask words
    (8 cycles), reads the reliability ROM one entry a cycle and marks each
    position that is below ``N`` and not pre-frozen until it has ``K`` of them
-   (at most 512 cycles), writes the sorted positions to the list words (about
-   ``K`` + 24 cycles) and loads the first two list words. This is at most
-   about 700 cycles. It runs after the demapper's ``done`` and does not
-   overlap it, and it is not part of the 1,750-cycle bound, which starts at the
-   first tree step.
+   (at most 512 cycles), writes the sorted positions to the list words (two
+   cycles a position and four a mask word) and loads the first two list words.
+   This is at most about 880 cycles. It runs after the demapper's ``done`` and
+   does not overlap it, and it is not part of the 1,750-cycle bound, which
+   starts at the first tree step. The ROM holds ranks 0 to 255. Rank ``r`` of
+   256 or more is the complement of rank ``511 - r``, because
+   ``W(511 - i) = W(511) - W(i)``.
 
 Cycle count
    model/decoder_schedule.py walks the tree with the stage and port rules
-   above and counts from the first step to the verdict (the cycle after the
-   last survivor stage or penalty).
+   above and counts from the first step to the verdict, the cycle after the
+   last survivor stage, decision write or penalty. The RTL's ``cycles`` output
+   gives the same count for every codeword we simulated.
 
    ===============  ======  =======  ========
    ``P``            4       8        16
    ===============  ======  =======  ========
-   N = 512 worst    1,830   1,381    1,175
+   N = 512 worst    2,155   1,476    1,176
    ===============  ======  =======  ========
 
-   At ``P`` = 8 the count splits into 523 issued steps, 134 cycles in which a
-   step waits for a macro port and 711 cycles in which the sequencer waits for
-   a survivor step.
-
-For that case the polarization-weight frozen set leaves 428 f and g
-operations after Rate-0 nodes are skipped (2 of 256 outputs, 4 of 128, 8 of
-64, 14 of 32, 22 of 16, 36 of 8, 62 of 4, 104 of 2 and 176 of 1), 63 skipped
-nodes and 152 information leaves. At eight outputs a step, the operations take
-670 steps.
+   At ``P`` = 8 the count splits into 523 issued steps, 92 fetches, 136 cycles
+   in which a step waits for a macro port and 711 cycles in which the sequencer
+   waits for a survivor step.
 
 RB mask
 -------

@@ -56,12 +56,20 @@ def tree_ops(info, N):
 def schedule(info, N, P=8):
     n = N.bit_length() - 1
     flop_top = P.bit_length()          # levels of 2P LLRs or fewer are in flops
+    ram_partials = P <= 8              # B_m above the flop levels kept in the rows
     cycle = 0                          # next cycle in which a step may issue
     release = 0
     write_steps = set()                # issue cycles of steps that end a row
     first = None
     drain = 0
-    counts = {"steps": 0, "port stalls": 0, "pair waits": 0}
+    bottom = 0
+    counts = {"steps": 0, "fetches": 0, "port stalls": 0, "pair waits": 0}
+
+    def issue_read(issue):
+        while (issue - 4) in write_steps:
+            issue += 1
+            counts["port stalls"] += 1
+        return issue
 
     for kind, level, leaves in tree_ops(info, N):
         start = max(cycle, release)
@@ -72,12 +80,23 @@ def schedule(info, N, P=8):
             drain = max(drain, start + PAIR_END[leaves])
             counts["steps"] += 1
             cycle = start + 1
+            bottom = 0
             continue
         steps = max(1, (1 << level) // P)
         source = "channel" if level + 1 == n else ("sram" if level + 1 > flop_top else "flops")
-        to_sram = kind != "g0" and level > flop_top
+        to_sram = level > flop_top and (kind != "g0" or (ram_partials and level < 8))
+        fetch_levels = []
+        if ram_partials and kind in ("g", "g0"):
+            fetch_levels = list(range(max(flop_top + 1, bottom), level))
         issue = start
         for step in range(steps):
+            if step % 2 == 0:
+                for _ in fetch_levels:
+                    issue = issue_read(issue)
+                    if first is None:
+                        first = issue
+                    issue += 1
+                    counts["fetches"] += 1
             while True:
                 busy = source == "sram" and (issue - 4) in write_steps
                 if step == 0 and kind in ("f", "fg") and source == "sram":
@@ -97,6 +116,7 @@ def schedule(info, N, P=8):
             drain = max(drain, issue - 1 + 6)
         if kind == "g0":
             release = issue + 1
+            bottom = level
     verdict = max(drain, cycle) + 1
     counts["total"] = verdict - first + 1
     return counts
@@ -110,7 +130,7 @@ def main():
     parser.add_argument("--pe", type=int, default=8)
     args = parser.parse_args()
     counts = schedule(information_set(args.k, args.e, args.n), args.n, args.pe)
-    for name in ("steps", "port stalls", "pair waits", "total"):
+    for name in ("steps", "fetches", "port stalls", "pair waits", "total"):
         print("%-12s %5d" % (name, counts[name]))
 
 

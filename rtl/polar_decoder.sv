@@ -43,15 +43,10 @@ module polar_decoder #(
   logic [7:0] k_value;
   logic [9:0] e_value;
   logic [3:0] n_log;
-  logic       repetition;
   logic       puncturing;
   logic       shortening;
-  logic       fits;
   logic [7:0] information_size;
-  logic [9:0] coded_size;
   logic [3:0] code_log;
-  logic       punctured_code;
-  logic       shortened_code;
 
   polar_code_params u_params (
     .dci_size   (cfg_dci_size),
@@ -59,25 +54,19 @@ module polar_decoder #(
     .k          (k_value),
     .e          (e_value),
     .n_log      (n_log),
-    .repetition (repetition),
+    .repetition (),
     .puncturing (puncturing),
     .shortening (shortening),
-    .fits       (fits)
+    .fits       ()
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       information_size <= '0;
-      coded_size <= '0;
       code_log <= 4'd5;
-      punctured_code <= 1'b0;
-      shortened_code <= 1'b0;
     end else if (state == PARAMETERS) begin
       information_size <= k_value;
-      coded_size <= e_value;
       code_log <= n_log;
-      punctured_code <= puncturing;
-      shortened_code <= shortening;
     end
   end
 

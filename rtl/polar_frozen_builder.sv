@@ -63,14 +63,15 @@ module polar_frozen_builder (
     lowest_set = {byte_index, bit_index};
   endfunction
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CLEAR,
     SCAN,
     DRAIN,
     FETCH,
     WAIT,
-    SORT,
+    FIND,
+    TAKE,
     FLUSH
   } phase_t;
 
@@ -78,34 +79,54 @@ module polar_frozen_builder (
   logic [8:0]  rank;
   logic [7:0]  found;
   logic [2:0]  counter;
-  logic [12:0] punctured;    // N - E
-  logic [12:0] threshold;    // T
-  logic [9:0]  code_size;
 
   // PARAMETERS OF THE PRE-FROZEN SET
+  // They settle over the eight clearing cycles, long before the scan uses them.
+  logic [3:0]  size_log;
+  logic [7:0]  wanted;        // K
+  logic [9:0]  coded;         // E
+  logic        punctured_code;
+  logic        shortened_code;
+  logic [12:0] code_size;     // N
+  logic [12:0] punctured;     // N - E
+  logic [12:0] large_rate;    // 3N - 2E
+  logic [12:0] small_rate;    // 9N - 4E
+  logic        large_case;    // 4E >= 3N
+  logic [12:0] threshold;     // T
+
   always_ff @(posedge clk) begin
-    logic [12:0] n_value;
-    logic [12:0] e_value;
-    n_value = 13'd1 << code_log;
-    e_value = {3'b000, coded_size};
     if (reset) begin
-      punctured <= '0;
-      threshold <= '0;
+      size_log <= 4'd5;
+      wanted <= '0;
+      coded <= '0;
+      punctured_code <= 1'b0;
+      shortened_code <= 1'b0;
       code_size <= '0;
-    end else if (start) begin
-      punctured <= n_value - e_value;
-      code_size <= n_value[9:0];
-      if (4 * e_value >= 3 * n_value) begin
-        threshold <= (3 * n_value - 2 * e_value + 13'd3) >> 2;
-      end else begin
-        threshold <= (9 * n_value - 4 * e_value + 13'd15) >> 4;
+      punctured <= '0;
+      large_rate <= '0;
+      small_rate <= '0;
+      large_case <= 1'b0;
+      threshold <= '0;
+    end else begin
+      if (start) begin
+        size_log <= code_log;
+        wanted <= information_size;
+        coded <= coded_size;
+        punctured_code <= puncturing;
+        shortened_code <= shortening;
       end
+      code_size <= 13'd1 << size_log;
+      punctured <= code_size - {3'b000, coded};
+      large_rate <= 3 * code_size - 2 * {3'b000, coded};
+      small_rate <= 9 * code_size - 4 * {3'b000, coded};
+      large_case <= 4 * {3'b000, coded} >= 3 * code_size;
+      threshold <= large_case ? ((large_rate + 13'd3) >> 2) : ((small_rate + 13'd15) >> 4);
     end
   end
 
   // SCAN: ROM, SUB-BLOCK, TEST
   logic [8:0] rom_position;
-  logic       valid1, valid2, valid3;
+  logic       valid1, valid2;
   logic [8:0] position1, position2, position3;
   logic       inside2;
   logic [4:0] subblock2;
@@ -118,7 +139,7 @@ module polar_frozen_builder (
     .position (rom_position)
   );
 
-  assign block_log = code_log - 4'd5;
+  assign block_log = size_log - 4'd5;
 
   always_ff @(posedge clk) begin
     logic [4:0]  block;
@@ -127,7 +148,6 @@ module polar_frozen_builder (
     if (reset) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
-      valid3 <= 1'b0;
       position1 <= '0;
       position2 <= '0;
       position3 <= '0;
@@ -142,20 +162,19 @@ module polar_frozen_builder (
       block = 5'(position1 >> block_log);
       valid2 <= valid1;
       position2 <= position1;
-      inside2 <= {1'b0, position1} < code_size;
+      inside2 <= {4'd0, position1} < code_size;
       subblock2 <= INVERSE_PATTERN[5*block +: 5];
       offset2 <= position1 & 9'((10'd1 << block_log) - 10'd1);
 
       interleaved = ({8'd0, subblock2} << block_log) | {4'd0, offset2};
-      excluded = (puncturing && (interleaved < punctured || {4'd0, position2} < threshold))
-              || (shortening && interleaved >= {3'b000, coded_size});
-      valid3 <= valid2;
+      excluded = (punctured_code && (interleaved < punctured || {4'd0, position2} < threshold))
+              || (shortened_code && interleaved >= {3'b000, coded});
       position3 <= position2;
       information3 <= valid2 && inside2 && !excluded;
     end
   end
 
-  // SORT: POSITIONS IN INCREASING ORDER
+  // LIST: POSITIONS IN INCREASING ORDER, ONE IN TWO CYCLES
   logic [63:0] mask_word;
   logic [2:0]  mask_index;
   logic [62:0] pack;
@@ -163,10 +182,9 @@ module polar_frozen_builder (
   logic [4:0]  list_index;
   logic        pack_full;
   logic [5:0]  lowest;
+  logic        any_left;
   logic [2:0]  last_mask_word;
-
-  assign lowest = lowest_set(mask_word);
-  assign last_mask_word = (code_log > 4'd6) ? 3'((10'd1 << (code_log - 4'd6)) - 10'd1) : 3'd0;
+  assign last_mask_word = (size_log > 4'd6) ? 3'((10'd1 << (size_log - 4'd6)) - 10'd1) : 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,6 +193,8 @@ module polar_frozen_builder (
       found <= '0;
       counter <= '0;
       mask_word <= '0;
+      lowest <= '0;
+      any_left <= 1'b0;
       mask_index <= '0;
       pack <= '0;
       packed_count <= '0;
@@ -199,17 +219,17 @@ module polar_frozen_builder (
         end
         SCAN: begin
           rank <= rank + 9'd1;
-          if (rank == 9'd511 || (information3 && found + 8'd1 == information_size)) begin
+          if (rank == 9'd511 || (information3 && found + 8'd1 == wanted)) begin
             phase <= DRAIN;
             counter <= '0;
           end
-          if (information3 && found < information_size) begin
+          if (information3 && found < wanted) begin
             found <= found + 8'd1;
           end
         end
         DRAIN: begin
           counter <= counter + 3'd1;
-          if (information3 && found < information_size) begin
+          if (information3 && found < wanted) begin
             found <= found + 8'd1;
           end
           if (counter == 3'd3) begin
@@ -226,14 +246,24 @@ module polar_frozen_builder (
         WAIT: begin
           counter <= counter + 3'd1;
           if (counter == 3'd2) begin
-            phase <= SORT;
+            phase <= FIND;
             mask_word <= read_data;
           end
         end
-        SORT: begin
-          if (mask_word != 64'd0) begin
+        FIND: begin
+          lowest <= lowest_set(mask_word);
+          any_left <= mask_word != 64'd0;
+          phase <= TAKE;
+        end
+        TAKE: begin
+          if (any_left) begin
             mask_word[lowest] <= 1'b0;
-            pack[9*packed_count +: 9] <= {mask_index, lowest};
+            for (int j = 0; j < 7; j++) begin
+              if (packed_count == 3'(j)) begin
+                pack[9*j +: 9] <= {mask_index, lowest};
+              end
+            end
+            phase <= FIND;
             if (packed_count == 3'd6) begin
               packed_count <= '0;
               pack_full <= 1'b1;
@@ -268,7 +298,7 @@ module polar_frozen_builder (
     write_mask = '1;
     if (phase == CLEAR) begin
       write = 1'b1;
-    end else if ((phase == SCAN || phase == DRAIN) && information3 && found < information_size) begin
+    end else if ((phase == SCAN || phase == DRAIN) && information3 && found < wanted) begin
       write = 1'b1;
       write_address = MASK_BASE + {3'd0, position3[8:6]};
       write_data = '1;

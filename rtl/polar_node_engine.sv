@@ -4,66 +4,70 @@ module polar_node_engine #(
   localparam int MACROS = (PE_PER_PATH == 16) ? 6 : 4,
   localparam int PENALTY_BITS = (PE_PER_PATH == 4) ? 7 : ((PE_PER_PATH == 8) ? 8 : 9)
 ) (
-  input  logic                     clk,
-  input  logic                     reset,
-  input  logic [1:0]               candidate,
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic [1:0]                candidate,
 
   // step from the sequencer, registered here
-  input  logic                     issue_valid,
-  input  logic [2:0]               issue_kind,
-  input  logic [3:0]               issue_level,
-  input  logic [5:0]               issue_chunk,
-  input  logic [1:0]               issue_source,
-  input  logic [5:0]               issue_read_row,
-  input  logic                     issue_upper,
-  input  logic                     issue_write,
-  input  logic [5:0]               issue_write_row,
-  input  logic [3:0]               issue_bottom,
-  input  logic [3:0]               issue_channel_word,
+  input  logic                      issue_valid,
+  input  logic [2:0]                issue_kind,
+  input  logic [3:0]                issue_level,
+  input  logic [5:0]                issue_chunk,
+  input  logic [1:0]                issue_source,
+  input  logic [5:0]                issue_read_row,
+  input  logic                      issue_upper,
+  input  logic                      issue_write,
+  input  logic [5:0]                issue_write_row,
+  input  logic [3:0]                issue_bottom,
+  input  logic [3:0]                issue_channel_word,
 
   // path state
-  input  logic [191:0]             pointers,       // slot l, level m (1 to 8) in [24l + 3(m-1) +: 3]
-  input  logic [7:0]               left_leaf,
-  input  logic [7:0]               last_leaf,
-  output logic                     pointer_set,
-  output logic [3:0]               pointer_level,
+  input  logic [191:0]              pointers,       // slot l, level m (1 to 8) in [24l + 3(m-1) +: 3]
+  input  logic [7:0]                left_leaf,
+  input  logic [7:0]                last_leaf,
+  output logic                      pointer_set,
+  output logic [3:0]                pointer_level,
 
   // demapper LLR port
-  output logic                     llr_read_enable,
-  output logic [5:0]               llr_read_address,
-  input  logic [255:0]             llr_read_data,
+  output logic                      llr_read_enable,
+  output logic [5:0]                llr_read_address,
+  input  logic [255:0]              llr_read_data,
 
   // intermediate LLR macros
-  output logic                     ram_enable,
-  output logic                     ram_write,
-  output logic [5:0]               ram_address,
-  output logic [256*MACROS-1:0]    ram_write_data,
-  input  logic [256*MACROS-1:0]    ram_read_data,
+  output logic                      ram_enable,
+  output logic                      ram_write,
+  output logic [5:0]                ram_address,
+  output logic [256*MACROS-1:0]     ram_write_data,
+  input  logic [256*MACROS-1:0]     ram_read_data,
 
   // leaf pair and penalties
-  output logic                     pair_valid,
-  output logic [47:0]              pair_llr0,
-  output logic [47:0]              pair_llr1_zero,
-  output logic [47:0]              pair_llr1_one,
-  output logic                     penalty_valid,
+  output logic                      pair_valid,
+  output logic [47:0]               pair_llr0,
+  output logic [47:0]               pair_llr1_zero,
+  output logic [47:0]               pair_llr1_one,
+  output logic                      penalty_valid,
   output logic [8*PENALTY_BITS-1:0] penalty,
-  output logic                     busy
+  output logic                      busy
 );
 
   localparam int P = PE_PER_PATH;
   localparam int LOG_P = (P == 4) ? 2 : ((P == 8) ? 3 : 4);
   localparam int FLOP_TOP = LOG_P + 1;
   localparam int FLOP_LLRS = (2 << FLOP_TOP) - 2;
-  localparam int SLOT_BITS = 12 * P;
+  localparam bit RAM_PARTIALS = P <= 8;                       // B_m above the flop levels in the rows' spare bits
+  localparam int PARTIAL_TOP = RAM_PARTIALS ? FLOP_TOP : 7;   // highest B_m kept in flops
+  localparam int PARTIAL_BITS = (2 << PARTIAL_TOP) - 2;
+  localparam int OPERAND_BITS = 12 * P;
+  localparam int SLOT_BITS = RAM_PARTIALS ? 14 * P : 12 * P;  // a slot's share of a row
   localparam int ROW_BITS = 8 * SLOT_BITS;
   localparam int MACRO_BITS = ROW_BITS / MACROS;
-  localparam int PARTIAL_BITS = 254;
 
   localparam logic [2:0] KIND_F = 3'd0;
   localparam logic [2:0] KIND_FG = 3'd1;
   localparam logic [2:0] KIND_G = 3'd2;
   localparam logic [2:0] KIND_G0 = 3'd3;
   localparam logic [2:0] KIND_PAIR = 3'd4;
+  localparam logic [2:0] KIND_FETCH = 3'd5;
   localparam logic [1:0] SOURCE_CHANNEL = 2'd0;
   localparam logic [1:0] SOURCE_RAM = 2'd1;
   localparam logic [1:0] SOURCE_FLOPS = 2'd2;
@@ -127,7 +131,7 @@ module polar_node_engine #(
       valid1 <= issue_valid;
       valid2 <= valid1;
       valid3 <= valid2;
-      valid4 <= valid3;
+      valid4 <= valid3 && kind3 != KIND_FETCH;
       kind1 <= issue_kind;
       kind2 <= kind1;
       kind3 <= kind2;
@@ -180,30 +184,36 @@ module polar_node_engine #(
     end
   end
 
-  // M2: MACRO OUTPUT REGISTER
-  logic [ROW_BITS-1:0] read_row;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_row <= '0;
-    end else if (valid2 && source2 == SOURCE_RAM) begin
-      for (int m = 0; m < MACROS; m++) begin
-        read_row[MACRO_BITS*m +: MACRO_BITS] <= ram_read_data[256*m +: MACRO_BITS];
-      end
-    end
-  end
-
   // STORAGE IN FLOPS
   logic [6*FLOP_LLRS-1:0]  level_llr [8];       // level m at LLR offset 2^m - 2
   logic [PARTIAL_BITS-1:0] partial_sum [8];     // B_m at bit offset 2^m - 2
 
+  // M2: MACRO OUTPUT REGISTERS
+  // The operand, partial-sum and penalty registers load every cycle; only the step that loaded them reads them.
+  logic [ROW_BITS-1:0]     macro_row;
+  logic [8*OPERAND_BITS-1:0] read_row;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro_read
+    assign macro_row[MACRO_BITS*m +: MACRO_BITS] = ram_read_data[256*m +: MACRO_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_row <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        read_row[OPERAND_BITS*k +: OPERAND_BITS] <= macro_row[SLOT_BITS*k +: OPERAND_BITS];
+      end
+    end
+  end
+
   // M3: SLOT OPERANDS
-  logic [SLOT_BITS-1:0] slot_operand [8];
-  logic [P-1:0]         slot_partial [8][8];    // per slot, B_m lanes for this chunk
+  logic [OPERAND_BITS-1:0] slot_operand [8];
+  logic [P-1:0]            slot_partial [8][8];    // per slot, B_m lanes for this chunk
 
   for (genvar k = 0; k < 8; k++) begin : g_slot
     always_comb begin
-      slot_operand[k] = read_row[SLOT_BITS*k +: SLOT_BITS];
+      slot_operand[k] = read_row[OPERAND_BITS*k +: OPERAND_BITS];
       if (source3 != SOURCE_RAM) begin
         slot_operand[k] = '0;
         for (int level = 1; level <= FLOP_TOP; level++) begin
@@ -222,19 +232,58 @@ module polar_node_engine #(
         for (genvar i = 0; i < P; i++) begin : g_lane
           assign slot_partial[k][m][i] = partial_sum[k][(1 << m) - 2 + (i % (1 << m))];
         end
-      end else begin : g_chunk
+      end else if (m <= PARTIAL_TOP) begin : g_chunk
         logic [5:0] chunk_index;
         assign chunk_index = chunk3 & 6'((1 << (m - LOG_P)) - 1);
         assign slot_partial[k][m] = partial_sum[k][(1 << m) - 2 + P * chunk_index +: P];
+      end else begin : g_fetched
+        // B_m chunk j is in row j mod H of level m, upper half when j >= H (H = 2^(m - LOG_P - 1))
+        logic [2*P-1:0] fetched;
+        always_ff @(posedge clk) begin
+          if (reset) begin
+            fetched <= '0;
+          end else if (valid2 && kind2 == KIND_FETCH && int'(level2) == m) begin
+            fetched <= macro_row[SLOT_BITS*k + OPERAND_BITS +: 2*P];
+          end
+        end
+        assign slot_partial[k][m] = chunk3[m - LOG_P - 1] ? fetched[P +: P] : fetched[0 +: P];
       end
     end
     assign slot_partial[k][0] = '0;
   end
 
+  // M4 TO M3: FORWARDED OPERANDS
+  // A parent of 2P LLRs comes in two steps, so its first chunk is already in the flops. N is at least
+  // 128, so a step reading the channel never writes a flop level and is left out of the forward path.
+  logic [5:0]              result [8][P];
+  logic                    forward3;
+  logic [OPERAND_BITS-1:0] forwarded [8];
+
+  assign forward3 = valid4 && kind4 != KIND_PAIR && kind4 != KIND_G0 && source4 != SOURCE_CHANNEL && int'(level4) <= FLOP_TOP;
+
+  for (genvar l = 0; l < 8; l++) begin : g_forward
+    always_comb begin
+      forwarded[l] = '0;
+      for (int level = 1; level <= FLOP_TOP; level++) begin
+        if (int'(level4) == level) begin
+          for (int i = 0; i < (1 << (level - 1)) && i < P; i++) begin
+            if (level == FLOP_TOP) begin
+              forwarded[l][6*i +: 6] = level_llr[l][6*((1 << level) - 2 + i) +: 6];
+              forwarded[l][6*(P + i) +: 6] = result[l][i];
+            end else begin
+              forwarded[l][6*i +: 6] = result[l][i];
+              forwarded[l][6*(P + i) +: 6] = result[l][(1 << (level - 1)) + i];
+            end
+          end
+        end
+      end
+    end
+  end
+
   // M3: CROSSBAR AND PARTIAL SUMS PER PATH
-  logic [SLOT_BITS-1:0] operand [8];
-  logic [P-1:0]         beta [8];
-  logic                 own_read3;
+  logic [OPERAND_BITS-1:0] operand [8];
+  logic [P-1:0]            beta [8];
+  logic                    own_read3;
 
   assign own_read3 = kind3 == KIND_F || kind3 == KIND_FG || kind3 == KIND_PAIR;
 
@@ -257,7 +306,7 @@ module polar_node_engine #(
     always_ff @(posedge clk) begin
       if (reset) begin
         operand[l] <= '0;
-      end else if (valid3 && source3 != SOURCE_CHANNEL) begin
+      end else begin
         operand[l] <= (forward3 && own_read3 && source3 == SOURCE_FLOPS) ? forwarded[l] : slot_operand[operand_slot];
       end
     end
@@ -270,8 +319,8 @@ module polar_node_engine #(
         sum[i] = spine_leaf && (last_leaf[l] ^ (!i[0] && left_leaf[l]));
       end
       for (int m = 1; m < 8; m++) begin
-        logic [2:0]   slot;
-        logic         index_bit;
+        logic [2:0] slot;
+        logic       index_bit;
         slot = pointers[24*l + 3*(m-1) +: 3];
         for (int i = 0; i < P; i++) begin
           index_bit = (m < LOG_P) ? i[m] : chunk3[(m >= LOG_P) ? m - LOG_P : 0];
@@ -294,7 +343,7 @@ module polar_node_engine #(
       for (int l = 0; l < 8; l++) begin
         beta4[l] <= '0;
       end
-    end else if (valid3) begin
+    end else begin
       for (int l = 0; l < 8; l++) begin
         beta4[l] <= beta[l];
       end
@@ -322,7 +371,6 @@ module polar_node_engine #(
   logic       pe_beta [8][P];
   logic [5:0] pe_f [8][P];
   logic [5:0] pe_g [8][P];
-  logic [5:0] result [8][P];
 
   for (genvar l = 0; l < 8; l++) begin : g_path
     for (genvar i = 0; i < P; i++) begin : g_lane
@@ -352,32 +400,6 @@ module polar_node_engine #(
     end
   end
 
-  // M4 TO M3: FORWARDED OPERANDS
-  // A parent of 2P LLRs comes in two steps, so its first chunk is already in the flops.
-  logic                 forward3;
-  logic [SLOT_BITS-1:0] forwarded [8];
-
-  assign forward3 = valid4 && kind4 != KIND_PAIR && kind4 != KIND_G0 && int'(level4) <= FLOP_TOP;
-
-  for (genvar l = 0; l < 8; l++) begin : g_forward
-    always_comb begin
-      forwarded[l] = '0;
-      for (int level = 1; level <= FLOP_TOP; level++) begin
-        if (int'(level4) == level) begin
-          for (int i = 0; i < (1 << (level - 1)) && i < P; i++) begin
-            if (level == FLOP_TOP) begin
-              forwarded[l][6*i +: 6] = level_llr[l][6*((1 << level) - 2 + i) +: 6];
-              forwarded[l][6*(P + i) +: 6] = result[l][i];
-            end else begin
-              forwarded[l][6*i +: 6] = result[l][i];
-              forwarded[l][6*(P + i) +: 6] = result[l][(1 << (level - 1)) + i];
-            end
-          end
-        end
-      end
-    end
-  end
-
   // M4: RESULTS
   logic lanes_valid [P];
   logic to_flops4;
@@ -389,8 +411,9 @@ module polar_node_engine #(
   end
 
   assign to_flops4 = valid4 && (kind4 == KIND_F || kind4 == KIND_FG || kind4 == KIND_G) && int'(level4) <= FLOP_TOP;
-  assign to_ram4 = valid4 && (kind4 == KIND_F || kind4 == KIND_FG || kind4 == KIND_G) && int'(level4) > FLOP_TOP;
-  assign stores_partial4 = valid4 && (kind4 == KIND_FG || kind4 == KIND_G || kind4 == KIND_G0) && level4 < 4'd8;
+  assign to_ram4 = valid4 && (kind4 == KIND_F || kind4 == KIND_FG || kind4 == KIND_G || (RAM_PARTIALS && kind4 == KIND_G0))
+                && int'(level4) > FLOP_TOP;
+  assign stores_partial4 = valid4 && (kind4 == KIND_FG || kind4 == KIND_G || kind4 == KIND_G0);
 
   for (genvar l = 0; l < 8; l++) begin : g_store
     always_ff @(posedge clk) begin
@@ -403,8 +426,11 @@ module polar_node_engine #(
               if (level < FLOP_TOP && i < (1 << level)) begin
                 level_llr[l][6*((1 << level) - 2 + i) +: 6] <= result[l][i];
               end
-              if (level == FLOP_TOP) begin
-                level_llr[l][6*((1 << level) - 2 + P*chunk4[0] + i) +: 6] <= result[l][i];
+              if (level == FLOP_TOP && !chunk4[0]) begin
+                level_llr[l][6*((1 << level) - 2 + i) +: 6] <= result[l][i];
+              end
+              if (level == FLOP_TOP && chunk4[0]) begin
+                level_llr[l][6*((1 << level) - 2 + P + i) +: 6] <= result[l][i];
               end
             end
           end
@@ -412,7 +438,7 @@ module polar_node_engine #(
       end
     end
 
-    for (genvar m = 1; m < 8; m++) begin : g_partial
+    for (genvar m = 1; m <= PARTIAL_TOP; m++) begin : g_partial
       localparam int CHUNKS = (m < LOG_P) ? 1 : (1 << (m - LOG_P));
       localparam int WIDTH = (m < LOG_P) ? (1 << m) : P;
 
@@ -440,7 +466,18 @@ module polar_node_engine #(
     end else if (to_ram4) begin
       for (int l = 0; l < 8; l++) begin
         for (int i = 0; i < P; i++) begin
-          write_row[SLOT_BITS*l + 6*P*upper4 + 6*i +: 6] <= result[l][i];
+          if (upper4) begin
+            write_row[SLOT_BITS*l + 6*P + 6*i +: 6] <= result[l][i];
+          end else begin
+            write_row[SLOT_BITS*l + 6*i +: 6] <= result[l][i];
+          end
+        end
+        if (RAM_PARTIALS) begin
+          if (upper4) begin
+            write_row[SLOT_BITS*l + OPERAND_BITS + P +: P] <= (kind4 == KIND_F) ? '0 : beta4[l];
+          end else begin
+            write_row[SLOT_BITS*l + OPERAND_BITS +: P] <= (kind4 == KIND_F) ? '0 : beta4[l];
+          end
         end
       end
     end
@@ -474,7 +511,7 @@ module polar_node_engine #(
   end
 
   // M4, M5: PENALTY OF SKIPPED NODES
-  logic [5:0] penalty_source [8][P];
+  logic [4:0] penalty_source [8][P];
   logic       penalty_pending;
 
   always_ff @(posedge clk) begin
@@ -487,11 +524,11 @@ module polar_node_engine #(
       end
     end else begin
       penalty_pending <= valid4 && (kind4 == KIND_FG || kind4 == KIND_G0);
-      if (valid4 && (kind4 == KIND_FG || kind4 == KIND_G0)) begin
-        for (int l = 0; l < 8; l++) begin
-          for (int i = 0; i < P; i++) begin
-            penalty_source[l][i] <= !lanes_valid[i] ? 6'd0 : ((kind4 == KIND_FG) ? pe_f[l][i] : pe_g[l][i]);
-          end
+      for (int l = 0; l < 8; l++) begin
+        for (int i = 0; i < P; i++) begin
+          logic [5:0] value;
+          value = (kind4 == KIND_FG) ? pe_f[l][i] : pe_g[l][i];
+          penalty_source[l][i] <= (lanes_valid[i] && value[5]) ? value[4:0] : 5'd0;
         end
       end
     end
@@ -507,9 +544,7 @@ module polar_node_engine #(
         logic [PENALTY_BITS-1:0] total;
         total = '0;
         for (int i = 0; i < P; i++) begin
-          if (penalty_source[l][i][5]) begin
-            total = total + PENALTY_BITS'(penalty_source[l][i][4:0]);
-          end
+          total = total + PENALTY_BITS'(penalty_source[l][i]);
         end
         penalty[PENALTY_BITS*l +: PENALTY_BITS] <= total;
       end

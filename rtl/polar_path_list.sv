@@ -53,6 +53,8 @@ module polar_path_list #(
     crc_of_ones = state;
   endfunction
 
+  // Each path's register starts as if the 24 leading ones had been fed. The last 16 parity bits are fed
+  // with the RNTI removed, so a path passes when its register ends at zero.
   localparam logic [23:0] CRC_START = crc_of_ones();
 
   function automatic logic [4:0] negative_part(input logic [5:0] llr);
@@ -101,32 +103,35 @@ module polar_path_list #(
   end
 
   // A: CANDIDATE METRICS
-  logic [191:0] candidate_metric;
-  logic [15:0]  candidate_usable;
-  logic [11:0]  updated_metric [8];
+  logic [95:0] path_base;          // metric with the hard decision
+  logic [95:0] path_flipped;       // metric with the other decision
+  logic [7:0]  path_hard;
+  logic [7:0]  path_usable;
+  logic [11:0] updated_metric [8];
 
   for (genvar l = 0; l < 8; l++) begin : g_metric
+    logic [13:0] pending;
     logic [13:0] base;
     logic [13:0] flipped;
-    logic [11:0] flipped_metric;
-    logic        hard_one;
 
-    // A zero LLR decides u = 0 whatever its sign bit.
-    assign hard_one = leaf_llr[l][5] && leaf_llr[l][4:0] != 5'd0;
-    assign base = {2'b00, metric[l]} + (penalty_valid ? 14'(penalty[PENALTY_BITS*l +: PENALTY_BITS]) : 14'd0)
-                + ((metric_stage && leaf_frozen) ? 14'(negative_part(leaf_llr[l])) : 14'd0);
-    assign flipped = base + 14'(leaf_llr[l][4:0]);
+    // Both sums come straight from the metric so that no adder follows another.
+    assign pending = {2'b00, metric[l]} + (penalty_valid ? 14'(penalty[PENALTY_BITS*l +: PENALTY_BITS]) : 14'd0);
+    assign base = pending + ((metric_stage && leaf_frozen) ? 14'(negative_part(leaf_llr[l])) : 14'd0);
+    assign flipped = pending + 14'(leaf_llr[l][4:0]);
     assign updated_metric[l] = (base > 14'd4095) ? 12'd4095 : base[11:0];
-    assign flipped_metric = (flipped > 14'd4095) ? 12'd4095 : flipped[11:0];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        candidate_metric[24*l +: 24] <= '0;
-        candidate_usable[2*l +: 2] <= '0;
+        path_base[12*l +: 12] <= '0;
+        path_flipped[12*l +: 12] <= '0;
+        path_hard[l] <= 1'b0;
+        path_usable[l] <= 1'b0;
       end else if (metric_stage && !leaf_frozen) begin
-        candidate_metric[24*l +: 12] <= hard_one ? flipped_metric : updated_metric[l];
-        candidate_metric[24*l + 12 +: 12] <= hard_one ? updated_metric[l] : flipped_metric;
-        candidate_usable[2*l +: 2] <= {2{4'(l) < active}};
+        path_base[12*l +: 12] <= updated_metric[l];
+        path_flipped[12*l +: 12] <= (flipped > 14'd4095) ? 12'd4095 : flipped[11:0];
+        // A zero LLR decides u = 0 whatever its sign bit.
+        path_hard[l] <= leaf_llr[l][5] && leaf_llr[l][4:0] != 5'd0;
+        path_usable[l] <= 4'(l) < active;
       end
     end
   end
@@ -139,8 +144,10 @@ module polar_path_list #(
     .reset     (reset),
     .compare   (stage == COMPARE),
     .rank      (stage == RANK),
-    .metrics   (candidate_metric),
-    .usable    (candidate_usable),
+    .base      (path_base),
+    .flipped   (path_flipped),
+    .hard      (path_hard),
+    .usable    (path_usable),
     .selection (selection)
   );
 
@@ -191,7 +198,7 @@ module polar_path_list #(
         parent = chosen[3:1];
         decision = chosen[0];
         if (4'(r) < next_active) begin
-          metric[r] <= candidate_metric[12*chosen +: 12];
+          metric[r] <= (decision == path_hard[parent]) ? path_base[12*parent +: 12] : path_flipped[12*parent +: 12];
           crc[r] <= crc_step(crc[parent], decision ^ mask_bit);
           decisions[r] <= decisions[parent];
           decisions[r][chunk_position] <= decision;

@@ -32,12 +32,14 @@ module polar_sequencer #(
   localparam int P = PE_PER_PATH;
   localparam int LOG_P = (P == 4) ? 2 : ((P == 8) ? 3 : 4);
   localparam int FLOP_TOP = LOG_P + 1;
+  localparam bit RAM_PARTIALS = P <= 8;
 
   localparam logic [2:0] KIND_F = 3'd0;
   localparam logic [2:0] KIND_FG = 3'd1;
   localparam logic [2:0] KIND_G = 3'd2;
   localparam logic [2:0] KIND_G0 = 3'd3;
   localparam logic [2:0] KIND_PAIR = 3'd4;
+  localparam logic [2:0] KIND_FETCH = 3'd5;
   localparam logic [1:0] SOURCE_CHANNEL = 2'd0;
   localparam logic [1:0] SOURCE_RAM = 2'd1;
   localparam logic [1:0] SOURCE_FLOPS = 2'd2;
@@ -73,6 +75,7 @@ module polar_sequencer #(
   logic        leaf1_frozen;
   logic [3:0]  release_count;
   logic [3:0]  write_history;
+  logic [3:0]  fetch_level;
 
   // INFORMATION POSITIONS
   logic [62:0] list_buffer [2];
@@ -93,8 +96,11 @@ module polar_sequencer #(
   assign second_valid = {1'b0, consumed} + 9'd1 < {1'b0, information_size};
 
   // NEXT OP WHEN A NODE'S LLRS ARE READY
+  // Every information position before the walk's position is used, so the next one lies inside an
+  // aligned node exactly when it agrees with the node's start above the node's size.
   logic [3:0] arrive_level;
   logic [9:0] arrive_position;
+  logic [9:0] left_span;          // bits at or above the left child's size
   logic [2:0] enter_kind;
   logic [3:0] enter_level;
   logic [9:0] enter_position;
@@ -102,21 +108,22 @@ module polar_sequencer #(
   logic       enter_frozen1;
 
   always_comb begin
-    logic [9:0] half;
     arrive_level = (phase == ENTER) ? code_log : level;
     arrive_position = (phase == ENTER) ? 10'd0 : position;
-    half = 10'd1 << (arrive_level - 4'd1);
+    for (int j = 0; j < 10; j++) begin
+      left_span[j] = j + 1 >= int'(arrive_level);
+    end
     enter_frozen0 = !(next_valid && {1'b0, next_info} == arrive_position);
-    enter_frozen1 = !((next_valid && {1'b0, next_info} == arrive_position + 10'd1)
-                   || (!enter_frozen0 && second_valid && {1'b0, second_info} == arrive_position + 10'd1));
+    enter_frozen1 = !((next_valid && {1'b0, next_info} == (arrive_position | 10'd1))
+                   || (!enter_frozen0 && second_valid && {1'b0, second_info} == (arrive_position | 10'd1)));
     if (arrive_level == 4'd1) begin
       enter_kind = KIND_PAIR;
       enter_level = 4'd0;
       enter_position = arrive_position;
-    end else if (!(next_valid && {1'b0, next_info} < arrive_position + half)) begin
+    end else if (!(next_valid && ((({1'b0, next_info} ^ arrive_position) & left_span) == 10'd0))) begin
       enter_kind = KIND_FG;
       enter_level = arrive_level - 4'd1;
-      enter_position = arrive_position + half;
+      enter_position = arrive_position | (left_span & ~(left_span << 1));
     end else begin
       enter_kind = KIND_F;
       enter_level = arrive_level - 4'd1;
@@ -132,19 +139,34 @@ module polar_sequencer #(
 
   always_comb begin
     logic [3:0] from;
-    logic [9:0] span;
+    logic [8:0] open_level;       // levels whose node holds the walk as a left child
+    logic [9:0] below;            // bits up to the chosen level
+    logic [9:0] chosen;
+    logic       none_yet;
     from = (kind == KIND_PAIR) ? 4'd1 : level + 4'd1;
-    climb_found = 1'b0;
+    for (int t = 0; t < 9; t++) begin
+      open_level[t] = t >= int'(from) && t < int'(code_log) && !position[t];
+    end
+    none_yet = 1'b1;
+    for (int t = 0; t < 10; t++) begin
+      below[t] = none_yet;
+      if (t < 9 && open_level[t]) begin
+        none_yet = 1'b0;
+      end
+    end
+    chosen = '0;
+    for (int t = 0; t < 9; t++) begin
+      chosen[t] = open_level[t] && below[t];
+    end
+    climb_found = open_level != 9'd0;
     climb_level = '0;
-    for (int t = 8; t >= 1; t--) begin
-      if (t >= int'(from) && t < int'(code_log) && !position[t]) begin
-        climb_found = 1'b1;
+    for (int t = 1; t < 9; t++) begin
+      if (chosen[t]) begin
         climb_level = 4'(t);
       end
     end
-    span = 10'd1 << climb_level;
-    climb_position = ((position >> (climb_level + 4'd1)) << (climb_level + 4'd1)) | span;
-    climb_skipped = !(next_valid && {1'b0, next_info} < climb_position + span);
+    climb_position = (position & ~below) | chosen;
+    climb_skipped = !(next_valid && ((({1'b0, next_info} ^ climb_position) & ~below) == 10'd0));
   end
 
   // STEP OF THE CURRENT OP
@@ -156,12 +178,21 @@ module polar_sequencer #(
   logic       last_step;
   logic       port_free;
   logic [1:0] consume;
+  logic [3:0] first_fetch;
+  logic       fetching;
+  logic [5:0] fetch_row;
 
   assign steps = (int'(level) >= LOG_P) ? 7'(1 << (level - 4'(LOG_P))) : 7'd1;
   assign upper = steps > 7'd1 && step[0];
   assign chunk = (steps > 7'd1) ? ((step >> 1) + (step[0] ? 6'(steps >> 1) : 6'd0)) : 6'd0;
   assign last_step = {1'b0, step} == steps - 7'd1;
-  assign to_ram = (kind == KIND_F || kind == KIND_FG || kind == KIND_G) && int'(level) > FLOP_TOP;
+  assign to_ram = (kind == KIND_F || kind == KIND_FG || kind == KIND_G || (RAM_PARTIALS && kind == KIND_G0 && level < 4'd8))
+               && int'(level) > FLOP_TOP;
+
+  // Before each pair of g steps, the rows holding B_m of the spine levels in the macros are read.
+  assign first_fetch = (int'(bottom) > FLOP_TOP) ? bottom : 4'(FLOP_TOP + 1);
+  assign fetching = RAM_PARTIALS && (kind == KIND_G || kind == KIND_G0) && !step[0] && fetch_level < level;
+  assign fetch_row = row_base(fetch_level) + ((step >> 1) & 6'((1 << (fetch_level - 4'(LOG_P) - 4'd1)) - 1));
 
   always_comb begin
     if (kind == KIND_PAIR) begin
@@ -178,7 +209,7 @@ module polar_sequencer #(
   // A read may not meet the write of a step issued four cycles earlier, and an f op waits for its parent rows.
   always_comb begin
     port_free = 1'b1;
-    if (source == SOURCE_RAM && write_history[3]) begin
+    if ((source == SOURCE_RAM || fetching) && write_history[3]) begin
       port_free = 1'b0;
     end
     if (source == SOURCE_RAM && step == 6'd0 && (kind == KIND_F || kind == KIND_FG) && write_history != 4'd0) begin
@@ -187,13 +218,13 @@ module polar_sequencer #(
   end
 
   assign issue_valid = phase == RUN && release_count == 4'd0 && port_free;
-  assign issue_kind = kind;
-  assign issue_level = level;
+  assign issue_kind = fetching ? KIND_FETCH : kind;
+  assign issue_level = fetching ? fetch_level : level;
   assign issue_chunk = chunk;
-  assign issue_source = source;
-  assign issue_read_row = row_base(level + 4'd1) + chunk;
+  assign issue_source = fetching ? SOURCE_RAM : source;
+  assign issue_read_row = fetching ? fetch_row : row_base(level + 4'd1) + chunk;
   assign issue_upper = upper;
-  assign issue_write = to_ram && upper;
+  assign issue_write = !fetching && to_ram && upper;
   assign issue_write_row = row_base(level) + (step >> 1);
   assign issue_bottom = bottom;
   assign issue_channel_word = 4'((int'(chunk) * P) >> 4);
@@ -212,6 +243,7 @@ module polar_sequencer #(
       leaf1_frozen <= 1'b0;
       release_count <= '0;
       write_history <= '0;
+      fetch_level <= '0;
       first_frozen <= 1'b0;
       second_frozen <= 1'b0;
     end else begin
@@ -241,7 +273,12 @@ module polar_sequencer #(
           step <= '0;
         end
         RUN: begin
-          if (issue_valid) begin
+          if (issue_valid && fetching) begin
+            fetch_level <= fetch_level + 4'd1;
+          end else if (issue_valid) begin
+            if (step[0]) begin
+              fetch_level <= first_fetch;
+            end
             if (!last_step) begin
               step <= step + 6'd1;
             end else if (kind == KIND_PAIR) begin
@@ -249,6 +286,8 @@ module polar_sequencer #(
               bottom <= '0;
               first_frozen <= leaf0_frozen;
               second_frozen <= leaf1_frozen;
+              // The next op is a g op whose M3 must follow the last survivor copy: 10 cycles after a pair
+              // of two information leaves, 6 when only the first is one, 7 when only the second is.
               if (!leaf0_frozen && !leaf1_frozen) begin
                 release_count <= 4'd9;
               end else if (!leaf0_frozen) begin
@@ -278,6 +317,7 @@ module polar_sequencer #(
             level <= climb_level;
             position <= climb_position;
             step <= '0;
+            fetch_level <= first_fetch;
           end
         end
         default: begin

@@ -4,13 +4,21 @@ module polar_survivor_sort (
   input  logic         reset,
   input  logic         compare,            // candidates valid this cycle
   input  logic         rank,               // comparisons valid this cycle
-  input  logic [191:0] metrics,            // candidate i in [12i +: 12]
-  input  logic [15:0]  usable,
-  output logic [31:0]  selection           // candidate taken by slot r in [4r +: 4]
+  input  logic [95:0]  base,               // metric of path l keeping its hard decision, [12l +: 12]
+  input  logic [95:0]  flipped,            // saturated metric with the other decision
+  input  logic [7:0]   hard,               // hard decision of path l
+  input  logic [7:0]   usable,
+  output logic [31:0]  selection           // candidate 2l + u taken by slot r, [4r +: 4]
 );
 
   // COMPARISONS
-  logic [15:0] ahead [16];                // ahead[i][j], i < j: candidate i ranks ahead of j
+  logic [11:0] candidate [16];
+  logic [15:0] ahead [16];                 // ahead[i][j], i < j: candidate i ranks before j
+
+  for (genvar l = 0; l < 8; l++) begin : g_candidate
+    assign candidate[2*l] = hard[l] ? flipped[12*l +: 12] : base[12*l +: 12];
+    assign candidate[2*l + 1] = hard[l] ? base[12*l +: 12] : flipped[12*l +: 12];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -21,7 +29,7 @@ module polar_survivor_sort (
       for (int i = 0; i < 16; i++) begin
         for (int j = 0; j < 16; j++) begin
           if (i < j) begin
-            ahead[i][j] <= usable[i] && (!usable[j] || metrics[12*i +: 12] <= metrics[12*j +: 12]);
+            ahead[i][j] <= usable[i/2] && (!usable[j/2] || candidate[i] <= candidate[j]);
           end else begin
             ahead[i][j] <= 1'b0;
           end
