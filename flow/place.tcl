@@ -1,0 +1,67 @@
+source flow/common.tcl
+
+open_design $build_dir/floorplan.odb SS
+set_layer_parasitics
+read_flow_constraints
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use $repair_dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set quick [expr {[setting_from_env PLACE_QUICK 0] != 0}]
+file delete $build_dir/reports/place.txt
+
+# GLOBAL PLACEMENT
+set placement_options [list -density $place_density -skip_io]
+if {$timing_driven_placement} { lappend placement_options -timing_driven }
+global_placement {*}$placement_options
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+report_slack place.txt "global placement and scan chains"
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# A quick run for CI stops at a legal placement without repair.
+buffer_ports -inputs -outputs -buffer_cell [primary_cell BUFx2]
+if {!$quick} {
+    repair_design
+}
+detailed_placement
+estimate_parasitics -placement
+report_slack place.txt "port buffers, repair_design and legalisation"
+
+# TIMING REPAIR
+if {!$quick} {
+    repair_timing -setup -setup_margin $setup_margin_ps -max_passes $place_repair_passes
+    recover_slvt $slvt_recovery_margin_ps
+    detailed_placement
+    optimize_mirroring
+    estimate_parasitics -placement
+    report_slack place.txt "repair_timing and detailed placement"
+}
+
+# REPORTS
+global_connect
+check_placement -verbose
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hold.txt
+tee -file $build_dir/reports/place_design.txt -quiet { report_design_area }
+report_flavours place_flavours.txt
+lassign [clock_slack core_clk max] core_wns core_tns
+set out [open $build_dir/reports/place.txt a]
+puts $out [format "core_clk wns %.1f ps against a target of %.1f ps: %s" $core_wns $wns_target_ps \
+    [expr {$core_wns >= $wns_target_ps ? "met" : "missed"}]]
+close $out
+
+# CONSTRAINT HEALTH
+tee -variable unconstrained -quiet { check_setup -unconstrained_endpoints -verbose }
+set unconstrained_count [regexp -all -line {^\s+\S} $unconstrained]
+if {$unconstrained_count} {
+    puts $unconstrained
+    error "$unconstrained_count endpoints are unconstrained"
+}
+
+write_checkpoint placed
+write_def $build_dir/placed.def

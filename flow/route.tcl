@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+open_design $build_dir/cts.odb $corners
+set_layer_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+file delete $build_dir/reports/route.txt
+
+# GLOBAL ROUTE
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_slack route.txt "global route"
+
+# ANTENNAS
+# ASAP7 has no antenna rules, so the check is expected to find nothing.
+check_antennas -report_file $build_dir/reports/antenna.txt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $router_iterations -verbose 1
+global_connect
+
+write_checkpoint routed
