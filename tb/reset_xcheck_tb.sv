@@ -38,6 +38,9 @@ module reset_xcheck_tb;
   integer       cycle;
   integer       errors = 0;
   integer       reset_cycles;
+  integer       run_cycles;
+  logic         control_unknown;
+  logic         data_unknown;
 
   gossamer_lbt dut (.*);
 
@@ -46,22 +49,31 @@ module reset_xcheck_tb;
 
   // CONTROL OUTPUTS
   task automatic check_outputs(input string phase);
-    if ($isunknown({re_ready, mask_outcome_valid, mask_valid, dci_valid, ahb_hreadyout, ahb_hresp})) begin
+    // One call per signal: Icarus reports a concatenation of known wires as unknown.
+    control_unknown = $isunknown(re_ready) || $isunknown(mask_outcome_valid) || $isunknown(mask_valid)
+                   || $isunknown(dci_valid) || $isunknown(ahb_hreadyout) || $isunknown(ahb_hresp);
+    data_unknown = $isunknown(mask_outcome) || $isunknown(mask_from_dci) || $isunknown(mask_rb)
+                || $isunknown(dci_candidate) || $isunknown(dci_payload) || $isunknown(ahb_hrdata) || $isunknown(scan_out);
+    if (control_unknown) begin
       errors = errors + 1;
       if (errors < 10) begin
         $display("xcheck: unknown control output %s at %0t: re_ready=%b mask_outcome_valid=%b mask_valid=%b dci_valid=%b hreadyout=%b hresp=%b",
                  phase, $time, re_ready, mask_outcome_valid, mask_valid, dci_valid, ahb_hreadyout, ahb_hresp);
       end
     end
-    if ($isunknown({mask_outcome, mask_from_dci, mask_rb, dci_candidate, dci_payload, ahb_hrdata, scan_out})) begin
+    if (data_unknown) begin
       errors = errors + 1;
       if (errors < 10) begin
-        $display("xcheck: unknown data output %s at %0t", phase, $time);
+        $display("xcheck: unknown data output %s at %0t: outcome=%b from_dci=%b candidate=%b hrdata=%h scan_out=%b", phase, $time,
+                 mask_outcome, mask_from_dci, dci_candidate, ahb_hrdata, scan_out);
       end
     end
   endtask
 
   initial begin
+    if (!$value$plusargs("run_cycles=%d", run_cycles)) begin
+      run_cycles = 2000;
+    end
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 8;
     end
@@ -79,13 +91,13 @@ module reset_xcheck_tb;
       fab_rst_n = 1'b1;
     end
 
-    for (cycle = 0; cycle < 2000; cycle = cycle + 1) begin
+    for (cycle = 0; cycle < run_cycles; cycle = cycle + 1) begin
       @(negedge core_clk);
       check_outputs("after reset");
     end
 
     if (errors == 0) begin
-      $display("xcheck: PASS, no unknown output in 2000 cycles after reset");
+      $display("xcheck: PASS, no unknown output in %0d cycles after reset", run_cycles);
     end else begin
       $display("xcheck: FAIL, %0d unknown samples", errors);
     end
