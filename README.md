@@ -22,21 +22,39 @@ clock tree, routing, GDS and the full `signoff run` have not been done.
 | target | requirement | measured | source |
 |---|---|---|---|
 | outcome latency | at most 12 cycles | 9 cycles | bench `test=workload`, FIGURE outcome_latency_cycles |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | FIGURE_DECODE cycles | bench `test=worst_decode` and `test=workload` |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload` |
 | bench on the RTL | every run passes | 12 of 12 runs | `signoff run --only bench` |
-| RTL coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | MUTANT_FIGURE | `signoff run --only mutants` |
-| placed cells | about 50,000 | PLACED_CELLS | trial placement |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | PLACED_WNS | trial placement |
-| utilization at start | 54% | 54.0% | floorplan report |
-| SLVT share | at most 25% of cells | SLVT_SHARE | `make check-slvt` on the placed database |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 control | 19 of 30 (missed), 15 of 20 control | `signoff run --only mutants` |
+| placed cells | about 50,000 | 161,056 (missed) | trial-1 |
+| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -648.8 ps (missed) | trial-1 |
+| utilization at start | 54% | 54.0% | trial-1 floorplan report |
+| SLVT share | at most 25% of cells | 15.5% | `make check-slvt` on the placed database |
 | register fanout | at most 24 sinks after routing | 24 after cloning (placement only) | `make check-fanout` on the cloned database |
-| stage balance, re_last to outcome | within 20% of the period after routing | STAGE_SPREAD | `make check-stage-balance` (placed, not routed) |
+| stage balance, re_last to outcome | within 20% of the period after routing | 637.6 ps spread against 180.8 ps, placed (missed) | `make check-stage-balance` (placed, not routed) |
 | clock tree, routing, IR drop, DRC, LVS | sign-off clean | not run | |
 
-Figures come from commit FIGURE_COMMIT and the runs listed in runs/README.rst.
+The bench, coverage and mutant figures come from `signoff run --only
+bench,coverage,mutants` on the RTL of commit 39a3ece. The placement figures come
+from trial-1 (runs/README.rst), a working tree between commits whose decoder RTL
+was still changing; they give the size and the kind of path, and a placement of
+a committed state is the next run. The four-state reset check passed 2,000
+cycles after reset on the netlist of a 16:05 synthesis, and the scan-shift check
+passed through all eight chains of trial-1 after cloning.
 
-What is open is listed, with its figure, in signoff/pending and tb/pending.
+Closed: the specification, interface notes and review table; the bit-exact
+model and its vectors; the full RTL at `PE_PER_PATH` = 8; the testbench, whose
+twelve runs pass; coverage; the constraints for both modes; the flow to
+placement with the designed floorplan, pins, power grid and eight scan chains;
+the own checks for scan shift, SLVT share, stage balance, fanout with the clone
+list, utilization, floorplan and four-state reset.
+
+Open, each with its figure in signoff/pending: placed slack far from the
+-45 ps target, cell count about three times the plan, `PE_PER_PATH` not yet
+chosen from placed counts, mutants below the bar, stage balance, and every
+step from the clock tree on (tree, routing, GDS, the whole `signoff run`). The
+polar code's reliability order and the missing CRC interleaver are open items of
+the specification. RTL freeze has not been declared.
 
 ## Layout of the repository
 
