@@ -601,3 +601,7 @@ Open items
   project's reference model, so the block decodes codewords made by that
   model. Decoding DCI from a real gNB needs the standard's table and CRC
   interleaver pattern in the ROMs.
+- With 6-bit decoder LLRs, channel LLRs that often saturate at 31 can make the
+  list lose the right path where a single path would keep it (17 of 60
+  worst-case codewords at one noisy setting in the decoder's unit tests).
+  ``LLR_SHIFT`` should keep channel LLRs well below 31.

@@ -22,8 +22,21 @@ SLVT share                           15.5%
 
 The four DMRS lanes alone take about 28,800 cells (accumulators, bundle sums
 and the pipelined multiplies of each lane), the demapper about 8,700, and the
-decoder most of the rest. ``PE_PER_PATH`` stayed at 8; a count at 4 and 16 has
-not been made on the full design, so the choice that the plan asks for is open.
+decoder most of the rest. ``PE_PER_PATH`` stayed at 8. Synthesized alone,
+the decoder gives:
+
+====  ===========  ======  ==================================
+P     cells        flops   worst-case cycles (N = 512, K = 152)
+====  ===========  ======  ==================================
+4     42,011       4,874   2,155
+8     60,011       7,310   1,476
+16    90,613 (1)   --      1,176
+====  ===========  ======  ==================================
+
+(1) generic gates: the mapped run ran out of memory in Yosys's share pass.
+
+At 4 the decoder misses the 1,750-cycle goal, so 8 is the smallest value that
+meets it. Placed counts at each value have not been made.
 
 Slack
 -----
