@@ -122,6 +122,10 @@ def schedule(info, N, P=8):
     return counts
 
 
+def decode_cycles(K, E, N, P=8):
+    return schedule(information_set(K, E, N), N, P)["total"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--k", type=int, default=152)

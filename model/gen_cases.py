@@ -6,6 +6,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import decoder_schedule
 import gossamer_model as gm
 from gossamer_model import Candidate, Config, SubbandChannel
 
@@ -220,6 +221,9 @@ def prepare(occasion):
         candidate = occasion.config.candidates[decoded["candidate"]]
         params = gm.code_params(occasion.config.dci_size, candidate.al_code)
         decoded["frozen"] = gm.frozen_set(params["K"], params["E"], params["N"])
+        decoded["cycles"] = decoder_schedule.decode_cycles(params["K"], params["E"], params["N"])
+    if result["decoded"]:
+        result["result"] |= result["decoded"][-1]["cycles"] << 16
     check(occasion, result, sent)
     return beats, result
 
@@ -321,9 +325,35 @@ def worst_occasions():
     return clean, noisy
 
 
+# Seeds picked so that the outcome changes when the channel LLRs move by one step
+MARGINAL = [
+    (60, 2, 9500.0, 1014, 0),
+    (60, 2, 9500.0, 1013, 0),
+    (128, 3, 9000.0, 1000, None),
+    (40, 1, 11000.0, 1004, 0),
+    (40, 1, 9000.0, 1005, None),
+    (128, 3, 8500.0, 1028, 0),
+    (128, 3, 8500.0, 1024, None),
+    (60, 2, 9500.0, 1021, 0),
+    (60, 2, 9500.0, 1022, 0),
+]
+
+
+def marginal_occasions():
+    occasions = []
+    for size, al_code, sigma, seed, wanted in MARGINAL:
+        config = base_config(slot=seed % 20, dci_size=size, avail_pos=0, re_shift=7, llr_shift=14, alpha=60,
+                             candidates=[Candidate(3, 0, al_code)])
+        params = gm.code_params(size, al_code)
+        title = "near the threshold, N %d K %d E %d in subband 3" % (params["N"], params["K"], params["E"])
+        occasions.append(Occasion(title, config, flat(level=9000.0, sigma=sigma), [Send(3, 0, al_code)],
+                                  seed=seed, expect={"candidate": wanted, "decoded": 1}))
+    return occasions
+
+
 def case_worst_decode():
-    vector = VectorFile("worst_decode", "the longest codeword, clean and at moderate SNR")
-    sequential(vector, list(worst_occasions()))
+    vector = VectorFile("worst_decode", "the longest codeword, clean, at moderate SNR and near the threshold")
+    sequential(vector, list(worst_occasions()) + marginal_occasions())
     return vector
 
 

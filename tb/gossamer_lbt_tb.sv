@@ -1237,7 +1237,6 @@ module gossamer_lbt_tb;
   task automatic vec_exec(input int first, input int last);
     vec_line_t   line;
     string       where;
-    logic [31:0] care;
     int          queued_line;
     queued_line = -1;
     for (int i = first; i <= last && !vec_abort; i++) begin
@@ -1260,9 +1259,8 @@ module gossamer_lbt_tb;
           end
         end
         "R": begin
-          care = (line.address == ADDR_RESULT) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
           if (!(skip_config_reads && line.address < ADDR_RESULT)) begin
-            read_checked(line.address, line.data, care, where);
+            read_checked(line.address, line.data, 32'hFFFF_FFFF, where);
           end
         end
         "P": poll_result(where);
@@ -1387,10 +1385,9 @@ module gossamer_lbt_tb;
     end
   endtask
 
-  // Compares the registers with the reads that follow an occasion's poll; bits 31:16 of RESULT excluded
+  // Compares the registers with the reads that follow an occasion's poll
   function automatic bit matches_occasion(int occasion, logic [31:0] values[13], output string difference);
-    int          after;
-    logic [31:0] care;
+    int after;
     after = occasion_symbol[occasion];
     difference = "";
     for (int i = after; i <= occasion_last[occasion]; i++) begin
@@ -1399,8 +1396,7 @@ module gossamer_lbt_tb;
       end
       for (int r = 0; r < 13; r++) begin
         if (result_address(r) == vec_lines[i].address) begin
-          care = (r == 0) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-          if ((values[r] & care) != (vec_lines[i].data & care)) begin
+          if (values[r] != vec_lines[i].data) begin
             difference = $sformatf("%s: %h expected %h, seen %h", vec_where(i), vec_lines[i].address,
                                    vec_lines[i].data, values[r]);
             return 1'b0;
@@ -2147,6 +2143,35 @@ module gossamer_lbt_tb;
 
     // then normal operation
     run_file("basic.vec");
+
+    // scan mode: core_rst_n drives the core reset and the clock gates are open
+    where = "powerup test_mode";
+    test_mode = 1'b1;
+    load_lines("basic.vec", first, last);
+    vec_split(first, last);
+    run_lines(occasion_first[0], occasion_last[0]);
+    idle_core(20);
+    check_no_events(where);
+
+    #(core_period_ns * 0.4);
+    core_rst_n = 1'b0;
+    core_rst_changed_at = core_cycle;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (re_ready) begin
+        fail($sformatf("%s: re_ready high with the core in reset", where));
+        break;
+      end
+    end
+    check_no_events({where, " core in reset"});
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    core_rst_changed_at = core_cycle;
+    idle_core(20);
+    run_lines(occasion_first[1], occasion_last[1]);
+    idle_core(20);
+    check_no_events(where);
+    test_mode = 1'b0;
   endtask
 
   task automatic test_stalls();

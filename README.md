@@ -23,9 +23,9 @@ clock tree, routing, GDS and the full `signoff run` have not been done.
 |---|---|---|---|
 | outcome latency | at most 12 cycles | 9 cycles | bench `test=workload`, FIGURE outcome_latency_cycles |
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload` |
-| bench on the RTL | every run passes | 12 of 12 runs | `signoff run --only bench` |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 19 of 30 (missed), 15 of 20 control | `signoff run --only mutants` |
+| bench on the RTL | every run passes | 11 of 12 runs (worst_decode: three near-threshold codewords differ from the model) | `signoff run --only bench` |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 control | 24 of 30 (missed), 15 of 20 control, with the three failing codewords left out; not judged while they fail | `signoff run --only mutants` |
 | placed cells | about 50,000 | 161,056 (missed) | trial-1 |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -648.8 ps (missed) | trial-1 |
 | utilization at start | 54% | 54.0% | trial-1 floorplan report |
@@ -34,8 +34,10 @@ clock tree, routing, GDS and the full `signoff run` have not been done.
 | stage balance, re_last to outcome | within 20% of the period after routing | 637.6 ps spread against 180.8 ps, placed (missed) | `make check-stage-balance` (placed, not routed) |
 | clock tree, routing, IR drop, DRC, LVS | sign-off clean | not run | |
 
-The bench, coverage and mutant figures come from `signoff run --only
-bench,coverage,mutants` on the RTL of commit 39a3ece. The placement figures come
+The bench and coverage figures come from `signoff run --only
+lock,design,bench,coverage` on the landed commit's RTL and vectors; the
+mutant figure from a run on the same RTL with the three failing codewords left
+out of the vectors, since the mutant check judges nothing while a run fails. The placement figures come
 from trial-1 (runs/README.rst), a working tree between commits whose decoder RTL
 was still changing; they give the size and the kind of path, and a placement of
 a committed state is the next run. The four-state reset check passed 2,000
@@ -43,13 +45,14 @@ cycles after reset on the netlist of a 16:05 synthesis, and the scan-shift check
 passed through all eight chains of trial-1 after cloning.
 
 Closed: the specification, interface notes and review table; the bit-exact
-model and its vectors; the full RTL at `PE_PER_PATH` = 8; the testbench, whose
+model and its vectors; the full RTL at `PE_PER_PATH` = 8; the testbench, eleven of whose
 twelve runs pass; coverage; the constraints for both modes; the flow to
 placement with the designed floorplan, pins, power grid and eight scan chains;
 the own checks for scan shift, SLVT share, stage balance, fanout with the clone
 list, utilization, floorplan and four-state reset.
 
-Open, each with its figure in signoff/pending: placed slack far from the
+Open, each with its figure in signoff/pending: three near-threshold codewords on
+which the RTL and the model disagree, placed slack far from the
 -45 ps target, cell count about three times the plan, `PE_PER_PATH` not yet
 chosen from placed counts, mutants below the bar, stage balance, and every
 step from the clock tree on (tree, routing, GDS, the whole `signoff run`). The
