@@ -10,7 +10,7 @@ per carrier.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of the trial run (see runs/README.rst).
+The picture is the placed database of run ci-1 (commit ed4c5cd; see runs/README.rst).
 
 ## Status
 
@@ -28,10 +28,13 @@ clock tree, routing, GDS and the full `signoff run` have not been done.
 | mutants | 26 of 30, 14 of 20 control | 24 of 30 (missed), 15 of 20 control, with the three failing codewords left out; not judged while they fail | `signoff run --only mutants` |
 | placed cells | about 50,000 | 161,056 (missed) | trial-1 |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -648.8 ps (missed) | trial-1 |
-| utilization at start | 54% | 54.0% | trial-1 floorplan report |
+| utilization at start | 54% | 54.1% | ci-1 floorplan check |
 | SLVT share | at most 25% of cells | 15.5% | `make check-slvt` on the placed database |
 | register fanout | at most 24 sinks after routing | 24 after cloning (placement only) | `make check-fanout` on the cloned database |
 | stage balance, re_last to outcome | within 20% of the period after routing | 637.6 ps spread against 180.8 ps, placed (missed) | `make check-stage-balance` (placed, not routed) |
+| floorplan, pins, macro orientation, chains, layers | as planned | all pass | ci-1 floorplan check |
+| constraints and taps before routing | `signoff run --early` | PARTIAL, 4 of 4 checks pass | ci-1 |
+| CI time | aim 20 to 30 minutes | 30.5 minutes from an empty build | ci-1 |
 | clock tree, routing, IR drop, DRC, LVS | sign-off clean | not run | |
 
 The bench and coverage figures come from `signoff run --only
