@@ -3,8 +3,9 @@ BUILD_DIR ?= build/gossamer_lbt
 SIGNOFF_CONFIG ?= signoff/gossamer_lbt.toml
 THREADS ?= 8
 PLACE_QUICK ?= 0
+REPAIR_SETUP ?= 1
 
-export BUILD_DIR THREADS PLACE_QUICK
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -21,7 +22,7 @@ CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.od
 ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
 
-.PHONY: all synth floorplan place cts route gds check-floorplan check-floorplan-bad signoff-early ci-flow clean
+.PHONY: all synth floorplan place cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
 
 all: gds
 
@@ -32,10 +33,10 @@ floorplan: synth
 	@$(STAGE) floorplan $(BUILD_DIR)/floorplan.odb "$(FLOORPLAN_INPUTS)" $(OPENROAD) flow/floorplan.tcl
 
 place: floorplan
-	@STAGE_KEY="quick=$(PLACE_QUICK)" $(STAGE) place $(BUILD_DIR)/placed.odb "$(PLACE_INPUTS)" $(OPENROAD) flow/place.tcl
+	@STAGE_KEY="quick=$(PLACE_QUICK) setup=$(REPAIR_SETUP)" $(STAGE) place $(BUILD_DIR)/placed.odb "$(PLACE_INPUTS)" $(OPENROAD) flow/place.tcl
 
 cts: place
-	@$(STAGE) cts $(BUILD_DIR)/cts.odb "$(CTS_INPUTS)" $(OPENROAD) flow/cts.tcl
+	@STAGE_KEY="setup=$(REPAIR_SETUP)" $(STAGE) cts $(BUILD_DIR)/cts.odb "$(CTS_INPUTS)" $(OPENROAD) flow/cts.tcl
 
 route: cts
 	@$(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" $(OPENROAD) flow/route.tcl
@@ -62,7 +63,13 @@ check-floorplan-bad: place
 	fi
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(BUILD_DIR)/placed.odb
+
+# Everything from the RTL to GDS, then sign-off and the own checks, with one summary.
+SIGNOFF_OUT ?= build/signoff/gossamer_lbt
+
+signoff: gds
+	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/signoff_all.sh
 
 ci-flow:
 	$(MAKE) place PLACE_QUICK=1
@@ -83,7 +90,7 @@ model:
 	python3 model/gen_cases.py --check
 
 ci-function: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
 ci:
 	bash scripts/ci_jobs.sh

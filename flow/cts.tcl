@@ -77,7 +77,9 @@ estimate_parasitics -placement
 report_slack cts.txt "clock tree"
 
 # TIMING REPAIR
-repair_timing -setup -max_passes $place_repair_passes
+if {[setting_from_env REPAIR_SETUP 1] != 0} {
+    repair_timing -setup -max_passes $place_repair_passes
+}
 # The SRAM inputs want about 50 ps of hold at every corner. The kit's HB delay cells
 # fall under the *xp* bar, so they are freed for this step alone.
 unset_dont_use [get_lib_cells */HB*]

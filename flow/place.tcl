@@ -9,6 +9,7 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 set quick [expr {[setting_from_env PLACE_QUICK 0] != 0}]
+set repair_setup [expr {[setting_from_env REPAIR_SETUP 1] != 0}]
 file delete $build_dir/reports/place.txt
 
 # GLOBAL PLACEMENT
@@ -32,7 +33,7 @@ estimate_parasitics -placement
 report_slack place.txt "port buffers, repair_design and legalisation"
 
 # TIMING REPAIR
-if {!$quick} {
+if {!$quick && $repair_setup} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_passes $place_repair_passes
     recover_slvt $slvt_recovery_margin_ps
     detailed_placement

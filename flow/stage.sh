@@ -17,7 +17,8 @@ for file in $inputs; do
 done
 
 # The stamp hashes contents, not dates, so a fresh checkout alone reruns nothing.
-hash=$( { for file in $inputs; do printf '%s ' "$file"; sha256sum < "$file"; done
+# Files in the build folder are named without it, so a stage's identity does not depend on where it is built.
+hash=$( { for file in $inputs; do printf '%s ' "${file#"$BUILD_DIR"/}"; sha256sum < "$file"; done
           printf 'key %s\n' "${STAGE_KEY:-}"; } | sha256sum | cut -d' ' -f1 )
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     echo "$name: up to date"

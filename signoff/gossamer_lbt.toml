@@ -2,10 +2,13 @@ include = "signoff/gossamer_lbt.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/gossamer_lbt"
+
 [files]
-synth = "build/gossamer_lbt/synth.v"
-odb = "build/gossamer_lbt/final.odb"
-gds = "build/gossamer_lbt/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
