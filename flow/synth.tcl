@@ -17,6 +17,12 @@ set dont_use_args [concat {*}[lmap cell $synth_dont_use { list -dont_use $cell }
 read_slang --top $design_top {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design_top
 
+# KEPT REPLICAS
+# Yosys puts (* keep *) on the wire only, and opt_merge would fold replicated registers
+# back into one, so the flops driving such wires are marked too.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
 # COARSE AND FINE
 # The carry map gives Kogge-Stone adders, and no full-adder cells are extracted
 # because the kit's FAx1 and HAxp5 are slow at this clock.

@@ -330,8 +330,12 @@ module demapper (
   // pair of multipliers. |H| is at most 18 * 1024, so 16 bits of it are used.
   // Each 10x16 product is split on the RE into an unsigned lower and a signed
   // upper five bits, and the halves are added in the next stage.
+  // The zero extension goes through a variable because Verilator 5.046 sign-extends {1'b0, y} from
+  // bit 4 when it inlines the function, and the product then falls short by 32 h in simulation.
   function automatic logic signed [20:0] times_low(input logic signed [15:0] h, input logic [4:0] y);
-    return 21'(h * $signed({1'b0, y}));
+    logic signed [5:0] operand;
+    operand = {1'b0, y};
+    return 21'(h * operand);
   endfunction
 
   function automatic logic signed [20:0] times_high(input logic signed [15:0] h, input logic [4:0] y);
@@ -424,25 +428,28 @@ module demapper (
     return rounded[7:0];
   endfunction
 
+  // DESCRAMBLING
+  // The sign is applied before collection, so collection is only a lane
+  // select. sat8 is symmetric, so the negation stays in range.
   logic [7:0] llr;
+  logic [7:0] value;
   logic       flip;
 
   assign gold_advance = stage_valid[8] && stage_phase[8] && !stage_fill[8];
+  assign llr = saturate(shifted, round);
+  assign flip = stage_phase[8] ? gold_bits[1] : gold_bits[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      llr <= '0;
-      flip <= 1'b0;
+      value <= '0;
     end else begin
-      llr <= saturate(shifted, round);
-      flip <= stage_phase[8] ? gold_bits[1] : gold_bits[0];
+      value <= stage_fill[8] ? 8'd127 : (flip ? -llr : llr);
     end
   end
 
-  // DESCRAMBLING AND COLLECTION
+  // COLLECTION
   // A group is the run of items that falls into one half-word, so it is
   // merged into the SRAM with a single read-modify-write.
-  logic [7:0]   value;
   logic [3:0]   lane;
   logic [127:0] collect_data;
   logic [7:0]   collect_mask;
@@ -456,7 +463,6 @@ module demapper (
   logic [127:0] collect_next;
   logic [31:0]  select_next;
 
-  assign value = stage_fill[9] ? 8'd127 : (flip ? -llr : llr);
   assign lane = {stage_slot[9], stage_phase[9]};
   assign group_mask = collect_mask | (8'd1 << stage_slot[9]);
 

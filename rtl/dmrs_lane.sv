@@ -11,7 +11,6 @@ module dmrs_lane (
   input  logic        beat_valid,
   input  logic        beat_pilot,
   input  logic        beat_last,
-  input  logic [9:0]  beat_index,
   input  logic [9:0]  beat_i,
   input  logic [9:0]  beat_q,
   input  logic [2:0]  bundle_select,
@@ -24,6 +23,55 @@ module dmrs_lane (
   output logic [16:0] bundle_sum_i,
   output logic [16:0] bundle_sum_q
 );
+
+  // ARITHMETIC
+  // Multiplies are radix-4 Booth rows summed by rows of carry-save adders, so a
+  // product can be cut into stages anywhere before its final addition. Rows are
+  // sign-extended to 34 bits and truncated where they are registered.
+  typedef logic [33:0]     row_t;
+  typedef row_t [15:0]     rows_t;
+  typedef logic [4:0][2:0] digits_t;  // per digit: negative, one, two
+
+  function automatic digits_t booth_digits(input logic [9:0] value);
+    logic [10:0] window;
+    digits_t     digits;
+    window = {value, 1'b0};
+    for (int j = 0; j < 5; j++) begin
+      digits[j][2] = window[2*j+2] && !(window[2*j+1] && window[2*j]);
+      digits[j][1] = window[2*j+1] ^ window[2*j];
+      digits[j][0] = (window[2*j +: 3] == 3'b011) || (window[2*j +: 3] == 3'b100);
+    end
+    return digits;
+  endfunction
+
+  // The rows of digits times a signed multiplicand, with the +1 of each
+  // negative row collected in one last row.
+  function automatic rows_t booth_rows(input digits_t digits, input row_t multiplicand);
+    rows_t result;
+    row_t  chosen;
+    result = '0;
+    for (int j = 0; j < 5; j++) begin
+      chosen = digits[j][1] ? multiplicand : (digits[j][0] ? multiplicand << 1 : '0);
+      result[j] = (digits[j][2] ? ~chosen : chosen) << (2 * j);
+      result[5][2*j] = digits[j][2];
+    end
+    return result;
+  endfunction
+
+  // One level of full adders over the first count rows, three rows at a time.
+  function automatic rows_t carry_save(input rows_t rows, input int count);
+    rows_t result;
+    result = '0;
+    for (int group = 0; group < count / 3; group++) begin
+      result[2*group] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+      result[2*group+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2])
+                          | (rows[3*group+1] & rows[3*group+2])) << 1;
+    end
+    for (int rest = 0; rest < count % 3; rest++) begin
+      result[2*(count/3)+rest] = rows[3*(count/3)+rest];
+    end
+    return result;
+  endfunction
 
   // SEED
   // Mod 2^31 keeps only the low 14 bits of the product above bit 17, so a
@@ -81,67 +129,79 @@ module dmrs_lane (
     end
   end
 
-  // DESPREADING
-  logic               pilot;
-  logic signed [11:0] wide_i;
-  logic signed [11:0] wide_q;
-  logic signed [11:0] signed_i;       // a * I
-  logic signed [11:0] signed_q;       // b * Q
-  logic signed [11:0] cross_i;        // b * I
-  logic signed [11:0] cross_q;        // a * Q
-  logic [2:0]         beat_bundle;
+  // PILOT SIGNS
+  // Pilots are at least four beats apart and the generator moves on at each
+  // one, so the signs of the next pilot, and the turn between it and the
+  // previous one, are registered well before that pilot arrives.
+  logic       pilot;
+  logic [1:0] pilot_bits;             // c(2m), c(2m+1) of the next pilot
+  logic [1:0] previous_bits;
+  logic       quarter;                // ratio is j or -j
+  logic       negate;
+  logic       turn_swap;
+  logic       turn_negate_i;
+  logic       turn_negate_q;
 
   assign pilot = beat_valid && beat_pilot;
   assign gold_advance = pilot;
-  assign wide_i = 12'($signed(beat_i));
-  assign wide_q = 12'($signed(beat_q));
-  assign signed_i = gold_bits[0] ? -wide_i : wide_i;
-  assign cross_q = gold_bits[0] ? -wide_q : wide_q;
-  assign signed_q = gold_bits[1] ? -wide_q : wide_q;
-  assign cross_i = gold_bits[1] ? -wide_i : wide_i;
 
-  always_comb begin
-    beat_bundle = 3'd0;
-    for (int j = 1; j < 8; j++) begin
-      if (beat_index >= 10'(72 * j)) begin
-        beat_bundle = 3'(j);
-      end
+  // The metric term needs y(k) turned by the symbol ratio s(k-1) conj(s(k)) / 2,
+  // which is one of 1, -1, j and -j.
+  assign quarter = (previous_bits[0] ^ pilot_bits[0]) != (previous_bits[1] ^ pilot_bits[1]);
+  assign negate = quarter ? (previous_bits[1] ^ pilot_bits[0]) : (previous_bits[0] ^ pilot_bits[0]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pilot_bits <= '0;
+      turn_swap <= 1'b0;
+      turn_negate_i <= 1'b0;
+      turn_negate_q <= 1'b0;
+    end else begin
+      pilot_bits <= gold_bits;
+      turn_swap <= quarter;
+      turn_negate_i <= quarter ? !negate : negate;
+      turn_negate_q <= negate;
     end
   end
-
-  // The metric term needs y(k-1) and y(k) turned by the symbol ratio
-  // s(k-1) conj(s(k)) / 2, which is one of 1, -1, j and -j.
-  logic        previous_a;            // c(2m) of the previous pilot
-  logic        previous_b;
-  logic        quarter;               // ratio is j or -j
-  logic        negate;
-  logic [10:0] turned_i;
-  logic [10:0] turned_q;
-
-  assign quarter = (previous_a ^ gold_bits[0]) != (previous_b ^ gold_bits[1]);
-  assign negate = quarter ? (previous_b ^ gold_bits[0]) : (previous_a ^ gold_bits[0]);
-  assign turned_i = quarter ? (negate ? wide_q[10:0] : -wide_q[10:0]) : (negate ? -wide_i[10:0] : wide_i[10:0]);
-  assign turned_q = quarter ? (negate ? -wide_i[10:0] : wide_i[10:0]) : (negate ? -wide_q[10:0] : wide_q[10:0]);
-
-  logic               despread_valid;
-  logic               despread_last;
-  logic signed [11:0] despread_i;
-  logic signed [11:0] despread_q;
-  logic [2:0]         despread_bundle;
-  logic signed [9:0]  received_i;
-  logic signed [9:0]  received_q;
-  logic signed [10:0] rotated_i;
-  logic signed [10:0] rotated_q;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      previous_a <= 1'b0;
-      previous_b <= 1'b0;
+      previous_bits <= '0;
     end else if (pilot) begin
-      previous_a <= gold_bits[0];
-      previous_b <= gold_bits[1];
+      previous_bits <= pilot_bits;
     end
   end
+
+  // DESPREADING
+  // p = conj(s) y with s = a + jb and a = 1 - 2c(2m): pI = aI + bQ, pQ = aQ - bI.
+  // A negation is an inversion here and a carry-in, one of which is left to
+  // the bundle sum.
+  logic               sign_a;
+  logic               sign_b;
+  logic signed [11:0] wide_i;
+  logic signed [11:0] wide_q;
+  logic signed [10:0] source_i;
+  logic signed [10:0] source_q;
+
+  assign sign_a = pilot_bits[0];
+  assign sign_b = pilot_bits[1];
+  assign wide_i = 12'($signed(beat_i));
+  assign wide_q = 12'($signed(beat_q));
+  assign source_i = turn_swap ? 11'($signed(beat_q)) : 11'($signed(beat_i));
+  assign source_q = turn_swap ? 11'($signed(beat_i)) : 11'($signed(beat_q));
+
+  logic               despread_valid;
+  logic               despread_last;
+  logic signed [11:0] despread_i;     // pI - cb
+  logic signed [11:0] despread_q;     // pQ - (1 - cb)
+  logic               despread_carry_i;
+  logic               despread_carry_q;
+  logic signed [9:0]  received_i;
+  logic signed [9:0]  received_q;
+  logic signed [10:0] rotated_i;      // turned y(k)
+  logic signed [10:0] rotated_q;
+  digits_t            energy_select_i; // Booth digits of y(k), for its square
+  digits_t            energy_select_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,214 +209,307 @@ module dmrs_lane (
       despread_last <= 1'b0;
       despread_i <= '0;
       despread_q <= '0;
-      despread_bundle <= '0;
+      despread_carry_i <= 1'b0;
+      despread_carry_q <= 1'b0;
       received_i <= '0;
       received_q <= '0;
       rotated_i <= '0;
       rotated_q <= '0;
+      energy_select_i <= '0;
+      energy_select_q <= '0;
     end else begin
       despread_valid <= pilot;
       despread_last <= beat_valid && beat_last;
-      despread_i <= signed_i + signed_q;
-      despread_q <= cross_q - cross_i;
-      despread_bundle <= beat_bundle;
+      despread_i <= (wide_i ^ {12{sign_a}}) + (wide_q ^ {12{sign_b}}) + 12'(sign_a);
+      despread_q <= (wide_q ^ {12{sign_a}}) + (wide_i ^ {12{!sign_b}}) + 12'(sign_a);
+      despread_carry_i <= sign_b;
+      despread_carry_q <= !sign_b;
       received_i <= beat_i;
       received_q <= beat_q;
-      rotated_i <= turned_i;
-      rotated_q <= turned_q;
+      rotated_i <= (source_i ^ {11{turn_negate_i}}) + 11'(turn_negate_i);
+      rotated_q <= (source_q ^ {11{turn_negate_q}}) + 11'(turn_negate_q);
+      energy_select_i <= booth_digits(beat_i);
+      energy_select_q <= booth_digits(beat_q);
     end
   end
 
   // BUNDLE SUMS
-  // Bundles arrive in order, so a running sum feeds the adder and is copied
-  // into the bundle's entry at every pilot.
-  logic [7:0][16:0]   sum_i;
-  logic [7:0][16:0]   sum_q;
-  logic signed [16:0] running_i;
-  logic signed [16:0] running_q;
-  logic [2:0]         running_bundle;
-  logic signed [16:0] next_i;
-  logic signed [16:0] next_q;
+  // A bundle has 18 pilots and bundles arrive in order, so a pilot count
+  // gives the bundle. The running sum is copied into the bundle's entry at
+  // every pilot.
+  logic [7:0][15:0]   sum_i;
+  logic [7:0][15:0]   sum_q;
+  logic signed [15:0] running_i;
+  logic signed [15:0] running_q;
+  logic [4:0]         bundle_pilots;  // pilots already summed in this bundle
+  logic [2:0]         bundle;
+  logic signed [15:0] next_i;
+  logic signed [15:0] next_q;
 
-  assign next_i = ((despread_bundle == running_bundle) ? running_i : 17'sd0) + 17'(despread_i);
-  assign next_q = ((despread_bundle == running_bundle) ? running_q : 17'sd0) + 17'(despread_q);
+  assign next_i = ((bundle_pilots == 5'd0) ? 16'sd0 : running_i) + 16'(despread_i) + 16'(despread_carry_i);
+  assign next_q = ((bundle_pilots == 5'd0) ? 16'sd0 : running_q) + 16'(despread_q) + 16'(despread_carry_q);
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
       running_i <= '0;
       running_q <= '0;
-      running_bundle <= '0;
+      bundle_pilots <= '0;
+      bundle <= '0;
       sum_i <= '0;
       sum_q <= '0;
     end else if (despread_valid) begin
       running_i <= next_i;
       running_q <= next_q;
-      running_bundle <= despread_bundle;
-      for (int j = 0; j < 8; j++) begin
-        if (despread_bundle == 3'(j)) begin
-          sum_i[j] <= next_i;
-          sum_q[j] <= next_q;
-        end
-      end
+      bundle_pilots <= (bundle_pilots == 5'd17) ? 5'd0 : bundle_pilots + 1'b1;
+      bundle <= (bundle_pilots == 5'd17) ? bundle + 1'b1 : bundle;
+      sum_i[bundle] <= next_i;
+      sum_q[bundle] <= next_q;
     end
   end
 
-  assign bundle_sum_i = sum_i[bundle_select];
-  assign bundle_sum_q = sum_q[bundle_select];
+  // |H| is at most 18 * 1024, so 16 bits hold it.
+  assign bundle_sum_i = 17'($signed(sum_i[bundle_select]));
+  assign bundle_sum_q = 17'($signed(sum_q[bundle_select]));
 
   // PILOT PRODUCTS
   // With p = conj(s) y the terms are exactly
   //   pI(k-1) pI(k) + pQ(k-1) pQ(k) = 2 (I(k-1) tI + Q(k-1) tQ), t the turned y(k),
   //   pI(k)^2 + pQ(k)^2 = 2 (I(k)^2 + Q(k)^2),
-  // so the products are 10 by 11 bits instead of 12 by 12. Each is split on
-  // its second operand into an unsigned lower five bits and a signed upper part.
-  function automatic logic signed [16:0] times_low(input logic signed [9:0] a, input logic [4:0] b);
-    return 17'(a * $signed({1'b0, b}));
-  endfunction
+  // and the accumulators hold half of M and E. The previous pilot's Booth
+  // digits are its own energy digits, kept from its despreading stage.
+  digits_t previous_select_i;
+  digits_t previous_select_q;
+  rows_t   metric_tree;
+  rows_t   energy_tree;
 
-  function automatic logic signed [16:0] times_high(input logic signed [9:0] a, input logic [5:0] b);
-    return 17'(a * $signed(b));
-  endfunction
-
-  logic signed [9:0]  previous_i;
-  logic signed [9:0]  previous_q;
-  logic               product_valid;
-  logic               product_last;
-  logic signed [16:0] metric_i_low;
-  logic signed [16:0] metric_i_high;
-  logic signed [16:0] metric_q_low;
-  logic signed [16:0] metric_q_high;
-  logic signed [16:0] energy_i_low;
-  logic signed [16:0] energy_i_high;
-  logic signed [16:0] energy_q_low;
-  logic signed [16:0] energy_q_high;
-
-  // The previous pilot is zero at the first pilot, so its metric term is zero.
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      previous_i <= '0;
-      previous_q <= '0;
+      previous_select_i <= '0;
+      previous_select_q <= '0;
     end else if (despread_valid) begin
-      previous_i <= received_i;
-      previous_q <= received_q;
+      previous_select_i <= energy_select_i;
+      previous_select_q <= energy_select_q;
     end
   end
+
+  always_comb begin
+    rows_t rows_i;
+    rows_t rows_q;
+    rows_t rows;
+    rows_i = booth_rows(previous_select_i, row_t'(rotated_i));
+    rows_q = booth_rows(previous_select_q, row_t'(rotated_q));
+    rows = '0;
+    for (int r = 0; r < 6; r++) begin
+      rows[r] = rows_i[r];
+      rows[6+r] = rows_q[r];
+    end
+    metric_tree = carry_save(carry_save(carry_save(rows, 12), 8), 6);
+
+    rows_i = booth_rows(energy_select_i, row_t'(received_i));
+    rows_q = booth_rows(energy_select_q, row_t'(received_q));
+    for (int r = 0; r < 6; r++) begin
+      rows[r] = rows_i[r];
+      rows[6+r] = rows_q[r];
+    end
+    energy_tree = carry_save(carry_save(carry_save(rows, 12), 8), 6);
+  end
+
+  logic              product_valid;
+  logic              product_last;
+  logic [3:0][23:0]  metric_rows;
+  logic [3:0][23:0]  energy_rows;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       product_valid <= 1'b0;
       product_last <= 1'b0;
-      metric_i_low <= '0;
-      metric_i_high <= '0;
-      metric_q_low <= '0;
-      metric_q_high <= '0;
-      energy_i_low <= '0;
-      energy_i_high <= '0;
-      energy_q_low <= '0;
-      energy_q_high <= '0;
+      metric_rows <= '0;
+      energy_rows <= '0;
     end else begin
       product_valid <= despread_valid;
       product_last <= despread_last;
-      metric_i_low <= times_low(previous_i, rotated_i[4:0]);
-      metric_i_high <= times_high(previous_i, rotated_i[10:5]);
-      metric_q_low <= times_low(previous_q, rotated_q[4:0]);
-      metric_q_high <= times_high(previous_q, rotated_q[10:5]);
-      energy_i_low <= times_low(received_i, received_i[4:0]);
-      energy_i_high <= times_high(received_i, 6'($signed(received_i[9:5])));
-      energy_q_low <= times_low(received_q, received_q[4:0]);
-      energy_q_high <= times_high(received_q, 6'($signed(received_q[9:5])));
+      for (int r = 0; r < 4; r++) begin
+        metric_rows[r] <= metric_tree[r][23:0];
+        energy_rows[r] <= energy_tree[r][23:0];
+      end
     end
   end
 
-  // PILOT TERMS
-  logic               term_valid;
-  logic               term_last;
-  logic signed [22:0] metric_term;
-  logic [21:0]        energy_term;
+  // PILOT TERMS AND ACCUMULATION
+  // The accumulators are read three cycles before they are written, which
+  // pilots four beats apart allow. A pilot whose terms leave either range is
+  // dropped with every later one, so the metric and the energy always cover
+  // the same pilots.
+  logic signed [22:0] metric_half;    // M / 2
+  logic [22:0]        energy_half;    // E / 2
+  rows_t              metric_sum;
+  rows_t              energy_sum;
+
+  always_comb begin
+    rows_t rows;
+    rows = '0;
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = row_t'($signed(metric_rows[r]));
+    end
+    rows[4] = row_t'(metric_half);
+    metric_sum = carry_save(carry_save(carry_save(rows, 5), 4), 3);
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = row_t'(energy_rows[r]);
+    end
+    rows[4] = row_t'(energy_half);
+    energy_sum = carry_save(carry_save(carry_save(rows, 5), 4), 3);
+  end
+
+  logic             sum_valid;
+  logic             sum_last;
+  logic [1:0][23:0] metric_pair;
+  logic [1:0][23:0] energy_pair;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      term_valid <= 1'b0;
-      term_last <= 1'b0;
-      metric_term <= '0;
-      energy_term <= '0;
+      sum_valid <= 1'b0;
+      sum_last <= 1'b0;
+      metric_pair <= '0;
+      energy_pair <= '0;
     end else begin
-      term_valid <= product_valid;
-      term_last <= product_last;
-      metric_term <= (((23'(metric_i_high) + 23'(metric_q_high)) <<< 5) + 23'(metric_i_low) + 23'(metric_q_low)) <<< 1;
-      energy_term <= 22'((((23'(energy_i_high) + 23'(energy_q_high)) <<< 5) + 23'(energy_i_low) + 23'(energy_q_low)) <<< 1);
+      sum_valid <= product_valid;
+      sum_last <= product_last;
+      for (int r = 0; r < 2; r++) begin
+        metric_pair[r] <= metric_sum[r][23:0];
+        energy_pair[r] <= energy_sum[r][23:0];
+      end
     end
   end
 
-  // ACCUMULATION
-  // A pilot whose terms leave either range is dropped with every later one,
-  // so the metric and the energy always cover the same pilots.
-  logic signed [24:0] metric_next;
-  logic [24:0]        energy_next;
-  logic               overflow;
-  logic               accumulate_last;
+  logic        candidate_valid;
+  logic        candidate_last;
+  logic [23:0] metric_candidate;
+  logic [23:0] energy_candidate;
 
-  assign metric_next = 25'($signed(metric)) + 25'(metric_term);
-  assign energy_next = {1'b0, energy} + {3'b000, energy_term};
-  assign overflow = (metric_next[24] != metric_next[23]) || energy_next[24];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate_last <= 1'b0;
+      metric_candidate <= '0;
+      energy_candidate <= '0;
+    end else begin
+      candidate_valid <= sum_valid;
+      candidate_last <= sum_last;
+      metric_candidate <= metric_pair[0] + metric_pair[1];
+      energy_candidate <= energy_pair[0] + energy_pair[1];
+    end
+  end
+
+  logic overflow;
+  logic accumulate_last;
+
+  assign overflow = (metric_candidate[23] != metric_candidate[22]) || energy_candidate[23];
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      metric <= '0;
-      energy <= '0;
+      metric_half <= '0;
+      energy_half <= '0;
       saturated <= 1'b0;
       accumulate_last <= 1'b0;
     end else begin
-      accumulate_last <= term_last;
-      if (term_valid && !saturated) begin
+      accumulate_last <= candidate_last;
+      if (candidate_valid && !saturated) begin
         if (overflow) begin
           saturated <= 1'b1;
         end else begin
-          metric <= metric_next[23:0];
-          energy <= energy_next[23:0];
+          metric_half <= metric_candidate[22:0];
+          energy_half <= energy_candidate[22:0];
         end
       end
     end
   end
 
+  assign metric = {metric_half, 1'b0};
+  assign energy = {energy_half, 1'b0};
+
   // THRESHOLD
-  logic [27:0] scaled_low;            // E * ALPHA[3:0]
-  logic [27:0] scaled_high;           // E * ALPHA[7:4]
-  logic [31:0] scaled_energy;
-  logic        threshold_last;
-  logic        scaled_last;
+  // 256 M > ALPHA E is 256 (M / 2) > ALPHA (E / 2). ALPHA is steady through a
+  // symbol, so its Booth digits are registered here to keep the configuration
+  // wires out of the product.
+  digits_t alpha_select;
+  rows_t   scaled_tree;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      scaled_low <= '0;
-      scaled_high <= '0;
-      scaled_energy <= '0;
+      alpha_select <= '0;
+    end else begin
+      alpha_select <= booth_digits({2'b00, cfg_alpha});
+    end
+  end
+
+  assign scaled_tree = carry_save(carry_save(carry_save(booth_rows(alpha_select, row_t'(energy_half)), 6), 4), 3);
+
+  logic        threshold_last;
+  logic        scaled_last;
+  logic [30:0] scaled_sum;            // ALPHA E / 2 in carry-save form
+  logic [30:0] scaled_carry;
+  logic [30:0] scaled_energy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       threshold_last <= 1'b0;
       scaled_last <= 1'b0;
+      scaled_sum <= '0;
+      scaled_carry <= '0;
+      scaled_energy <= '0;
     end else begin
-      scaled_low <= energy * cfg_alpha[3:0];
-      scaled_high <= energy * cfg_alpha[7:4];
-      scaled_energy <= {4'd0, scaled_low} + {scaled_high, 4'd0};
       threshold_last <= accumulate_last;
       scaled_last <= threshold_last;
+      scaled_sum <= scaled_tree[0][30:0];
+      scaled_carry <= scaled_tree[1][30:0];
+      scaled_energy <= scaled_sum + scaled_carry;
     end
   end
 
   // OUTCOME
-  logic signed [32:0] metric_scaled;
+  // 256 M/2 > ALPHA E/2 is the sign of 256 M/2 + ~(ALPHA E/2) in 33 bits. The
+  // carries of four 8-bit groups are registered here and joined at the
+  // output, where the mask port register takes the bit.
+  logic [32:0] difference_left;
+  logic [32:0] difference_right;
+  logic [3:0]  compare_carry;
+  logic [3:0]  compare_propagate;
+  logic        compare_top;
+  logic        carry_in_top;
 
-  assign metric_scaled = {metric[23], metric, 8'd0};
+  function automatic logic group_carry(input logic [7:0] left, input logic [7:0] right);
+    logic [8:0] total;
+    total = {1'b0, left} + {1'b0, right};
+    return total[8];
+  endfunction
+
+  assign difference_left = {metric_half[22], metric_half[22], metric_half, 8'd0};
+  assign difference_right = ~{2'b00, scaled_energy};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_carry <= '0;
+      compare_propagate <= '0;
+      compare_top <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        compare_carry[g] <= group_carry(difference_left[8*g +: 8], difference_right[8*g +: 8]);
+        compare_propagate[g] <= &(difference_left[8*g +: 8] ^ difference_right[8*g +: 8]);
+      end
+      compare_top <= difference_left[32] ^ difference_right[32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
       outcome_valid <= 1'b0;
-      outcome <= 1'b0;
     end else begin
       outcome_valid <= scaled_last;
-      if (scaled_last) begin
-        outcome <= metric_scaled > $signed({1'b0, scaled_energy});
-      end
     end
   end
+
+  assign carry_in_top = compare_carry[3] || (compare_propagate[3] && (compare_carry[2] || (compare_propagate[2]
+                        && (compare_carry[1] || (compare_propagate[1] && compare_carry[0])))));
+  assign outcome = !(compare_top ^ carry_in_top);
 
 endmodule

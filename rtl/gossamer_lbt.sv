@@ -83,7 +83,7 @@ module gossamer_lbt #(
   logic         beat_valid;
   logic         beat_pilot;
   logic         beat_last;
-  logic [9:0]   beat_index;
+  logic         beat_first;
   logic [39:0]  beat_i;
   logic [39:0]  beat_q;
   logic         framing_error;
@@ -266,7 +266,7 @@ module gossamer_lbt #(
     .beat_valid    (beat_valid),
     .beat_pilot    (beat_pilot),
     .beat_last     (beat_last),
-    .beat_index    (beat_index),
+    .beat_first    (beat_first),
     .beat_i        (beat_i),
     .beat_q        (beat_q),
     .framing_error (framing_error),
@@ -285,7 +285,6 @@ module gossamer_lbt #(
     .beat_valid    (beat_valid),
     .beat_pilot    (beat_pilot),
     .beat_last     (beat_last),
-    .beat_index    (beat_index),
     .beat_i        (beat_i[9:0]),
     .beat_q        (beat_q[9:0]),
     .bundle_select (bundle_select),
@@ -311,7 +310,6 @@ module gossamer_lbt #(
     .beat_valid    (beat_valid),
     .beat_pilot    (beat_pilot),
     .beat_last     (beat_last),
-    .beat_index    (beat_index),
     .beat_i        (beat_i[19:10]),
     .beat_q        (beat_q[19:10]),
     .bundle_select (bundle_select),
@@ -337,7 +335,6 @@ module gossamer_lbt #(
     .beat_valid    (beat_valid),
     .beat_pilot    (beat_pilot),
     .beat_last     (beat_last),
-    .beat_index    (beat_index),
     .beat_i        (beat_i[29:20]),
     .beat_q        (beat_q[29:20]),
     .bundle_select (bundle_select),
@@ -363,7 +360,6 @@ module gossamer_lbt #(
     .beat_valid    (beat_valid),
     .beat_pilot    (beat_pilot),
     .beat_last     (beat_last),
-    .beat_index    (beat_index),
     .beat_i        (beat_i[39:30]),
     .beat_q        (beat_q[39:30]),
     .bundle_select (bundle_select),
@@ -382,7 +378,7 @@ module gossamer_lbt #(
     .reset       (reset),
     .beat_valid  (beat_valid),
     .beat_pilot  (beat_pilot),
-    .beat_index  (beat_index),
+    .beat_first  (beat_first),
     .beat_i      (beat_i),
     .beat_q      (beat_q),
     .read_enable (re_read_enable),

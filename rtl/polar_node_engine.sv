@@ -61,6 +61,8 @@ module polar_node_engine #(
   localparam int SLOT_BITS = RAM_PARTIALS ? 14 * P : 12 * P;  // a slot's share of a row
   localparam int ROW_BITS = 8 * SLOT_BITS;
   localparam int MACRO_BITS = ROW_BITS / MACROS;
+  localparam int OFFSETS = 16 / P;                            // chunk positions in a demapper word
+  localparam int PARTIAL_CHUNKS = 1 << (PARTIAL_TOP - LOG_P);
 
   localparam logic [2:0] KIND_F = 3'd0;
   localparam logic [2:0] KIND_FG = 3'd1;
@@ -79,16 +81,32 @@ module polar_node_engine #(
     channel_llr = {value[7], (magnitude > 7'd31) ? 5'd31 : magnitude[4:0]};
   endfunction
 
-  // PIPELINE REGISTERS
+  // Level m of a slot (LLRs at offset 2^m - 2) in operand order: LLR i to a-lane i and LLR 2^(m-1) + i
+  // to b-lane i. Only the leaf pair reads level 1, and it needs its two LLRs in lanes 0 to 2.
+  function automatic logic [OPERAND_BITS-1:0] level_operand(input logic [6*FLOP_LLRS-1:0] llrs, input int level);
+    level_operand = '0;
+    for (int i = 0; i < (1 << (level - 1)) && i < P; i++) begin
+      level_operand[6*i +: 6] = llrs[6*((1 << level) - 2 + i) +: 6];
+      level_operand[6*(P + i) +: 6] = llrs[6*((1 << level) - 2 + (1 << (level - 1)) + i) +: 6];
+    end
+    if (level == 1) begin
+      for (int i = 1; i < 3; i++) begin
+        level_operand[6*i +: 6] = level_operand[0 +: 6];
+        level_operand[6*(P + i) +: 6] = level_operand[6*P +: 6];
+      end
+    end
+  endfunction
+
+  // STEP CONTROL BY STAGE
   logic       valid1, valid2, valid3, valid4;
-  logic [2:0] kind1, kind2, kind3, kind4;
+  logic [2:0] kind1, kind2, kind3;
   logic [3:0] level1, level2, level3, level4;
-  logic [5:0] chunk1, chunk2, chunk3, chunk4;
-  logic [1:0] source1, source2, source3, source4;
-  logic       upper1, upper2, upper3, upper4;
+  logic [5:0] chunk1, chunk2, chunk3;
+  logic [1:0] source1, source2, source3;
+  logic       upper1, upper2, upper3;
   logic       write1, write2, write3, write4;
   logic [5:0] write_row1, write_row2, write_row3, write_row4;
-  logic [3:0] bottom1, bottom2, bottom3;
+  logic [3:0] bottom1, bottom2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,7 +117,6 @@ module polar_node_engine #(
       kind1 <= '0;
       kind2 <= '0;
       kind3 <= '0;
-      kind4 <= '0;
       level1 <= '0;
       level2 <= '0;
       level3 <= '0;
@@ -107,15 +124,12 @@ module polar_node_engine #(
       chunk1 <= '0;
       chunk2 <= '0;
       chunk3 <= '0;
-      chunk4 <= '0;
       source1 <= '0;
       source2 <= '0;
       source3 <= '0;
-      source4 <= '0;
       upper1 <= 1'b0;
       upper2 <= 1'b0;
       upper3 <= 1'b0;
-      upper4 <= 1'b0;
       write1 <= 1'b0;
       write2 <= 1'b0;
       write3 <= 1'b0;
@@ -126,7 +140,6 @@ module polar_node_engine #(
       write_row4 <= '0;
       bottom1 <= '0;
       bottom2 <= '0;
-      bottom3 <= '0;
     end else begin
       valid1 <= issue_valid;
       valid2 <= valid1;
@@ -135,7 +148,6 @@ module polar_node_engine #(
       kind1 <= issue_kind;
       kind2 <= kind1;
       kind3 <= kind2;
-      kind4 <= kind3;
       level1 <= issue_level;
       level2 <= level1;
       level3 <= level2;
@@ -143,15 +155,12 @@ module polar_node_engine #(
       chunk1 <= issue_chunk;
       chunk2 <= chunk1;
       chunk3 <= chunk2;
-      chunk4 <= chunk3;
       source1 <= issue_source;
       source2 <= source1;
       source3 <= source2;
-      source4 <= source3;
       upper1 <= issue_upper;
       upper2 <= upper1;
       upper3 <= upper2;
-      upper4 <= upper3;
       write1 <= issue_valid && issue_write;
       write2 <= write1;
       write3 <= write2;
@@ -162,7 +171,6 @@ module polar_node_engine #(
       write_row4 <= write_row3;
       bottom1 <= issue_bottom;
       bottom2 <= bottom1;
-      bottom3 <= bottom2;
     end
   end
 
@@ -181,6 +189,78 @@ module polar_node_engine #(
       ram_address <= (valid4 && write4) ? write_row4 : issue_read_row;
       llr_read_enable <= issue_valid && issue_source == SOURCE_CHANNEL;
       llr_read_address <= {candidate, issue_channel_word};
+    end
+  end
+
+  // M3 CONTROL, DECODED IN M2
+  // Selects that fan out to whole operands are decoded a stage early and held in one register per slot or
+  // per path. The copies are kept through synthesis so that none drives more than about a hundred pins.
+  logic [8:1]        parent_level3;     // level read through the pointers
+  logic              own_read3;
+  logic [7:1]        beta_mask3;        // B_m terms of this chunk's partial sums
+  logic              spine_leaf3;
+  logic              beta_sum3;
+  logic              beta_pair3;
+  logic              forward_step;      // the step in M3 takes the PE results of the step in M4
+
+  assign forward_step = valid3 && kind3 != KIND_FETCH && kind3 != KIND_PAIR && kind3 != KIND_G0 && source3 != SOURCE_CHANNEL
+                     && int'(level3) <= FLOP_TOP && source2 == SOURCE_FLOPS
+                     && (kind2 == KIND_F || kind2 == KIND_FG || kind2 == KIND_PAIR);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parent_level3 <= '0;
+      own_read3 <= 1'b0;
+      beta_mask3 <= '0;
+      spine_leaf3 <= 1'b0;
+      beta_sum3 <= 1'b0;
+      beta_pair3 <= 1'b0;
+    end else begin
+      for (int m = 1; m <= 8; m++) begin
+        parent_level3[m] <= int'(level2) + 1 == m;
+      end
+      own_read3 <= kind2 == KIND_F || kind2 == KIND_FG || kind2 == KIND_PAIR;
+      for (int m = 1; m < 8; m++) begin
+        beta_mask3[m] <= m >= int'(bottom2) && m < int'(level2) && (m < LOG_P || !chunk2[(m >= LOG_P) ? m - LOG_P : 0]);
+      end
+      spine_leaf3 <= bottom2 == 4'd0;
+      beta_sum3 <= kind2 != KIND_FG && kind2 != KIND_PAIR;
+      beta_pair3 <= kind2 == KIND_PAIR;
+    end
+  end
+
+  // M4 CONTROL, DECODED IN M3
+  logic                       pointer_set4;
+  logic                       pair_step4;
+  logic                       penalty_step4;
+  logic [P-1:0]               penalty_f4;     // lane adds its f output to the penalty
+  logic [P-1:0]               penalty_g4;     // lane adds its g output to the penalty
+  logic [PARTIAL_TOP:1][PARTIAL_CHUNKS-1:0] partial_store4;   // B_m chunk loaded from beta
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer_set4 <= 1'b0;
+      pair_step4 <= 1'b0;
+      penalty_step4 <= 1'b0;
+      penalty_f4 <= '0;
+      penalty_g4 <= '0;
+      partial_store4 <= '0;
+    end else begin
+      pointer_set4 <= valid3 && kind3 != KIND_FETCH && kind3 != KIND_PAIR;
+      pair_step4 <= valid3 && kind3 == KIND_PAIR;
+      penalty_step4 <= valid3 && (kind3 == KIND_FG || kind3 == KIND_G0);
+      for (int i = 0; i < P; i++) begin
+        logic lane_valid;
+        lane_valid = int'(level3) >= LOG_P || i < (1 << level3);
+        penalty_f4[i] <= lane_valid && kind3 == KIND_FG;
+        penalty_g4[i] <= lane_valid && kind3 == KIND_G0;
+      end
+      for (int m = 1; m <= PARTIAL_TOP; m++) begin
+        for (int j = 0; j < PARTIAL_CHUNKS; j++) begin
+          partial_store4[m][j] <= valid3 && (kind3 == KIND_FG || kind3 == KIND_G || kind3 == KIND_G0) && int'(level3) == m
+                               && j < ((m < LOG_P) ? 1 : (1 << (m - LOG_P))) && int'(chunk3) % ((m < LOG_P) ? 1 : (1 << (m - LOG_P))) == j;
+        end
+      end
     end
   end
 
@@ -212,18 +292,25 @@ module polar_node_engine #(
   logic [P-1:0]            slot_partial [8][8];    // per slot, B_m lanes for this chunk
 
   for (genvar k = 0; k < 8; k++) begin : g_slot
-    always_comb begin
-      slot_operand[k] = read_row[OPERAND_BITS*k +: OPERAND_BITS];
-      if (source3 != SOURCE_RAM) begin
-        slot_operand[k] = '0;
+    (* keep *) logic              take_row3;      // copy of the slot's source select
+    (* keep *) logic [FLOP_TOP:1] take_level3;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        take_row3 <= 1'b0;
+        take_level3 <= '0;
+      end else begin
+        take_row3 <= source2 == SOURCE_RAM;
         for (int level = 1; level <= FLOP_TOP; level++) begin
-          if (int'(level3) + 1 == level) begin
-            for (int i = 0; i < (1 << (level - 1)); i++) begin
-              slot_operand[k][6*i +: 6] = level_llr[k][6*((1 << level) - 2 + i) +: 6];
-              slot_operand[k][6*(P + i) +: 6] = level_llr[k][6*((1 << level) - 2 + (1 << (level - 1)) + i) +: 6];
-            end
-          end
+          take_level3[level] <= source2 != SOURCE_RAM && int'(level2) + 1 == level;
         end
+      end
+    end
+
+    always_comb begin
+      slot_operand[k] = read_row[OPERAND_BITS*k +: OPERAND_BITS] & {OPERAND_BITS{take_row3}};
+      for (int level = 1; level <= FLOP_TOP; level++) begin
+        slot_operand[k] = slot_operand[k] | (level_operand(level_llr[k], level) & {OPERAND_BITS{take_level3[level]}});
       end
     end
 
@@ -238,11 +325,21 @@ module polar_node_engine #(
         assign slot_partial[k][m] = partial_sum[k][(1 << m) - 2 + P * chunk_index +: P];
       end else begin : g_fetched
         // B_m chunk j is in row j mod H of level m, upper half when j >= H (H = 2^(m - LOG_P - 1))
-        logic [2*P-1:0] fetched;
+        (* keep *) logic fetch_load2;   // copy per slot and level of the fetch decode
+        logic [2*P-1:0]  fetched;
+
+        always_ff @(posedge clk) begin
+          if (reset) begin
+            fetch_load2 <= 1'b0;
+          end else begin
+            fetch_load2 <= valid1 && kind1 == KIND_FETCH && int'(level1) == m;
+          end
+        end
+
         always_ff @(posedge clk) begin
           if (reset) begin
             fetched <= '0;
-          end else if (valid2 && kind2 == KIND_FETCH && int'(level2) == m) begin
+          end else if (fetch_load2) begin
             fetched <= macro_row[SLOT_BITS*k + OPERAND_BITS +: 2*P];
           end
         end
@@ -252,87 +349,78 @@ module polar_node_engine #(
     assign slot_partial[k][0] = '0;
   end
 
-  // M4 TO M3: FORWARDED OPERANDS
-  // A parent of 2P LLRs comes in two steps, so its first chunk is already in the flops. N is at least
-  // 128, so a step reading the channel never writes a flop level and is left out of the forward path.
+  // M3: CROSSBAR, FORWARDED OPERANDS AND PARTIAL SUMS PER PATH
+  // A parent of 2P LLRs comes in two steps, so its first chunk is already in the flops when the second
+  // is forwarded. N is at least 128, so a step reading the channel never writes a flop level.
   logic [5:0]              result [8][P];
-  logic                    forward3;
-  logic [OPERAND_BITS-1:0] forwarded [8];
+  logic [OPERAND_BITS-1:0] operand [8];
+  logic [P-1:0]            beta [8];
 
-  assign forward3 = valid4 && kind4 != KIND_PAIR && kind4 != KIND_G0 && source4 != SOURCE_CHANNEL && int'(level4) <= FLOP_TOP;
+  for (genvar l = 0; l < 8; l++) begin : g_path_fetch
+    (* keep *) logic              crossbar_take3;   // copies per path of the operand select
+    (* keep *) logic [FLOP_TOP:1] forward_take3;
+    logic [2:0]                   parent_pointer;
+    logic [2:0]                   operand_slot;
+    logic [OPERAND_BITS-1:0]      forwarded;
 
-  for (genvar l = 0; l < 8; l++) begin : g_forward
-    always_comb begin
-      forwarded[l] = '0;
-      for (int level = 1; level <= FLOP_TOP; level++) begin
-        if (int'(level4) == level) begin
-          for (int i = 0; i < (1 << (level - 1)) && i < P; i++) begin
-            if (level == FLOP_TOP) begin
-              forwarded[l][6*i +: 6] = level_llr[l][6*((1 << level) - 2 + i) +: 6];
-              forwarded[l][6*(P + i) +: 6] = result[l][i];
-            end else begin
-              forwarded[l][6*i +: 6] = result[l][i];
-              forwarded[l][6*(P + i) +: 6] = result[l][(1 << (level - 1)) + i];
-            end
-          end
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        crossbar_take3 <= 1'b0;
+        forward_take3 <= '0;
+      end else begin
+        crossbar_take3 <= !forward_step;
+        for (int level = 1; level <= FLOP_TOP; level++) begin
+          forward_take3[level] <= forward_step && int'(level3) == level;
         end
       end
     end
-  end
-
-  // M3: CROSSBAR AND PARTIAL SUMS PER PATH
-  logic [OPERAND_BITS-1:0] operand [8];
-  logic [P-1:0]            beta [8];
-  logic                    own_read3;
-
-  assign own_read3 = kind3 == KIND_F || kind3 == KIND_FG || kind3 == KIND_PAIR;
-
-  for (genvar l = 0; l < 8; l++) begin : g_path_fetch
-    logic [2:0] operand_slot;
-    logic [2:0] parent_pointer;
 
     always_comb begin
       parent_pointer = '0;
       for (int m = 1; m <= 8; m++) begin
-        if (int'(level3) + 1 == m) begin
-          parent_pointer = pointers[24*l + 3*(m-1) +: 3];
-        end
+        parent_pointer = parent_pointer | (pointers[24*l + 3*(m-1) +: 3] & {3{parent_level3[m]}});
       end
     end
 
     assign operand_slot = own_read3 ? 3'(l) : parent_pointer;
 
-    // An own-slot read whose parent is still in M4 takes the PE results directly.
+    always_comb begin
+      forwarded = '0;
+      for (int level = 1; level <= FLOP_TOP; level++) begin
+        logic [6*FLOP_LLRS-1:0] produced;
+        produced = level_llr[l];
+        for (int i = 0; i < P && i < (1 << level); i++) begin
+          produced[6*((1 << level) - 2 + ((level == FLOP_TOP) ? P : 0) + i) +: 6] = result[l][i];
+        end
+        forwarded = forwarded | (level_operand(produced, level) & {OPERAND_BITS{forward_take3[level]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         operand[l] <= '0;
       end else begin
-        operand[l] <= (forward3 && own_read3 && source3 == SOURCE_FLOPS) ? forwarded[l] : slot_operand[operand_slot];
+        operand[l] <= (slot_operand[operand_slot] & {OPERAND_BITS{crossbar_take3}}) | forwarded;
       end
     end
 
     always_comb begin
       logic [P-1:0] sum;
-      logic         spine_leaf;
-      spine_leaf = bottom3 == 4'd0;
       for (int i = 0; i < P; i++) begin
-        sum[i] = spine_leaf && (last_leaf[l] ^ (!i[0] && left_leaf[l]));
+        sum[i] = spine_leaf3 && (last_leaf[l] ^ (!i[0] && left_leaf[l]));
       end
       for (int m = 1; m < 8; m++) begin
         logic [2:0] slot;
-        logic       index_bit;
         slot = pointers[24*l + 3*(m-1) +: 3];
         for (int i = 0; i < P; i++) begin
-          index_bit = (m < LOG_P) ? i[m] : chunk3[(m >= LOG_P) ? m - LOG_P : 0];
-          if (m >= int'(bottom3) && m < int'(level3) && !index_bit) begin
+          if (beta_mask3[m] && (m >= LOG_P || !i[(m < LOG_P) ? m : 0])) begin
             sum[i] = sum[i] ^ slot_partial[slot][m][i];
           end
         end
       end
-      if (kind3 == KIND_FG) begin
-        sum = '0;
+      for (int i = 0; i < P; i++) begin
+        beta[l][i] = (beta_sum3 && sum[i]) || (beta_pair3 && i == 2);
       end
-      beta[l] = sum;
     end
   end
 
@@ -350,88 +438,100 @@ module polar_node_engine #(
     end
   end
 
-  // M4: PE OPERANDS
+  // M4: CHANNEL LLRS
+  // Every chunk position of the word is converted and the pick selects one, so the select is not in
+  // series with the conversion. The pick is zero for other sources, whose operand is zero for the channel.
   logic [5:0] channel_a [P];
   logic [5:0] channel_b [P];
-  logic [3:0] channel_offset;
-
-  assign channel_offset = 4'((chunk4 * P) & 15);
 
   for (genvar i = 0; i < P; i++) begin : g_channel
-    assign channel_a[i] = channel_llr(llr_read_data[8*(int'(channel_offset) + i) +: 8]);
-    assign channel_b[i] = channel_llr(llr_read_data[128 + 8*(int'(channel_offset) + i) +: 8]);
+    (* keep *) logic [OFFSETS-1:0] channel_pick4;   // copy per lane of the chunk position in the word
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        channel_pick4 <= '0;
+      end else begin
+        for (int o = 0; o < OFFSETS; o++) begin
+          channel_pick4[o] <= source3 == SOURCE_CHANNEL && int'(chunk3) % OFFSETS == o;
+        end
+      end
+    end
+
+    always_comb begin
+      channel_a[i] = '0;
+      channel_b[i] = '0;
+      for (int o = 0; o < OFFSETS; o++) begin
+        channel_a[i] = channel_a[i] | (channel_llr(llr_read_data[8*(P*o + i) +: 8]) & {6{channel_pick4[o]}});
+        channel_b[i] = channel_b[i] | (channel_llr(llr_read_data[128 + 8*(P*o + i) +: 8]) & {6{channel_pick4[o]}});
+      end
+    end
   end
 
-  logic pair4;
-
-  assign pair4 = kind4 == KIND_PAIR;
-
-  logic [5:0] pe_a [8][P];
-  logic [5:0] pe_b [8][P];
-  logic       pe_beta [8][P];
-  logic [5:0] pe_f [8][P];
-  logic [5:0] pe_g [8][P];
+  // M4: PES AND RESULTS
+  logic [5:0]              pe_f [8][P];
+  logic [5:0]              pe_g [8][P];
+  logic [OPERAND_BITS-1:0] write_llrs [8];
+  logic [2*P-1:0]          write_partials [8];
 
   for (genvar l = 0; l < 8; l++) begin : g_path
-    for (genvar i = 0; i < P; i++) begin : g_lane
-      always_comb begin
-        if (source4 == SOURCE_CHANNEL) begin
-          pe_a[l][i] = channel_a[i];
-          pe_b[l][i] = channel_b[i];
-        end else if (pair4) begin
-          pe_a[l][i] = operand[l][0 +: 6];
-          pe_b[l][i] = operand[l][6*P +: 6];
-        end else begin
-          pe_a[l][i] = operand[l][6*i +: 6];
-          pe_b[l][i] = operand[l][6*(P + i) +: 6];
-        end
-        pe_beta[l][i] = pair4 ? (i == 2) : beta4[l][i];
-      end
+    (* keep *) logic                result_f4;       // copies per path of the M4 selects and enables
+    (* keep *) logic [FLOP_TOP-1:1] store_level4;
+    (* keep *) logic [1:0]          store_top4;      // halves of the top flop level
+    (* keep *) logic [1:0]          store_row4;      // halves of the row register
+    (* keep *) logic                row_beta4;
+    (* keep *) logic                pair_load4;
 
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        result_f4 <= 1'b0;
+        store_level4 <= '0;
+        store_top4 <= '0;
+        store_row4 <= '0;
+        row_beta4 <= 1'b0;
+        pair_load4 <= 1'b0;
+      end else begin
+        logic computes;
+        computes = valid3 && (kind3 == KIND_F || kind3 == KIND_FG || kind3 == KIND_G);
+        result_f4 <= kind3 == KIND_F;
+        for (int level = 1; level < FLOP_TOP; level++) begin
+          store_level4[level] <= computes && int'(level3) == level;
+        end
+        store_top4[0] <= computes && int'(level3) == FLOP_TOP && !chunk3[0];
+        store_top4[1] <= computes && int'(level3) == FLOP_TOP && chunk3[0];
+        store_row4[0] <= (computes || (RAM_PARTIALS && valid3 && kind3 == KIND_G0)) && int'(level3) > FLOP_TOP && !upper3;
+        store_row4[1] <= (computes || (RAM_PARTIALS && valid3 && kind3 == KIND_G0)) && int'(level3) > FLOP_TOP && upper3;
+        row_beta4 <= kind3 != KIND_F;
+        pair_load4 <= valid3 && kind3 == KIND_PAIR;
+      end
+    end
+
+    for (genvar i = 0; i < P; i++) begin : g_lane
       polar_pe u_pe (
-        .a     (pe_a[l][i]),
-        .b     (pe_b[l][i]),
-        .beta  (pe_beta[l][i]),
+        .a     (operand[l][6*i +: 6] | channel_a[i]),
+        .b     (operand[l][6*(P + i) +: 6] | channel_b[i]),
+        .beta  (beta4[l][i]),
         .f_out (pe_f[l][i]),
         .g_out (pe_g[l][i])
       );
 
-      assign result[l][i] = (kind4 == KIND_F || (pair4 && i == 0)) ? pe_f[l][i] : pe_g[l][i];
+      assign result[l][i] = result_f4 ? pe_f[l][i] : pe_g[l][i];
     end
-  end
 
-  // M4: RESULTS
-  logic lanes_valid [P];
-  logic to_flops4;
-  logic to_ram4;
-  logic stores_partial4;
-
-  for (genvar i = 0; i < P; i++) begin : g_lane_valid
-    assign lanes_valid[i] = (int'(level4) >= LOG_P) || (i < (1 << level4));
-  end
-
-  assign to_flops4 = valid4 && (kind4 == KIND_F || kind4 == KIND_FG || kind4 == KIND_G) && int'(level4) <= FLOP_TOP;
-  assign to_ram4 = valid4 && (kind4 == KIND_F || kind4 == KIND_FG || kind4 == KIND_G || (RAM_PARTIALS && kind4 == KIND_G0))
-                && int'(level4) > FLOP_TOP;
-  assign stores_partial4 = valid4 && (kind4 == KIND_FG || kind4 == KIND_G || kind4 == KIND_G0);
-
-  for (genvar l = 0; l < 8; l++) begin : g_store
     always_ff @(posedge clk) begin
       if (reset) begin
         level_llr[l] <= '0;
-      end else if (to_flops4) begin
-        for (int level = 1; level <= FLOP_TOP; level++) begin
-          if (int'(level4) == level) begin
+      end else begin
+        for (int level = 1; level < FLOP_TOP; level++) begin
+          if (store_level4[level]) begin
+            for (int i = 0; i < (1 << level); i++) begin
+              level_llr[l][6*((1 << level) - 2 + i) +: 6] <= result[l][i];
+            end
+          end
+        end
+        for (int half = 0; half < 2; half++) begin
+          if (store_top4[half]) begin
             for (int i = 0; i < P; i++) begin
-              if (level < FLOP_TOP && i < (1 << level)) begin
-                level_llr[l][6*((1 << level) - 2 + i) +: 6] <= result[l][i];
-              end
-              if (level == FLOP_TOP && !chunk4[0]) begin
-                level_llr[l][6*((1 << level) - 2 + i) +: 6] <= result[l][i];
-              end
-              if (level == FLOP_TOP && chunk4[0]) begin
-                level_llr[l][6*((1 << level) - 2 + P + i) +: 6] <= result[l][i];
-              end
+              level_llr[l][6*((1 << FLOP_TOP) - 2 + P*half + i) +: 6] <= result[l][i];
             end
           end
         end
@@ -446,40 +546,54 @@ module polar_node_engine #(
         always_ff @(posedge clk) begin
           if (reset) begin
             partial_sum[l][(1 << m) - 2 + WIDTH*j +: WIDTH] <= '0;
-          end else if (stores_partial4 && int'(level4) == m && int'(chunk4) % CHUNKS == j) begin
+          end else if (partial_store4[m][j]) begin
             partial_sum[l][(1 << m) - 2 + WIDTH*j +: WIDTH] <= beta4[l][WIDTH-1:0];
           end
         end
       end
     end
+
+    // ROW SLICE AND LEAF PAIR
+    // The pair's operand sits in lanes 0 to 2, and its beta is 1 in lane 2 only.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_llrs[l] <= '0;
+        write_partials[l] <= '0;
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          if (store_row4[half]) begin
+            for (int i = 0; i < P; i++) begin
+              write_llrs[l][6*P*half + 6*i +: 6] <= result[l][i];
+            end
+            write_partials[l][P*half +: P] <= beta4[l] & {P{row_beta4}};
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pair_llr0[6*l +: 6] <= '0;
+        pair_llr1_zero[6*l +: 6] <= '0;
+        pair_llr1_one[6*l +: 6] <= '0;
+      end else if (pair_load4) begin
+        pair_llr0[6*l +: 6] <= pe_f[l][0];
+        pair_llr1_zero[6*l +: 6] <= pe_g[l][1];
+        pair_llr1_one[6*l +: 6] <= pe_g[l][2];
+      end
+    end
   end
 
-  assign pointer_set = valid4 && !pair4;
+  assign pointer_set = pointer_set4;
   assign pointer_level = level4;
 
   // M4: ROW REGISTER, WRITTEN TO THE MACROS IN M5
   logic [ROW_BITS-1:0] write_row;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_row <= '0;
-    end else if (to_ram4) begin
-      for (int l = 0; l < 8; l++) begin
-        for (int i = 0; i < P; i++) begin
-          if (upper4) begin
-            write_row[SLOT_BITS*l + 6*P + 6*i +: 6] <= result[l][i];
-          end else begin
-            write_row[SLOT_BITS*l + 6*i +: 6] <= result[l][i];
-          end
-        end
-        if (RAM_PARTIALS) begin
-          if (upper4) begin
-            write_row[SLOT_BITS*l + OPERAND_BITS + P +: P] <= (kind4 == KIND_F) ? '0 : beta4[l];
-          end else begin
-            write_row[SLOT_BITS*l + OPERAND_BITS +: P] <= (kind4 == KIND_F) ? '0 : beta4[l];
-          end
-        end
-      end
+  for (genvar l = 0; l < 8; l++) begin : g_row
+    assign write_row[SLOT_BITS*l +: OPERAND_BITS] = write_llrs[l];
+    if (RAM_PARTIALS) begin : g_partials
+      assign write_row[SLOT_BITS*l + OPERAND_BITS +: 2*P] = write_partials[l];
     end
   end
 
@@ -491,22 +605,11 @@ module polar_node_engine #(
     end
   end
 
-  // M4: LEAF PAIR REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= 1'b0;
-      pair_llr0 <= '0;
-      pair_llr1_zero <= '0;
-      pair_llr1_one <= '0;
     end else begin
-      pair_valid <= valid4 && pair4;
-      if (valid4 && pair4) begin
-        for (int l = 0; l < 8; l++) begin
-          pair_llr0[6*l +: 6] <= pe_f[l][0];
-          pair_llr1_zero[6*l +: 6] <= pe_g[l][1];
-          pair_llr1_one[6*l +: 6] <= pe_g[l][2];
-        end
-      end
+      pair_valid <= pair_step4;
     end
   end
 
@@ -523,12 +626,11 @@ module polar_node_engine #(
         end
       end
     end else begin
-      penalty_pending <= valid4 && (kind4 == KIND_FG || kind4 == KIND_G0);
+      penalty_pending <= penalty_step4;
       for (int l = 0; l < 8; l++) begin
         for (int i = 0; i < P; i++) begin
-          logic [5:0] value;
-          value = (kind4 == KIND_FG) ? pe_f[l][i] : pe_g[l][i];
-          penalty_source[l][i] <= (lanes_valid[i] && value[5]) ? value[4:0] : 5'd0;
+          penalty_source[l][i] <= (pe_f[l][i][4:0] & {5{penalty_f4[i] && pe_f[l][i][5]}})
+                                | (pe_g[l][i][4:0] & {5{penalty_g4[i] && pe_g[l][i][5]}});
         end
       end
     end

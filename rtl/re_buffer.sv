@@ -4,7 +4,7 @@ module re_buffer (
   input  logic        reset,
   input  logic        beat_valid,
   input  logic        beat_pilot,
-  input  logic [9:0]  beat_index,
+  input  logic        beat_first,
   input  logic [39:0] beat_i,
   input  logic [39:0] beat_q,
   input  logic        read_enable,
@@ -14,36 +14,41 @@ module re_buffer (
 );
 
   // WRITE ADDRESS
-  // Bank b holds its bundles back to back, bundle j at 54 * (j div 2).
+  // Bank b holds its bundles back to back, bundle j at 54 * (j div 2). The
+  // address of the next data beat is kept ready, so the beat tags only select
+  // it or restart it.
   logic       data_beat;
-  logic       first_beat;
-  logic [5:0] position;               // data RE within the bundle
+  logic [5:0] position;               // data RE within the bundle, of the next data beat
   logic       odd;                    // bundle mod 2
   logic [7:0] base;                   // 54 * (bundle div 2)
-  logic [5:0] beat_position;
+  logic [7:0] write_address;          // base + position
   logic       beat_odd;
-  logic [7:0] beat_base;
+  logic [7:0] beat_address;
 
   assign data_beat = beat_valid && !beat_pilot;
-  assign first_beat = (beat_index == 10'd0);
-  assign beat_position = first_beat ? 6'd0 : position;
-  assign beat_odd = first_beat ? 1'b0 : odd;
-  assign beat_base = first_beat ? 8'd0 : base;
+  assign beat_odd = !beat_first && odd;
+  assign beat_address = beat_first ? 8'd0 : write_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       position <= '0;
       odd <= 1'b0;
       base <= '0;
+      write_address <= '0;
     end else if (data_beat) begin
-      if (beat_position == 6'd53) begin
+      if (beat_first) begin
+        position <= 6'd1;
+        odd <= 1'b0;
+        base <= '0;
+        write_address <= 8'd1;
+      end else if (position == 6'd53) begin
         position <= '0;
-        odd <= !beat_odd;
-        base <= beat_odd ? beat_base + 8'd54 : beat_base;
+        odd <= !odd;
+        base <= odd ? base + 8'd54 : base;
+        write_address <= odd ? base + 8'd54 : base;
       end else begin
-        position <= beat_position + 1'b1;
-        odd <= beat_odd;
-        base <= beat_base;
+        position <= position + 1'b1;
+        write_address <= write_address + 1'b1;
       end
     end
   end
@@ -80,7 +85,7 @@ module re_buffer (
       enable0 <= !beat_odd;
       enable1 <= beat_odd;
       write <= 1'b1;
-      address <= beat_base + {2'b00, beat_position};
+      address <= beat_address;
       for (int s = 0; s < 4; s++) begin
         write_word[20*s +: 20] <= {beat_q[10*s +: 10], beat_i[10*s +: 10]};
       end

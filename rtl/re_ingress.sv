@@ -13,7 +13,7 @@ module re_ingress (
   output logic         beat_valid,
   output logic         beat_pilot,
   output logic         beat_last,
-  output logic [9:0]   beat_index,
+  output logic         beat_first,
   output logic [39:0]  beat_i,
   output logic [39:0]  beat_q,
   output logic         framing_error,
@@ -100,21 +100,25 @@ module re_ingress (
   end
 
   // SCALING
-  // rhu(x, s) is the arithmetic shift plus the last bit shifted out.
+  // rhu(x, s) is the arithmetic shift plus the last bit shifted out. The
+  // saturation is decided on the shifted value, so the rounding carry runs
+  // over the ten bits that are kept.
   function automatic logic [9:0] scale(input logic [15:0] value, input logic [2:0] shift);
     logic signed [15:0] shifted;
     logic               round;
-    logic signed [16:0] rounded;
+    logic               over;
+    logic               under;
     shifted = $signed(value) >>> shift;
     round = (shift != 3'd0) && value[4'(shift) - 4'd1];
-    rounded = 17'(shifted) + 17'(round);
-    if (rounded > 17'sd511) begin
+    over = !shifted[15] && ((shifted[14:9] != 6'd0) || (round && (&shifted[8:0])));
+    under = shifted[15] && (shifted[14:9] != 6'h3F);
+    if (over) begin
       return 10'd511;
     end
-    if (rounded < -17'sd512) begin
+    if (under) begin
       return 10'h200;
     end
-    return rounded[9:0];
+    return shifted[9:0] + 10'(round);
   endfunction
 
   logic [39:0] scaled_i;
@@ -139,7 +143,7 @@ module re_ingress (
       beat_valid <= 1'b0;
       beat_pilot <= 1'b0;
       beat_last <= 1'b0;
-      beat_index <= '0;
+      beat_first <= 1'b0;
       beat_i <= '0;
       beat_q <= '0;
       symbol_end <= 1'b0;
@@ -149,7 +153,7 @@ module re_ingress (
       symbol_end <= port_valid && beat_ends;
       beat_pilot <= port_pilot;
       beat_last <= beat_ends;
-      beat_index <= port_index;
+      beat_first <= (port_index == 10'd0);
       beat_i <= scaled_i;
       beat_q <= scaled_q;
       if (admit && !admit_before) begin
