@@ -499,9 +499,17 @@ Clocks, resets and modes
 - ``core_rst_n`` is asserted asynchronously into a two-flop synchroniser
   (DFFASRHQNx1). Its output passes through two more ``core_clk`` flops without
   reset, and only the last drives the synchronous resets and the clock-gate
-  enables, so both edges of the core reset are timed. The core is in reset from
+  enables, so both edges of the core reset are timed. The last stage is built
+  thirteen times from the same input: one copy for each group of units
+  (control, rb_mapper and the core sides of the crossings; re_ingress and
+  re_buffer; each of the four lanes; the demapper; the decoder) and one for
+  each of the five clock-gate enables. All copies change on the same edge, so
+  the reset timing below holds for every unit; the copies keep any one
+  register from driving the whole core, and keep each gate's enable path to
+  one register and one OR gate. The core is in reset from
   the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge
-  after it rises. In ``test_mode`` the port drives the core reset directly.
+  after it rises. In ``test_mode`` the port drives the core reset directly,
+  through a multiplexer beside each copy.
 - ``fab_rst_n`` is the AHB HRESETn. The system releases it synchronously to
   ``fab_clk``, so it is a synchronous reset timed as a ``fab_clk`` input, and
   the slave takes a transfer in the first cycle after release.

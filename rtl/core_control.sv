@@ -2,6 +2,7 @@
 module core_control (
   input  logic         clk,
   input  logic         reset,
+  input  logic [4:0]   gate_reset,   // copies of reset for the enables of lane gates 0 to 3 and the decoder gate
   output logic         may_adopt,
   input  logic         adopted,
   input  logic         status_idle,
@@ -223,8 +224,10 @@ module core_control (
     end
   end
 
-  assign lane_clock_enable    = {4{lane_clock_on || reset}};
-  assign decoder_clock_enable = decoder_clock_on || reset;
+  // Each enable takes its own copy of the reset, so that the gate's enable
+  // path is one register and one OR gate long.
+  assign lane_clock_enable    = {4{lane_clock_on}} | gate_reset[3:0];
+  assign decoder_clock_enable = decoder_clock_on || gate_reset[4];
 
   // OUTPUT PORT REGISTERS
 

@@ -36,7 +36,15 @@ module gossamer_lbt #(
 );
 
   // Resets and clocks
-  logic         reset;
+  // Copies of the core reset: one per group of units and one per clock-gate enable
+  localparam int RESET_CONTROL  = 0;   // core_control, rb_mapper and the core side of the crossings
+  localparam int RESET_FRONT    = 1;   // re_ingress and re_buffer
+  localparam int RESET_LANE0    = 2;   // dmrs_lane 0 to 3
+  localparam int RESET_DEMAPPER = 6;
+  localparam int RESET_DECODER  = 7;
+  localparam int RESET_GATE0    = 8;   // clock-gate enables: lanes 0 to 3, then the decoder
+  localparam int RESET_COPIES   = 13;
+  logic [RESET_COPIES-1:0] reset_copy;
   logic         fab_reset;
   logic [3:0]   lane_clock_enable;
   logic [3:0]   lane_clk;
@@ -127,11 +135,13 @@ module gossamer_lbt #(
 
   // RESETS AND CLOCK GATES
 
-  reset_sync u_reset_sync (
+  reset_sync #(
+    .COPIES    (RESET_COPIES)
+  ) u_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .reset     (reset)
+    .reset     (reset_copy)
   );
 
   // HRESETn is released synchronously to fab_clk, so it drives the fabric flops directly.
@@ -208,7 +218,7 @@ module gossamer_lbt #(
     .commit_refused    (commit_refused),
     .commit_busy       (commit_busy),
     .core_clk          (core_clk),
-    .core_reset        (reset),
+    .core_reset        (reset_copy[RESET_CONTROL]),
     .may_adopt         (may_adopt),
     .adopted           (adopted),
     .cfg_re_shift      (cfg_re_shift),
@@ -231,7 +241,7 @@ module gossamer_lbt #(
 
   cdc_status u_cdc_status (
     .core_clk            (core_clk),
-    .core_reset          (reset),
+    .core_reset          (reset_copy[RESET_CONTROL]),
     .offer               (result_offer),
     .offer_outcome       (mask_outcome),
     .offer_from_dci      (mask_from_dci),
@@ -254,7 +264,7 @@ module gossamer_lbt #(
 
   re_ingress u_ingress (
     .clk           (core_clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_FRONT]),
     .re_valid      (re_valid),
     .re_first      (re_first),
     .re_last       (re_last),
@@ -275,7 +285,7 @@ module gossamer_lbt #(
 
   dmrs_lane u_lane0 (
     .clk           (lane_clk[0]),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_LANE0]),
     .start         (lane_start),
     .cfg_slot      (cfg_slot),
     .cfg_symbol    (cfg_symbol),
@@ -300,7 +310,7 @@ module gossamer_lbt #(
 
   dmrs_lane u_lane1 (
     .clk           (lane_clk[1]),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_LANE0 + 1]),
     .start         (lane_start),
     .cfg_slot      (cfg_slot),
     .cfg_symbol    (cfg_symbol),
@@ -325,7 +335,7 @@ module gossamer_lbt #(
 
   dmrs_lane u_lane2 (
     .clk           (lane_clk[2]),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_LANE0 + 2]),
     .start         (lane_start),
     .cfg_slot      (cfg_slot),
     .cfg_symbol    (cfg_symbol),
@@ -350,7 +360,7 @@ module gossamer_lbt #(
 
   dmrs_lane u_lane3 (
     .clk           (lane_clk[3]),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_LANE0 + 3]),
     .start         (lane_start),
     .cfg_slot      (cfg_slot),
     .cfg_symbol    (cfg_symbol),
@@ -375,7 +385,7 @@ module gossamer_lbt #(
 
   re_buffer u_re_buffer (
     .clk         (core_clk),
-    .reset       (reset),
+    .reset       (reset_copy[RESET_FRONT]),
     .beat_valid  (beat_valid),
     .beat_pilot  (beat_pilot),
     .beat_first  (beat_first),
@@ -389,7 +399,7 @@ module gossamer_lbt #(
 
   demapper u_demapper (
     .clk               (core_clk),
-    .reset             (reset),
+    .reset             (reset_copy[RESET_DEMAPPER]),
     .start             (demapper_start),
     .cfg_llr_shift     (cfg_llr_shift),
     .cfg_scramble_id   (cfg_scramble_id),
@@ -415,7 +425,7 @@ module gossamer_lbt #(
     .PE_PER_PATH (PE_PER_PATH)
   ) u_polar_decoder (
     .clk              (decoder_clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_DECODER]),
     .start            (decoder_start),
     .cfg_dci_size     (cfg_dci_size),
     .cfg_dci_rnti     (cfg_dci_rnti),
@@ -433,7 +443,7 @@ module gossamer_lbt #(
 
   rb_mapper u_rb_mapper (
     .clk           (core_clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_CONTROL]),
     .start         (mapper_start),
     .use_dci       (mapper_use_dci),
     .payload       (decoder_payload),
@@ -449,7 +459,8 @@ module gossamer_lbt #(
 
   core_control u_core_control (
     .clk                  (core_clk),
-    .reset                (reset),
+    .reset                (reset_copy[RESET_CONTROL]),
+    .gate_reset           (reset_copy[RESET_GATE0 +: 5]),
     .may_adopt            (may_adopt),
     .adopted              (adopted),
     .status_idle          (status_idle),
