@@ -102,7 +102,12 @@ set_max_delay -ignore_clock_latency 904.2 -from [get_clocks fab_clk] -to [get_cl
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESET
-# core_rst_n sets the reset synchroniser without a clock, so it gets one core period as a bound.
-set_max_delay -ignore_clock_latency 904.2 -from [get_ports core_rst_n]
+# core_rst_n sets the reset synchroniser without a clock, so one core period bounds it.
+set_max_delay -ignore_clock_latency 904.2 -from [get_ports core_rst_n] \
+    -to [get_pins {u_reset_sync.u_stage1/SETN u_reset_sync.u_stage2/SETN}]
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+    # With test_mode free the flow also sees the test-mode bypass, which has the shift-mode bound.
+    set_max_delay -ignore_clock_latency 5000.0 -from [get_ports core_rst_n]
+}
 # The synchroniser stages absorb the release, so removal is not checked against the port.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -71,6 +71,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESET
 # In test mode core_rst_n drives the reset directly as well as setting the synchroniser, and it stays asynchronous to both clocks.
-set_max_delay -ignore_clock_latency 904.2 -from [get_ports core_rst_n]
+# The tester changes it only between shift bursts and holds it for whole shift cycles, so half the 10 ns shift period bounds it.
+set_max_delay -ignore_clock_latency 5000.0 -from [get_ports core_rst_n]
 # The tester holds core_rst_n steady around capture edges, so no removal or hold check is made against the port.
 set_false_path -hold -from [get_ports core_rst_n]
