@@ -6,13 +6,15 @@
 set stages {
     port        {u_ingress.port_data}
     scaling     {u_ingress.beat_i u_ingress.beat_q beat_i beat_q}
-    despread    {u_lane?.despread_i u_lane?.despread_q u_lane?.received_i u_lane?.received_q u_lane?.rotated_i u_lane?.rotated_q}
-    products    {u_lane?.metric_?_low u_lane?.metric_?_high u_lane?.energy_?_low u_lane?.energy_?_high}
-    sum         {u_lane?.metric_term u_lane?.energy_term}
-    accumulate  {u_lane?.metric u_lane?.energy lane_metric lane_energy}
-    threshold1  {u_lane?.scaled_low u_lane?.scaled_high}
+    despread    {u_lane?.despread_i u_lane?.despread_q u_lane?.received_i u_lane?.received_q u_lane?.rotated_i u_lane?.rotated_q
+                 u_lane?.energy_select_i u_lane?.energy_select_q u_lane?.previous_select_i u_lane?.previous_select_q}
+    products    {u_lane?.metric_rows u_lane?.energy_rows}
+    sum         {u_lane?.metric_pair u_lane?.energy_pair}
+    candidate   {u_lane?.metric_candidate u_lane?.energy_candidate}
+    accumulate  {u_lane?.metric_half u_lane?.energy_half lane_metric lane_energy}
+    threshold1  {u_lane?.scaled_sum u_lane?.scaled_carry}
     threshold2  {u_lane?.scaled_energy}
-    compare     {u_lane?.outcome lane_outcome}
+    compare     {u_lane?.compare_carry u_lane?.compare_propagate u_lane?.compare_top}
     mask        {u_core_control.mask_outcome mask_outcome}
 }
 
