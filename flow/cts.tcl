@@ -78,7 +78,7 @@ report_slack cts.txt "clock tree"
 
 # TIMING REPAIR
 if {[setting_from_env REPAIR_SETUP 1] != 0} {
-    repair_timing -setup -max_passes $place_repair_passes
+    repair_timing -setup -max_passes $place_repair_passes -repair_tns $repair_tns_percent -max_iterations $repair_iterations
 }
 # The SRAM inputs want about 50 ps of hold at every corner. The kit's HB delay cells
 # fall under the *xp* bar, so they are freed for this step alone.

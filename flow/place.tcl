@@ -34,7 +34,8 @@ report_slack place.txt "port buffers, repair_design and legalisation"
 
 # TIMING REPAIR
 if {!$quick && $repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin_ps -max_passes $place_repair_passes
+    repair_timing -setup -setup_margin $setup_margin_ps -max_passes $place_repair_passes \
+        -repair_tns $repair_tns_percent -max_iterations $repair_iterations
     recover_slvt $slvt_recovery_margin_ps
     detailed_placement
     optimize_mirroring

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_slack route.txt "global route"
+write_checkpoint grouted
 
 # ANTENNAS
 # ASAP7 has no antenna rules, so the check is expected to find nothing.

@@ -103,6 +103,10 @@ set layer_adjustment 0.25
 set timing_driven_placement 1
 set setup_margin_ps 0
 set place_repair_passes 5
+# Setup repair works on the worst endpoint alone, for a bounded number of moves. Over all
+# of the 5,000 to 12,000 failing endpoints it had not finished its first pass in 40 minutes.
+set repair_tns_percent 0
+set repair_iterations 400
 set wns_target_ps -45
 set slvt_recovery_margin_ps 60
 
