@@ -530,10 +530,14 @@ module demapper (
   end
 
   // LLR SRAM PORT
+  // The decoder's read request goes to the macro straight from the decoder's own request flops, so
+  // that its channel LLRs are registered here one cycle after the request and reach its M3 stage.
   logic         ram_enable;
   logic         ram_write;
   logic [5:0]   ram_address;
   logic [255:0] ram_write_data;
+  logic         macro_enable;
+  logic [5:0]   macro_address;
   logic [255:0] ram_read_data;
   logic         read_back;
   logic         clearing;
@@ -557,18 +561,21 @@ module demapper (
         ram_write <= merge_delay[3];
         ram_address <= {candidate, merge_word};
       end else begin
-        ram_enable <= llr_read_enable;
+        ram_enable <= 1'b0;
         ram_write <= 1'b0;
-        ram_address <= llr_read_address;
       end
     end
   end
 
+  // own accesses first
+  assign macro_enable = ram_enable || llr_read_enable;
+  assign macro_address = ram_enable ? ram_address : llr_read_address;
+
   sram_llr u_llr_ram (
     .clk        (clk),
-    .enable     (ram_enable),
+    .enable     (macro_enable),
     .write      (ram_write),
-    .address    (ram_address),
+    .address    (macro_address),
     .write_data (ram_write_data),
     .read_data  (ram_read_data)
   );
@@ -578,7 +585,7 @@ module demapper (
       read_back <= 1'b0;
       llr_read_data <= '0;
     end else begin
-      read_back <= ram_enable && !ram_write;
+      read_back <= macro_enable && !ram_write;
       if (read_back) begin
         llr_read_data <= ram_read_data;
       end

@@ -349,6 +349,36 @@ module polar_node_engine #(
     assign slot_partial[k][0] = '0;
   end
 
+  // M3: CHANNEL LLRS
+  // Every chunk position of the word is converted and the pick selects one, so the select is not in
+  // series with the conversion. The pick is zero for other sources, and a channel step has no other
+  // operand term.
+  logic [OPERAND_BITS-1:0] channel_operand;
+
+  for (genvar i = 0; i < P; i++) begin : g_channel
+    (* keep *) logic [OFFSETS-1:0] channel_pick3;   // copy per lane of the chunk position in the word
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        channel_pick3 <= '0;
+      end else begin
+        for (int o = 0; o < OFFSETS; o++) begin
+          channel_pick3[o] <= source2 == SOURCE_CHANNEL && int'(chunk2) % OFFSETS == o;
+        end
+      end
+    end
+
+    always_comb begin
+      channel_operand[6*i +: 6] = '0;
+      channel_operand[6*(P + i) +: 6] = '0;
+      for (int o = 0; o < OFFSETS; o++) begin
+        channel_operand[6*i +: 6] = channel_operand[6*i +: 6] | (channel_llr(llr_read_data[8*(P*o + i) +: 8]) & {6{channel_pick3[o]}});
+        channel_operand[6*(P + i) +: 6] = channel_operand[6*(P + i) +: 6]
+                                        | (channel_llr(llr_read_data[128 + 8*(P*o + i) +: 8]) & {6{channel_pick3[o]}});
+      end
+    end
+  end
+
   // M3: CROSSBAR, FORWARDED OPERANDS AND PARTIAL SUMS PER PATH
   // A parent of 2P LLRs comes in two steps, so its first chunk is already in the flops when the second
   // is forwarded. N is at least 128, so a step reading the channel never writes a flop level.
@@ -400,7 +430,7 @@ module polar_node_engine #(
       if (reset) begin
         operand[l] <= '0;
       end else begin
-        operand[l] <= (slot_operand[operand_slot] & {OPERAND_BITS{crossbar_take3}}) | forwarded;
+        operand[l] <= (slot_operand[operand_slot] & {OPERAND_BITS{crossbar_take3}}) | forwarded | channel_operand;
       end
     end
 
@@ -434,35 +464,6 @@ module polar_node_engine #(
     end else begin
       for (int l = 0; l < 8; l++) begin
         beta4[l] <= beta[l];
-      end
-    end
-  end
-
-  // M4: CHANNEL LLRS
-  // Every chunk position of the word is converted and the pick selects one, so the select is not in
-  // series with the conversion. The pick is zero for other sources, whose operand is zero for the channel.
-  logic [5:0] channel_a [P];
-  logic [5:0] channel_b [P];
-
-  for (genvar i = 0; i < P; i++) begin : g_channel
-    (* keep *) logic [OFFSETS-1:0] channel_pick4;   // copy per lane of the chunk position in the word
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        channel_pick4 <= '0;
-      end else begin
-        for (int o = 0; o < OFFSETS; o++) begin
-          channel_pick4[o] <= source3 == SOURCE_CHANNEL && int'(chunk3) % OFFSETS == o;
-        end
-      end
-    end
-
-    always_comb begin
-      channel_a[i] = '0;
-      channel_b[i] = '0;
-      for (int o = 0; o < OFFSETS; o++) begin
-        channel_a[i] = channel_a[i] | (channel_llr(llr_read_data[8*(P*o + i) +: 8]) & {6{channel_pick4[o]}});
-        channel_b[i] = channel_b[i] | (channel_llr(llr_read_data[128 + 8*(P*o + i) +: 8]) & {6{channel_pick4[o]}});
       end
     end
   end
@@ -507,8 +508,8 @@ module polar_node_engine #(
 
     for (genvar i = 0; i < P; i++) begin : g_lane
       polar_pe u_pe (
-        .a     (operand[l][6*i +: 6] | channel_a[i]),
-        .b     (operand[l][6*(P + i) +: 6] | channel_b[i]),
+        .a     (operand[l][6*i +: 6]),
+        .b     (operand[l][6*(P + i) +: 6]),
         .beta  (beta4[l][i]),
         .f_out (pe_f[l][i]),
         .g_out (pe_g[l][i])
