@@ -210,7 +210,9 @@ LLR store
    15`` in its high half, LLR ``j`` of a half in bits ``8j+7 .. 8j`` of that
    half, for ``w < N/32``. The decoder's first step reads pairs ``(i, i + N/2)``
    straight from it. The demapper writes every candidate before the decoder
-   starts, so the macro is never shared in one cycle.
+   starts, so the macro is never shared in one cycle. The decoder's request
+   flops drive the macro directly, and the word is registered in the demapper
+   in the next cycle, the decoder's M2.
 
 Polar decoder
 -------------
@@ -398,10 +400,10 @@ Pipeline
    I      t      sequencer issues the step, request flops are loaded
    M1     t+1    request at the LLR macros or the demapper's macro
    M2     t+2    macro output is registered
-   M3     t+3    8:1 selection by pointer and ``β`` from the partial sums
-   M4     t+4    PEs, with channel LLRs (after ``sat6``) entering here;
-                 results go to the flop levels, to ``B_s``, to the row
-                 register or to the leaf registers
+   M3     t+3    8:1 selection by pointer or channel LLRs after ``sat6``,
+                 and ``β`` from the partial sums
+   M4     t+4    PEs, whose results go to the flop levels, to ``B_s``, to
+                 the row register or to the leaf registers
    M5     t+5    row written to the macros; penalty summed per path
    M6     t+6    penalty added to the path metric
    =====  =====  =======================================================
