@@ -195,8 +195,6 @@ module polar_node_engine #(
   // M3 CONTROL, DECODED IN M2
   // Selects that fan out to whole operands are decoded a stage early and held in one register per slot or
   // per path. The copies are kept through synthesis so that none drives more than about a hundred pins.
-  logic [8:1]        parent_level3;     // level read through the pointers
-  logic              own_read3;
   logic [7:1]        beta_mask3;        // B_m terms of this chunk's partial sums
   logic              spine_leaf3;
   logic              beta_sum3;
@@ -209,17 +207,11 @@ module polar_node_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      parent_level3 <= '0;
-      own_read3 <= 1'b0;
       beta_mask3 <= '0;
       spine_leaf3 <= 1'b0;
       beta_sum3 <= 1'b0;
       beta_pair3 <= 1'b0;
     end else begin
-      for (int m = 1; m <= 8; m++) begin
-        parent_level3[m] <= int'(level2) + 1 == m;
-      end
-      own_read3 <= kind2 == KIND_F || kind2 == KIND_FG || kind2 == KIND_PAIR;
       for (int m = 1; m < 8; m++) begin
         beta_mask3[m] <= m >= int'(bottom2) && m < int'(level2) && (m < LOG_P || !chunk2[(m >= LOG_P) ? m - LOG_P : 0]);
       end
@@ -389,6 +381,8 @@ module polar_node_engine #(
   for (genvar l = 0; l < 8; l++) begin : g_path_fetch
     (* keep *) logic              crossbar_take3;   // copies per path of the operand select
     (* keep *) logic [FLOP_TOP:1] forward_take3;
+    (* keep *) logic [8:1]        parent_level3;    // level read through the pointers
+    (* keep *) logic              own_read3;
     logic [2:0]                   parent_pointer;
     logic [2:0]                   operand_slot;
     logic [OPERAND_BITS-1:0]      forwarded;
@@ -397,8 +391,14 @@ module polar_node_engine #(
       if (reset) begin
         crossbar_take3 <= 1'b0;
         forward_take3 <= '0;
+        parent_level3 <= '0;
+        own_read3 <= 1'b0;
       end else begin
         crossbar_take3 <= !forward_step;
+        for (int m = 1; m <= 8; m++) begin
+          parent_level3[m] <= int'(level2) + 1 == m;
+        end
+        own_read3 <= kind2 == KIND_F || kind2 == KIND_FG || kind2 == KIND_PAIR;
         for (int level = 1; level <= FLOP_TOP; level++) begin
           forward_take3[level] <= forward_step && int'(level3) == level;
         end
