@@ -351,9 +351,24 @@ def marginal_occasions():
     return occasions
 
 
+# Seeds picked so that the decode changes when bit 1 of the scaled I values in the CCE's data REs is inverted
+WEAK = [(0, 1102), (0, 1112), (0, 1137), (1, 1124), (1, 1129)]
+
+
+def weak_occasions():
+    occasions = []
+    for first_cce, seed in WEAK:
+        config = base_config(slot=seed % 20, bundles=2, re_shift=0, llr_shift=7,
+                             candidates=[Candidate(3, first_cce, 0)])
+        title = "weak signal at RE_SHIFT 0, AL 1 in CCE %d of subband 3" % first_cce
+        occasions.append(Occasion(title, config, flat(level=10.0, sigma=8.0), [Send(3, first_cce, 0)],
+                                  seed=seed, expect={"candidate": 0, "decoded": 1}))
+    return occasions
+
+
 def case_worst_decode():
     vector = VectorFile("worst_decode", "the longest codeword, clean, at moderate SNR and near the threshold")
-    sequential(vector, list(worst_occasions()) + marginal_occasions())
+    sequential(vector, list(worst_occasions()) + marginal_occasions() + weak_occasions())
     return vector
 
 
