@@ -367,7 +367,7 @@ def weak_occasions():
 
 
 def case_worst_decode():
-    vector = VectorFile("worst_decode", "the longest codeword, clean, at moderate SNR and near the threshold")
+    vector = VectorFile("worst_decode", "the longest codeword, clean, at moderate SNR, near the threshold and at a weak signal")
     sequential(vector, list(worst_occasions()) + marginal_occasions() + weak_occasions())
     return vector
 
