@@ -1,0 +1,73 @@
+Verification
+============
+
+The top-level testbench (tb/gossamer_lbt_tb.sv) drives the block from vectors
+that the reference model writes into tests/cases/, and compares every output
+strobe with the model. It has twelve runs, which ``signoff run --only
+bench,coverage,mutants`` builds in Verilator and runs from the project's root.
+
+Results
+-------
+
+Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on the
+RTL of commit dbc18f2 with the vectors of commit 1bea60c.
+
+=================================  ==========================  ==============
+item                               limit                       result
+=================================  ==========================  ==============
+bench runs                         all pass                    12 of 12
+RTL lines                          90%                         99.46%
+RTL branches                       90%                         98.39%
+mutants, all modules               26 of 30                    26 of 30
+mutants, control logic             14 of 20                    16 of 20
+worst-case decode (N = 512)        at most 1,750 cycles        1,476 cycles
+outcome latency                    at most 12 cycles           10 cycles
+=================================  ==========================  ==============
+
+Simulator fault
+---------------
+
+Verilator 5.046 sign-extends ``$signed({1'b0, y})`` from the top bit of ``y``
+when it inlines the function that contains it, so a 10 x 5 partial product
+came out 32 h short in simulation. Three near-threshold codewords of
+worst_decode then gave no DCI. The multipliers now zero-extend through a local
+variable, which both Verilator and Yosys read alike. The netlist was never
+affected.
+
+Surviving mutants
+-----------------
+
+The all-modules draw passes with no margin. The survivors, and why no short
+test reaches them, as far as we have worked it out:
+
+- rb_mapper, bit 5 of the select in ``cfg_set_end[8*second_high +: 8]``: the
+  mutant only moves the index out of range, and Verilator keeps the low five
+  bits of such an index, so it reads what the design reads. A four-state
+  simulator would catch it with the existing guard-band patterns.
+- re_ingress, reset value of ``port_last``: every reader is gated by
+  ``port_valid``, and the first beat taken overwrites the register on the edge
+  that sets ``port_valid``. No output sees the reset value.
+- polar_code_params, the constant in ``16 K + 4 <= 7 E``: the mutated test
+  differs only where 7E - 16K is 0 to 3. At aggregation levels 1 and 2 the
+  difference is never below 4, and at 4 and 8 it needs K = 189 or 378, beyond
+  the largest payload. Both sides of the boundary at levels 1 and 2 are in
+  rate_match.vec.
+- polar_node_engine, reset value of ``own_read3``: it is loaded on every
+  clocked cycle, and its only reader is used by valid steps alone, which begin
+  after the frozen-set build.
+- Control draw, slot 4's level-7 ``fetch_load2``: level 7 is written only at
+  the root for N = 512, when at most two paths exist, so slot 4 is never used
+  there.
+- Control draw, ``settled`` inverted in cdc_status: the core may adopt a
+  waiting configuration a few cycles earlier in the first 30 cycles after a
+  core reset. The interface sets no earliest adoption time.
+- Control draw, two mutants in the sequencer (``second_frozen`` during fetch
+  steps, ``bottom`` when ``go`` arrives outside IDLE or DONE): we believe
+  neither case can occur, but this has not been proved.
+
+The five weak-signal codewords that catch a data bit inverted into an RE bank
+were chosen by seed so that their decode turns on bit 1 of the scaled data.
+A change to the model's noise or to the code construction makes those seeds
+meaningless. The search that found them (the model run with that bit
+inverted, keeping the seeds whose decode changes) is not in the repository,
+so it would have to be written again.
