@@ -601,6 +601,16 @@ Timing
   The clones and their sinks are a hand-off file.
 - SLVT cells are at most 25% of all cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit dbc18f2, whose rtl/ and macros/ are what the
+flow hardens. From then on an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason are recorded in
+runs/. At freeze the die is 338.472 x 156.060 um (0.0528 mm2) with a core of
+334.152 x 151.740 um, sized by the first synthesis at 54% utilization of cells
+and macros.
+
 Open items
 ----------
 
