@@ -4,8 +4,10 @@ SIGNOFF_CONFIG ?= signoff/gossamer_lbt.toml
 THREADS ?= 8
 PLACE_QUICK ?= 0
 REPAIR_SETUP ?= 1
+ROUTER_ITERATIONS ?= 2
+ROUTE_THREADS ?= 6
 
-export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -39,7 +41,8 @@ cts: place
 	@STAGE_KEY="setup=$(REPAIR_SETUP)" $(STAGE) cts $(BUILD_DIR)/cts.odb "$(CTS_INPUTS)" $(OPENROAD) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" $(OPENROAD) flow/route.tcl
+	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
+		openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl
 
 gds: route
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl

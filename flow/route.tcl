@@ -21,6 +21,9 @@ write_checkpoint grouted
 check_antennas -report_file $build_dir/reports/antenna.txt
 
 # DETAILED ROUTE
+# At about 150,000 cells the router's first pass alone grew past 42 GB with eight threads and
+# was stopped by the kernel, so the thread count and the number of passes are make variables.
+set router_iterations [setting_from_env ROUTER_ITERATIONS $router_iterations]
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $router_iterations -verbose 1
 global_connect
 
