@@ -594,7 +594,9 @@ Timing
   on ``core_clk`` (75 ps on ``fab_clk``), hold at SS, TT and FF with 10 ps.
   The SRAMs have a typical view only and carry a 10% derate.
 - SRAM outputs are registered before any logic, and SRAM inputs come straight
-  from flops.
+  from flops. The one exception is the demapper's LLR macro, whose enable and
+  address pass a multiplexer between the demapper's own request flops and the
+  decoder's.
 - Port budgets in ``func``: the RE stream 360 ps in and out, the mask 400 ps
   out, the DCI payload 450 ps out, AHB-Lite and ``fab_rst_n`` 1.0 ns in and
   1.1 ns out. Every functional port has a register next to its pin.
@@ -606,7 +608,7 @@ Timing
 RTL freeze
 ----------
 
-The RTL is frozen at commit dbc18f2, whose rtl/ and macros/ are what the
+The RTL is frozen at commit 2c6a95e, whose rtl/ and macros/ are what the
 flow hardens. From then on an RTL change needs a reason from a report, a
 review or a failing test, and the change and its reason are recorded in
 runs/. At freeze the die is 338.472 x 156.060 um (0.0528 mm2) with a core of

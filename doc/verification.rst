@@ -9,16 +9,17 @@ bench,coverage,mutants`` builds in Verilator and runs from the project's root.
 Results
 -------
 
-Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on the
-RTL of commit dbc18f2 with the vectors of commit 1bea60c.
+Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit 905ddcb (the frozen RTL of commit 2c6a95e with the vectors of commit
+1bea60c).
 
 =================================  ==========================  ==============
 item                               limit                       result
 =================================  ==========================  ==============
 bench runs                         all pass                    12 of 12
 RTL lines                          90%                         99.46%
-RTL branches                       90%                         98.39%
-mutants, all modules               26 of 30                    26 of 30
+RTL branches                       90%                         98.40%
+mutants, all modules               26 of 30                    27 of 30
 mutants, control logic             14 of 20                    16 of 20
 worst-case decode (N = 512)        at most 1,750 cycles        1,476 cycles
 outcome latency                    at most 12 cycles           10 cycles
@@ -37,8 +38,8 @@ affected.
 Surviving mutants
 -----------------
 
-The all-modules draw passes with no margin. The survivors, and why no short
-test reaches them, as far as we have worked it out:
+The all-modules draw passes by one mutant. The survivors of both draws, and
+why no short test reaches them, as far as we have worked it out:
 
 - rb_mapper, bit 5 of the select in ``cfg_set_end[8*second_high +: 8]``: the
   mutant only moves the index out of range, and Verilator keeps the low five
@@ -52,9 +53,6 @@ test reaches them, as far as we have worked it out:
   difference is never below 4, and at 4 and 8 it needs K = 189 or 378, beyond
   the largest payload. Both sides of the boundary at levels 1 and 2 are in
   rate_match.vec.
-- polar_node_engine, reset value of ``own_read3``: it is loaded on every
-  clocked cycle, and its only reader is used by valid steps alone, which begin
-  after the frozen-set build.
 - Control draw, slot 4's level-7 ``fetch_load2``: level 7 is written only at
   the root for N = 512, when at most two paths exist, so slot 4 is never used
   there.

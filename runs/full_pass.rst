@@ -1,0 +1,66 @@
+First full pass
+===============
+
+Three runs took the full design past the clock tree. full-1 was built from
+commit 6628234 without setup repair, to reach the tree and the router
+quickly. full-2 was built from commit 92adfb1 (the RTL of commit dbc18f2, with
+the reset copies) with bounded setup repair at placement and after the tree.
+full-3 was built from the decoder pipelining of commit 2c6a95e, which became
+the frozen RTL, and is the run taken to GDS. Thread counts were pinned (8, 6
+and 4).
+
+Reset distribution
+------------------
+
+After full-1's clock tree the worst paths were not in the datapath. The single
+last stage of the reset synchroniser drove every synchronous reset and the
+five clock-gate enables through one buffer tree, and each gate's enable is
+checked against the gate's early clock pin. From full-1's
+reports/cts_setup.txt and cts_skew.txt::
+
+   Startpoint: u_reset_sync.delay2  Endpoint: u_decoder_gate.u_icg/ENA   -873.0 ps
+   Startpoint: u_reset_sync.delay2  Endpoint: u_lane_gate0.u_icg/ENA     about -740 ps
+    489.18 source latency u_core_control.decoder_clock_on$_SDFFE_PP0P_/CLK ^
+   -182.30 target latency u_decoder_gate.u_icg/CLK ^
+    320.68 setup skew
+
+The test-mode bypass (``test_mode ? ~core_rst_n : delay2``) drove the same
+tree from the port, about 1,650 ps through 20 buffers against the 904.2 ps
+bound that both SDCs then gave ``core_rst_n``.
+
+Fixes, in the RTL (commit dbc18f2) and the constraints (commit ec30348):
+
+- The last reset stage is built thirteen times from the same input, one copy
+  for each group of units and one for each gate enable, each with its own
+  test-mode multiplexer. Yosys merges equal registers, so each copy is its own
+  register with a kept output; a synthesis of the synchroniser alone showed
+  five flops for four copies before the full run.
+- The one-period bound on ``core_rst_n`` now ends at the synchroniser's set
+  pins. In test mode the tester holds the reset over whole shift cycles, so
+  the bypass has half the 10 ns shift period.
+
+============================  ===============  ===============
+core_clk, SS, after the tree  full-1           full-2
+============================  ===============  ===============
+setup WNS                     -873.0 ps        -309.0 ps
+setup TNS                     -2,699.4 ns      -662.0 ns
+hold WNS after repair         +5.4 ps          +5.0 ps
+worst endpoint                decoder gate     decoder operand
+                              enable (reset)   (channel LLR)
+cells after the tree          149,495          149,481
+SLVT share                    13.3%            16.0%
+============================  ===============  ===============
+
+full-2 also had setup repair, bounded to 400 moves on the worst endpoint, at
+placement (-550.7 to -329.8 ps) and after the tree (-366.9 to -309.0 ps).
+full-1 had none, so part of the difference is repair and not the reset fix.
+The reset paths no longer appear among the worst endpoints of full-2.
+
+Routing
+-------
+
+full-1's global route had no overflow (M2 at 49.8%, M3 at 54.5% of the derated
+tracks, 1,491,582 um of wire, 1,328,759 vias). Its detailed route on eight
+threads grew to 42.6 GB in the first pass, which had reached 60% with 44,160
+violations, and the kernel stopped it for want of memory. The route stage now
+runs on six threads and two passes by default.
