@@ -611,9 +611,9 @@ RTL freeze
 The RTL is frozen at commit 2c6a95e, whose rtl/ and macros/ are what the
 flow hardens. From then on an RTL change needs a reason from a report, a
 review or a failing test, and the change and its reason are recorded in
-runs/. At freeze the die is 338.472 x 156.060 um (0.0528 mm2) with a core of
-334.152 x 151.740 um, sized by the first synthesis at 54% utilization of cells
-and macros.
+runs/. At freeze the die is 338.148 x 156.060 um (0.0528 mm2) with a core of
+333.828 x 151.740 um, sized from the frozen RTL's synthesis at 54%
+utilization of cells and macros.
 
 Open items
 ----------
