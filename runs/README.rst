@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow on the full design. Slack is the ``core_clk``
 setup and hold slack at the SS corner with 5% OCV, 27 ps of setup and 10 ps of
-hold uncertainty, scan flops and clock gates in, ideal clocks and placement
-parasitics. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet.
+hold uncertainty, scan flops and clock gates in, from the flow's own reports:
+ideal clocks and placement parasitics at placement, propagated clocks after
+the tree, global-route parasitics at global route. Hold after the tree is
+after hold repair.
 
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 run        source                  stage       WNS (ps)   TNS (ns)     hold      overflow  DRC  cells, area
@@ -17,11 +18,25 @@ trial-2    working tree, 16:05     repaired    -1,083.3   -3,836.6     +30.1 ps 
                                                                                                 after repair_design
 ci-1       commit ed4c5cd, clean   quick       (1)        (1)          +30.1 ps  --        --   139,113 synthesized; core
            checkout, make ci                                                                    332.9 x 151.2 um at 54.1%
+full-1     commit 6628234, no      tree        -873.0     -2,699.4     +5.4 ps   0         (2)  149,495 after the tree
+           setup repair            global rt   -848.1     -2,893.2     -11.9 ps
+full-2     commit 92adfb1 (RTL     placed      -329.8     -678.4       +29.6 ps  --        --   141,355 placed
+           dbc18f2)                tree        -309.0     -662.0       +5.0 ps                  149,481 after the tree
+                                   global rt   -357.2     -791.1       -3.4 ps   (3)       --   stopped for full-3
+full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps  --        --   138,363 synthesized, 140,845
+           RTL 2c6a95e)                                                                         placed; core 333.8 x 151.7 um
+                                   tree        -30.7      -0.065       +6.1 ps                  148,889 after the tree
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
 legalisation, no timing repair) to check the floorplan, constraints and taps,
 so its slack (-87,954 ps) says nothing about the design.
+
+(2) full-1's detailed route was stopped by the kernel for want of memory
+(42.6 GB on eight threads, 60% through the first pass, 44,160 violations).
+
+(3) full-2's global route was stopped with the rest of the run once full-3's
+placement had met the target; its overflow was not read.
 
 ci-1 ran ``.ci/run`` on a clean clone of commit ed4c5cd with an empty build
 folder: both jobs passed in 1,828 s (30.5 minutes), with synthesis about 17
@@ -36,6 +51,8 @@ paths and are not a record of a committed state. The records:
 
 - trial_placement.rst: trial-1, trial-1c and trial-2, the paths that miss and
   what follows from them.
+- full_pass.rst: full-1, full-2 and full-3, the reset distribution, the
+  decoder's channel LLR path, routing and the sign-off run.
 
 The layout picture placed.png is ci-1's placed database, drawn by
 scripts/layout_picture.py with the power straps and upper metals hidden. The

@@ -56,6 +56,49 @@ placement (-550.7 to -329.8 ps) and after the tree (-366.9 to -309.0 ps).
 full-1 had none, so part of the difference is repair and not the reset fix.
 The reset paths no longer appear among the worst endpoints of full-2.
 
+Decoder channel LLRs
+--------------------
+
+With the reset paths gone, full-2's worst endpoints after the tree were all
+in the decoder, and every group started at the channel LLRs. From full-2's
+reports/cts_setup.txt::
+
+   Startpoint: u_polar_decoder.u_node.g_channel[0].channel_pick4[1]
+   Endpoint:   u_polar_decoder.u_node.operand[1][301]       -309.03 ps
+   Endpoint:   u_polar_decoder.ram_write_data[932]          -306.90 ps
+
+The channel LLRs were converted (sat6), picked and spread to all 64 PEs, and
+joined the PE inputs in M4, so the PE started about 550 ps into the cycle.
+Commit 9097366 moves them into the operand register in M3, with the
+demapper's macro taking the decoder's read request straight from the
+decoder's request flops so that the word is registered a cycle earlier.
+Commit 2c6a95e keeps the crossbar's parent-level and own-slot selects per
+path. The decode cycle count is unchanged (1,476), and the bench, coverage and
+mutant checks pass on the result. The worst endpoint of each register group,
+from the placed databases (before setup repair for full-2; after it for
+full-3):
+
+========================================  ==========  ==========
+group                                     full-2      full-3
+========================================  ==========  ==========
+u_polar_decoder.u_node.operand            -550.7      (2)
+u_polar_decoder.ram_write_data            -520.6      -18.5
+u_polar_decoder.u_node.level_llr          -515.9      -14.7
+u_polar_decoder.u_node.penalty_source     -487.5      met
+u_polar_decoder.pair_llr1_zero            -475.9      met
+worst endpoint of the design              -550.7      -37.6 (1)
+========================================  ==========  ==========
+
+(1) u_polar_decoder.u_node.g_path[0].g_lane[2].u_pe.a, after 400 repair
+moves. full-2 after the same repair: -329.8 ps.
+
+(2) The operand registers are now named after the PE ports they drive
+(u_pe.a, u_pe.b), which lead the list.
+
+After the tree full-3 stands at -30.7 ps (TNS -64.8 ps, three failing
+endpoints in the builder's code-type registers and one PE operand) with hold
+at +6.1 ps after repair.
+
 Routing
 -------
 

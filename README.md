@@ -14,53 +14,49 @@ The picture is the placed database of run ci-1 (commit ed4c5cd; see runs/README.
 
 ## Status
 
-The block is **not signed off**. RTL, model, testbench, constraints and the
-flow to placement are in place; the trial netlist is placed on the designed
-floorplan, but its slow-corner setup slack is far from the target, so the
-clock tree, routing, GDS and the full `signoff run` have not been done.
+The block is **not signed off**. The RTL is frozen at commit 2c6a95e (see the
+specification's RTL freeze section); at freeze the die is 338.148 x 156.060 um
+with a core of 333.828 x 151.740 um. The frozen RTL meets the placement
+target (run full-3) and has been taken through the clock tree; routing, GDS
+and the whole `signoff run` of that run had not finished at this commit.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| outcome latency | at most 12 cycles | 9 cycles | bench `test=workload`, FIGURE outcome_latency_cycles |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload` |
-| bench on the RTL | every run passes | 11 of 12 runs (worst_decode: three near-threshold codewords differ from the model) | `signoff run --only bench` |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30 (missed), 15 of 20 control, with the three failing codewords left out; not judged while they fail | `signoff run --only mutants` |
-| placed cells | about 50,000 | 161,056 (missed) | trial-1 |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -648.8 ps (missed) | trial-1 |
-| utilization at start | 54% | 54.1% | ci-1 floorplan check |
-| SLVT share | at most 25% of cells | 15.5% | `make check-slvt` on the placed database |
-| register fanout | at most 24 sinks after routing | 24 after cloning (placement only) | `make check-fanout` on the cloned database |
-| stage balance, re_last to outcome | within 20% of the period after routing | 637.6 ps spread against 180.8 ps, placed (missed) | `make check-stage-balance` (placed, not routed) |
-| floorplan, pins, macro orientation, chains, layers | as planned | all pass | ci-1 floorplan check |
-| constraints and taps before routing | `signoff run --early` | PARTIAL, 4 of 4 checks pass | ci-1 |
-| CI time | aim 20 to 30 minutes | 30.5 minutes from an empty build | ci-1 |
-| clock tree, routing, IR drop, DRC, LVS | sign-off clean | not run | |
+| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`, commit 905ddcb |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`, commit 905ddcb |
+| bench on the RTL | every run passes | 12 of 12 runs | `signoff run --only bench`, commit 905ddcb |
+| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | `signoff run --only coverage`, commit 905ddcb |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | `signoff run --only mutants`, commit 905ddcb |
+| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3, commit 905ddcb |
+| core_clk setup after the tree | 0 at sign-off | -30.7 ps, TNS -0.065 ns; hold +6.1 ps | full-3 |
+| placed cells | about 50,000 | 140,845 (missed) | full-3 |
+| utilization at start | 54% | 54.0% | full-3 floorplan report |
+| SLVT share | at most 25% of cells | 11.6% after the tree | full-3 |
+| stage balance, re_last to outcome | within 20% of the period after routing | stages 354.1 to 796.0 ps, spread 441.9 ps against 180.8 ps, after the tree (missed) | `make check-stage-balance` on full-3's tree database |
+| CI time | aim 20 to 30 minutes | 30.5 minutes from an empty build | ci-1, commit ed4c5cd |
+| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run yet on the frozen RTL | full-3 |
 
-The bench and coverage figures come from `signoff run --only
-lock,design,bench,coverage` on the landed commit's RTL and vectors; the
-mutant figure from a run on the same RTL with the three failing codewords left
-out of the vectors, since the mutant check judges nothing while a run fails. The placement figures come
-from trial-1 (runs/README.rst), a working tree between commits whose decoder RTL
-was still changing; they give the size and the kind of path, and a placement of
-a committed state is the next run. The four-state reset check passed 2,000
-cycles after reset on the netlist of a 16:05 synthesis, and the scan-shift check
-passed through all eight chains of trial-1 after cloning.
+The flow's slack figures are the flow's own (reports/place.txt and
+reports/cts.txt of each run); they use placement parasitics and are not
+sign-off figures. The block is flat, so sign-off's own timing is the flat
+timing.
 
-Closed: the specification, interface notes and review table; the bit-exact
-model and its vectors; the full RTL at `PE_PER_PATH` = 8; the testbench, eleven of whose
-twelve runs pass; coverage; the constraints for both modes; the flow to
-placement with the designed floorplan, pins, power grid and eight scan chains;
-the own checks for scan shift, SLVT share, stage balance, fanout with the clone
-list, utilization, floorplan and four-state reset.
+Closed: the specification, interface notes, review table and verification
+note; the bit-exact model and its vectors; the full RTL at `PE_PER_PATH` = 8;
+the testbench, all twelve runs of which pass; coverage; mutants; the
+constraints for both modes; the flow from synthesis to GDS with the designed
+floorplan, pins, power grid, eight scan chains, clock trees and hold repair;
+placed timing within the -45 ps target; `make signoff`, which runs the
+sign-off command and the own checks with one summary; RTL freeze.
 
-Open, each with its figure in signoff/pending: three near-threshold codewords on
-which the RTL and the model disagree, placed slack far from the
--45 ps target, cell count about three times the plan, `PE_PER_PATH` not yet
-chosen from placed counts, mutants below the bar, stage balance, and every
-step from the clock tree on (tree, routing, GDS, the whole `signoff run`). The
-polar code's reliability order and the missing CRC interleaver are open items of
-the specification. RTL freeze has not been declared.
+Open, each with its figure in signoff/pending: the cell count, about three
+times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
+over the cycle goal; stage balance on the lane path; the last 30.7 ps of setup
+after the tree; detailed routing, which runs one pass by default because the
+router needs more memory than the machine has for more passes at this size,
+so the routed database keeps that pass's violations; and every sign-off
+check that the full run fails. The polar code's reliability order and the
+missing CRC interleaver are open items of the specification.
 
 ## Layout of the repository
 
@@ -73,9 +69,9 @@ the specification. RTL freeze has not been declared.
 | tb/ | the top-level testbench and the benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes, and the north pin order |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, four-state reset) |
+| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, four-state reset) and the sign-off summary |
 | signoff/ | sign-off configuration, the locked limits, and the pending list |
-| doc/ | specification, interface notes, design review |
+| doc/ | specification, interface notes, design review, verification |
 | runs/ | run table, run records, layout picture, report excerpts |
 
 ## Tools
@@ -92,8 +88,15 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
 | `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
+| `make gds` | on to the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
+| `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
+
+Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1),
+`REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
+Runs repeat exactly only at the same thread counts; full-3 ran synthesis,
+placement and the tree on 4 threads and routing on 6.
 
 `make` keeps a stage's result while the content of its inputs is unchanged
 (build/ may be a link to a cache folder), so a fresh checkout rebuilds only what
