@@ -72,7 +72,7 @@ signoff-early: place
 SIGNOFF_OUT ?= build/signoff/gossamer_lbt
 
 signoff: gds
-	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/signoff_all.sh
+	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
 ci-flow:
 	$(MAKE) place PLACE_QUICK=1

@@ -18,6 +18,8 @@ trial-2    working tree, 16:05     repaired    -1,083.3   -3,836.6     +30.1 ps 
                                                                                                 after repair_design
 ci-1       commit ed4c5cd, clean   quick       (1)        (1)          +30.1 ps  --        --   139,113 synthesized; core
            checkout, make ci                                                                    332.9 x 151.2 um at 54.1%
+ci-2       commit 84aeeb2, clean   quick       (1)        (1)          --        --        --   both jobs passed in 2,003 s
+           checkout, .ci/run                                                                    beside a routing run
 full-1     commit 6628234, no      tree        -873.0     -2,699.4     +5.4 ps   0         (2)  149,495 after the tree
            setup repair            global rt   -848.1     -2,893.2     -11.9 ps
 full-2     commit 92adfb1 (RTL     placed      -329.8     -678.4       +29.6 ps  --        --   141,355 placed

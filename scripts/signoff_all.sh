@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Usage: scripts/signoff_all.sh   (after make gds; BUILD_DIR, THREADS and SIGNOFF_OUT from the environment)
+# Usage: scripts/signoff_all.sh   (after make gds; BUILD_DIR, THREADS, SIGNOFF_OUT and SIGNOFF_ARGS from the environment)
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/gossamer_lbt}
 out=${SIGNOFF_OUT:-build/signoff/gossamer_lbt}
 threads=${THREADS:-8}
+extra=${SIGNOFF_ARGS:-}
 logs=$build/summary
 mkdir -p "$logs"
 rm -f "$logs"/*.log
@@ -23,7 +24,8 @@ run_item() {
 }
 
 # SIGN-OFF
-run_item signoff signoff run signoff/gossamer_lbt.toml -D build="$build" --out "$out" -j "$threads"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+run_item signoff signoff run signoff/gossamer_lbt.toml -D build="$build" --out "$out" -j "$threads" $extra
 verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 
 # OWN CHECKS

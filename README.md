@@ -33,7 +33,7 @@ and the whole `signoff run` of that run had not finished at this commit.
 | utilization at start | 54% | 54.0% | full-3 floorplan report |
 | SLVT share | at most 25% of cells | 11.6% after the tree | full-3 |
 | stage balance, re_last to outcome | within 20% of the period after routing | stages 354.1 to 796.0 ps, spread 441.9 ps against 180.8 ps, after the tree (missed) | `make check-stage-balance` on full-3's tree database |
-| CI time | aim 20 to 30 minutes | 30.5 minutes from an empty build | ci-1, commit ed4c5cd |
+| CI time | aim 20 to 30 minutes | 33.4 minutes from an empty build, both jobs passed, with a routing run on the same machine | ci-2, commit 84aeeb2 |
 | routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run yet on the frozen RTL | full-3 |
 
 The flow's slack figures are the flow's own (reports/place.txt and
@@ -89,7 +89,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
 | `make gds` | on to the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
-| `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary |
+| `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
 
