@@ -4,6 +4,7 @@ SIGNOFF_CONFIG ?= signoff/gossamer_lbt.toml
 THREADS ?= 8
 PLACE_QUICK ?= 0
 REPAIR_SETUP ?= 1
+# The router's last pass (its -droute_end_iter): 1 gives passes 0 and 1.
 ROUTER_ITERATIONS ?= 1
 ROUTE_THREADS ?= 6
 

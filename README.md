@@ -52,9 +52,10 @@ sign-off command and the own checks with one summary; RTL freeze.
 Open, each with its figure in signoff/pending: the cell count, about three
 times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
 over the cycle goal; stage balance on the lane path; the last 30.7 ps of setup
-after the tree; detailed routing, which runs one pass by default because the
-router needs more memory than the machine has for more passes at this size,
-so the routed database keeps that pass's violations; and every sign-off
+after the tree; detailed routing, which runs two of the router's passes by
+default because at this size each pass takes over an hour and the router
+needs more than the machine's 47 GB, so the routed database keeps the
+violations that those passes leave; and every sign-off
 check that the full run fails. The polar code's reliability order and the
 missing CRC interleaver are open items of the specification.
 
@@ -93,7 +94,8 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
 
-Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1),
+Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
+router's last pass, so passes 0 and 1),
 `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 ran synthesis,
 placement and the tree on 4 threads and routing on 6.
