@@ -106,4 +106,23 @@ full-1's global route had no overflow (M2 at 49.8%, M3 at 54.5% of the derated
 tracks, 1,491,582 um of wire, 1,328,759 vias). Its detailed route on eight
 threads grew to 42.6 GB in the first pass, which had reached 60% with 44,160
 violations, and the kernel stopped it for want of memory. The route stage now
-runs on six threads and two passes by default.
+runs on six threads and, by default, the router's passes 0 and 1.
+
+full-3's global route left the design at -378.9 ps and hold at -10.7 ps by the
+route stage's own report, but every endpoint in that report is a scan-enable
+pin. The flow leaves ``scan_en`` free with a four-cycle multicycle, and
+repair_design had strung its 15,000 loads on a chain of 37 buffers that
+reaches 4,360 ps at global-route parasitics. Sign-off holds ``scan_en`` by case
+analysis in both modes, so it does not time this chain, and the flow's own
+slack figure at global route says nothing about the functional paths. From a
+report on full-3's grouted.odb::
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: u_polar_decoder.u_builder.mask_word[13]$_SDFFE_PP0P_/SE   -379.62 ps
+       37 buffers (BUFx16f and BUFx24), 41 to 96 loads each
+
+Its detailed route on six threads grew the same way as full-1's (38.7 GB at
+30% of the first pass against 38.8 GB on eight threads), so the thread count
+is not what sets the router's memory at this size. A 24 GB swap file was added
+to the machine during the run, and the first pass ended after 72.7 minutes at
+a peak of 47.8 GB with 97,924 violations.
