@@ -56,7 +56,7 @@ paths and are not a record of a committed state. The records:
 - full_pass.rst: full-1, full-2 and full-3, the reset distribution, the
   decoder's channel LLR path, routing and the sign-off run.
 
-The layout picture placed.png is ci-1's placed database, drawn by
-scripts/layout_picture.py with the power straps and upper metals hidden. The
-seven SRAMs stand on the south edge and the register file on the east edge,
-with the standard-cell area above them.
+The layout picture placed.png is full-3's placed database (placed.def),
+drawn by scripts/layout_picture.py with the power straps and upper metals
+hidden. The seven SRAMs stand on the south edge and the register file on the
+east edge, with the standard-cell area above and between them.

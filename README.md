@@ -10,7 +10,7 @@ per carrier.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of run ci-1 (commit ed4c5cd; see runs/README.rst).
+The picture is the placed database of run full-3 (commit 905ddcb, the frozen RTL), drawn by scripts/layout_picture.py; see runs/README.rst.
 
 ## Status
 
