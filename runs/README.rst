@@ -28,6 +28,7 @@ full-2     commit 92adfb1 (RTL     placed      -329.8     -678.4       +29.6 ps 
 full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps  --        --   138,363 synthesized, 140,845
            RTL 2c6a95e)                                                                         placed; core 333.8 x 151.7 um
                                    tree        -30.7      -0.065       +6.1 ps                  148,889 after the tree
+                                   routed      --         --           --        --        (4)  2 router passes, 10,497 s
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -36,6 +37,9 @@ so its slack (-87,954 ps) says nothing about the design.
 
 (2) full-1's detailed route was stopped by the kernel for want of memory
 (42.6 GB on eight threads, 60% through the first pass, 44,160 violations).
+
+(4) 35,651 violations by the router's own count after pass 1 (97,924 after
+pass 0); sign-off's drc check is the judge.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

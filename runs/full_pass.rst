@@ -125,4 +125,7 @@ Its detailed route on six threads grew the same way as full-1's (38.7 GB at
 30% of the first pass against 38.8 GB on eight threads), so the thread count
 is not what sets the router's memory at this size. A 24 GB swap file was added
 to the machine during the run, and the first pass ended after 72.7 minutes at
-a peak of 47.8 GB with 97,924 violations.
+a peak of 47.8 GB with 97,924 violations. The second pass (pass 1) took
+77.6 minutes and left 35,651 violations; the route stage took 10,497 s in all.
+The routed database keeps those violations, so the layout checks of the
+sign-off run are expected to fail on them.
