@@ -17,8 +17,11 @@ The picture is the placed database of run full-3 (commit 905ddcb, the frozen RTL
 The block is **not signed off**. The RTL is frozen at commit 2c6a95e (see the
 specification's RTL freeze section); at freeze the die is 338.148 x 156.060 um
 with a core of 333.828 x 151.740 um. The frozen RTL meets the placement
-target (run full-3) and has been taken through the clock tree; routing, GDS
-and the whole `signoff run` of that run had not finished at this commit.
+target (run full-3) and has been taken through the clock tree, two router
+passes (35,651 violations left), fill and GDS. The whole `signoff run` and
+the own checks on that GDS (`make signoff`) were started and had not
+finished at this commit, so no sign-off figure of the frozen design is
+recorded yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -34,7 +37,9 @@ and the whole `signoff run` of that run had not finished at this commit.
 | SLVT share | at most 25% of cells | 11.6% after the tree | full-3 |
 | stage balance, re_last to outcome | within 20% of the period after routing | stages 354.1 to 796.0 ps, spread 441.9 ps against 180.8 ps, after the tree (missed) | `make check-stage-balance` on full-3's tree database |
 | CI time | aim 20 to 30 minutes | 33.4 minutes from an empty build, both jobs passed, with a routing run on the same machine | ci-2, commit 84aeeb2 |
-| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run yet on the frozen RTL | full-3 |
+| routing and GDS | routed, no overflow, clean | GDS streamed; 35,651 router violations after two passes (missed) | full-3 |
+| static IR drop | at most 3% | 4.82% VDD, 3.20% VSS by the flow's own estimate over all M9 straps (sign-off's ir not yet run) | full-3 finish.log |
+| sign-off | SIGNOFF PASS | whole run started, not finished | full-3 |
 
 The flow's slack figures are the flow's own (reports/place.txt and
 reports/cts.txt of each run); they use placement parasitics and are not
