@@ -66,5 +66,10 @@ reason = "four-phase handshake flags, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_config.snapshot", "u_cdc_status.payload"]
-reason = "handshake data, held while the request is high and taken on the rising synchronised request"
+from = ["u_cdc_config.snapshot", "u_cdc_status.payload", "result_word"]
+reason = "handshake data, held while the request is high and taken on the rising synchronised request; the status payload register takes the name of the top-level net it drives (result_word) when synthesis flattens the design"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register file takes a transfer on NONSEQ and SEQ alike, both with htrans[1] high; IDLE and BUSY both take none, so htrans[0] selects nothing here"
