@@ -12,7 +12,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7
+# Each rail stack lands a pad on M3 to M8 as wide as its cut array. Full-width arrays under
+# the 0.8 um straps blocked about 20 M3 tracks at every rail, and 18,101 M3 shorts were left
+# after two router passes, all under a strap. Two columns keep the pads near 0.1 um wide and
+# raised the placed estimate of the worst cell drop from 0.64% to 0.98%.
+set rail_stack_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $rail_stack_columns
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across the whole macro, taken up to the M9 straps.
