@@ -66,8 +66,8 @@ reason = "four-phase handshake flags, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_config.snapshot", "u_cdc_status.payload", "result_word"]
-reason = "handshake data, held while the request is high and taken on the rising synchronised request; the status payload register takes the name of the top-level net it drives (result_word) when synthesis flattens the design"
+from = ["u_cdc_config.snapshot", "result_word"]
+reason = "handshake data, held while the request is high and taken on the rising synchronised request; the status payload register is named result_word, after the top-level net that it drives, once synthesis flattens the design"
 
 [[allow]]
 what = "unread_input"
