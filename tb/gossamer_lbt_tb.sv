@@ -417,9 +417,8 @@ module gossamer_lbt_tb;
     end
 
     if (monitor_armed) begin
-      if (scan_out !== 8'h00) begin
-        fail($sformatf("scan_out: expected 00, seen %h", scan_out));
-      end
+      // scan_out is not judged. The RTL ties it low, but the laid-out netlist drives it
+      // from the last flop of each chain, which holds functional data while scan_en is low.
 
       // core held in reset
       if (held) begin
