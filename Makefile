@@ -21,11 +21,12 @@ SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(DESIGN_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	$(COMMON) constraints/pin_order.txt $(BUILD_DIR)/synth.v
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/floorplan.odb
-CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
+CLONE_INPUTS := flow/clone_registers.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
+CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
 
-.PHONY: all synth floorplan place cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
+.PHONY: all synth floorplan place clone cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
 
 all: gds
 
@@ -38,7 +39,10 @@ floorplan: synth
 place: floorplan
 	@STAGE_KEY="quick=$(PLACE_QUICK) setup=$(REPAIR_SETUP)" $(STAGE) place $(BUILD_DIR)/placed.odb "$(PLACE_INPUTS)" $(OPENROAD) flow/place.tcl
 
-cts: place
+clone: place
+	@$(STAGE) clone $(BUILD_DIR)/cloned.odb "$(CLONE_INPUTS)" $(OPENROAD) flow/clone_registers.tcl
+
+cts: clone
 	@STAGE_KEY="setup=$(REPAIR_SETUP)" $(STAGE) cts $(BUILD_DIR)/cts.odb "$(CTS_INPUTS)" $(OPENROAD) flow/cts.tcl
 
 route: cts

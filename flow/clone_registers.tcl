@@ -97,6 +97,11 @@ proc centre {sinks} {
 # Copies add loads to the nets that feed them, so the search is repeated until nothing
 # is over the limit.
 set fanout_limit 24
+
+# A copy stands halfway between the original and its sinks' centre. At the centre, the nets
+# that feed the copies' D pins left full-3's placed database at -162 ps; halfway, it was -145 ps
+# before repair and -39 ps after it, against -37.6 ps before cloning.
+set clone_pull 0.5
 estimate_parasitics -placement
 report_slack clone.txt "placed database"
 set list_file [open $build_dir/clone_list.txt w]
@@ -225,7 +230,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
             set width [[$clone getMaster] getWidth]
             set height [[$clone getMaster] getHeight]
-            $clone setLocation [expr {round($last_x - $width / 2)}] [expr {round($last_y - $height / 2)}]
+            set place_x [expr {$original_x + $clone_pull * ($last_x - $original_x)}]
+            set place_y [expr {$original_y + $clone_pull * ($last_y - $original_y)}]
+            $clone setLocation [expr {round($place_x - $width / 2)}] [expr {round($place_y - $height / 2)}]
             $clone setPlacementStatus PLACED
             foreach sink $group {
                 set pin [lindex $sink 1]
@@ -273,6 +280,7 @@ close $list_file
 # The copies load the nets that feed their D pins, which the repair buffers again.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_iterations
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

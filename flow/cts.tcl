@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_design $build_dir/placed.odb $corners
+open_design $build_dir/cloned.odb $corners
 set_layer_parasitics
 read_flow_constraints
 set block [ord::get_db_block]

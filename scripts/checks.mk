@@ -10,7 +10,7 @@ SPEF ?=
 CHECK_OPENROAD := timeout 3600 openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: scan-shift scan-shift-bad check-slvt check-slvt-bad check-stage-balance check-stage-balance-bad \
-	clone clone-bad check-fanout check-fanout-bad check-utilization check-utilization-bad
+	clone-bad check-fanout check-fanout-bad check-utilization check-utilization-bad
 
 # Shows a check's table and verdict from its log, and passes on its exit status.
 define show_check
@@ -69,12 +69,6 @@ check-stage-balance-bad:
 	$(call expect_failure,check-stage-balance,$(CHECK_DIR)/stage_balance_bad.log,stage threshold2 matches no register,a stage list with a misspelt register)
 
 # REGISTER CLONING
-# A flow stage between placement and the clock tree: placed.odb in, cloned.odb out.
-clone:
-	@BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) $(CHECK_OPENROAD) flow/clone_registers.tcl > $(BUILD_DIR)/clone.log 2>&1 \
-		|| { grep -E '^(Error|\[ERROR)' $(BUILD_DIR)/clone.log; echo "clone: FAIL, see $(BUILD_DIR)/clone.log"; exit 1; }
-	@cat $(BUILD_DIR)/reports/clone.txt
-
 # The stage's input still has registers over the limit, which the fanout check must show.
 clone-bad:
 	@mkdir -p $(CHECK_DIR)

@@ -30,7 +30,7 @@ verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 
 # OWN CHECKS
 checks="xcheck xcheck-bad check-floorplan check-floorplan-bad check-utilization check-utilization-bad
-  check-slvt check-slvt-bad check-stage-balance check-stage-balance-bad check-fanout check-fanout-bad
+  check-slvt check-slvt-bad check-stage-balance check-stage-balance-bad clone-bad check-fanout check-fanout-bad
   scan-shift scan-shift-bad"
 for check in $checks; do
   run_item "$check" make --no-print-directory "$check" BUILD_DIR="$build" THREADS="$threads" \
