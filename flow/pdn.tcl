@@ -15,16 +15,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Each rail stack lands a pad on M3 to M8 as wide as its cut array. Full-width arrays under
 # the 0.8 um straps blocked about 20 M3 tracks at every rail, and 18,101 M3 shorts were left
 # after two router passes, all under a strap. Two columns keep the pads near 0.1 um wide and
-# raised the placed estimate of the worst cell drop from 0.64% to 0.98%.
+# raised the placed estimate of the worst cell drop from 0.64% to 0.98%. The narrow pads also
+# keep M7 under its 640 nm width limit (M7.W.2).
+# A stack's cuts share one pitch, and V8 (40 nm cuts, 57 nm apart) needs the widest, so the
+# stacks take the M8-to-M9 pitch; the M6-to-M7 pitch broke V8.S.1-2 in every stack of full-3.
 set rail_stack_columns 2
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $rail_stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $rail_stack_columns
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across the whole macro, taken up to the M9 straps.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $rail_stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 pdngen
