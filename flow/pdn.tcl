@@ -27,7 +27,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8_m9 -max_colu
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $rail_stack_columns
+# Five columns at 114 nm keep these pads near 0.5 um, under M7's 640 nm limit, with most of
+# the cuts. The register file's VDD already dropped 4.03% in full-3 with full arrays.
+set macro_stack_columns 5
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $macro_stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 pdngen
