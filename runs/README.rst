@@ -29,6 +29,15 @@ full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps 
            RTL 2c6a95e)                                                                         placed; core 333.8 x 151.7 um
                                    tree        -30.7      -0.065       +6.1 ps                  148,889 after the tree
                                    routed      --         --           --        --        (4)  2 router passes, 10,497 s
+                                   sign-off    -126.2     -26.45       -0.55 ps  --        (5)  SIGNOFF FAIL; see
+                                                                       at FF                    signoff_full3.rst
+ci-3       commit a0e5b80, clean   quick       (1)        (1)          --        --        --   both jobs passed in 2,203 s
+           checkout, .ci/run                                                                    beside a routing run
+full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps  --        --   as full-3
+           RTL; rail stacks of     cloned      -24.5      -0.077       +29.4 ps                 441 registers, 1,177 copies
+           two columns at 78 nm)   tree        -32.7      -0.068       +5.0 ps
+                                   global rt   -445.5     -301.7       -11.0 ps  (6)
+                                   repaired    -8.2       -0.026       +9.8 ps                  at global-route parasitics
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -40,6 +49,13 @@ so its slack (-87,954 ps) says nothing about the design.
 
 (4) 35,651 violations by the router's own count after pass 1 (97,924 after
 pass 0); sign-off's drc check is the judge.
+
+(5) 20 rules beyond a stock block's in 109 of 544 windows, LVS 518 shorts;
+the figures are in signoff_full3.rst.
+
+(6) Every endpoint of full-4's report at global route before its repair is a
+scan-enable pin, as in full-3; the repair that follows on global-route
+parasitics removed the chain's violation with its first moves.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.
@@ -58,7 +74,9 @@ paths and are not a record of a committed state. The records:
 - trial_placement.rst: trial-1, trial-1c and trial-2, the paths that miss and
   what follows from them.
 - full_pass.rst: full-1, full-2 and full-3, the reset distribution, the
-  decoder's channel LLR path, routing and the sign-off run.
+  decoder's channel LLR path and routing.
+- signoff_full3.rst: full-3's whole sign-off run, its reruns, the own checks,
+  and the flow changes that its figures called for (full-4).
 
 The layout picture placed.png is full-3's placed database (placed.def),
 drawn by scripts/layout_picture.py with the power straps and upper metals

@@ -16,53 +16,71 @@ The picture is the placed database of run full-3 (commit 905ddcb, the frozen RTL
 
 The block is **not signed off**. The RTL is frozen at commit 2c6a95e (see the
 specification's RTL freeze section); at freeze the die is 338.148 x 156.060 um
-with a core of 333.828 x 151.740 um. The frozen RTL meets the placement
-target (run full-3) and has been taken through the clock tree, two router
-passes (35,651 violations left), fill and GDS. The whole `signoff run` and
-the own checks on that GDS (`make signoff`) were started and had not
-finished at this commit, so no sign-off figure of the frozen design is
-recorded yet.
+with a core of 333.828 x 151.740 um.
+
+Run full-3 took the frozen RTL to GDS with the flow of commit c2d6c77, and its
+whole `signoff run` (both modes, SS, TT and FF) ended SIGNOFF FAIL. After
+fixes to the sign-off configuration and the testbench, and reruns on the same
+GDS, every logic and function check passes: bench, gatesim, coverage, mutants,
+equiv, rtl, structure, crossings, size, design, sdc, constrained, exceptions,
+corners, parasitics, macros, grid, placement, power and goals. Routing, drc,
+lvs, slack, electrical, clocks and ir fail, with their figures in
+signoff/pending and runs/signoff_full3.rst. The block is flat, so sign-off's
+own timing is the flat timing.
+
+The flow has changed since full-3, each change from a line of that run: the
+power grid's rail stacks have two cut columns at the 114 nm pitch, the route
+stage repairs slew, capacitance, setup and hold on global-route parasitics, and
+register cloning is a stage between placement and the tree. Run full-4 (commit
+495729e, with the rail stacks at two columns but still at the 78 nm pitch) is
+in detailed routing at this commit; see runs/README.rst.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`, commit 905ddcb |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`, commit 905ddcb |
-| bench on the RTL | every run passes | 12 of 12 runs | `signoff run --only bench`, commit 905ddcb |
-| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | `signoff run --only coverage`, commit 905ddcb |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | `signoff run --only mutants`, commit 905ddcb |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3, commit 905ddcb |
-| core_clk setup after the tree | 0 at sign-off | -30.7 ps, TNS -0.065 ns; hold +6.1 ps | full-3 |
+| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-3 sign-off (goals) |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-3 sign-off |
+| bench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL; gatesim 24 of 24 | full-3 sign-off and its gatesim rerun (testbench of commit d54c018) |
+| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | ci-3, commit a0e5b80 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | ci-3, commit a0e5b80 |
+| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
+| core_clk setup and hold at sign-off | 0 | setup -126.2 ps at SS (967 endpoints); hold -0.55 ps at FF (3 endpoints) (missed) | full-3 sign-off |
+| core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
+| slew, capacitance | Liberty limits at every corner | 1,677 pins over 0.32 ns at SS; 3 outputs over 23.04 fF (missed) | full-3 sign-off |
 | placed cells | about 50,000 | 140,845 (missed) | full-3 |
-| utilization at start | 54% | 54.0% | full-3 floorplan report |
-| SLVT share | at most 25% of cells | 11.6% after the tree | full-3 |
-| stage balance, re_last to outcome | within 20% of the period after routing | stages 354.1 to 796.0 ps, spread 441.9 ps against 180.8 ps, after the tree (missed) | `make check-stage-balance` on full-3's tree database |
-| CI time | aim 20 to 30 minutes | 33.4 minutes from an empty build, both jobs passed, with a routing run on the same machine | ci-2, commit 84aeeb2 |
-| routing and GDS | routed, no overflow, clean | GDS streamed; 35,651 router violations after two passes (missed) | full-3 |
-| static IR drop | at most 3% | 4.82% VDD, 3.20% VSS by the flow's own estimate over all M9 straps (sign-off's ir not yet run) | full-3 finish.log |
-| sign-off | SIGNOFF PASS | whole run started, not finished | full-3 |
+| utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
+| SLVT share | at most 25% of cells | 11.6% | `make check-slvt` on full-3's final database |
+| stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
+| register fanout | at most 24 sinks after routing | 441 registers over 24, worst 1,025 (missed); on full-4's cloned database none over | `make check-fanout` on full-3, and on full-4's cloned.odb |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes | floorplan check and `make scan-shift` on full-3 |
+| routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed) | full-3 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
+| static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
+| CI time | aim 20 to 30 minutes | 36.7 minutes, both jobs passed, beside a routing run | ci-3, commit a0e5b80 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
-The flow's slack figures are the flow's own (reports/place.txt and
-reports/cts.txt of each run); they use placement parasitics and are not
-sign-off figures. The block is flat, so sign-off's own timing is the flat
-timing.
+The flow's slack figures are the flow's own (reports/*.txt of each run) and
+are not sign-off figures.
 
 Closed: the specification, interface notes, review table and verification
 note; the bit-exact model and its vectors; the full RTL at `PE_PER_PATH` = 8;
-the testbench, all twelve runs of which pass; coverage; mutants; the
-constraints for both modes; the flow from synthesis to GDS with the designed
-floorplan, pins, power grid, eight scan chains, clock trees and hold repair;
-placed timing within the -45 ps target; `make signoff`, which runs the
-sign-off command and the own checks with one summary; RTL freeze.
+the testbench, all twelve runs of which pass on the RTL and on both netlists;
+coverage; mutants; the constraints for both modes; the flow from synthesis to
+GDS with the designed floorplan, pins, power grid, eight scan chains, register
+cloning, clock trees and hold repair; placed timing within the -45 ps target;
+a complete sign-off run on the frozen design's GDS; `make signoff`, which runs
+the sign-off command and the own checks with one summary; the own checks, each
+seen to fail on its bad input; RTL freeze.
 
 Open, each with its figure in signoff/pending: the cell count, about three
 times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
-over the cycle goal; stage balance on the lane path; the last 30.7 ps of setup
-after the tree; detailed routing, which runs two of the router's passes by
-default because at this size each pass takes over an hour and the router
-needs more than the machine's 47 GB, so the routed database keeps the
-violations that those passes leave; and every sign-off
-check that the full run fails. The polar code's reliability order and the
-missing CRC interleaver are open items of the specification.
+over the cycle goal; routing, DRC and LVS, since the router's two passes leave
+violations at this size and the rail stacks blocked M3 (fixed in the flow, not
+yet run through sign-off); setup, hold, slew and clock slew after routing; the
+register file's IR drop; stage balance on the lane path; register fanout after
+routing, until a run with the cloning stage is read; the flow-only multicycle
+on `scan_en` and `test_mode`, which has no testbench assertion. The polar
+code's reliability order and the missing CRC interleaver are open items of the
+specification.
 
 ## Layout of the repository
 
@@ -94,7 +112,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
 | `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
-| `make gds` | on to the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
+| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
@@ -102,8 +120,9 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
 router's last pass, so passes 0 and 1),
 `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
-Runs repeat exactly only at the same thread counts; full-3 ran synthesis,
-placement and the tree on 4 threads and routing on 6.
+Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
+synthesis, placement and the tree on 4 threads (full-4's cloning too) and
+routing on 6.
 
 `make` keeps a stage's result while the content of its inputs is unchanged
 (build/ may be a link to a cache folder), so a fresh checkout rebuilds only what
