@@ -92,10 +92,9 @@ proc centre {sinks} {
 # CLONING
 # Only scan flops are cloned, because the flow leaves plain flops in synchronisers
 # alone, and a scan flop fed straight from a plain flop is a synchroniser's last stage.
-# A scan flop's copies are stitched in series behind it, so the chain runs through every
-# copy and shifts them like any other flop, and each copy keeps one load for the chain.
-# Copies add loads to the nets that feed them, so the search is repeated until nothing
-# is over the limit.
+# Each copy keeps one load for the chain, and its SI stays open until every chain is
+# stitched again below. Copies add loads to the nets that feed them, so the search is
+# repeated until nothing is over the limit.
 set fanout_limit 24
 
 # A copy stands halfway between the original and its sinks' centre. At the centre, the nets
@@ -105,7 +104,7 @@ set clone_pull 0.5
 estimate_parasitics -placement
 report_slack clone.txt "placed database"
 set list_file [open $build_dir/clone_list.txt w]
-puts $list_file "# written by flow/clone_registers.tcl: each register, its copies in chain order, and the sinks each drives"
+puts $list_file "# written by flow/clone_registers.tcl: each register, its copies, and the sinks each drives"
 set register_count 0
 set clone_count 0
 set removed_buffers 0
@@ -197,7 +196,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set own [concat $ports [lindex $groups $nearest]]
         set others [lreplace $groups $nearest $nearest]
 
-        # Copies in chain order, each next to the one before.
+        # Copies one after another, each next to the one before.
         set copies [list [list $original $net $own]]
         set last_x $original_x
         set last_y $original_y
@@ -222,7 +221,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set clone_name ${name}_clone$number
             set clone [odb::dbInst_create $block [$original getMaster] $clone_name]
             foreach term [$original getITerms] {
-                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] ne "SI"} {
                     [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
                 }
             }
@@ -242,23 +241,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             lappend copies [list $clone $clone_net $group]
         }
 
-        # Stitching: each copy's SI moves to the output of the copy before it.
-        if {$scanned} {
-            for {set index 1} {$index < [llength $copies]} {incr index} {
-                set previous_net [lindex $copies [expr {$index - 1}] 1]
-                set input [[lindex $copies $index 0] findITerm SI]
-                $input disconnect
-                $input connect $previous_net
-                lset copies [expr {$index - 1}] 2 [concat [lindex $copies [expr {$index - 1}] 2] [list [list pin $input 0 0]]]
-            }
-            if {[llength $chain_sink]} {
-                set object [lindex $chain_sink 1]
-                $object disconnect
-                $object connect [lindex $copies end 1]
-                lset copies end 2 [concat [lindex $copies end 2] [list $chain_sink]]
-            }
-        }
-
         puts $list_file "register $name [[$original getMaster] getName] [llength $sinks] sinks [llength $copies] copies [llength $buffers] buffers removed"
         foreach copy $copies {
             lassign $copy inst copy_net group
@@ -276,12 +258,81 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 close $list_file
 
+# RESTITCHING
+# Copies stitched in series behind their originals made the core chains of full-4 2,159 to
+# 2,520 flops long. Every chain is stitched again by location, as at placement, from the
+# net behind its scan_in buffer to the load that leads to its scan_out.
+source flow/scan_order.tcl
+set chain_ends {}
+for {set chain 0} {$chain <= $scan_chain_fab} {incr chain} {
+    set entry [[$block findBTerm scan_in\[$chain\]] getNet]
+    foreach term [$entry getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set entry [[$inst findITerm Y] getNet]
+            break
+        }
+    }
+    set port [$block findBTerm scan_out\[$chain\]]
+    set exit $port
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set exit [[$driver getInst] findITerm A]
+    }
+    dict set chain_ends $chain [list $entry $exit]
+}
+set kept {}
+foreach ends [dict values $chain_ends] {
+    set driver [[lindex $ends 0] getFirstOutput]
+    if {$driver ne "NULL"} { lappend kept [$driver getInst] }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
+}
+
+# Buffers that drove only SI pins are left without loads, and go.
+set removed_scan_buffers 0
+set removing 1
+while {$removing} {
+    set removing 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || $inst in $kept} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        if {[llength [lmap term [$output getITerms] { expr {[$term isInputSignal] ? 1 : [continue]} }]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed_scan_buffers
+        set removing 1
+    }
+}
+
+set out [open $build_dir/reports/clone.txt a]
+dict for {chain flops} [scan_chain_order] {
+    lassign [dict get $chain_ends $chain] net exit
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$flop getName]_scan_qn]
+            [$flop findITerm QN] connect $net
+        }
+    }
+    $exit disconnect
+    $exit connect $net
+    puts $out [format "chain %d  %5d flops" $chain [llength $flops]]
+}
+puts $out "scan buffers removed $removed_scan_buffers"
+close $out
+
 # REPAIR AND LEGALISATION
 # The copies load the nets that feed their D pins, which the repair buffers again.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_iterations
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
