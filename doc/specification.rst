@@ -522,7 +522,9 @@ Clocks, resets and modes
   There are eight scan chains, each inside one domain so that no lockup latch
   is needed: chains 0 to 6 on ``core_clk`` and chain 7 on ``fab_clk``. No chain
   ends on a synchroniser's first stage. Scan flops are swapped in and stitched
-  by placement in the flow.
+  by placement in the flow, and the chains are stitched again once the
+  register copies are made, so that the copies are on the chains and the
+  chains of one domain differ by at most one flop.
 
 Crossings
 ---------
@@ -585,7 +587,10 @@ freeze.
   with a shared channel of about 20 um for their port registers and hold
   buffers.
 - Signals are routed on M1 to M7. Power uses M1 and M2 rails and M8 and M9
-  straps, joined by via stacks, with M4 connections to the macros.
+  straps, joined by via stacks, with M4 connections to the macros. Each stack
+  has two cut columns (five over the macros) at the 114 nm pitch that V8
+  needs, so that its pads on M3 to M8 block few signal tracks and stay under
+  M7's 640 nm width limit.
 
 Timing
 ------
@@ -602,7 +607,9 @@ Timing
   1.1 ns out. Every functional port has a register next to its pin.
 - Node-control and survivor-select registers that feed every PE and LLR write
   port are cloned from placed timing so that none drives more than 24 sinks.
-  The clones and their sinks are a hand-off file.
+  The flow clones every scan flop over that limit, between placement and the
+  clock tree, and writes the copies and their sinks to clone_list.txt, the
+  hand-off file.
 - SLVT cells are at most 25% of all cells.
 
 RTL freeze
