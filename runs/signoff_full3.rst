@@ -108,6 +108,39 @@ pins over the slew limit at SS    not read        1,677
 The tree figures are the flow's own (placement parasitics); the sign-off
 figures are from extracted parasitics with 5% OCV.
 
+Register cloning
+----------------
+
+full-3's flow had no cloning stage, and 441 registers drove more than 24
+sinks. The stage (flow/clone_registers.tcl) was tried on full-3's placed
+database before it joined the flow. Each register over the limit gets copies,
+each with at most 23 functional sinks grouped by location; 441 registers got
+1,177 copies, and 3,408 buffers of their old trees went. Slack is the stage's
+own report (SS, placement parasitics):
+
+=====================================  ==========  ==========  ================
+variant                                WNS (ps)    TNS (ns)    core chains
+=====================================  ==========  ==========  ================
+placed, no copies                      -37.6       -1.45       2,098 to 2,099
+copies at their sinks' centre          -162.0      -52.2       --
+copies halfway, before repair          -144.8      -44.8       --
+copies halfway, after 400 repair       -39.1       -6.4        --
+moves (the stage's end: full-4)        -24.5       -0.077      2,159 to 2,520
+with the chains stitched again         -26.1       -0.073      2,266 to 2,267
+=====================================  ==========  ==========  ================
+
+With copies at the centre of their sinks, the nets that feed their D pins
+became the long ones (five buffers to reach one copy of the survivor-select
+register), so the copies now stand halfway. full-4 stitched each register's
+copies in series behind it, which lengthened the chains that held the widely
+copied registers; the floorplan check failed it (core_clk chains are
+unbalanced: 2159 2202 2198 2267 2289 2520 2228). The stage now stitches every
+chain again by location after cloning. On full-3's placed database that gave
+chains of 2,266 to 2,267 flops on ``core_clk`` and 923 on ``fab_clk``, the
+floorplan check's chain item passed, the fanout check passed (worst 24 sinks,
+none of 16,792 registers over), and the scan-shift simulation passed on all
+eight chains. full-4 was made before that change.
+
 Own checks
 ----------
 
