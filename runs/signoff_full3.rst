@@ -118,16 +118,16 @@ each with at most 23 functional sinks grouped by location; 441 registers got
 1,177 copies, and 3,408 buffers of their old trees went. Slack is the stage's
 own report (SS, placement parasitics):
 
-=====================================  ==========  ==========  ================
-variant                                WNS (ps)    TNS (ns)    core chains
-=====================================  ==========  ==========  ================
-placed, no copies                      -37.6       -1.45       2,098 to 2,099
-copies at their sinks' centre          -162.0      -52.2       --
-copies halfway, before repair          -144.8      -44.8       --
-copies halfway, after 400 repair       -39.1       -6.4        --
-moves (the stage's end: full-4)        -24.5       -0.077      2,159 to 2,520
-with the chains stitched again         -26.1       -0.073      2,266 to 2,267
-=====================================  ==========  ==========  ================
+==============================================  ==========  ==========  ================
+variant                                         WNS (ps)    TNS (ns)    core chains
+==============================================  ==========  ==========  ================
+placed, no copies                               -37.6       -1.45       2,098 to 2,099
+copies at their sinks' centre                   -162.0      -52.2       --
+copies halfway, before repair                   -144.8      -44.8       --
+copies halfway, repaired (trial)                -39.1       -6.4        --
+copies halfway, repaired, legalised (full-4)    -24.5       -0.077      2,159 to 2,520
+the same with the chains stitched again         -26.1       -0.073      2,266 to 2,267
+==============================================  ==========  ==========  ================
 
 With copies at the centre of their sinks, the nets that feed their D pins
 became the long ones (five buffers to reach one copy of the survivor-select
