@@ -14,45 +14,35 @@ structure, crossings, power and ir with the configuration of commit b643168.
 Results
 -------
 
-=============  ===============================================================  ==========
-check          result on full-3                                                 status
-=============  ===============================================================  ==========
-lock, size,    pass                                                             passed
-design, bench,
-coverage,
-mutants, grid,
-placement,
-equiv, rtl,
-macros,
-corners,
-parasitics,
-sdc,
-constrained,
-exceptions,
-goals, record
-structure      ahb_htrans[0] unread, now listed under [[allow]] with its        passes
-               reason; passes in the rerun
-crossings      341 paths from result_word to the fabric's result registers      passes
-               unlisted: the status payload register takes the name of the
-               top-level net it drives; passes in the rerun with that name
-gatesim        every run failed on the final netlist on ``scan_out`` alone       passes
-               (expected 00, seen ff); the bench no longer judges
-               ``scan_out``, and all 24 runs pass in the rerun
-power          the workload run failed on ``scan_out``, as gatesim did; passes   passes
-               in the rerun (78.6 mW)
-ir             VDD 4.03% (28.2 mV) at the register-file macro against 3%;       open
-               VSS passes
-slack          setup -126.2 ps at SS (967 of 32,742 endpoints, -26.45 ns);      open
-               hold -0.55 ps at FF (3 endpoints at u_llr_ram0 wd_in)
-electrical     1,677 pins over the 0.32 ns slew limit at SS, 34 at TT, 1 at FF;  open
-               2 to 3 outputs over 23.04 fF
-clocks         clock slew 80.2 ps against 60 ps at TT on 11 clock pins          open
-routing        14,147 shorts; 18,094 M3 short markers among the router's        open
-               leftovers
-drc            20 rules beyond a stock block's; V8.S.1-2 55,900 and M7.W.2      open
-               6,543 markers from the power grid's rail stacks
-lvs            518 shorts, VDD to VSS among them                                open
-=============  ===============================================================  ==========
+===========  ==============================================================  ========
+check        result on full-3                                                status
+===========  ==============================================================  ========
+others       lock, size, design, bench, coverage, mutants, grid, placement,  passed
+             equiv, rtl, macros, corners, parasitics, sdc, constrained,
+             exceptions, goals and record pass
+structure    ahb_htrans[0] unread, now listed under [[allow]] with its       passes
+             reason; passes in the rerun
+crossings    341 paths from result_word to the fabric's result registers     passes
+             unlisted, since the status payload register takes the name of
+             the top-level net it drives; passes in the rerun with that name
+gatesim      every run failed on the final netlist on ``scan_out`` alone     passes
+             (expected 00, seen ff); the bench no longer judges
+             ``scan_out``, and all 24 runs pass in the rerun
+power        the workload run failed on ``scan_out``, as gatesim did; it     passes
+             passes in the rerun (78.6 mW)
+ir           VDD 4.03% (28.2 mV) at the register-file macro against 3%;      open
+             VSS passes
+slack        setup -126.2 ps at SS (967 of 32,742 endpoints, -26.45 ns);     open
+             hold -0.55 ps at FF (3 endpoints at u_llr_ram0 wd_in)
+electrical   1,677 pins over the 0.32 ns slew limit at SS, 34 at TT, 1 at    open
+             FF; 2 to 3 outputs over 23.04 fF
+clocks       clock slew 80.2 ps against 60 ps at TT on 11 clock pins         open
+routing      14,147 shorts; 18,094 M3 short markers among the router's       open
+             leftovers
+drc          20 rules beyond a stock block's; V8.S.1-2 55,900 and M7.W.2     open
+             6,543 markers from the power grid's rail stacks
+lvs          518 shorts, VDD to VSS among them                               open
+===========  ==============================================================  ========
 
 Routing and the power grid
 --------------------------
