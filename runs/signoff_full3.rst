@@ -24,7 +24,8 @@ structure    ahb_htrans[0] unread, now listed under [[allow]] with its       pas
              reason; passes in the rerun
 crossings    341 paths from result_word to the fabric's result registers     passes
              unlisted, since the status payload register takes the name of
-             the top-level net it drives; passes in the rerun with that name
+             the top-level net it drives; passes in the rerun with that
+             name
 gatesim      every run failed on the final netlist on ``scan_out`` alone     passes
              (expected 00, seen ff); the bench no longer judges
              ``scan_out``, and all 24 runs pass in the rerun
