@@ -38,6 +38,7 @@ full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps 
            two columns at 78 nm)   tree        -32.7      -0.068       +5.0 ps
                                    global rt   -445.5     -301.7       -11.0 ps  (6)
                                    repaired    -8.2       -0.026       +9.8 ps                  at global-route parasitics
+                                   routed      --         --           --        --        (7)  pass 0: 61,678 violations
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -56,6 +57,9 @@ the figures are in signoff_full3.rst.
 (6) Every endpoint of full-4's report at global route before its repair is a
 scan-enable pin, as in full-3; the repair that follows on global-route
 parasitics removed the chain's violation with its first moves.
+
+(7) The router's own count after its first pass, against 97,924 in full-3;
+M3 shorts fell from 21,851 to 3,002 with the narrower rail stacks.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.
