@@ -11,34 +11,34 @@ after hold repair.
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 run        source                  stage       WNS (ps)   TNS (ns)     hold      overflow  DRC  cells, area
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
-trial-1    working tree, 15:00     placed      -648.8     -1,958.4     +29.5 ps  --        --   161,056 placed; 31,209 um2
+trial-1    working tree, 15:00     placed      -648.8     -1,958.4     +29.5 ps  n/a       n/a  161,056 placed; 31,209 um2
                                                                                                 at 57.4% of the core
-trial-1c   trial-1, cloned         cloned      -673.2     -2,202.6     +29.5 ps  --        --   1,265 register copies
-trial-2    working tree, 16:05     repaired    -1,083.3   -3,836.6     +30.1 ps  --        --   138,943 synthesized; stopped
+trial-1c   trial-1, cloned         cloned      -673.2     -2,202.6     +29.5 ps  n/a       n/a  1,265 register copies
+trial-2    working tree, 16:05     repaired    -1,083.3   -3,836.6     +30.1 ps  n/a       n/a  138,943 synthesized; stopped
                                                                                                 after repair_design
-ci-1       commit ed4c5cd, clean   quick       (1)        (1)          +30.1 ps  --        --   139,113 synthesized; core
+ci-1       commit ed4c5cd, clean   quick       (1)        (1)          +30.1 ps  n/a       n/a  139,113 synthesized; core
            checkout, make ci                                                                    332.9 x 151.2 um at 54.1%
-ci-2       commit 84aeeb2, clean   quick       (1)        (1)          --        --        --   both jobs passed in 2,003 s
+ci-2       commit 84aeeb2, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 2,003 s
            checkout, .ci/run                                                                    beside a routing run
 full-1     commit 6628234, no      tree        -873.0     -2,699.4     +5.4 ps   0         (2)  149,495 after the tree
            setup repair            global rt   -848.1     -2,893.2     -11.9 ps
-full-2     commit 92adfb1 (RTL     placed      -329.8     -678.4       +29.6 ps  --        --   141,355 placed
+full-2     commit 92adfb1 (RTL     placed      -329.8     -678.4       +29.6 ps  n/a       n/a  141,355 placed
            dbc18f2)                tree        -309.0     -662.0       +5.0 ps                  149,481 after the tree
-                                   global rt   -357.2     -791.1       -3.4 ps   (3)       --   stopped for full-3
-full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps  --        --   138,363 synthesized, 140,845
+                                   global rt   -357.2     -791.1       -3.4 ps   (3)       n/a  stopped for full-3
+full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps  n/a       n/a  138,363 synthesized, 140,845
            RTL 2c6a95e)                                                                         placed; core 333.8 x 151.7 um
                                    tree        -30.7      -0.065       +6.1 ps                  148,889 after the tree
-                                   routed      --         --           --        --        (4)  2 router passes, 10,497 s
-                                   sign-off    -126.2     -26.45       -0.55 ps  --        (5)  SIGNOFF FAIL; see
+                                   routed      n/a        n/a          n/a       n/a       (4)  2 router passes, 10,497 s
+                                   sign-off    -126.2     -26.45       -0.55 ps  n/a       (5)  SIGNOFF FAIL; see
                                                                        at FF                    signoff_full3.rst
-ci-3       commit a0e5b80, clean   quick       (1)        (1)          --        --        --   both jobs passed in 2,203 s
+ci-3       commit a0e5b80, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 2,203 s
            checkout, .ci/run                                                                    beside a routing run
-full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps  --        --   as full-3
+full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps  n/a       n/a  as full-3
            RTL; rail stacks of     cloned      -24.5      -0.077       +29.4 ps                 441 registers, 1,177 copies
            two columns at 78 nm)   tree        -32.7      -0.068       +5.0 ps
                                    global rt   -445.5     -301.7       -11.0 ps  (6)
                                    repaired    -8.2       -0.026       +9.8 ps                  at global-route parasitics
-                                   routed      --         --           --        --        (7)  pass 0: 61,678 violations
+                                   routed      n/a        n/a          n/a       n/a       (7)  pass 0: 61,678 violations
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
