@@ -33,6 +33,8 @@ full-3     commit 905ddcb (frozen  placed      -37.6      -1.4         +29.4 ps 
                                                                        at FF                    signoff_full3.rst
 ci-3       commit a0e5b80, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 2,203 s
            checkout, .ci/run                                                                    beside a routing run
+ci-4       commit 1e90229, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 2,155 s
+           checkout, .ci/run                                                                    beside a routing run
 full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps  n/a       n/a  as full-3
            RTL; rail stacks of     cloned      -24.5      -0.077       +29.4 ps                 441 registers, 1,177 copies
            two columns at 78 nm)   tree        -32.7      -0.068       +5.0 ps

@@ -40,7 +40,7 @@ in detailed routing at this commit; see runs/README.rst.
 | outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-3 sign-off (goals) |
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-3 sign-off |
 | bench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL; gatesim 24 of 24 | full-3 sign-off and its gatesim rerun (testbench of commit d54c018) |
-| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | ci-3, commit a0e5b80 |
+| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | ci-3 and ci-4, commits a0e5b80 and 1e90229 |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | ci-3, commit a0e5b80 |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
 | core_clk setup and hold at sign-off | 0 | setup -126.2 ps at SS (967 endpoints); hold -0.55 ps at FF (3 endpoints) (missed) | full-3 sign-off |
@@ -55,7 +55,7 @@ in detailed routing at this commit; see runs/README.rst.
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed) | full-3 sign-off |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
-| CI time | aim 20 to 30 minutes | 36.7 minutes, both jobs passed, beside a routing run | ci-3, commit a0e5b80 |
+| CI time | aim 20 to 30 minutes | 35.9 minutes, both jobs passed, beside a routing run | ci-4, commit 1e90229 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
 The flow's slack figures are the flow's own (reports/*.txt of each run) and
