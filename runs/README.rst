@@ -40,7 +40,8 @@ full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps 
            two columns at 78 nm)   tree        -32.7      -0.068       +5.0 ps
                                    global rt   -445.5     -301.7       -11.0 ps  (6)
                                    repaired    -8.2       -0.026       +9.8 ps                  at global-route parasitics
-                                   routed      n/a        n/a          n/a       n/a       (7)  pass 0: 61,678 violations
+                                   routed      n/a        n/a          n/a       n/a       (7)  2 router passes, 12,956 s
+                                                                                                in the route stage
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -60,8 +61,12 @@ the figures are in signoff_full3.rst.
 scan-enable pin, as in full-3; the repair that follows on global-route
 parasitics removed the chain's violation with its first moves.
 
-(7) The router's own count after its first pass, against 97,924 in full-3;
-M3 shorts fell from 21,851 to 3,002 with the narrower rail stacks.
+(7) The router's own count: 61,678 violations after pass 0 and 14,142 after
+pass 1, against 97,924 and 35,651 in full-3. M3 shorts fell from 18,101 to
+1,580 after pass 1 with the narrower rail stacks; M2 end-of-line keep-out
+(4,065) and M3 shorts are now the largest groups. The route stage includes
+the repair on global-route parasitics and ran beside a CI run, which made
+pass 1 swap.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

@@ -32,8 +32,13 @@ The flow has changed since full-3, each change from a line of that run: the
 power grid's rail stacks have two cut columns at the 114 nm pitch, the route
 stage repairs slew, capacitance, setup and hold on global-route parasitics, and
 register cloning is a stage between placement and the tree. Run full-4 (commit
-495729e, with the rail stacks at two columns but still at the 78 nm pitch) is
-in detailed routing at this commit; see runs/README.rst.
+495729e, with the rail stacks at two columns but still at the 78 nm pitch, and
+copies stitched in series, which unbalanced its chains) met the fanout limit
+on its cloned database, came to -8.2 ps at global route after repair, and left
+14,142 router violations after two passes against full-3's 35,651. Its GDS and
+its sign-off run had not been made at this commit; see runs/README.rst. The
+114 nm stack pitch, the five macro columns and the restitched chains came
+after full-4 and have not been through a full run.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -52,7 +57,7 @@ in detailed routing at this commit; see runs/README.rst.
 | stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
 | register fanout | at most 24 sinks after routing | 441 registers over 24, worst 1,025 (missed); on full-4's cloned database none over | `make check-fanout` on full-3, and on full-4's cloned.odb |
 | scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes | floorplan check and `make scan-shift` on full-3 |
-| routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed) | full-3 sign-off |
+| routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
 | CI time | aim 20 to 30 minutes | 35.9 minutes, both jobs passed, beside a routing run | ci-4, commit 1e90229 |
