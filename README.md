@@ -53,10 +53,10 @@ after full-4 and have not been through a full run.
 | slew, capacitance | Liberty limits at every corner | 1,677 pins over 0.32 ns at SS; 3 outputs over 23.04 fF (missed) | full-3 sign-off |
 | placed cells | about 50,000 | 140,845 (missed) | full-3 |
 | utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
-| SLVT share | at most 25% of cells | 11.6% | `make check-slvt` on full-3's final database |
+| SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
 | stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
-| register fanout | at most 24 sinks after routing | 441 registers over 24, worst 1,025 (missed); on full-4's cloned database none over | `make check-fanout` on full-3, and on full-4's cloned.odb |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes | floorplan check and `make scan-shift` on full-3 |
+| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 16,792 registers over, with 1,177 copies listed in clone_list.txt; full-3, without the cloning stage, had 441 registers over 24 | `make check-fanout` on full-4's routed database and on full-3 |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes. full-4: 2,159 to 2,520 (missed); restitched on full-3's placed database: 2,266 to 2,267, shift passes | floorplan check and `make scan-shift` on full-3, full-4's tree database, and the cloning stage of commit d9926a8 on full-3's placed database |
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
@@ -81,8 +81,8 @@ times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
 over the cycle goal; routing, DRC and LVS, since the router's two passes leave
 violations at this size and the rail stacks blocked M3 (fixed in the flow, not
 yet run through sign-off); setup, hold, slew and clock slew after routing; the
-register file's IR drop; stage balance on the lane path; register fanout after
-routing, until a run with the cloning stage is read; the flow-only multicycle
+register file's IR drop; stage balance on the lane path; scan chain balance
+after cloning, until a run with the restitching is made; the flow-only multicycle
 on `scan_en` and `test_mode`, which has no testbench assertion. The polar
 code's reliability order and the missing CRC interleaver are open items of the
 specification.
