@@ -155,9 +155,11 @@ scan shift               8 chains of up to 2,099 flops shifted 2,163 bits       
 
 (1) The fanout check's bad input merges one register's copies back, and
 full-3 has no copies, so that run could not make its input. The check fails
-on the placed database before cloning (clone-bad), and on full-4's cloned
-database it passes (worst 24 sinks, none over) while its bad input, with one
-register's copies merged back, fails at 34 sinks.
+on the placed database before cloning (clone-bad). On full-4's cloned and
+routed databases it passes (worst 24 sinks, none of 16,792 registers over),
+while its bad input, one register's copies merged back into it on the cloned
+database, fails at 34 sinks. Stage balance on full-4's routed database is
+259.5 to 666.6 ps (spread 407.1 ps), as in full-3.
 
 Not run or not read
 -------------------
