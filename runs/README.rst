@@ -41,7 +41,8 @@ full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps 
                                    global rt   -445.5     -301.7       -11.0 ps  (6)
                                    repaired    -8.2       -0.026       +9.8 ps                  at global-route parasitics
                                    routed      n/a        n/a          n/a       n/a       (7)  2 router passes, 12,956 s
-                                                                                                in the route stage
+                                                                                                in the route stage; GDS
+                                   sign-off    -59.5      -3.24        +1.2 ps   n/a       n/a  (8)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -67,6 +68,12 @@ pass 1, against 97,924 and 35,651 in full-3. M3 shorts fell from 18,101 to
 (4,065) and M3 shorts are now the largest groups. The route stage includes
 the repair on global-route parasitics and ran beside a CI run, which made
 pass 1 swap.
+
+(8) signoff run --only parasitics,slack,electrical,clocks on full-4's
+routed database (the same wires as its GDS, before fill): setup at SS over
+245 of 35,096 endpoints, hold met at every corner; 238 pins over the slew
+limit at SS (119 on scan enable), clock slew 76.0 ps at TT on 15 pins. The
+rest of the sign-off run was not made on full-4.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

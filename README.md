@@ -34,9 +34,11 @@ stage repairs slew, capacitance, setup and hold on global-route parasitics, and
 register cloning is a stage between placement and the tree. Run full-4 (commit
 495729e, with the rail stacks at two columns but still at the 78 nm pitch, and
 copies stitched in series, which unbalanced its chains) met the fanout limit
-on its cloned database, came to -8.2 ps at global route after repair, and left
-14,142 router violations after two passes against full-3's 35,651. Its GDS and
-its sign-off run had not been made at this commit; see runs/README.rst. The
+on its cloned and routed databases, came to -8.2 ps at global route after
+repair, and left 14,142 router violations after two passes against full-3's
+35,651. It reached GDS. Of its sign-off only parasitics, slack, electrical and
+clocks were run, on its routed database: setup -59.5 ps at SS against full-3's
+-126.2 ps, hold met, and 238 slew misses against 1,677; see runs/README.rst. The
 114 nm stack pitch, the five macro columns and the restitched chains came
 after full-4 and have not been through a full run.
 
@@ -48,9 +50,9 @@ after full-4 and have not been through a full run.
 | RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | ci-3 and ci-4, commits a0e5b80 and 1e90229 |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | ci-3, commit a0e5b80 |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
-| core_clk setup and hold at sign-off | 0 | setup -126.2 ps at SS (967 endpoints); hold -0.55 ps at FF (3 endpoints) (missed) | full-3 sign-off |
+| core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
 | core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
-| slew, capacitance | Liberty limits at every corner | 1,677 pins over 0.32 ns at SS; 3 outputs over 23.04 fF (missed) | full-3 sign-off |
+| slew, capacitance | Liberty limits at every corner | full-4: 238 pins over 0.32 ns at SS, half of them scan-enable pins, 120 at FF; capacitance met (missed); full-3: 1,677 pins at SS, 3 outputs over 23.04 fF | full-4 timing checks; full-3 sign-off |
 | placed cells | about 50,000 | 140,845 (missed) | full-3 |
 | utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
 | SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
