@@ -87,14 +87,22 @@ through a cell that the routed wires overload:
 The route stage now repairs slew, capacitance (15% margins), setup and hold
 on global-route parasitics before detailed routing (commit 4b8d4c1).
 
-================================  ==============  ==============
-core_clk, SS                      after the tree  sign-off
-================================  ==============  ==============
-setup WNS                         -30.7 ps        -126.2 ps
-setup TNS                         -0.065 ns       -26.45 ns
-hold WNS (worst corner)           +6.1 ps         -0.55 ps (FF)
-pins over the slew limit at SS    not read        1,677
-================================  ==============  ==============
+================================  ==============  ==============  ==============
+core_clk, SS                      full-3 tree     full-3          full-4
+                                                  sign-off        sign-off (1)
+================================  ==============  ==============  ==============
+setup WNS                         -30.7 ps        -126.2 ps       -59.5 ps
+setup TNS                         -0.065 ns       -26.45 ns       -3.24 ns
+failing setup endpoints           3               967             245
+hold WNS (worst corner)           +6.1 ps         -0.55 ps (FF)   +1.2 ps
+pins over the slew limit at SS    not read        1,677           238 (119 SE)
+clock pins over 60 ps at TT       not read        11              15
+router violations after 2 passes  n/a             35,651          14,142
+================================  ==============  ==============  ==============
+
+(1) full-4 adds the repair on global-route parasitics, the narrower rail
+stacks and register cloning; only parasitics, slack, electrical and clocks
+were run on its routed database.
 
 The tree figures are the flow's own (placement parasitics); the sign-off
 figures are from extracted parasitics with 5% OCV.
