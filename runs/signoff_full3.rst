@@ -93,7 +93,7 @@ core_clk, SS                      full-3 tree     full-3          full-4
 ================================  ==============  ==============  ==============
 setup WNS                         -30.7 ps        -126.2 ps       -59.5 ps
 setup TNS                         -0.065 ns       -26.45 ns       -3.24 ns
-failing setup endpoints           3               967             245
+failing setup endpoints           4               967             245
 hold WNS (worst corner)           +6.1 ps         -0.55 ps (FF)   +1.2 ps
 pins over the slew limit at SS    not read        1,677           238 (119 SE)
 clock pins over 60 ps at TT       not read        11              15
