@@ -310,15 +310,8 @@ while {$removing} {
 
 set out [open $build_dir/reports/clone.txt a]
 dict for {chain flops} [scan_chain_order] {
-    lassign [dict get $chain_ends $chain] net exit
-    foreach flop $flops {
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block [$flop getName]_scan_qn]
-            [$flop findITerm QN] connect $net
-        }
-    }
+    lassign [dict get $chain_ends $chain] entry exit
+    set net [stitch_chain $flops $entry]
     $exit disconnect
     $exit connect $net
     puts $out [format "chain %d  %5d flops" $chain [llength $flops]]

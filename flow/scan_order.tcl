@@ -51,3 +51,17 @@ proc scan_chain_order {} {
     dict set chains $scan_chain_fab [serpentine [dict get $domains fab_clk] $scan_band_dbu]
     return $chains
 }
+
+# Joins the flops' SI pins in order from the entry net, and returns the last flop's output net.
+proc stitch_chain {flops net} {
+    set block [ord::get_db_block]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$flop getName]_scan_qn]
+            [$flop findITerm QN] connect $net
+        }
+    }
+    return $net
+}

@@ -5,15 +5,7 @@ set chains [scan_chain_order]
 set out [open $build_dir/reports/scan_chains.txt w]
 puts $out [format "%-6s %-9s %7s" chain clock flops]
 dict for {chain flops} $chains {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
-    foreach flop $flops {
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block [$flop getName]_scan_qn]
-            [$flop findITerm QN] connect $net
-        }
-    }
+    set net [stitch_chain $flops [[$block findBTerm scan_in\[$chain\]] getNet]]
 
     # scan_out is tied low in the RTL; the tie goes once nothing else uses it.
     set port [$block findBTerm scan_out\[$chain\]]
