@@ -77,3 +77,8 @@ max = 1750
 [[goal]]
 figure = "bench_outcome_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: die 338.148 x 156.060 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52772
