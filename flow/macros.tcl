@@ -12,8 +12,28 @@ proc find_macros {master_name pattern count} {
     return [lmap pair $named { lindex $pair 1 }]
 }
 
+# Every macro pin is a small M4 square on the west edge. The router reaches a pin that lies
+# off the M4 tracks only by off-grid jogs: in full-4 the register file's pins stood 16 nm off
+# (DRT-0418 on all 208 of them) and 1,166 router violations were left at its edge. The
+# macro is therefore raised to the next position that puts its first signal pin on a track.
 proc place_at {inst x y orientation} {
+    set layer [[ord::get_db_tech] findLayer M4]
+    set origins [[[ord::get_db_block] findTrackGrid $layer] getGridY]
+    set track_first [lindex $origins 0]
+    set track_pitch [expr {[lindex $origins 1] - $track_first}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$term getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set offset [expr {($centre - $track_first) % $track_pitch}]
+        if {$offset != 0} {
+            lassign [$inst getOrigin] origin_x origin_y
+            $inst setPlacementStatus PLACED
+            $inst setOrigin $origin_x [expr {$origin_y + $track_pitch - $offset}]
+        }
+        break
+    }
     $inst setPlacementStatus FIRM
 }
 
