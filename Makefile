@@ -4,9 +4,11 @@ SIGNOFF_CONFIG ?= signoff/gossamer_lbt.toml
 THREADS ?= 8
 PLACE_QUICK ?= 0
 REPAIR_SETUP ?= 1
-# The router's last pass (its -droute_end_iter): 1 gives passes 0 and 1.
-ROUTER_ITERATIONS ?= 1
-ROUTE_THREADS ?= 6
+# The router's last pass (its -droute_end_iter): 64 runs it to convergence.
+ROUTER_ITERATIONS ?= 64
+ROUTE_THREADS ?= 12
+# Memory that the detailed router needs, in GB, checked before it starts.
+ROUTE_MEMORY_GB ?= 40
 
 export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -23,10 +25,11 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tc
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/floorplan.odb
 CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
 CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
-ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
+GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
+ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
 
-.PHONY: all synth floorplan place clone cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
+.PHONY: all synth floorplan place clone cts groute route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
 
 all: gds
 
@@ -45,9 +48,12 @@ clone: place
 cts: clone
 	@STAGE_KEY="setup=$(REPAIR_SETUP)" $(STAGE) cts $(BUILD_DIR)/cts.odb "$(CTS_INPUTS)" $(OPENROAD) flow/cts.tcl
 
-route: cts
+groute: cts
+	@STAGE_KEY="setup=$(REPAIR_SETUP)" $(STAGE) groute $(BUILD_DIR)/grouted.odb "$(GROUTE_INPUTS)" $(OPENROAD) flow/global_route.tcl
+
+route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
-		openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl
+		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
 gds: route
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl

@@ -5,8 +5,7 @@ set_layer_parasitics
 read_flow_constraints
 set block [ord::get_db_block]
 set_dont_use $repair_dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_routing_rules
 file delete $build_dir/reports/clone.txt
 
 # A register's sinks are counted through buffers, so the repair's buffer trees do not

@@ -32,6 +32,17 @@ proc open_design {source stage_corners} {
     }
 }
 
+# Routing layers, their global-route adjustments and the cells' padding, for every stage
+# that places or routes.
+proc set_routing_rules {} {
+    global signal_layers clock_layers layer_adjustments cell_padding_sites
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
+}
+
 # The platform's RC, plus M8 and M9, which it leaves without resistance.
 proc set_layer_parasitics {} {
     global rc_script layer_resistance layer_capacitance

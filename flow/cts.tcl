@@ -5,7 +5,7 @@ set_layer_parasitics
 read_flow_constraints
 set block [ord::get_db_block]
 set_dont_use $repair_dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_routing_rules
 set_wire_rc -clock -layer $clock_wire_layer
 file delete $build_dir/reports/cts.txt
 
@@ -25,7 +25,10 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 set buffers [lmap buffer $clock_buffers { primary_cell $buffer }]
-clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable -repair_clock_nets
+# In full-4 the clock pins over the slew limit after routing hung on two leaf nets, one of
+# them spread over 28 x 37 um along the RE banks, so the leaf clusters are held smaller.
+clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # Each SRAM clock pin joins the leaf net of the nearest flop that hangs on the same
 # clock net, through tree buffers only, so no SRAM moves behind a clock gate.

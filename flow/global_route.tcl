@@ -9,8 +9,7 @@ set_dont_use $repair_dont_use
 file delete $build_dir/reports/route.txt
 
 # GLOBAL ROUTE
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_routing_rules
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_slack route.txt "global route"
@@ -38,16 +37,3 @@ check_placement
 estimate_parasitics -global_routing
 report_slack route.txt "repair after global route"
 write_checkpoint grouted
-
-# ANTENNAS
-# ASAP7 has no antenna rules, so the check is expected to find nothing.
-check_antennas -report_file $build_dir/reports/antenna.txt
-
-# DETAILED ROUTE
-# At about 150,000 cells the router's first pass alone grew past 42 GB with eight threads and
-# was stopped by the kernel, so the thread count and the number of passes are make variables.
-set router_iterations [setting_from_env ROUTER_ITERATIONS $router_iterations]
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $router_iterations -verbose 1
-global_connect
-
-write_checkpoint routed

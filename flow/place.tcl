@@ -6,15 +6,15 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $repair_dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_routing_rules
 set quick [expr {[setting_from_env PLACE_QUICK 0] != 0}]
 set repair_setup [expr {[setting_from_env REPAIR_SETUP 1] != 0}]
 file delete $build_dir/reports/place.txt
 
 # GLOBAL PLACEMENT
-set placement_options [list -density $place_density -skip_io]
+set placement_options [list -density $place_density -skip_io -pad_left $cell_padding_sites -pad_right $cell_padding_sites]
 if {$timing_driven_placement} { lappend placement_options -timing_driven }
+if {$routability_driven_placement} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
 
 # SCAN CHAINS

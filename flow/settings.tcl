@@ -99,7 +99,14 @@ set scan_band 10.0                         ;# serpentine band width for stitchin
 set place_density 0.60
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set layer_adjustment 0.25
+# Global-route capacity held back on each layer. M2 and M3 carry the cells' pin access,
+# which the global router does not see: full-4 had no overflow, yet the router left 6,300
+# violations on M2 and 2,200 on M3 in the decoder, where signal pins stand densest.
+set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Sites kept free on each side of every cell, for the M2 line ends of pin access (M2
+# end-of-line keep-out was the largest group left after routing in full-4, 4,065 markers).
+set cell_padding_sites [setting_from_env CELL_PADDING 1]
+set routability_driven_placement [setting_from_env ROUTABILITY_DRIVEN 1]
 set timing_driven_placement 1
 set setup_margin_ps 0
 set place_repair_passes 5
@@ -113,6 +120,7 @@ set slvt_recovery_margin_ps 60
 # CLOCK TREE
 set clock_buffers {BUFx4 BUFx8 BUFx12}
 set clock_wire_layer M5
+set clock_cluster_diameter 25              ;# um
 set hold_margin_ps 10
 set hold_buffer_percent 40
 
