@@ -19,7 +19,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 # keep M7 under its 640 nm width limit (M7.W.2).
 # A stack's cuts share one pitch, and V8 (40 nm cuts, 57 nm apart) needs the widest, so the
 # stacks take the M8-to-M9 pitch; the M6-to-M7 pitch broke V8.S.1-2 in every stack of full-3.
-set rail_stack_columns 2
+# In full-4 the router still left 1,358 M3 shorts and 798 M3 spacing markers against the
+# stacks' pads, so each rail stack now has one cut a level, which halves its pads. A stack
+# feeds about 7 uA (78.6 mW over 16,000 VDD stacks), so its cut count does not set the drop.
+set rail_stack_columns 1
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $rail_stack_columns
 
 # MACRO GRID
