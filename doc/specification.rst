@@ -587,10 +587,15 @@ freeze.
   with a shared channel of about 20 um for their port registers and hold
   buffers.
 - Signals are routed on M1 to M7. Power uses M1 and M2 rails and M8 and M9
-  straps, joined by via stacks, with M4 connections to the macros. Each stack
-  has two cut columns (five over the macros) at the 114 nm pitch that V8
-  needs, so that its pads on M3 to M8 block few signal tracks and stay under
-  M7's 640 nm width limit.
+  straps, joined by via stacks, with M4 connections to the macros. A rail
+  stack has one cut a level (five columns over the macros) at the 114 nm
+  pitch that V8 needs, so that its pads on M3 to M8 block few signal tracks
+  and stay under M7's 640 nm width limit.
+- Each macro stands where its first signal pin lies on an M4 track, so the
+  router reaches every pin without an off-grid jog.
+- Every cell keeps one site free on each side, for the M2 line ends of pin
+  access. The global router holds back half of M2 and 35% of M3 for the same
+  reason, and 25% of M4 to M7.
 
 Timing
 ------
