@@ -7,6 +7,7 @@ REPAIR_SETUP ?= 1
 # The router's last pass (its -droute_end_iter): 1 gives passes 0 and 1.
 ROUTER_ITERATIONS ?= 1
 ROUTE_THREADS ?= 6
+SIGNOFF_JOBS ?= $(THREADS)
 
 export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -26,7 +27,8 @@ CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.od
 ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
 
-.PHONY: all synth floorplan place clone cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
+.PHONY: all synth floorplan place clone cts route gds check-floorplan check-floorplan-bad signoff-early signoff \
+	ci-flow ci-flow-start ci-flow-finish ci-flow-checks clean
 
 all: gds
 
@@ -53,8 +55,11 @@ gds: route
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl
 
 # CHECKS
+# The floorplan check is plain Tcl and gains nothing from threads.
+CHECK_FLOORPLAN := THREADS=1 openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
 check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN)
 
 # A pin order with two north pins swapped and a signal stack up to M8 must both be caught.
 check-floorplan-bad: place
@@ -62,7 +67,7 @@ check-floorplan-bad: place
 	@awk '/^north/ && ++n == 1 { held = $$0; next } /^north/ && n == 2 { print; print held; n++; next } { print }' \
 		constraints/pin_order.txt > $(BUILD_DIR)/bad/pin_order.txt
 	@printf 'set pin_order_file %s\nset signal_layers {M2 M8}\n' $(BUILD_DIR)/bad/pin_order.txt > $(BUILD_DIR)/bad/settings.tcl
-	@CHECK_SETTINGS=$(BUILD_DIR)/bad/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/check.log 2>&1; \
+	@CHECK_SETTINGS=$(BUILD_DIR)/bad/settings.tcl $(CHECK_FLOORPLAN) > $(BUILD_DIR)/bad/check.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD_DIR)/bad/check.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  pins' $(BUILD_DIR)/bad/check.log && grep -q '^FAIL  layers' $(BUILD_DIR)/bad/check.log; then \
 		echo "check-floorplan-bad: the check failed on the bad settings, as it must"; \
@@ -71,7 +76,7 @@ check-floorplan-bad: place
 	fi
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(BUILD_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/placed.odb
 
 # Everything from the RTL to GDS, then sign-off and the own checks, with one summary.
 SIGNOFF_OUT ?= build/signoff/gossamer_lbt
@@ -79,11 +84,21 @@ SIGNOFF_OUT ?= build/signoff/gossamer_lbt
 signoff: gds
 	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
-ci-flow:
+# CI FLOW
+# Synthesis and the floorplan need one thread, so CI runs them beside the function job and
+# gives placement every thread afterwards. The three checks on the placed database run side by side.
+ci-flow: ci-flow-start
+	$(MAKE) ci-flow-finish
+
+ci-flow-start:
+	$(MAKE) floorplan
+
+ci-flow-finish:
 	$(MAKE) place PLACE_QUICK=1
-	$(MAKE) signoff-early PLACE_QUICK=1
-	$(MAKE) check-floorplan PLACE_QUICK=1
-	$(MAKE) check-floorplan-bad PLACE_QUICK=1
+	$(MAKE) -k -j3 --output-sync=target ci-flow-checks PLACE_QUICK=1 \
+		SIGNOFF_JOBS=$$(( $(THREADS) > 3 ? $(THREADS) - 2 : 1 ))
+
+ci-flow-checks: signoff-early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -98,7 +113,8 @@ model:
 	python3 model/gen_cases.py --check
 
 ci-function: model
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_CI_OUT)
 
 ci:
 	bash scripts/ci_jobs.sh

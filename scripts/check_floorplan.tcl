@@ -270,6 +270,19 @@ proc chain_loads {net} {
     return $found
 }
 
+# A clock net holds thousands of pins, so each net's root is traced once.
+set clock_roots {}
+proc flop_clock {flop} {
+    global clock_roots
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    set key [$net getName]
+    if {![dict exists $clock_roots $key]} {
+        dict set clock_roots $key [clock_root_net $net]
+    }
+    return [dict get $clock_roots $key]
+}
+
 set problems {}
 set lengths {}
 set in_chain {}
@@ -288,7 +301,7 @@ for {set chain 0} {$chain <= $scan_chain_fab} {incr chain} {
                 break
             }
             dict set in_chain $flop $chain
-            set root [clock_root [$flop findITerm CLK]]
+            set root [flop_clock $flop]
             if {$root ne $domain} {
                 lappend problems "chain $chain holds [$flop getName] on $root"
                 break

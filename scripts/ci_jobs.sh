@@ -5,16 +5,31 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 start=$(date +%s)
 
-make ci-function >build/ci/function.log 2>&1 &
+# THREADS
+# CI_THREADS caps the run, for a CI that shares the machine with a routing run.
+threads=${CI_THREADS:-$(nproc)}
+if [ "$threads" -lt 2 ]; then
+  threads=2
+fi
+
+# JOBS
+# Synthesis and the floorplan hold one thread while the function checks take the rest.
+# Placement waits for the function job and then takes every thread.
+make ci-function SIGNOFF_JOBS=$((threads - 1)) >build/ci/function.log 2>&1 &
 function_pid=$!
-make ci-flow >build/ci/flow.log 2>&1 &
+make ci-flow-start THREADS=1 >build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 wait $function_pid
 function_rc=$?
 wait $flow_pid
 flow_rc=$?
+if [ "$flow_rc" -eq 0 ]; then
+  make ci-flow-finish THREADS="$threads" >>build/ci/flow.log 2>&1
+  flow_rc=$?
+fi
 
+# SUMMARY
 passed=0
 failed=0
 for job in function flow; do
