@@ -131,3 +131,11 @@ xcheck-bad: synth
 	fi
 
 include scripts/checks.mk
+
+# REPORTS
+.PHONY: cells-by-unit
+
+cells-by-unit:
+	@mkdir -p $(BUILD_DIR)/reports
+	python3 scripts/cells_by_unit.py --synth $(BUILD_DIR)/synth.v --routed $(BUILD_DIR)/final.v \
+		--out $(BUILD_DIR)/reports/cells_by_unit.txt

@@ -7,8 +7,8 @@ control symbol of one unlicensed carrier of up to 80 MHz (four 20 MHz RB sets at
 format 2_0 with a CRC-aided polar list decoder, and drives a 217-bit RB mask
 that tells the downlink front end which RB sets the gNB won. The modem holds two
 copies, one per carrier. The block is hardened flat on ASAP7 at 1105.92 MHz
-(nine times the 122.88 MHz sample rate), with about 50,000 cells and eight SRAM
-macros.
+(nine times the 122.88 MHz sample rate), with about 148,000 logic cells after
+routing and eight SRAM macros (see the size section below).
 
 Ports, registers and the behaviour seen at them are in the interface notes
 (interface.rst). This document gives the function, the arithmetic, the units,
@@ -303,8 +303,9 @@ Near misses
 Cycle budget
    A codeword of ``N`` = 512 must take at most 1,750 core cycles at
    ``PE_PER_PATH`` = 8, from the cycle the decoder starts on it to its CRC
-   verdict. The schedule that meets this on the four single-port LLR macros is
-   in the decoder schedule section below.
+   verdict. The requirements accept about 2,150 cycles at 4 and 1,600 at 16.
+   The schedule that meets the bound at 8 on the four single-port LLR macros
+   is in the decoder schedule section below.
 
 .. _decoder-schedule:
 
@@ -591,6 +592,101 @@ freeze.
   has two cut columns (five over the macros) at the 114 nm pitch that V8
   needs, so that its pads on M3 to M8 block few signal tracks and stay under
   M7's 640 nm width limit.
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells plus the eight macros. The
+block is about three times that. We count cells by unit with ``make
+cells-by-unit`` (scripts/cells_by_unit.py), on full-4's synthesized netlist
+and on its routed netlist (commit 495729e, the frozen RTL at ``PE_PER_PATH`` =
+8). Synthesis flattens the design, so a register, macro or named wire carries
+its unit in its name, and a wire one level up is traced to the instance that
+drives it in the RTL. Every other cell is counted with the unit whose
+registers its output reaches (the majority where it reaches several), and a
+cell that drives nothing, such as a dummy load of the clock tree, with its
+driver.
+
+====================================  ===========  ===========
+unit                                  synthesized  routed
+====================================  ===========  ===========
+``u_ingress``                         2,067        2,297
+``u_lane0``                           7,282        7,640
+``u_lane1``                           7,195        7,648
+``u_lane2``                           7,259        7,648
+``u_lane3``                           7,197        7,645
+``u_re_buffer``                       1,459        1,946
+``u_demapper``                        12,817       13,702
+``u_polar_decoder``, of which         79,565       84,733
+``u_polar_decoder.u_node``            49,427       52,860
+``u_polar_decoder.u_paths``           22,347       22,676
+``u_polar_decoder.u_builder``         2,883        2,987
+``u_polar_decoder.u_sequencer``       1,426        1,470
+LLR and decision macro wrappers       128          987
+decoder's own logic                   3,354        3,753
+``u_rb_mapper``                       4,064        4,042
+``u_core_control``                    2,073        2,908
+``u_ahb_regs``                        4,216        4,589
+``u_cdc_config``                      2,087        2,349
+``u_cdc_status``                      1,013        1,146
+``u_reset_sync``                      35           54
+five clock gates                      18           34
+top level (ties)                      16           34
+logic cells                           138,363      148,415
+====================================  ===========  ===========
+
+The units grow with these parts of the RTL:
+
+- ``u_ingress`` holds the 128-bit port register and eight scalers, each of
+  which rounds, shifts by ``RE_SHIFT`` and saturates a 16-bit value to 10 bits.
+- Each DMRS lane has its own Gold generator, the 12-bit despreader, two pilot
+  products and two energy squares, the 24-bit accumulators, the 24 by 8-bit
+  threshold multiply and eight complex bundle sums. The multipliers take most
+  of it.
+- ``u_re_buffer`` holds the request and data registers of the two 128-bit
+  banks and their bundle addressing.
+- ``u_demapper`` holds the equalizer's products of 10-bit REs with 17-bit
+  bundle sums, the rounding shift by ``LLR_SHIFT`` with ``sat8``, the
+  descrambler, the rate-recovery index arithmetic and the saturating
+  accumulation into 256-bit LLR words.
+- ``u_node`` holds the 64 PEs (eight paths of ``PE_PER_PATH`` = 8), the 8:1
+  pointer selection of 16 LLRs a path, the flop levels 1 to 4 (1,440 LLR flops
+  with their write selection) and the 896-bit row register of the LLR macros.
+  This is the part that scales with ``PE_PER_PATH``.
+- ``u_paths`` holds the eight 12-bit metrics, the survivor sort's 120
+  comparisons, and the copy of each slot's pointers, metric, CRC state,
+  decision bits and back pointer from any of the eight parents.
+- ``u_builder`` holds the reliability ROM of 256 ranks, the mask words and the
+  sorted list of information positions.
+- ``u_sequencer`` walks the tree with the stage and port rules.
+- The macro wrappers hold 32 cells each in synthesis, and after routing also
+  the hold buffers on the macros' inputs.
+- The decoder's own logic holds the code parameters, the macro request
+  registers and their multiplexers, the verdict, the traceback and the cycle
+  count.
+- ``u_rb_mapper`` forms the 217-bit mask, where every bit is compared with the
+  8-bit bounds of up to two runs of available sets.
+- ``u_core_control`` holds the registers next to the output pins (the 217-bit
+  mask, the 128-bit payload and the outcome bits) besides the occasion
+  sequencer.
+- ``u_ahb_regs`` holds the configuration registers, the four lanes' results
+  and the payload as readable words, and the read multiplexer.
+- ``u_cdc_config`` and ``u_cdc_status`` hold the 236-bit configuration and the
+  349-bit result on both sides of their crossings.
+- ``u_reset_sync``, the clock gates and the top level are thirteen reset
+  copies, five ICG cells and tie cells.
+
+The routed netlist keeps 134,968 of the synthesized cells and adds 4,418 hold
+buffers, 4,123 clock-tree cells, 3,154 repair buffers, 1,177 register copies
+and 575 port buffers. Its 193,348 physical-only cells (97,753 decaps, 91,584
+fillers and 4,011 taps) are not counted above.
+
+``PE_PER_PATH`` stays at 8, the planned value, at which the RTL and the
+outline are frozen. It gives 1,476 cycles against the bound of 1,750. At 4
+the decoder takes 2,155 cycles, within the about 2,150 that the requirements
+accept there, and the decoder synthesized alone has about 18,000 fewer cells
+(42,011 against 60,011, runs/trial_placement.rst). The block would then still be about 2.5 times the estimate,
+so no accepted setting brings it near 50,000 cells.
 
 Timing
 ------

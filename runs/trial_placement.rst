@@ -35,8 +35,9 @@ P     cells        flops   worst-case cycles (N = 512, K = 152)
 
 (1) generic gates: the mapped run ran out of memory in Yosys's share pass.
 
-At 4 the decoder misses the 1,750-cycle goal, so 8 is the smallest value that
-meets it. Placed counts at each value have not been made.
+At 4 the decoder takes 2,155 cycles, which the requirements accept at that
+setting (about 2,150). 8 is the planned value and meets the 1,750-cycle bound.
+Placed counts at each value have not been made.
 
 Slack
 -----

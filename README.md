@@ -53,7 +53,7 @@ after full-4 and have not been through a full run.
 | core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
 | core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
 | slew, capacitance | Liberty limits at every corner | full-4: 238 pins over 0.32 ns at SS, half of them scan-enable pins, 120 at FF; capacitance met (missed); full-3: 1,677 pins at SS, 3 outputs over 23.04 fF | full-4 timing checks; full-3 sign-off |
-| placed cells | about 50,000 | 140,845 (missed) | full-3 |
+| cells | about 50,000 placed | 148,415 logic cells after routing, 138,363 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit` on full-4's synthesized and routed netlists (commit 495729e) |
 | utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
 | SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
 | stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
@@ -78,9 +78,11 @@ a complete sign-off run on the frozen design's GDS; `make signoff`, which runs
 the sign-off command and the own checks with one summary; the own checks, each
 seen to fail on its bad input; RTL freeze.
 
-Open, each with its figure in signoff/pending: the cell count, about three
-times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
-over the cycle goal; routing, DRC and LVS, since the router's two passes leave
+Open, each with its figure in signoff/pending: the cell count, 148,415 logic
+cells after routing in full-4 against the requirement's estimate of about
+50,000 (the specification's size section counts them by unit), where
+`PE_PER_PATH` = 4, the smallest setting the requirements accept, would save
+about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC and LVS, since the router's two passes leave
 violations at this size and the rail stacks blocked M3 (fixed in the flow, not
 yet run through sign-off); setup, hold, slew and clock slew after routing; the
 register file's IR drop; stage balance on the lane path; scan chain balance
@@ -123,6 +125,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
+| `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
 
 Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
 router's last pass, so passes 0 and 1),
