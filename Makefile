@@ -133,9 +133,21 @@ xcheck-bad: synth
 include scripts/checks.mk
 
 # REPORTS
-.PHONY: cells-by-unit
+PYTHON_EXE ?= python3
+PICTURE_DIR := $(BUILD_DIR)/picture
+
+.PHONY: cells-by-unit picture
 
 cells-by-unit:
 	@mkdir -p $(BUILD_DIR)/reports
 	python3 scripts/cells_by_unit.py --synth $(BUILD_DIR)/synth.v --routed $(BUILD_DIR)/final.v \
 		--out $(BUILD_DIR)/reports/cells_by_unit.txt
+
+# The picture is committed as runs/layout.png with the run that made it named in README.md.
+picture:
+	@mkdir -p $(PICTURE_DIR)
+	@test -f $(BUILD_DIR)/final.odb || { echo "picture: no $(BUILD_DIR)/final.odb"; exit 1; }
+	echo 'read_db $(BUILD_DIR)/final.odb; write_def $(PICTURE_DIR)/final.def; write_verilog $(PICTURE_DIR)/final.v' \
+		| $(OPENROAD) /dev/stdin > $(PICTURE_DIR)/export.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DIR)/final.def --netlist $(PICTURE_DIR)/final.v \
+		--out runs/layout.png

@@ -96,7 +96,11 @@ paths and are not a record of a committed state. The records:
 - signoff_full3.rst: full-3's whole sign-off run, its reruns, the own checks,
   and the flow changes that its figures called for (full-4).
 
-The layout picture placed.png is full-3's placed database (placed.def),
-drawn by scripts/layout_picture.py with the power straps and upper metals
-hidden. The seven SRAMs stand on the south edge and the register file on the
-east edge, with the standard-cell area above and between them.
+The layout picture layout.png is full-4's routed database (final.odb, commit
+495729e), drawn by ``make picture`` (scripts/layout_picture.py). Each standard
+cell is coloured by the unit that it is counted with in the specification's
+size section, the macros are outlined and named, and the north and west pin
+edges are marked. The seven SRAMs stand on the south edge and the register
+file on the east edge. The decoder's node engine fills the east half between
+and above the LLR macros, its path list lies under the north edge, and the
+lanes, the demapper and the AHB registers share the west half.

@@ -8,9 +8,11 @@ drives a 217-bit RB mask for the downlink front end. The block is hardened flat
 on ASAP7 at 1105.92 MHz with eight SRAM macros. The modem holds two copies, one
 per carrier.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed database of run full-3 (commit 905ddcb, the frozen RTL), drawn by scripts/layout_picture.py; see runs/README.rst.
+The picture is the routed database of run full-4 (commit 495729e, the frozen
+RTL), each cell coloured by its unit, drawn by `make picture`
+(scripts/layout_picture.py); see runs/README.rst.
 
 ## Status
 
@@ -125,6 +127,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
+| `make picture` | runs/layout.png from build/gossamer_lbt/final.odb, cells coloured by unit |
 | `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
 
 Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
