@@ -43,6 +43,9 @@ full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps 
                                    routed      n/a        n/a          n/a       n/a       (7)  2 router passes, 12,956 s
                                                                                                 in the route stage; GDS
                                    sign-off    -59.5      -3.24        +1.2 ps   n/a       n/a  (8)
+ci-5       commit e9fed5a, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,376 s
+           clone, .ci/run,                                                                      with CI_THREADS=6; see (9)
+           CI_THREADS=6
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -104,3 +107,13 @@ edges are marked. The seven SRAMs stand on the south edge and the register
 file on the east edge. The decoder's node engine fills the east half between
 and above the LLR macros, its path list lies under the north edge, and the
 lanes, the demapper and the AHB registers share the west half.
+
+(9) ci-5 ran on a clean clone of commit e9fed5a with an empty HOME, capped at
+six threads while other runs loaded the machine (load average 15 to 27 on 15
+cores). The function job took 838 s (mutants 804 s on five cores).
+Synthesis (644 s) and the floorplan (70 s) ran on one thread beside it, so
+placement waited 123 s for the function job and then took 279 s on six
+threads. ``signoff run --early`` took 256 s, with both floorplan checks
+(about 30 s each) beside it. ci-4 had spent 335 s and 364 s on the two
+floorplan checks one after the other, nearly all of it tracing the clock root
+of each scan flop through the whole clock net.

@@ -64,7 +64,7 @@ after full-4 and have not been through a full run.
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
-| CI time | aim 20 to 30 minutes | 35.9 minutes, both jobs passed, beside a routing run | ci-4, commit 1e90229 |
+| CI time | aim 20 to 30 minutes | 22.9 minutes on six threads, both jobs passed; ci-4 took 35.9 minutes | ci-5, `.ci/run` on a clean clone of commit e9fed5a with `CI_THREADS=6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
 The flow's slack figures are the flow's own (reports/*.txt of each run) and
@@ -121,7 +121,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 |---|---|
 | `make ci` | the test command: both CI jobs, as `.ci/run` calls them |
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
-| `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
+| `make ci-flow` | synthesis, floorplan and global placement, then `signoff run --early` on the placed database, the floorplan check and its bad-input run side by side |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
 | `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
@@ -136,6 +136,16 @@ router's last pass, so passes 0 and 1),
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6.
+
+CI runs synthesis and the floorplan on one thread beside the function job,
+which takes the other threads, and gives placement and its checks every
+thread once the function job is done. `CI_THREADS` caps the total (all cores
+by default). In ci-5, capped at six threads, the function job took 838 s, of
+which signoff's mutants took 804 s on five cores. Placement then took 279 s
+and `signoff run --early` 256 s, so the run took 22.9 minutes. The three parts
+are the critical path and none can be cut without weakening what CI checks,
+so the 20-minute aim is not met on six threads. A run on the whole machine has
+not been measured since the change.
 
 `make` keeps a stage's result while the content of its inputs is unchanged
 (build/ may be a link to a cache folder), so a fresh checkout rebuilds only what
