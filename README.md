@@ -8,9 +8,11 @@ drives a 217-bit RB mask for the downlink front end. The block is hardened flat
 on ASAP7 at 1105.92 MHz with eight SRAM macros. The modem holds two copies, one
 per carrier.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed database of run full-3 (commit 905ddcb, the frozen RTL), drawn by scripts/layout_picture.py; see runs/README.rst.
+The picture is the routed database of run full-4 (commit 495729e, the frozen
+RTL), each cell coloured by its unit, drawn by `make picture`
+(scripts/layout_picture.py); see runs/README.rst.
 
 ## Status
 
@@ -53,7 +55,7 @@ after full-4 and have not been through a full run.
 | core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
 | core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
 | slew, capacitance | Liberty limits at every corner | full-4: 238 pins over 0.32 ns at SS, half of them scan-enable pins, 120 at FF; capacitance met (missed); full-3: 1,677 pins at SS, 3 outputs over 23.04 fF | full-4 timing checks; full-3 sign-off |
-| placed cells | about 50,000 | 140,845 (missed) | full-3 |
+| cells | about 50,000 placed | 148,415 logic cells after routing, 138,363 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit` on full-4's synthesized and routed netlists (commit 495729e) |
 | utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
 | SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
 | stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
@@ -62,7 +64,7 @@ after full-4 and have not been through a full run.
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
-| CI time | aim 20 to 30 minutes | 35.9 minutes, both jobs passed, beside a routing run | ci-4, commit 1e90229 |
+| CI time | aim 20 to 30 minutes | 22.9 minutes on six threads, both jobs passed; ci-4 took 35.9 minutes | ci-5, `.ci/run` on a clean clone of commit e9fed5a with `CI_THREADS=6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
 The flow's slack figures are the flow's own (reports/*.txt of each run) and
@@ -78,9 +80,11 @@ a complete sign-off run on the frozen design's GDS; `make signoff`, which runs
 the sign-off command and the own checks with one summary; the own checks, each
 seen to fail on its bad input; RTL freeze.
 
-Open, each with its figure in signoff/pending: the cell count, about three
-times the plan, with `PE_PER_PATH` = 4 the only smaller setting and that one
-over the cycle goal; routing, DRC and LVS, since the router's two passes leave
+Open, each with its figure in signoff/pending: the cell count, 148,415 logic
+cells after routing in full-4 against the requirement's estimate of about
+50,000 (the specification's size section counts them by unit), where
+`PE_PER_PATH` = 4, the smallest setting the requirements accept, would save
+about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC and LVS, since the router's two passes leave
 violations at this size and the rail stacks blocked M3 (fixed in the flow, not
 yet run through sign-off); setup, hold, slew and clock slew after routing; the
 register file's IR drop; stage balance on the lane path; scan chain balance
@@ -117,12 +121,14 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 |---|---|
 | `make ci` | the test command: both CI jobs, as `.ci/run` calls them |
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
-| `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
+| `make ci-flow` | synthesis, floorplan and global placement, then `signoff run --early` on the placed database, the floorplan check and its bad-input run side by side |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
 | `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
+| `make picture` | runs/layout.png from build/gossamer_lbt/final.odb, cells coloured by unit |
+| `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
 
 Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
 router's last pass, so passes 0 and 1),
@@ -130,6 +136,16 @@ router's last pass, so passes 0 and 1),
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6.
+
+CI runs synthesis and the floorplan on one thread beside the function job,
+which takes the other threads, and gives placement and its checks every
+thread once the function job is done. `CI_THREADS` caps the total (all cores
+by default). In ci-5, capped at six threads, the function job took 838 s, of
+which signoff's mutants took 804 s on five cores. Placement then took 279 s
+and `signoff run --early` 256 s, so the run took 22.9 minutes. The three parts
+are the critical path and none can be cut without weakening what CI checks,
+so the 20-minute aim is not met on six threads. A run on the whole machine has
+not been measured since the change.
 
 `make` keeps a stage's result while the content of its inputs is unchanged
 (build/ may be a link to a cache folder), so a fresh checkout rebuilds only what
