@@ -598,6 +598,21 @@ freeze.
   access. The global router holds back half of M2 and 35% of M3 for the same
   reason, and 25% of M4 to M7.
 
+Power grid
+----------
+
+The static drop must stay within 3% of 0.7 V on each rail, with the SRAM power
+raised by 4 mW per 64x256, 5 mW per 256x128 and 2 mW for the register file.
+
+The register file (8.36 x 28 um, 18 VDD and 19 VSS bars on M4, 96 nm wide)
+has a grid of its own without M8 straps. A bar's stack cannot pass an M8
+strap of either net, and the bars have no M8 connection, so under the SRAMs'
+grid only 4 of its 18 VDD bars reached M9, and the drop sat on the thin M4
+between the two straps that cross the macro and its centre (VDD 4.03% in
+full-3's sign-off). With a grid of its own, every bar has a five-column stack
+under each M9 strap that crosses it (36 VDD and 38 VSS stacks). This grid has
+not yet been through sign-off's ir check.
+
 Size
 ----
 

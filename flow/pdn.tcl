@@ -27,13 +27,21 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8_m9 -max_colu
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across the whole macro, taken up to the M9 straps.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+# Five columns at 114 nm keep the stack pads near 0.5 um, under M7's 640 nm limit.
+set sram_masters [lsearch -all -inline -not -exact $macro_masters $regfile_master]
+define_pdn_grid -name macros -macro -cells $sram_masters -voltage_domains CORE \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-# Five columns at 114 nm keep these pads near 0.5 um, under M7's 640 nm limit, with most of
-# the cuts. The register file's VDD already dropped 4.03% in full-3 with full arrays.
 set macro_stack_columns 5
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $macro_stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# REGISTER FILE GRID
+# No M8 straps here. A bar stack cannot pass an M8 strap or its spacing, and the bars do not
+# connect to M8, so under the macro grid only 4 of the 18 VDD bars reached M9, and the drop
+# sat on the M4 between the straps and the macro's centre (VDD 4.03% in full-3's sign-off).
+define_pdn_grid -name regfile -macro -cells $regfile_master -voltage_domains CORE \
+    -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid regfile -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $macro_stack_columns
 
 pdngen

@@ -85,6 +85,7 @@ set m9_pitch 6.0                          ;# a full pair crosses every channel 8
 set m8_width 1.6
 set m8_spacing 1.6
 set m8_pitch 10.0
+set regfile_master fakeregfile_64x64        ;# its own grid, without M8 straps
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -41,8 +41,8 @@ repair, and left 14,142 router violations after two passes against full-3's
 35,651. It reached GDS. Of its sign-off only parasitics, slack, electrical and
 clocks were run, on its routed database: setup -59.5 ps at SS against full-3's
 -126.2 ps, hold met, and 238 slew misses against 1,677; see runs/README.rst. The
-114 nm stack pitch, the five macro columns and the restitched chains came
-after full-4 and have not been through a full run.
+114 nm stack pitch, the five macro columns, the register file's own grid and
+the restitched chains came after full-4 and have not been through a full run.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -63,7 +63,7 @@ after full-4 and have not been through a full run.
 | scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes. full-4: 2,159 to 2,520 (missed); restitched on full-3's placed database: 2,266 to 2,267, shift passes | floorplan check and `make scan-shift` on full-3, full-4's tree database, and the cloning stage of commit d9926a8 on full-3's placed database |
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
-| static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed) | full-3 power and ir rerun |
+| static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed); the register file has a grid of its own in the flow, not yet run | full-3 power and ir rerun |
 | CI time | aim 20 to 30 minutes | 22.9 minutes on six threads, both jobs passed; ci-4 took 35.9 minutes | ci-5, `.ci/run` on a clean clone of commit e9fed5a with `CI_THREADS=6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
@@ -87,7 +87,8 @@ cells after routing in full-4 against the requirement's estimate of about
 about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC and LVS, since the router's two passes leave
 violations at this size and the rail stacks blocked M3 (fixed in the flow, not
 yet run through sign-off); setup, hold, slew and clock slew after routing; the
-register file's IR drop; stage balance on the lane path; scan chain balance
+register file's IR drop (its own grid in the flow, not yet run through
+sign-off); stage balance on the lane path; scan chain balance
 after cloning, until a run with the restitching is made; the flow-only multicycle
 on `scan_en` and `test_mode`, which has no testbench assertion. The polar
 code's reliability order and the missing CRC interleaver are open items of the
@@ -104,7 +105,7 @@ specification.
 | tb/ | the top-level testbench and the benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes, and the north pin order |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, four-state reset) and the sign-off summary |
+| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, static drop, four-state reset) and the sign-off summary |
 | signoff/ | sign-off configuration, the locked limits, and the pending list |
 | doc/ | specification, interface notes, design review, verification |
 | runs/ | run table, run records, layout picture, report excerpts |
