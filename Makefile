@@ -7,8 +7,10 @@ REPAIR_SETUP ?= 1
 # The router's last pass (its -droute_end_iter): 1 gives passes 0 and 1.
 ROUTER_ITERATIONS ?= 1
 ROUTE_THREADS ?= 6
+# The ECO stage's router passes, on top of a routed database.
+ECO_ROUTER_ITERATIONS ?= $(ROUTER_ITERATIONS)
 
-export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS ECO_ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -24,9 +26,10 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl $(COMMON
 CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
 CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
-FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
+ECO_INPUTS := flow/eco.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
+FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 
-.PHONY: all synth floorplan place clone cts route gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
+.PHONY: all synth floorplan place clone cts route eco gds check-floorplan check-floorplan-bad signoff-early signoff ci-flow clean
 
 all: gds
 
@@ -49,7 +52,11 @@ route: cts
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
 		openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl
 
-gds: route
+eco: route
+	@STAGE_KEY="iterations=$(ECO_ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
+		openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+
+gds: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl
 
 # CHECKS

@@ -611,6 +611,10 @@ Timing
   clock tree, and writes the copies and their sinks to clone_list.txt, the
   hand-off file.
 - SLVT cells are at most 25% of all cells.
+- After routing, an ECO stage extracts the routed wires, repairs slew,
+  capacitance, setup and hold at SS, TT and FF on those parasitics with the
+  margins above, and reroutes only the nets whose pins changed or moved.
+  Cells that the repair left alone keep their places and their wires.
 
 RTL freeze
 ----------

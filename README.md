@@ -119,13 +119,14 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
 | `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
-| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
+| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, the ECO repair on extracted parasitics, fill and GDS (build/gossamer_lbt/final.gds) |
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
 
-Make variables: `THREADS` (8), `ROUTE_THREADS` (6), `ROUTER_ITERATIONS` (1, the
-router's last pass, so passes 0 and 1),
+Make variables: `THREADS` (8), `ROUTE_THREADS` (6, also for the ECO stage),
+`ROUTER_ITERATIONS` (1, the router's last pass, so passes 0 and 1),
+`ECO_ROUTER_ITERATIONS` (the same, for the router in the ECO stage),
 `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
