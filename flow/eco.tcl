@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
         dict set moved $name 1
     }
 }
-# Incremental global routing has already dropped the wires of most changed nets, the rest go here.
+# Most changed nets have lost their wires by now (all 1,567 in full-4's test), the rest go here.
 set changed_nets 0
 set removed_wires 0
 foreach net [$block getNets] {
@@ -128,19 +128,45 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $changed_nets nets changed, $removed_wires wires removed"
+write_checkpoint eco_grouted
 
 # DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net that repair did not
+# The router works over the whole design again, not only the changed nets, so this costs about
+# as much as the route stage's first pass. On full-4's routed database, with four threads, it
+# reached 27 GB at 10% of pass 0 and stopped at a 30 GB limit.
+# It can also stop on a pin without an access point (DRT-1231) on a net that repair did not
 # touch. Removing that net's wire as well and routing again has cleared it.
+proc nets_named {line} {
+    global block
+    set nets {}
+    foreach word [split $line] {
+        set word [string trimright $word .,:]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [string first / $word] > 0} {
+            set term [$block findITerm $word]
+            if {$term ne "NULL"} { set net [$term getNet] }
+        }
+        if {$net ne "NULL" && $net ne ""} { lappend nets $net }
+    }
+    return $nets
+}
+
 set router_iterations [setting_from_env ECO_ROUTER_ITERATIONS $router_iterations]
+set route_log $build_dir/reports/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $router_iterations -verbose 1} message]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231} $message]} { error $message }
-    foreach pin [regexp -all -inline {\S+/\S+} $message] {
-        set term [$block findITerm $pin]
-        if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-            puts "eco: wire of [[$term getNet] getName] removed after DRT-1231"
-            odb::dbWire_destroy [[$term getNet] getWire]
+    if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+            -droute_end_iter $router_iterations -verbose 1}} message]} break
+    set blocked {}
+    set handle [open $route_log]
+    foreach line [split [read $handle] \n] {
+        if {[string match {*DRT-1231*} $line]} { lappend blocked {*}[nets_named $line] }
+    }
+    close $handle
+    if {$attempt >= 3 || ![llength $blocked]} { error $message }
+    foreach net [lsort -unique $blocked] {
+        if {[$net getWire] ne "NULL"} {
+            puts "eco: wire of [$net getName] removed after DRT-1231"
+            odb::dbWire_destroy [$net getWire]
         }
     }
 }
