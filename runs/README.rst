@@ -43,6 +43,11 @@ full-4     commit 495729e (frozen  placed      -37.6      -1.4         +29.4 ps 
                                    routed      n/a        n/a          n/a       n/a       (7)  2 router passes, 12,956 s
                                                                                                 in the route stage; GDS
                                    sign-off    -59.5      -3.24        +1.2 ps   n/a       n/a  (8)
+eco-1      ECO stage of commit     extracted   -59.5      -3.24        +1.2 ps   n/a       n/a  full-4's routed database
+           bd2c36c on full-4's     repaired    0.0        0.0          +10.0 ps                 390 slew and 146 hold
+           routed database                                                                      buffers, 190 cells resized
+                                   legalised   0.0        0.0          +10.0 ps                 753 cells moved at most 5 um
+                                   ECO route   n/a        n/a          n/a       n/a       (9)  stopped out of memory
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -74,6 +79,31 @@ routed database (the same wires as its GDS, before fill): setup at SS over
 245 of 35,096 endpoints, hold met at every corner; 238 pins over the slew
 limit at SS (119 on scan enable), clock slew 76.0 ps at TT on 15 pins. The
 rest of the sign-off run was not made on full-4.
+
+(9) eco-1 ran the ECO stage on a copy of full-4's routed database with four
+threads, one router pass (``ECO_ROUTER_ITERATIONS=0``) and a 30 GB limit on
+memory. Its slack and slew counts come from reports/eco.txt, on parasitics
+extracted from the routing, and after repair with the changed nets estimated
+from placement. Before repair they equal full-4's sign-off figures (8).
+
+==========================  ==========  ==========  ==========
+figure                      extracted   repaired    legalised
+==========================  ==========  ==========  ==========
+core_clk setup WNS, SS      -59.5 ps    0.0 ps      0.0 ps
+core_clk setup TNS          -3.24 ns    0           0
+hold WNS, worst corner      +1.2 ps     +10.0 ps    +10.0 ps
+slew misses, SS / TT / FF   238 / 119   0 / 0 / 0   n/a
+                            / 120
+capacitance misses          0           0           n/a
+==========================  ==========  ==========  ==========
+
+The router then took up the whole design, not only the 1,567 changed nets.
+Pin access took 19 minutes, and pass 0 reached 27 GB at 10% and stopped at
+the limit, 46 minutes into the stage. The repaired nets were therefore never
+routed: slack after the ECO route, the router's violation count and the
+DRT-1231 retry are unmeasured. A second run stopped before the router and
+gave the legalised figures and eco_grouted.odb, in which the 1,567 changed
+nets and 26 more have guides and no wires.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.
