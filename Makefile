@@ -10,8 +10,10 @@ ROUTE_THREADS ?= 12
 # Memory that the detailed router needs, in GB, checked before it starts.
 ROUTE_MEMORY_GB ?= 40
 SIGNOFF_JOBS ?= $(THREADS)
+# The ECO stage's router passes, on top of a routed database.
+ECO_ROUTER_ITERATIONS ?= $(ROUTER_ITERATIONS)
 
-export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS ECO_ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -28,9 +30,10 @@ CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constrain
 CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
+ECO_INPUTS := flow/eco.tcl flow/memory_check.sh $(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
+FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 
-.PHONY: all synth floorplan place clone cts groute route gds check-floorplan check-floorplan-bad signoff-early signoff \
+.PHONY: all synth floorplan place clone cts groute route eco gds check-floorplan check-floorplan-bad signoff-early signoff \
 	ci-flow ci-flow-start ci-flow-finish ci-flow-checks clean
 
 all: gds
@@ -57,7 +60,11 @@ route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
 		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
-gds: route
+eco: route
+	@STAGE_KEY="iterations=$(ECO_ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
+		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+
+gds: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl
 
 # CHECKS
