@@ -50,7 +50,7 @@ eco-1      ECO stage of commit     extracted   -59.5      -3.24        +1.2 ps  
            bd2c36c on full-4's     repaired    0.0        0.0          +10.0 ps                 390 slew and 146 hold
            routed database                                                                      buffers, 190 cells resized
                                    legalised   0.0        0.0          +10.0 ps                 753 cells moved at most 5 um
-                                   ECO route   n/a        n/a          n/a       n/a       (10) stopped out of memory
+                                   ECO route   n/a        n/a          n/a       n/a       n/a  stopped out of memory (10)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
