@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tc
 	$(COMMON) constraints/pin_order.txt $(BUILD_DIR)/synth.v
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/floorplan.odb
 CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
-CTS_INPUTS := flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
+CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 ROUTE_INPUTS := flow/route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/routed.odb
 

@@ -9,6 +9,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 file delete $build_dir/reports/cts.txt
 
+# TEST CONTROL TREES
+# Built here, once the cloning stage has stitched the chains again and the scan flops stand
+# where the clock tree will find them.
+source flow/test_control_tree.tcl
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of
 # the flops. Their clock pins come off the net now and join the register tree afterwards.
