@@ -525,6 +525,27 @@ Clocks, resets and modes
   by placement in the flow, and the chains are stitched again once the
   register copies are made, so that the copies are on the chains and the
   chains of one domain differ by at most one flop.
+- ``scan_en`` and ``test_mode`` reach their pins through buffer trees of
+  their own, which the flow builds at the start of the clock tree stage and
+  keeps out of every later repair. Every pin on the net is a load. Loads are
+  grouped by location into leaves of at most 32 pins in a region of at most
+  24 um half-perimeter. Each level above takes at most 12 buffers (4 once the
+  region is wider than 150 um) in a region 2.5 times wider than the level
+  below, until one buffer heads the tree near the centre of the loads.
+  Repeaters at most 90 um apart carry the port to it. Leaves are LVT BUFx4 and
+  the levels above BUFx8, upsized until every net of the tree has less than
+  160 ps of slew at SS on placement parasitics, half the library's limit,
+  because routed wires are longer than the estimate.
+
+The trees on full-4's cloned database, with placement parasitics (delay from
+the port to the latest load):
+
+=========  ======  ======  =======  =========  =============================
+Tree       Loads   Levels  Buffers  Slew, SS   Delay, SS / TT / FF
+=========  ======  ======  =======  =========  =============================
+scan_en    16,786  8       620      139.5 ps   551.5 / 420.8 / 344.7 ps
+test_mode  16      3       3        40.5 ps    147.0 / 108.2 / 86.7 ps
+=========  ======  ======  =======  =========  =============================
 
 Crossings
 ---------
