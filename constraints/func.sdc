@@ -81,10 +81,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 if {[info exists ::flow_test_free] && $::flow_test_free} {
     set_input_delay {*}$outside -max 0.0 -add_delay [get_ports {scan_en test_mode}]
     set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_en test_mode}]
-    # The test controls settle long before a capture edge, so the flow gives their fan-out
-    # trees four cycles and spends no repair on them. Hold stays on the launch edge.
-    set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
-    set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+    # scan_en is timed in one cycle. Its own buffer tree met that on full-4's cloned database
+    # after the clock tree, +171.8 ps at SS on placement parasitics.
+    # test_mode is a static mode select that changes only on test entry and exit, and it is
+    # given four cycles. Behind its tree, the reset multiplexers drive the synchronous
+    # resets of whole units, and that path misses one cycle by 201.4 ps at SS. No testbench
+    # assertion covers the four cycles yet. Hold stays on the launch edge.
+    set_multicycle_path -setup 4 -from [get_ports test_mode]
+    set_multicycle_path -hold 3 -from [get_ports test_mode]
     # Each domain times the test controls against its own clock, so the copies that cross
     # to the other clock would only meet the crossing bound and are cut.
     set_false_path -from [get_clocks fab_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks core_clk]

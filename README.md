@@ -85,7 +85,7 @@ violations at this size and the rail stacks blocked M3 (fixed in the flow, not
 yet run through sign-off); setup, hold, slew and clock slew after routing; the
 register file's IR drop; stage balance on the lane path; scan chain balance
 after cloning, until a run with the restitching is made; the flow-only multicycle
-on `scan_en` and `test_mode`, which has no testbench assertion. The polar
+on `test_mode`, which has no testbench assertion. The polar
 code's reliability order and the missing CRC interleaver are open items of the
 specification.
 
