@@ -535,7 +535,9 @@ Clocks, resets and modes
   Repeaters at most 90 um apart carry the port to it. Leaves are LVT BUFx4 and
   the levels above BUFx8, upsized until every net of the tree has less than
   160 ps of slew at SS on placement parasitics, half the library's limit,
-  because routed wires are longer than the estimate.
+  because routed wires are longer than the estimate. Paths from ``scan_en``
+  are timed in one ``core_clk`` cycle. ``test_mode`` has four cycles in the
+  flow's constraints, because through the reset multiplexers it misses one.
 
 The trees on full-4's cloned database, with placement parasitics (delay from
 the port to the latest load):
