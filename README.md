@@ -90,7 +90,7 @@ yet run through sign-off); setup, hold, slew and clock slew after routing; the
 register file's IR drop (its own grid in the flow, not yet run through
 sign-off); stage balance on the lane path; scan chain balance
 after cloning, until a run with the restitching is made; the flow-only multicycle
-on `scan_en` and `test_mode`, which has no testbench assertion. The polar
+on `test_mode`, which has no testbench assertion. The polar
 code's reliability order and the missing CRC interleaver are open items of the
 specification.
 
