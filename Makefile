@@ -115,3 +115,67 @@ xcheck-bad: synth
 	fi
 
 include scripts/checks.mk
+
+# HAND-OFF
+# Views for the chip, from the database that finish writes.
+HANDOFF_DB ?= $(BUILD_DIR)/final.odb
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := SS TT FF
+export HANDOFF_DB HANDOFF_DIR
+
+HANDOFF_TOP := $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_COMMON := flow/handoff/settings.tcl $(COMMON) $(HANDOFF_DB)
+STA := sta -no_init -no_splash -exit
+
+.PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-spef handoff-sdc handoff-lists handoff-bad \
+	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS))
+
+handoff: handoff-gds handoff-netlist handoff-lef handoff-spef $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) \
+		handoff-sdc handoff-lists
+	@ls -l $(HANDOFF_DIR)
+
+handoff-gds: gds
+	@mkdir -p $(HANDOFF_DIR)
+	@$(STAGE) handoff_gds $(HANDOFF_TOP).gds "flow/handoff/read_gds.py $(BUILD_DIR)/final.gds" \
+		sh -c 'cp $(BUILD_DIR)/final.gds $(HANDOFF_TOP).gds && $$PYTHON_EXE flow/handoff/read_gds.py $(DESIGN_TOP) $(HANDOFF_TOP).gds'
+
+handoff-netlist: gds
+	@$(STAGE) handoff_netlist $(HANDOFF_TOP).v "flow/handoff/netlist.tcl flow/handoff/read_netlist.tcl $(HANDOFF_COMMON)" \
+		sh -c '$(OPENROAD) flow/handoff/netlist.tcl \
+			&& NETLIST=$(HANDOFF_TOP).lvs.v $(OPENROAD) flow/handoff/read_netlist.tcl \
+			&& NETLIST=$(HANDOFF_TOP).v $(OPENROAD) flow/handoff/read_netlist.tcl'
+
+handoff-lef: gds
+	@$(STAGE) handoff_lef $(HANDOFF_TOP).lef "flow/handoff/lef.tcl flow/handoff/read_lef.tcl $(HANDOFF_COMMON)" \
+		sh -c '$(OPENROAD) flow/handoff/lef.tcl && $(OPENROAD) flow/handoff/read_lef.tcl'
+
+handoff-spef: handoff-netlist
+	@$(STAGE) handoff_spef $(HANDOFF_TOP).spef "flow/handoff/spef.tcl flow/handoff/read_spef.tcl $(HANDOFF_COMMON) $(HANDOFF_TOP).v" \
+		sh -c '$(OPENROAD) flow/handoff/spef.tcl && $(STA) flow/handoff/read_spef.tcl'
+
+$(addprefix handoff-liberty-,$(HANDOFF_CORNERS)): handoff-liberty-%: handoff-spef
+	@CORNER=$* $(STAGE) handoff_liberty_$* $(HANDOFF_TOP)_$*.lib \
+		"flow/handoff/liberty.tcl flow/handoff/read_liberty.tcl $(HANDOFF_COMMON) constraints/func.sdc $(HANDOFF_TOP).spef" \
+		sh -c '$(OPENROAD) flow/handoff/liberty.tcl && $(STA) flow/handoff/read_liberty.tcl'
+
+handoff-sdc: handoff-netlist
+	@$(STAGE) handoff_sdc $(HANDOFF_DIR)/shift.sdc "flow/handoff/read_sdc.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_TOP).v" \
+		sh -c 'cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/ \
+			&& MODE=func $(STA) flow/handoff/read_sdc.tcl && MODE=shift $(STA) flow/handoff/read_sdc.tcl'
+
+handoff-lists: gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp constraints/pin_order.txt $(BUILD_DIR)/clone_list.txt $(HANDOFF_DIR)/
+
+# A Liberty view cut off halfway must fail its read-back.
+handoff-bad:
+	@test -s $(HANDOFF_TOP)_SS.lib || { echo "handoff-bad: no $(HANDOFF_TOP)_SS.lib to spoil"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/handoff_bad
+	@head -c $$(( $$(wc -c < $(HANDOFF_TOP)_SS.lib) / 2 )) $(HANDOFF_TOP)_SS.lib > $(BUILD_DIR)/handoff_bad/$(DESIGN_TOP)_SS.lib
+	@CORNER=SS HANDOFF_DIR=$(BUILD_DIR)/handoff_bad $(STA) flow/handoff/read_liberty.tcl > $(BUILD_DIR)/handoff_bad/read.log 2>&1; \
+	status=$$?; grep -E '^Error' $(BUILD_DIR)/handoff_bad/read.log; \
+	if [ $$status -ne 0 ] && grep -q '$(DESIGN_TOP)_SS.lib line' $(BUILD_DIR)/handoff_bad/read.log; then \
+		echo "handoff-bad: the read-back failed on a truncated Liberty view, as it must"; \
+	else \
+		echo "handoff-bad: the read-back did not catch a truncated Liberty view"; exit 1; \
+	fi
