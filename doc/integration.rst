@@ -1,0 +1,339 @@
+Gossamer-LBT integration notes
+==============================
+
+Gossamer-LBT is a flat hard block of 338.148 x 156.060 um on ASAP7, with its
+signal pins on the north and west edges, its supply on M8 and M9, and eight
+SRAM macros inside. The modem places two instances, one per carrier. These
+notes give what the chip needs to place, connect, time and test it. What a
+port does is in the interface notes (Gossamer-LBT interface, section Ports),
+and how the block computes its results is in the specification.
+
+The block is not signed off. The views below are built from run full-4, the
+last run that reached GDS, and every figure names the run that made it.
+
+Views
+-----
+
+``make handoff`` writes every view into ``$(BUILD_DIR)/handoff`` from the
+database that the flow's finish stage writes (``final.odb``), and from the
+same run's clone list. Each view has its own short script under
+``flow/handoff``, is content-stamped like a flow stage, and is read back once,
+when it is written, by the tool that uses it. A view that does not read back
+fails the target. The read-back shows that a view can be used, and checks
+nothing else. ``make handoff-bad`` shows the Liberty read-back failing on a
+view cut off halfway.
+
+=====================  ===========================  ===========================
+view                   file                         read back by
+=====================  ===========================  ===========================
+layout                 gossamer_lbt.gds             KLayout (one top cell)
+netlist for LVS        gossamer_lbt.lvs.v           OpenROAD, linked on the LEF
+netlist for timing     gossamer_lbt.v               OpenROAD, linked on the LEF
+abstract               gossamer_lbt.lef             OpenROAD (VDD and VSS on
+                                                    M8 and M9)
+timing models          gossamer_lbt_SS.lib,         OpenSTA
+                       gossamer_lbt_TT.lib,
+                       gossamer_lbt_FF.lib
+parasitics             gossamer_lbt.spef            OpenSTA, on the netlist
+constraints            func.sdc, shift.sdc          OpenSTA, on the netlist
+pin order              pin_order.txt                --
+register copies        clone_list.txt               --
+=====================  ===========================  ===========================
+
+On full-4 the whole target took 8 min 25 s with three jobs of one thread
+each. The extraction (220 s) and the three models (207 to 221 s, in parallel)
+are most of it.
+
+- The GDS is the signed-off form of the layout: the flow's fill, decap and tap
+  cells are in it. The flow draws no metal fill. The eight macros are empty
+  cells, because the kit's SRAM views (fakeram and fakeregfile) have no
+  layout.
+- The LVS netlist has the supply pins and every physical cell. The timing
+  netlist has neither, because ``write_verilog`` keeps fill, decap and tap
+  cells, which have no Liberty view, and its 22 physical masters are left out
+  by name.
+- The abstract has every signal pin on its layer and edge, the M9 straps and
+  the M8 straps as VDD and VSS pins, one obstruction over the occupied area on
+  each of M1 to M7, and an M8 obstruction under each M9 strap, where the rail
+  via stacks land their M8 pads. ``write_abstract_lef`` writes the M9 straps,
+  which the power grid makes pins, but not the M8 straps, which are special
+  wires only. The script adds them from the database's M8 stripes.
+- The timing models are written by ``write_timing_model`` from the routed
+  block with the SPEF below, clocks propagated, one corner a session. With
+  several corners loaded, the fast model would get the slow clock-to-output
+  and lose its hold constraints. The constraints are ``func.sdc`` without its
+  ``set_driving_cell`` line, because the model would count that driver on the
+  clock ports into every arc. The script writes that variant for each run.
+  Each model has setup and hold at every timed input, clock-to-output at
+  every output, and the clock tree's insertion delay on ``core_clk`` and
+  ``fab_clk``.
+- The SPEF is one OpenRCX extraction with the platform's rule set. The kit
+  has one rule set, so the same file serves SS, TT and FF. Coupling under
+  0.1 fF is grounded. The platform's layer RC for estimates gives M8 and M9
+  no resistance, which the flow adds for its own estimates. The extraction
+  rules carry their own, and no signal net uses M8 or M9.
+- The SDC files are those that the sign-off reads. Both source the sign-off
+  command's SDC helper by its installed path, which places each port budget
+  against the mean clock arrival at the block's registers. They are for
+  block-level timing on the netlist and the SPEF, read with
+  ``clock_tree_built`` set so that the clocks are propagated.
+
+In full-4's SPEF 1,983 drivers have no parasitics. Two are ports, one of them
+the unread ``ahb_htrans[0]``, and the other 1,981 are cell outputs that drive
+no load.
+
+Placement
+---------
+
+The modem holds two instances, one per carrier, each with its own clocks,
+resets, AHB-Lite port and scan ports. Nothing is shared between them.
+
+- Allowed orientations are R0, MX, MY and R180. A rotation by 90 degrees
+  would turn the M9 supply pins and every routing layer across their
+  preferred direction.
+- The outline is 6,262 sites wide and 578 rows of 0.270 um high, so the block
+  sits on the chip's placement grid when its origin does.
+- We ask for a halo of 2.16 um on every side, the same as the block keeps
+  from its own edge to its core and around its macros. No chip cell is placed
+  in it, and it leaves room for the chip's routes to the pins on M4 and M5.
+- The north edge is meant to face the downlink front end, which drives the
+  RE stream and takes the mask and DCI results, and the west edge the
+  AHB-Lite fabric, the clock and reset sources and the test controller.
+
+Pins
+----
+
+Every signal pin is 0.024 x 0.240 um, on a routing track, reaching 0.240 um
+into the block from its edge. North pins are on M5 and west pins on M4. The
+order is that of ``pin_order.txt``, which the floorplan reads, and the chip
+must keep it.
+
+The north edge holds 487 pins, west to east, at a pitch of 0.672 to 0.720 um:
+
+==================  =====  =============  =============
+ports               pins   first at x     last at x
+==================  =====  =============  =============
+re_valid            1      3.180
+re_ready            1      3.852
+re_first            1      4.524
+re_last             1      5.196
+re_data[0:127]      128    5.868          92.604
+mask_outcome_valid  1      93.276
+mask_outcome[0:3]   4      93.948         96.012
+mask_valid          1      96.684
+mask_from_dci       1      97.404
+mask_rb[0:216]      217    98.076         245.532
+dci_valid           1      246.204
+dci_candidate[0:1]  2      246.924        247.596
+dci_payload[0:127]  128    248.268        335.004
+==================  =====  =============  =============
+
+The west edge holds 108 pins, north to south, at a pitch of 0.576 to
+0.624 um. They stop above the RE buffer banks, so none lands beside a macro.
+
+==================  =====  =============  =============
+ports               pins   first at y     last at y
+==================  =====  =============  =============
+core_clk            1      152.892
+core_rst_n          1      152.316
+fab_clk             1      151.692
+fab_rst_n           1      151.116
+ahb_hsel            1      150.540
+ahb_haddr[0:11]     12     149.916        143.388
+ahb_htrans[0:1]     2      142.812        142.188
+ahb_hwrite          1      141.612
+ahb_hsize[0:2]      3      141.036        139.836
+ahb_hwdata[0:31]    32     139.212        120.828
+ahb_hready          1      120.204
+ahb_hreadyout       1      119.628
+ahb_hrdata[0:31]    32     119.052        100.620
+ahb_hresp           1      99.996
+scan_en             1      99.420
+test_mode           1      98.844
+scan_in[0:7]        8      98.220         94.092
+scan_out[0:7]       8      93.468         89.340
+==================  =====  =============  =============
+
+Coordinates are pin centres in um from the block's lower left corner in R0,
+as in full-4's abstract.
+
+Clocks and resets
+-----------------
+
+=========  ===========  ========  ====================  ===================
+clock      frequency    period    setup uncertainty     hold uncertainty
+=========  ===========  ========  ====================  ===================
+core_clk   1105.92 MHz  904.2 ps  27 ps                 10 ps
+fab_clk    400 MHz      2.5 ns    75 ps                 10 ps
+=========  ===========  ========  ====================  ===================
+
+The two clocks are asynchronous to each other. Every crossing between them
+is a four-phase handshake with two-flop synchronisers inside the block
+(Gossamer-LBT specification, section Crossings), so the chip needs no
+relation between them.
+
+- ``core_rst_n`` may be asserted and released at any time. It is taken into a
+  two-flop synchroniser, and the core is in reset from the third ``core_clk``
+  edge after it falls until the third edge after it rises. ``core_clk`` must
+  run for the reset to take effect.
+- ``fab_rst_n`` is the AHB HRESETn. It must be released synchronously to
+  ``fab_clk``, because it is timed as an ordinary ``fab_clk`` input with the
+  AHB budget below.
+
+Each reset can be asserted alone. A core reset drops the symbol in flight
+without a result, and the core has no configuration until the next commit. A
+fabric reset returns the registers to their defaults while the core finishes
+the symbol in flight. The behaviour at the ports is in the interface notes
+(Gossamer-LBT interface, section Resets) and the crossings' part in the
+specification (Gossamer-LBT specification, section Crossings).
+
+Port budgets
+------------
+
+In ``func`` each port has the budget below outside the block, counted from
+the mean clock arrival at the block's registers. Every minimum is 0. The
+block is timed with a BUFx2_ASAP7_75t_R driving every input and 3.0 fF on
+every output. The chip's drivers must be at least as strong and its loads
+no larger, or the budgets shrink.
+
+================================  ====  ========  ===========================
+ports                             dir   clock     outside the block, at most
+================================  ====  ========  ===========================
+re_valid, re_first, re_last,      in    core_clk  360 ps
+re_data
+re_ready                          out   core_clk  360 ps
+mask_*                            out   core_clk  400 ps
+dci_*                             out   core_clk  450 ps
+scan_in[0:6]                      in    core_clk  450 ps
+scan_out[0:6]                     out   core_clk  450 ps
+ahb_hsel, ahb_haddr, ahb_htrans,  in    fab_clk   1.0 ns
+ahb_hwrite, ahb_hsize,
+ahb_hwdata, ahb_hready
+fab_rst_n                         in    fab_clk   1.0 ns
+ahb_hreadyout, ahb_hrdata,        out   fab_clk   1.1 ns
+ahb_hresp
+scan_in[7]                        in    fab_clk   1.0 ns
+scan_out[7]                       out   fab_clk   1.1 ns
+================================  ====  ========  ===========================
+
+``core_rst_n`` has one core period (904.2 ps) to the synchroniser and no hold
+check. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and are not
+timed there. Every functional input and output has a register next to its
+pin.
+
+Supply
+------
+
+VDD and VSS enter the block on M9. Each has 56 vertical straps, 0.8 um wide,
+from about y = 2.1 um to 153.9 um, at a pitch of 6.0 um. The VSS straps are
+centred at x = 3.66 + 6k um and the VDD straps at x = 4.86 + 6k um, for k = 0
+to 55. The chip's M9 grid must meet these straps, either on the same
+centres or from above. The M8 straps, 1.6 um wide at a pitch of 10 um over
+the macros, are pins too, but the block does not need them to be fed.
+
+Static drop adds through the hierarchy. The block's limit is 3% of the supply
+from its M9 pins to any cell or macro, so the chip must keep its own drop to
+those pins within what remains of the modem's budget after that 3%. In
+full-3 the block itself used more: 4.03% (28.2 mV) on VDD at the register-file
+macro ``u_polar_decoder.u_decisions.u_macro``, with all 56 M9 straps as the
+source, while VSS passed. That figure is an open item, and until it is
+closed the chip should budget for the 4.03%.
+
+Test
+----
+
+In ``shift`` both clocks run at 100 MHz (10 ns), with ``scan_en`` and
+``test_mode`` high. ``test_mode`` opens every clock gate and drives the core
+reset straight from ``core_rst_n``.
+
+- There are eight chains, each within one clock domain, so no lockup latch is
+  needed: chains 0 to 6 on ``core_clk`` (``scan_in[0:6]`` to
+  ``scan_out[0:6]``) and chain 7 on ``fab_clk``.
+- The shift budgets are 2.0 ns outside the block on every ``scan_in`` and
+  ``scan_out``. The tester holds ``core_rst_n`` steady around capture edges.
+- In full-4 the ``core_clk`` chains hold 2,159 to 2,520 flops, which misses
+  the balance of one flop. The flow now stitches every chain again after the
+  register copies are made, which gave 2,266 to 2,267 flops on ``core_clk``
+  and 923 on ``fab_clk`` on full-3's placed database, but no full run has been
+  made with it.
+- The chains are in the netlist only. No scan description file is part of the
+  hand-off.
+
+Register copies
+---------------
+
+Registers that drive more than 24 sinks are copied between placement and the
+clock tree (Gossamer-LBT specification, section Timing). In full-4, 441
+registers got 1,177 copies. ``clone_list.txt`` gives, for each register, its
+master and sink count, then the original and its copies in chain order, each
+with the sinks it drives::
+
+   register _258671_ SDFHx1_ASAP7_75t_L 171 sinks 8 copies 19 buffers removed
+     copy _258671_ 23 sinks
+       _255687_/C
+       ...
+     copy _258671__clone1 22 sinks
+
+The list is needed wherever the final netlist is compared with or changed
+against the synthesized one. Equivalence checking must map every copy to its
+register. An ECO on a cloned register must be made on each of its copies, and
+a sink can move between copies only with the list brought up to date. The
+list comes from the same run as the views and is valid for that run only.
+
+Estimates
+---------
+
+The SRAMs (fakeram_256x128, fakeram7_64x256 and fakeregfile_64x64) have a
+typical Liberty view only, which is used at every corner with a 10% derate.
+These figures rest on it and are estimates:
+
+- setup and hold slack at SS and FF on paths into and out of the macros, such
+  as full-3's hold miss of -0.55 ps at FF at the ``wd_in`` pins of
+  ``u_llr_ram0``;
+- the block's power, 78.6 mW in full-3's sign-off, in which each macro
+  instance counts at a fixed figure of the sign-off configuration (5.0 mW for
+  a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
+- the static drop, 4.03% at the register file in full-3, which follows from
+  that power;
+- the SS and FF models' clock insertion delay, which includes the macros'
+  clock pins. No port arc passes through a macro.
+
+Open items
+----------
+
+Every item below is on the sign-off's pending list, with the run that gave
+its figure. The specification's own open items (Gossamer-LBT specification,
+section Open items) apply as well: the frozen set uses the polarization-weight
+order, not the standard's reliability table, and the payload has no CRC
+interleaver.
+
+==================  ===========================================================
+item                figure
+==================  ===========================================================
+sign-off            SIGNOFF FAIL (full-3); only parasitics, slack, electrical
+                    and clocks were run on full-4
+routing             14,142 router violations after two passes, 1,580 of them
+                    M3 shorts (full-4); 14,147 shorts (full-3)
+DRC                 20 rules beyond a stock block's in 109 of 544 windows
+                    (full-3), most from the power grid's rail stacks, which
+                    the flow has since narrowed
+LVS                 518 shorts, VDD to VSS among them (full-3)
+setup and hold      setup -59.5 ps at SS on 245 of 35,096 endpoints (TNS
+                    -3.24 ns), hold met at every corner (full-4, routed
+                    database)
+electrical          238 pins over the 0.32 ns slew limit at SS, 119 of them
+                    scan-enable pins; capacitance met (full-4)
+clock slew          76.0 ps against 60 ps at TT on 15 clock pins (full-4)
+static drop         VDD 4.03% against 3% at the register file (full-3)
+stage balance       259.9 to 666.6 ps on the ``re_last`` to outcome path,
+                    spread 406.7 ps against 180.8 ps (full-3)
+scan balance        2,159 to 2,520 flops on the ``core_clk`` chains (full-4)
+cell count          140,845 placed cells against about 50,000 planned (full-3)
+test multicycle     the flow's four-cycle multicycle on ``scan_en`` and
+                    ``test_mode`` has no testbench assertion; the handed-off
+                    SDC does not contain it
+==================  ===========================================================
+
+full-4 was made before the rail stacks' 114 nm pitch, the five macro columns
+and the restitched chains. The views will be built again from the next full
+run, and these notes' figures with them.

@@ -120,6 +120,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-flow` | synthesis, floorplan and global placement, `signoff run --early` on the placed database, floorplan check |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
 | `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, fill and GDS (build/gossamer_lbt/final.gds) |
+| `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
 | `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
