@@ -276,7 +276,8 @@ module dmrs_lane (
   //   pI(k-1) pI(k) + pQ(k-1) pQ(k) = 2 (I(k-1) tI + Q(k-1) tQ), t the turned y(k),
   //   pI(k)^2 + pQ(k)^2 = 2 (I(k)^2 + Q(k)^2),
   // and the accumulators hold half of M and E. The previous pilot's Booth
-  // digits are its own energy digits, kept from its despreading stage.
+  // digits are its own energy digits, kept from its despreading stage. Two
+  // levels of the tree are done here and the third in the sum stage.
   digits_t previous_select_i;
   digits_t previous_select_q;
   rows_t   metric_tree;
@@ -303,7 +304,7 @@ module dmrs_lane (
       rows[r] = rows_i[r];
       rows[6+r] = rows_q[r];
     end
-    metric_tree = carry_save(carry_save(carry_save(rows, 12), 8), 6);
+    metric_tree = carry_save(carry_save(rows, 12), 8);
 
     rows_i = booth_rows(energy_select_i, row_t'(received_i));
     rows_q = booth_rows(energy_select_q, row_t'(received_q));
@@ -311,13 +312,13 @@ module dmrs_lane (
       rows[r] = rows_i[r];
       rows[6+r] = rows_q[r];
     end
-    energy_tree = carry_save(carry_save(carry_save(rows, 12), 8), 6);
+    energy_tree = carry_save(carry_save(rows, 12), 8);
   end
 
   logic              product_valid;
   logic              product_last;
-  logic [3:0][23:0]  metric_rows;
-  logic [3:0][23:0]  energy_rows;
+  logic [5:0][23:0]  metric_rows;
+  logic [5:0][23:0]  energy_rows;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -328,7 +329,7 @@ module dmrs_lane (
     end else begin
       product_valid <= despread_valid;
       product_last <= despread_last;
-      for (int r = 0; r < 4; r++) begin
+      for (int r = 0; r < 6; r++) begin
         metric_rows[r] <= metric_tree[r][23:0];
         energy_rows[r] <= energy_tree[r][23:0];
       end
@@ -348,16 +349,16 @@ module dmrs_lane (
   always_comb begin
     rows_t rows;
     rows = '0;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 6; r++) begin
       rows[r] = row_t'($signed(metric_rows[r]));
     end
-    rows[4] = row_t'(metric_half);
-    metric_sum = carry_save(carry_save(carry_save(rows, 5), 4), 3);
-    for (int r = 0; r < 4; r++) begin
+    rows[6] = row_t'(metric_half);
+    metric_sum = carry_save(carry_save(carry_save(carry_save(rows, 7), 5), 4), 3);
+    for (int r = 0; r < 6; r++) begin
       rows[r] = row_t'(energy_rows[r]);
     end
-    rows[4] = row_t'(energy_half);
-    energy_sum = carry_save(carry_save(carry_save(rows, 5), 4), 3);
+    rows[6] = row_t'(energy_half);
+    energy_sum = carry_save(carry_save(carry_save(carry_save(rows, 7), 5), 4), 3);
   end
 
   logic             sum_valid;
@@ -381,28 +382,40 @@ module dmrs_lane (
     end
   end
 
+  // The 24-bit additions are split at bit 12. The upper half is added
+  // without the carry from below, which the accumulation stage adds in.
   logic        candidate_valid;
   logic        candidate_last;
-  logic [23:0] metric_candidate;
-  logic [23:0] energy_candidate;
+  logic [12:0] metric_low;            // bits 11:0 and the carry out
+  logic [12:0] energy_low;
+  logic [11:0] metric_high;
+  logic [11:0] energy_high;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
       candidate_last <= 1'b0;
-      metric_candidate <= '0;
-      energy_candidate <= '0;
+      metric_low <= '0;
+      energy_low <= '0;
+      metric_high <= '0;
+      energy_high <= '0;
     end else begin
       candidate_valid <= sum_valid;
       candidate_last <= sum_last;
-      metric_candidate <= metric_pair[0] + metric_pair[1];
-      energy_candidate <= energy_pair[0] + energy_pair[1];
+      metric_low <= {1'b0, metric_pair[0][11:0]} + {1'b0, metric_pair[1][11:0]};
+      energy_low <= {1'b0, energy_pair[0][11:0]} + {1'b0, energy_pair[1][11:0]};
+      metric_high <= metric_pair[0][23:12] + metric_pair[1][23:12];
+      energy_high <= energy_pair[0][23:12] + energy_pair[1][23:12];
     end
   end
 
-  logic overflow;
-  logic accumulate_last;
+  logic [23:0] metric_candidate;
+  logic [23:0] energy_candidate;
+  logic        overflow;
+  logic        accumulate_last;
 
+  assign metric_candidate = {metric_high + 12'(metric_low[12]), metric_low[11:0]};
+  assign energy_candidate = {energy_high + 12'(energy_low[12]), energy_low[11:0]};
   assign overflow = (metric_candidate[23] != metric_candidate[22]) || energy_candidate[23];
 
   always_ff @(posedge clk) begin
@@ -446,9 +459,8 @@ module dmrs_lane (
 
   logic        threshold_last;
   logic        scaled_last;
-  logic [30:0] scaled_sum;            // ALPHA E / 2 in carry-save form
-  logic [30:0] scaled_carry;
-  logic [30:0] scaled_energy;
+  logic [32:0] scaled_sum;            // ALPHA E / 2 in carry-save form, mod 2^33
+  logic [32:0] scaled_carry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -456,47 +468,89 @@ module dmrs_lane (
       scaled_last <= 1'b0;
       scaled_sum <= '0;
       scaled_carry <= '0;
-      scaled_energy <= '0;
     end else begin
       threshold_last <= accumulate_last;
       scaled_last <= threshold_last;
-      scaled_sum <= scaled_tree[0][30:0];
-      scaled_carry <= scaled_tree[1][30:0];
-      scaled_energy <= scaled_sum + scaled_carry;
+      scaled_sum <= scaled_tree[0][32:0];
+      scaled_carry <= scaled_tree[1][32:0];
+    end
+  end
+
+  // DIFFERENCE
+  // 256 M/2 > ALPHA E/2 is the sign of 256 M/2 + ~S + ~C + 1 in 33 bits, S and
+  // C the carry-save halves of ALPHA E/2. The difference fits in 33 bits
+  // although S + C may wrap there. A row of full adders leaves two rows, with
+  // the +1 in the free low bit of the carry row, and the carry into bit 32
+  // then ripples over three stages: to bit 10 here, to bit 21 in the compare
+  // stage and to bit 32 at the output.
+  logic [32:0] difference_left;
+  logic [32:0] difference_right;
+  logic [32:0] reduced_sum;
+  logic [32:0] reduced_carry;
+  logic [31:0] bit_generate;
+  logic [31:0] bit_propagate;
+  logic        carry_middle;          // into bit 10
+
+  assign difference_left = {metric_half[22], metric_half[22], metric_half, 8'd0};
+  assign difference_right = ~scaled_sum;
+  assign reduced_sum = difference_left ^ difference_right ^ ~scaled_carry;
+  assign reduced_carry = {(difference_left[31:0] & difference_right[31:0]) | (difference_left[31:0] & ~scaled_carry[31:0])
+                          | (difference_right[31:0] & ~scaled_carry[31:0]), 1'b1};
+  assign bit_generate = reduced_sum[31:0] & reduced_carry[31:0];
+  assign bit_propagate = reduced_sum[31:0] ^ reduced_carry[31:0];
+
+  always_comb begin
+    carry_middle = 1'b0;
+    for (int b = 0; b < 10; b++) begin
+      carry_middle = bit_generate[b] || (bit_propagate[b] && carry_middle);
+    end
+  end
+
+  logic [21:0] difference_generate;   // bits 31:10
+  logic [21:0] difference_propagate;
+  logic        difference_carry;      // into bit 10
+  logic        difference_top;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      difference_generate <= '0;
+      difference_propagate <= '0;
+      difference_carry <= 1'b0;
+      difference_top <= 1'b0;
+    end else begin
+      difference_generate <= bit_generate[31:10];
+      difference_propagate <= bit_propagate[31:10];
+      difference_carry <= carry_middle;
+      difference_top <= reduced_sum[32] ^ reduced_carry[32];
     end
   end
 
   // OUTCOME
-  // 256 M/2 > ALPHA E/2 is the sign of 256 M/2 + ~(ALPHA E/2) in 33 bits. The
-  // carries of four 8-bit groups are registered here and joined at the
-  // output, where the mask port register takes the bit.
-  logic [32:0] difference_left;
-  logic [32:0] difference_right;
-  logic [3:0]  compare_carry;
-  logic [3:0]  compare_propagate;
+  logic [10:0] compare_generate;      // bits 31:21
+  logic [10:0] compare_propagate;
+  logic        compare_carry;         // into bit 21
   logic        compare_top;
-  logic        carry_in_top;
+  logic        carry_upper;
+  logic        carry_top;
 
-  function automatic logic group_carry(input logic [7:0] left, input logic [7:0] right);
-    logic [8:0] total;
-    total = {1'b0, left} + {1'b0, right};
-    return total[8];
-  endfunction
-
-  assign difference_left = {metric_half[22], metric_half[22], metric_half, 8'd0};
-  assign difference_right = ~{2'b00, scaled_energy};
+  always_comb begin
+    carry_upper = difference_carry;
+    for (int b = 0; b < 11; b++) begin
+      carry_upper = difference_generate[b] || (difference_propagate[b] && carry_upper);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      compare_carry <= '0;
+      compare_generate <= '0;
       compare_propagate <= '0;
+      compare_carry <= 1'b0;
       compare_top <= 1'b0;
     end else begin
-      for (int g = 0; g < 4; g++) begin
-        compare_carry[g] <= group_carry(difference_left[8*g +: 8], difference_right[8*g +: 8]);
-        compare_propagate[g] <= &(difference_left[8*g +: 8] ^ difference_right[8*g +: 8]);
-      end
-      compare_top <= difference_left[32] ^ difference_right[32];
+      compare_generate <= difference_generate[21:11];
+      compare_propagate <= difference_propagate[21:11];
+      compare_carry <= carry_upper;
+      compare_top <= difference_top;
     end
   end
 
@@ -508,8 +562,13 @@ module dmrs_lane (
     end
   end
 
-  assign carry_in_top = compare_carry[3] || (compare_propagate[3] && (compare_carry[2] || (compare_propagate[2]
-                        && (compare_carry[1] || (compare_propagate[1] && compare_carry[0])))));
-  assign outcome = !(compare_top ^ carry_in_top);
+  always_comb begin
+    carry_top = compare_carry;
+    for (int b = 0; b < 11; b++) begin
+      carry_top = compare_generate[b] || (compare_propagate[b] && carry_top);
+    end
+  end
+
+  assign outcome = !(compare_top ^ carry_top);
 
 endmodule

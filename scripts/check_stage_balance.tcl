@@ -10,11 +10,12 @@ set stages {
                  u_lane?.energy_select_i u_lane?.energy_select_q u_lane?.previous_select_i u_lane?.previous_select_q}
     products    {u_lane?.metric_rows u_lane?.energy_rows}
     sum         {u_lane?.metric_pair u_lane?.energy_pair}
-    candidate   {u_lane?.metric_candidate u_lane?.energy_candidate}
+    candidate   {u_lane?.metric_low u_lane?.metric_high u_lane?.energy_low u_lane?.energy_high
+                 u_lane?.metric_candidate u_lane?.energy_candidate}
     accumulate  {u_lane?.metric_half u_lane?.energy_half lane_metric lane_energy}
     threshold1  {u_lane?.scaled_sum u_lane?.scaled_carry}
-    threshold2  {u_lane?.scaled_energy}
-    compare     {u_lane?.compare_carry u_lane?.compare_propagate u_lane?.compare_top}
+    threshold2  {u_lane?.difference_generate u_lane?.difference_propagate u_lane?.difference_carry u_lane?.difference_top}
+    compare     {u_lane?.compare_generate u_lane?.compare_propagate u_lane?.compare_carry u_lane?.compare_top}
     mask        {u_core_control.mask_outcome mask_outcome}
 }
 
