@@ -152,11 +152,37 @@ Bundle sums
 Latency
    From the edge that takes the beat with ``re_last`` to the edge at which
    ``mask_outcome_valid`` is high there are at most 12 core cycles. The path
-   has a registered stage for each of: the ingress register, the scaling, the
-   despreading, the two pilot multiplies (products, then their sum), the
-   accumulation, the threshold multiply (two stages, 24 by 8 bits), the
-   compare and the output register. Each multiply is split so that the stage
-   delays after routing lie within 20% of the period of each other.
+   has ten registered stages after the ingress register, and their delays
+   after routing must lie within 20% of the period of each other.
+
+   ==========  ===================================  ==========================================
+   stage       registers                            work
+   ==========  ===================================  ==========================================
+   scaling     ``beat_i``, ``beat_q``               shift, rounding and saturation to 10 bits
+   despread    ``despread_i``, ``rotated_i``,       despreading, turn of ``y(k)`` and its
+               ``energy_select_i`` (and Q)          Booth digits
+   products    ``metric_rows``, ``energy_rows``     Booth rows and two carry-save levels, six
+                                                    rows a product
+   sum         ``metric_pair``, ``energy_pair``     six rows and the accumulator, four levels
+                                                    down to two rows
+   candidate   ``metric_low``, ``metric_high``      bits 0 to 11 with their carry out, and
+               (and energy)                         bits 12 to 23 without the carry in
+   accumulate  ``metric_half``, ``energy_half``     carry into bit 12, range test and update
+   threshold1  ``scaled_sum``, ``scaled_carry``     ``ALPHA · E/2`` in carry-save form
+   threshold2  ``difference_generate``,             one row of full adders with ``256 · M/2``,
+               ``difference_propagate``,            carry up to bit 10
+               ``difference_carry``
+   compare     ``compare_generate``,                carry from bit 10 to bit 21
+               ``compare_propagate``,
+               ``compare_carry``
+   mask        ``mask_outcome``                     carry to bit 32 and the outcome, in
+                                                    ``core_control``
+   ==========  ===================================  ==========================================
+
+   The test takes the sign of ``256 · M/2 - ALPHA · E/2 - 1`` in 33 bits, so
+   the product is never resolved to one number. The accumulators are read in
+   the sum stage and written three cycles later, which the pilot spacing of
+   four beats allows.
 
 Demapper
 --------
