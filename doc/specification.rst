@@ -170,9 +170,9 @@ Latency
    accumulate  ``metric_half``, ``energy_half``     carry into bit 12, range test and update
    threshold1  ``scaled_sum``, ``scaled_carry``     ``ALPHA · E/2`` in carry-save form
    threshold2  ``difference_generate``,             one row of full adders with ``256 · M/2``,
-               ``difference_propagate``,            carry up to bit 10
+               ``difference_propagate``,            carry up to bit 14
                ``difference_carry``
-   compare     ``compare_generate``,                carry from bit 10 to bit 21
+   compare     ``compare_generate``,                carry from bit 14 to bit 26
                ``compare_propagate``,
                ``compare_carry``
    mask        ``mask_outcome``                     carry to bit 32 and the outcome, in

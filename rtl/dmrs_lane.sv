@@ -481,15 +481,16 @@ module dmrs_lane (
   // C the carry-save halves of ALPHA E/2. The difference fits in 33 bits
   // although S + C may wrap there. A row of full adders leaves two rows, with
   // the +1 in the free low bit of the carry row, and the carry into bit 32
-  // then ripples over three stages: to bit 10 here, to bit 21 in the compare
-  // stage and to bit 32 at the output.
+  // then ripples over three stages: to bit 14 here, to bit 26 in the compare
+  // stage and to bit 32 at the output, where the wire to the mask register
+  // leaves the fewest bits.
   logic [32:0] difference_left;
   logic [32:0] difference_right;
   logic [32:0] reduced_sum;
   logic [32:0] reduced_carry;
   logic [31:0] bit_generate;
   logic [31:0] bit_propagate;
-  logic        carry_middle;          // into bit 10
+  logic        carry_middle;          // into bit 14
 
   assign difference_left = {metric_half[22], metric_half[22], metric_half, 8'd0};
   assign difference_right = ~scaled_sum;
@@ -501,14 +502,14 @@ module dmrs_lane (
 
   always_comb begin
     carry_middle = 1'b0;
-    for (int b = 0; b < 10; b++) begin
+    for (int b = 0; b < 14; b++) begin
       carry_middle = bit_generate[b] || (bit_propagate[b] && carry_middle);
     end
   end
 
-  logic [21:0] difference_generate;   // bits 31:10
-  logic [21:0] difference_propagate;
-  logic        difference_carry;      // into bit 10
+  logic [17:0] difference_generate;   // bits 31:14
+  logic [17:0] difference_propagate;
+  logic        difference_carry;      // into bit 14
   logic        difference_top;
 
   always_ff @(posedge clk) begin
@@ -518,24 +519,24 @@ module dmrs_lane (
       difference_carry <= 1'b0;
       difference_top <= 1'b0;
     end else begin
-      difference_generate <= bit_generate[31:10];
-      difference_propagate <= bit_propagate[31:10];
+      difference_generate <= bit_generate[31:14];
+      difference_propagate <= bit_propagate[31:14];
       difference_carry <= carry_middle;
       difference_top <= reduced_sum[32] ^ reduced_carry[32];
     end
   end
 
   // OUTCOME
-  logic [10:0] compare_generate;      // bits 31:21
-  logic [10:0] compare_propagate;
-  logic        compare_carry;         // into bit 21
+  logic [5:0]  compare_generate;      // bits 31:26
+  logic [5:0]  compare_propagate;
+  logic        compare_carry;         // into bit 26
   logic        compare_top;
   logic        carry_upper;
   logic        carry_top;
 
   always_comb begin
     carry_upper = difference_carry;
-    for (int b = 0; b < 11; b++) begin
+    for (int b = 0; b < 12; b++) begin
       carry_upper = difference_generate[b] || (difference_propagate[b] && carry_upper);
     end
   end
@@ -547,8 +548,8 @@ module dmrs_lane (
       compare_carry <= 1'b0;
       compare_top <= 1'b0;
     end else begin
-      compare_generate <= difference_generate[21:11];
-      compare_propagate <= difference_propagate[21:11];
+      compare_generate <= difference_generate[17:12];
+      compare_propagate <= difference_propagate[17:12];
       compare_carry <= carry_upper;
       compare_top <= difference_top;
     end
@@ -564,7 +565,7 @@ module dmrs_lane (
 
   always_comb begin
     carry_top = compare_carry;
-    for (int b = 0; b < 11; b++) begin
+    for (int b = 0; b < 6; b++) begin
       carry_top = compare_generate[b] || (compare_propagate[b] && carry_top);
     end
   end
