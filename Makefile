@@ -8,7 +8,7 @@ REPAIR_SETUP ?= 1
 ROUTER_ITERATIONS ?= 64
 ROUTE_THREADS ?= 12
 # Memory that the detailed router needs, in GB, checked before it starts.
-ROUTE_MEMORY_GB ?= 40
+ROUTE_MEMORY_GB ?= 43
 SIGNOFF_JOBS ?= $(THREADS)
 # The ECO stage's router passes, on top of a routed database.
 ECO_ROUTER_ITERATIONS ?= $(ROUTER_ITERATIONS)

@@ -1,0 +1,95 @@
+Closure trials: placement, routing rules and the router's memory
+================================================================
+
+These trials decided the flow of full-5. All of them take full-4's
+synthesized netlist (frozen RTL 2c6a95e) so that they compare with full-4
+stage by stage. Their floorplan is that of commit b5419a4, with the register
+file raised 32 nm so that its pins lie on the M4 tracks.
+
+Placement trials
+----------------
+
+full-4's router left 14,142 violations after two passes, 6,300 of them on M2
+(end-of-line keep-out 4,065, end-of-line spacing 962, shorts 801) and 2,200 on
+M3. They sat where signal pins stand densest, above the LLR RAMs (up to 18.7
+pins per um2 of free area in a 20 um bin, against 14 to 16 elsewhere), while
+the cell density there was no higher than elsewhere (50 to 62%). A further
+1,166 sat at the register file's pins, all 208 of which the router reported
+off the track grid (DRT-0418). Three placements from commit 124868f's flow
+(four threads):
+
+======  ===================================  =========  ========  ===================
+trial   placement                            WNS (ps)   TNS (ns)  movable area (um2)
+======  ===================================  =========  ========  ===================
+full-4  no padding, adjustment 0.25          -37.6      -1.45     19,602 (1)
+x3      no padding, adjustments by layer     -38.3      -2.36     19,602
+x2      one site of padding a side           -71.6      -8.11     23,984
+x1      as x2, with -routability_driven      -71.6      -8.11     23,984
+======  ===================================  =========  ========  ===================
+
+(1) As the placer counts it, with its pin-density adjustment.
+
+x1 and x2 are identical to the last digit: in this OpenROAD the flag changes
+nothing, so routability-driven placement is not a lever here. Padding costs
+about 33 ps of setup at placement. The cloning stage and the tree made it up,
+but after the repair on global-route parasitics trial-5 stood 19.6 ps behind
+full-4 (trial-5 below), which the ECO stage has to recover.
+
+trial-5
+-------
+
+trial-5 carried x1's placement on with commit 124868f's flow: padding, the
+global router's adjustments of 0.50 on M2 and 0.35 on M3, leaf clusters of
+25 um, and the router in a session of its own.
+
+===============  ================  ================
+stage            full-4            trial-5
+===============  ================  ================
+cloned           -24.5 ps          -20.7 ps
+tree, repaired   -32.7 ps, +5.0    -25.7 ps, +8.2
+global route     -445.5 ps (2)     -75.3 ps
+repaired         -8.2 ps, +9.8     -27.8 ps, +6.4
+pin access       16 min            18 s
+router, pass 0   61,678 at 100%    23,198 at 90% (3)
+===============  ================  ================
+
+(2) Every endpoint on scan enable, as in full-3.
+
+(3) The router counts violations only at the end of some steps; trial-5 was
+stopped at 90% of pass 0 to free the memory for full-5. full-4 ran pass 0 on
+six threads in 80 minutes, trial-5 reached 90% on twelve in 26.5 minutes.
+
+No register-file pin was reported off the grid. Padding and the adjustments
+cut the first pass's violations to well under half, which is what full-5
+keeps. Pin access took 18 s in trial-5 against 16 minutes in full-4, whose
+register-file pins were off the grid; the change is not explained further.
+
+The router's memory
+-------------------
+
+The router's resident memory in trial-5, read from /proc every 30 s, on
+twelve threads with nothing but the layout loaded (3.1 GB before the first
+pass):
+
+=====================  ==========
+pass 0 progress        memory
+=====================  ==========
+10%                    15.2 GB
+20%                    25.7 GB
+60%                    35.3 GB
+90%                    41.7 GB (peak 43.1 GB)
+=====================  ==========
+
+The memory grows with the pass's progress, not with time. To tell held
+allocations from freed memory kept in the allocator's per-thread arenas, the
+same pass ran once with ``MALLOC_ARENA_MAX=2``: it held 14.6 GB before 10%,
+as much as the default, and pin access took 3 min 49 s instead of 18 s. The
+memory is therefore the router's own data, which grows as the pass commits
+its work, and not fragmentation. A session without timing libraries saves the
+5.7 GB that full-4's route stage held before its first pass. The route stage
+needs about 43 GB; ``flow/memory_check.sh`` makes the route and ECO stages
+fail before they start unless ``ROUTE_MEMORY_GB`` (43) is available, and the
+README says so. A run of the router beside CI or another run will not fit.
+
+Not measured: the end of trial-5's pass 0 and any later pass, so the
+convergence of the router with these rules is first seen in full-5.
