@@ -51,6 +51,18 @@ eco-1      ECO stage of commit     extracted   -59.5      -3.24        +1.2 ps  
            routed database                                                                      buffers, 190 cells resized
                                    legalised   0.0        0.0          +10.0 ps                 753 cells moved at most 5 um
                                    ECO route   n/a        n/a          n/a       n/a       n/a  stopped out of memory (10)
+x1, x2     commit 124868f flow,    placed      -71.6      -8.11        +29.8 ps  n/a       n/a  padding of one site; see
+           full-4's netlist                                                                     closure_trials.rst
+x3         as x1, no padding       placed      -38.3      -2.36        +29.4 ps  n/a       n/a  adjustments by layer
+trial-5    x1 carried on           cloned      -20.7      -1.66        +29.9 ps                 as full-4
+                                   tree        -25.7      -2.90        +8.2 ps
+                                   global rt   -75.3      -21.4        +2.0 ps   0
+                                   repaired    -27.8      -0.99        +6.4 ps
+                                   route       n/a        n/a          n/a       n/a       n/a  23,198 at 90% of pass 0,
+                                                                                                stopped; 43.1 GB
+ci-6       commit 439a83d, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,317 s
+           clone, .ci/run,                                                                      beside trial-5
+           CI_THREADS=6
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
