@@ -56,7 +56,7 @@ x1, x2     commit 124868f flow,    placed      -71.6      -8.11        +29.8 ps 
 x3         as x1, no padding       placed      -38.3      -2.36        +29.4 ps  n/a       n/a  adjustments by layer
 trial-5    x1 carried on           cloned      -20.7      -1.66        +29.9 ps                 as full-4
                                    tree        -25.7      -2.90        +8.2 ps
-                                   global rt   -75.3      -21.4        +2.0 ps   0
+                                   global rt   -75.3      -21.4        +2.0 ps   n/a
                                    repaired    -27.8      -0.99        +6.4 ps
                                    route       n/a        n/a          n/a       n/a       n/a  23,198 at 90% of pass 0,
                                                                                                 stopped; 43.1 GB
