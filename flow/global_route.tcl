@@ -10,7 +10,7 @@ file delete $build_dir/reports/route.txt
 
 # GLOBAL ROUTE
 set_routing_rules
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack route.txt "global route"
 
