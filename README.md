@@ -30,19 +30,29 @@ lvs, slack, electrical, clocks and ir fail, with their figures in
 signoff/pending and runs/signoff_full3.rst. The block is flat, so sign-off's
 own timing is the flat timing.
 
-The flow has changed since full-3, each change from a line of that run: the
-power grid's rail stacks have two cut columns at the 114 nm pitch, the route
-stage repairs slew, capacitance, setup and hold on global-route parasitics, and
-register cloning is a stage between placement and the tree. Run full-4 (commit
-495729e, with the rail stacks at two columns but still at the 78 nm pitch, and
-copies stitched in series, which unbalanced its chains) met the fanout limit
-on its cloned and routed databases, came to -8.2 ps at global route after
-repair, and left 14,142 router violations after two passes against full-3's
-35,651. It reached GDS. Of its sign-off only parasitics, slack, electrical and
-clocks were run, on its routed database: setup -59.5 ps at SS against full-3's
--126.2 ps, hold met, and 238 slew misses against 1,677; see runs/README.rst. The
-114 nm stack pitch, the five macro columns, the register file's own grid and
-the restitched chains came after full-4 and have not been through a full run.
+The flow has changed since full-3 and full-4, each change from a line of their
+reports (runs/signoff_full3.rst, runs/closure_trials.rst):
+
+- RTL: the lane pipeline is rebalanced (commits 3abeb8c and f58d938), with
+  the same 10-cycle latency; bench, coverage and mutants pass on it. On a
+  placed database of the same netlist the stage spread fell from 493.9 to
+  347.3 ps before the last carry split; the figure after routing comes from
+  full-5.
+- Power grid: rail stacks of one cut a level at the 114 nm pitch, and a grid
+  of its own for the register file without M8 straps.
+- Placement and routing: macros on the M4 track grid, one site of padding a
+  side, global-route adjustments of 0.50 on M2 and 0.35 on M3, leaf clusters of
+  25 um, buffer trees for `scan_en` and `test_mode`, global and detailed routing
+  as stages of their own, the router run to convergence, and an ECO stage that
+  repairs on extracted parasitics at SS, TT and FF before the finish.
+- In trial-5 (full-4's netlist with these placement and routing rules) the
+  router's first pass left 23,198 violations at 90% against full-4's 61,678.
+
+Run full-5 (commit 4cd663d, the rebalanced RTL and all of the above) is under
+way; none of its figures are in the table yet. The detailed router needs about
+43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
+stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
+so they must not run beside CI or another run.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -105,7 +115,7 @@ specification.
 | tb/ | the top-level testbench and the benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes, and the north pin order |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, static drop, four-state reset) and the sign-off summary |
+| scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, four-state reset) and the sign-off summary |
 | signoff/ | sign-off configuration, the locked limits, and the pending list |
 | doc/ | specification, interface notes, design review, verification |
 | runs/ | run table, run records, layout picture, report excerpts |
@@ -132,13 +142,14 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make picture` | runs/layout.png from build/gossamer_lbt/final.odb, cells coloured by unit |
 | `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
 
-Make variables: `THREADS` (8), `ROUTE_THREADS` (6, also for the ECO stage),
-`ROUTER_ITERATIONS` (1, the router's last pass, so passes 0 and 1),
+Make variables: `THREADS` (8), `ROUTE_THREADS` (12, also for the ECO stage),
+`ROUTER_ITERATIONS` (64, the router's last pass, so it runs to convergence),
 `ECO_ROUTER_ITERATIONS` (the same, for the router in the ECO stage),
+`ROUTE_MEMORY_GB` (43, checked before the router starts),
 `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
-routing on 6.
+routing on 6; full-5 runs every stage to global route on 8 and the router on 12.
 
 CI runs synthesis and the floorplan on one thread beside the function job,
 which takes the other threads, and gives placement and its checks every
