@@ -34,7 +34,10 @@ The flow has changed since full-3 and full-4, each change from a line of their
 reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 
 - RTL: the lane pipeline is rebalanced (commits 3abeb8c and f58d938), with
-  the same 10-cycle latency; bench, coverage and mutants pass on it. On a
+  the same 10-cycle latency. Bench, coverage and mutants pass on it (26 of
+  30 and 16 of 20 caught), but one survivor lies in the new carry chain
+  (dmrs_lane.sv line 506, `bit_generate[13]` stuck at 0), because no test puts
+  a lane's metric within a few units of its threshold; it is a listed miss. On a
   placed database of the same netlist the stage spread fell from 493.9 to
   347.3 ps before the last carry split; the figure after routing comes from
   full-5.
