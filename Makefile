@@ -25,7 +25,7 @@ COMMON := flow/common.tcl flow/settings.tcl
 SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(DESIGN_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	$(COMMON) constraints/pin_order.txt $(BUILD_DIR)/synth.v
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/floorplan.odb
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/floorplan.odb
 CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb

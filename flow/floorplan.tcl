@@ -18,15 +18,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-foreach library [[ord::get_db] getLibs] {
-    if {[set found [$library findSite $site_name]] ne "NULL"} { set site $found }
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / (2 * $row_height)) * 2 * $row_height}]
+# The outline was derived from the first synthesis at the planned utilization and is
+# fixed since RTL freeze, so a later RTL change moves the utilization and not the die.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -26,6 +26,10 @@ report_slack place.txt "global placement and scan chains"
 # A quick run for CI stops at a legal placement without repair.
 buffer_ports -inputs -outputs -buffer_cell [primary_cell BUFx2]
 if {!$quick} {
+    # scan_en is timed in one cycle, so without its tree every SE pin misses by about 2 ns
+    # behind the chain that repair_design strings, and setup repair spends itself there.
+    # The tree is built again at the start of the clock tree stage, with the copies.
+    source flow/test_control_tree.tcl
     repair_design
 }
 detailed_placement

@@ -59,6 +59,8 @@ set repair_dont_use [concat $dont_use_common {DFFASR* *DFF*_ASAP7_75t_SL SDF*_AS
 
 # FLOORPLAN
 set core_utilization 0.54
+set frozen_core_width 333.828               ;# um, at RTL freeze (commit 2c6a95e)
+set frozen_core_height 151.740
 set core_aspect 2.2
 set core_margin 2.16                      ;# die edge to core, in um
 set macro_halo 2.16
