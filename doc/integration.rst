@@ -44,7 +44,7 @@ On full-4 the whole target took 8 min 25 s with three jobs of one thread
 each. The extraction (220 s) and the three models (207 to 221 s, in parallel)
 are most of it.
 
-- The GDS is the signed-off form of the layout: the flow's fill, decap and tap
+- The GDS is the layout as sign-off reads it: the flow's fill, decap and tap
   cells are in it. The flow draws no metal fill. The eight macros are empty
   cells, because the kit's SRAM views (fakeram and fakeregfile) have no
   layout.
