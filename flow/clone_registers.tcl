@@ -88,6 +88,12 @@ proc centre {sinks} {
     return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# TEST CONTROL TREES
+# Copies join the leaf nets of the scan_en tree, which placement built and marked dont_touch,
+# so the mark comes off for the cloning and goes back on before the repair.
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held_nets { $net setDoNotTouch 0 }
+
 # CLONING
 # Only scan flops are cloned, because the flow leaves plain flops in synchronisers
 # alone, and a scan flop fed straight from a plain flop is a synchroniser's last stage.
@@ -317,6 +323,8 @@ dict for {chain flops} [scan_chain_order] {
 }
 puts $out "scan buffers removed $removed_scan_buffers"
 close $out
+
+foreach net $held_nets { $net setDoNotTouch 1 }
 
 # REPAIR AND LEGALISATION
 # The copies load the nets that feed their D pins, which the repair buffers again.
