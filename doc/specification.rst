@@ -165,9 +165,10 @@ Latency
                                                     rows a product
    sum         ``metric_pair``, ``energy_pair``     six rows and the accumulator, four levels
                                                     down to two rows
-   candidate   ``metric_low``, ``metric_high``      bits 0 to 11 with their carry out, and
-               (and energy)                         bits 12 to 23 without the carry in
-   accumulate  ``metric_half``, ``energy_half``     carry into bit 12, range test and update
+   candidate   ``metric_low``, ``metric_high``,     bits 0 to 11 with their carry out, and
+               ``metric_high_carry`` (and energy)   bits 12 to 23 without and with a carry in
+   accumulate  ``metric_half``, ``energy_half``     selection by the carry, range test and
+                                                    update
    threshold1  ``scaled_sum``, ``scaled_carry``     ``ALPHA · E/2`` in carry-save form
    threshold2  ``difference_generate``,             one row of full adders with ``256 · M/2``,
                ``difference_propagate``,            carry up to bit 14

@@ -382,14 +382,17 @@ module dmrs_lane (
     end
   end
 
-  // The 24-bit additions are split at bit 12. The upper half is added
-  // without the carry from below, which the accumulation stage adds in.
+  // The 24-bit additions are split at bit 12. The upper half is added both
+  // without and with a carry in, and the accumulation stage selects one by
+  // the carry out of the lower half.
   logic        candidate_valid;
   logic        candidate_last;
   logic [12:0] metric_low;            // bits 11:0 and the carry out
   logic [12:0] energy_low;
-  logic [11:0] metric_high;
+  logic [11:0] metric_high;           // bits 23:12 without the carry in
   logic [11:0] energy_high;
+  logic [11:0] metric_high_carry;     // bits 23:12 with it
+  logic [11:0] energy_high_carry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -399,6 +402,8 @@ module dmrs_lane (
       energy_low <= '0;
       metric_high <= '0;
       energy_high <= '0;
+      metric_high_carry <= '0;
+      energy_high_carry <= '0;
     end else begin
       candidate_valid <= sum_valid;
       candidate_last <= sum_last;
@@ -406,6 +411,8 @@ module dmrs_lane (
       energy_low <= {1'b0, energy_pair[0][11:0]} + {1'b0, energy_pair[1][11:0]};
       metric_high <= metric_pair[0][23:12] + metric_pair[1][23:12];
       energy_high <= energy_pair[0][23:12] + energy_pair[1][23:12];
+      metric_high_carry <= metric_pair[0][23:12] + metric_pair[1][23:12] + 12'd1;
+      energy_high_carry <= energy_pair[0][23:12] + energy_pair[1][23:12] + 12'd1;
     end
   end
 
@@ -414,8 +421,8 @@ module dmrs_lane (
   logic        overflow;
   logic        accumulate_last;
 
-  assign metric_candidate = {metric_high + 12'(metric_low[12]), metric_low[11:0]};
-  assign energy_candidate = {energy_high + 12'(energy_low[12]), energy_low[11:0]};
+  assign metric_candidate = {metric_low[12] ? metric_high_carry : metric_high, metric_low[11:0]};
+  assign energy_candidate = {energy_low[12] ? energy_high_carry : energy_high, energy_low[11:0]};
   assign overflow = (metric_candidate[23] != metric_candidate[22]) || energy_candidate[23];
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ set stages {
     products    {u_lane?.metric_rows u_lane?.energy_rows}
     sum         {u_lane?.metric_pair u_lane?.energy_pair}
     candidate   {u_lane?.metric_low u_lane?.metric_high u_lane?.energy_low u_lane?.energy_high
+                 u_lane?.metric_high_carry u_lane?.energy_high_carry
                  u_lane?.metric_candidate u_lane?.energy_candidate}
     accumulate  {u_lane?.metric_half u_lane?.energy_half lane_metric lane_energy}
     threshold1  {u_lane?.scaled_sum u_lane?.scaled_carry}
