@@ -93,3 +93,48 @@ README says so. A run of the router beside CI or another run will not fit.
 
 Not measured: the end of trial-5's pass 0 and any later pass, so the
 convergence of the router with these rules is first seen in full-5.
+
+full-5's restarts
+-----------------
+
+full-5 takes the rebalanced lanes and every change above from synthesis. Three
+starts stopped early, each on a fault that its log showed:
+
+- The derived outline grew with the lanes' cell area (16,734 against 16,527
+  um2) to a core of 335.070 x 152.280 um, over the die-area goal of 52,772
+  um2. The floorplan now takes the frozen core, 333.828 x 151.740 um, at 54.4%
+  starting utilization.
+- With ``scan_en`` timed in one cycle and its tree built only in the tree
+  stage, placement's repair met 14,417 failing endpoints at -1,973.6 ps, the
+  worst an SE pin (``u_polar_decoder.u_node.read_row[399]``), behind the
+  buffer chain that repair_design strings. The tree is now built in placement
+  too, before repair_design (651 buffers in 8 levels, 141.8 ps worst slew and
+  546.9 ps delay at SS), and after it placement stood at -324.8 ps and, after
+  timing repair, -106.4 ps (worst path in the survivor sort, ending on an
+  unrepaired INVx1 at 235 ps slew).
+- The cloning stage stopped at ODB-0373, since copies joined the tree's
+  dont_touch leaf nets; it now lifts the mark for the cloning and sets it again
+  before its repair.
+
+The stage balance on the second placed database (parasitics from placement,
+before cloning) pointed at the accumulate stage:
+
+===========  =========  ================================
+stage        delay      worst path
+===========  =========  ================================
+scaling      731.1 ps   beat_q[1]
+despread     842.3 ps   u_lane0.despread_i[9]
+products     531.5 ps   u_lane1.energy_rows[60]
+sum          679.6 ps   u_lane3.energy_pair[14]
+candidate    688.3 ps   u_lane2.metric_high[11]
+accumulate   804.0 ps   lane_metric[73]
+threshold1   596.4 ps   u_lane2.scaled_sum[23]
+threshold2   672.9 ps   u_lane2.difference_carry
+compare      484.6 ps   u_lane2.compare_carry
+mask         522.6 ps   mask_outcome[2]
+===========  =========  ================================
+
+The despread stage shortens with cloning (full-4: 846.9 ps placed, 598.4 ps
+routed), so the accumulate stage, which added the lower half's carry into the
+upper half, was the one to move. The candidate stage now makes both upper sums
+and the accumulate stage selects one (commit 11b1e52).
