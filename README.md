@@ -33,10 +33,10 @@ own timing is the flat timing.
 The flow has changed since full-3 and full-4, each change from a line of their
 reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 
-- RTL: the lane pipeline is rebalanced (commits 3abeb8c and f58d938), with
-  the same 10-cycle latency. Bench, coverage and mutants pass on it (26 of
+- RTL: the lane pipeline is rebalanced (commits 3abeb8c, f58d938 and
+  11b1e52), with the same 10-cycle latency. Bench, coverage and mutants pass on it (26 of
   30 and 16 of 20 caught), but one survivor lies in the new carry chain
-  (dmrs_lane.sv line 506, `bit_generate[13]` stuck at 0), because no test puts
+  (dmrs_lane.sv line 513, `bit_generate[13]` stuck at 0), because no test puts
   a lane's metric within a few units of its threshold; it is a listed miss. On a
   placed database of the same netlist the stage spread fell from 493.9 to
   347.3 ps before the last carry split; the figure after routing comes from
@@ -51,8 +51,10 @@ reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 - In trial-5 (full-4's netlist with these placement and routing rules) the
   router's first pass left 23,198 violations at 90% against full-4's 61,678.
 
-Run full-5 (commit 4cd663d, the rebalanced RTL and all of the above) is under
-way; none of its figures are in the table yet. The detailed router needs about
+Run full-5 (the rebalanced RTL and all of the above, from commit 11b1e52 on;
+its three earlier starts are in runs/closure_trials.rst) is under way; none of
+its figures are in the table yet. ci-7 (commit edc35ec) passed both CI jobs in
+1,337 s. The detailed router needs about
 43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
 stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
 so they must not run beside CI or another run.
