@@ -147,8 +147,16 @@ foreach port $test_control_ports {
     set port_net [$bterm getNet]
 
     # OLD BUFFERS
+    # A tree built by an earlier stage is dont_touch and goes like any other buffer.
     lassign [control_loads $port_net] loads buffers
     if {![llength $loads]} { error "$port drives no pins" }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 0
+        foreach term [$buffer getITerms] {
+            if {[$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 0 }
+        }
+    }
+    $port_net setDoNotTouch 0
     foreach buffer $buffers {
         set output [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
