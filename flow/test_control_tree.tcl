@@ -225,7 +225,9 @@ foreach buffer $test_tree_buffers {
 }
 
 # LEGALISATION AND DONT_TOUCH
+# global_connect passes over dont_touch cells, so the supply pins are joined first.
 detailed_placement
+global_connect
 foreach buffer $test_tree_buffers {
     $buffer setDoNotTouch 1
     [[$buffer findITerm Y] getNet] setDoNotTouch 1
