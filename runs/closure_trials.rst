@@ -97,7 +97,7 @@ convergence of the router with these rules is first seen in full-5.
 full-5's restarts
 -----------------
 
-full-5 takes the rebalanced lanes and every change above from synthesis. Three
+full-5 takes the rebalanced lanes and every change above from synthesis. Four
 starts stopped early, each on a fault that its log showed:
 
 - The derived outline grew with the lanes' cell area (16,734 against 16,527
@@ -138,20 +138,20 @@ A fourth start (commit 11b1e52) placed at -47.4 ps (TNS -1.86 ns) and cloned
 at -13.0 ps (451 registers, 1,189 copies, chains of 2,331 flops on
 ``core_clk`` and 917 on ``fab_clk``), and its tree stage stopped at ODB-0362:
 the tree built in placement is dont_touch and could not be taken down. The
-script now lifts the marks first (commit 74d06d6). That change is an input of
-the placement stage but does nothing there, since no tree exists before the
-script runs in placement, so the placed and cloned databases of 11b1e52 were
-carried on and the placement stamp was written for the new inputs without a
-rerun (the file place.carried in the build folder says so; writing the stamp
-replaced the stage's log, and its reports remain).
+script now lifts the marks first (commit 74d06d6). The floorplan check on
+that start's cloned database passed every item but one: chains of 2,331 and
+917 flops, and supply_pins failed on 1,250 pins of the tree's buffers, because
+global_connect passes over dont_touch cells. The tree now joins its supply
+pins before it marks the buffers (commit 2c1776d), and full-5 starts again from
+placement at that commit.
 
 The despread stage shortens with cloning (full-4: 846.9 ps placed, 598.4 ps
 routed), so the accumulate stage, which added the lower half's carry into the
 upper half, was the one to move. The candidate stage now makes both upper sums
 and the accumulate stage selects one (commit 11b1e52).
 
-On the placed database of 11b1e52 (parasitics from placement, before
-cloning), against the start before it:
+On the placed database of the fourth start (commit 11b1e52; parasitics from
+placement, before cloning), against the second start:
 
 ===========  ==============  ==============
 stage        second start    11b1e52
