@@ -66,9 +66,9 @@ ci-6       commit 439a83d, clean   quick       (1)        (1)          n/a      
 ci-7       commit edc35ec, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,337 s
            clone, .ci/run,                                                                      beside full-5
            CI_THREADS=6
-full-5     commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  three earlier starts in
-           rebalanced), 8                                                                       closure_trials.rst
-           threads, router on 12
+full-5d    commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  fourth start of full-5;
+           rebalanced), 8          cloned      -13.0      -0.27        +30.2 ps                 stopped in the tree stage,
+           threads                                                                              see closure_trials.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

@@ -51,9 +51,9 @@ reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 - In trial-5 (full-4's netlist with these placement and routing rules) the
   router's first pass left 23,198 violations at 90% against full-4's 61,678.
 
-Run full-5 (the rebalanced RTL and all of the above, from commit 11b1e52 on;
-its three earlier starts are in runs/closure_trials.rst) is under way; none of
-its figures are in the table yet. ci-7 (commit edc35ec) passed both CI jobs in
+Run full-5 (commit 2c1776d: the rebalanced RTL and all of the above; its four
+earlier starts are in runs/closure_trials.rst) is under way; none of its
+figures are in the table yet. ci-7 (commit edc35ec) passed both CI jobs in
 1,337 s. The detailed router needs about
 43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
 stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
