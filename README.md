@@ -37,12 +37,14 @@ reports (runs/signoff_full3.rst, runs/closure_trials.rst):
   11b1e52), with the same 10-cycle latency. Bench, coverage and mutants pass on it (26 of
   30 and 16 of 20 caught), but one survivor lies in the new carry chain
   (dmrs_lane.sv line 513, `bit_generate[13]` stuck at 0), because no test puts
-  a lane's metric within a few units of its threshold; it is a listed miss. On a
-  placed database of the same netlist the stage spread fell from 493.9 to
-  347.3 ps before the last carry split; the figure after routing comes from
-  full-5.
+  a lane's metric within a few units of its threshold; it is a listed miss. On
+  full-5d's placed database (commit 11b1e52, parasitics from placement, before
+  cloning) the stages span 487.2 to 735.1 ps, a spread of 247.9 ps, or 183.5
+  ps without the despread stage, which cloning shortened by 248 ps in full-4;
+  the figure after routing, which the requirement judges, comes from full-5.
 - Power grid: rail stacks of one cut a level at the 114 nm pitch, and a grid
-  of its own for the register file without M8 straps.
+  of its own for the register file without M8 straps. The outline is fixed at
+  the frozen core in the flow.
 - Placement and routing: macros on the M4 track grid, one site of padding a
   side, global-route adjustments of 0.50 on M2 and 0.35 on M3, leaf clusters of
   25 um, buffer trees for `scan_en` and `test_mode`, global and detailed routing
@@ -54,8 +56,7 @@ reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 Run full-5 (commit 2c1776d: the rebalanced RTL and all of the above; its four
 earlier starts are in runs/closure_trials.rst) is under way; none of its
 figures are in the table yet. ci-7 (commit edc35ec) passed both CI jobs in
-1,337 s. The detailed router needs about
-43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
+1,337 s. The detailed router needs about 43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
 stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
 so they must not run beside CI or another run.
 
@@ -64,8 +65,8 @@ so they must not run beside CI or another run.
 | outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-3 sign-off (goals) |
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-3 sign-off |
 | bench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL; gatesim 24 of 24 | full-3 sign-off and its gatesim rerun (testbench of commit d54c018) |
-| RTL coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | ci-3 and ci-4, commits a0e5b80 and 1e90229 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | ci-3, commit a0e5b80 |
+| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | ci-7, commit edc35ec (rebalanced lanes), and the function checks on commit 11b1e52 |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 control; one survivor in the new outcome carry (listed) | ci-7, commit edc35ec, and the function checks on commit 11b1e52 |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
 | core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
 | core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
@@ -75,11 +76,11 @@ so they must not run beside CI or another run.
 | SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
 | stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
 | register fanout | at most 24 sinks after routing | worst 24 sinks, none of 16,792 registers over, with 1,177 copies listed in clone_list.txt; full-3, without the cloning stage, had 441 registers over 24 | `make check-fanout` on full-4's routed database and on full-3 |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes. full-4: 2,159 to 2,520 (missed); restitched on full-3's placed database: 2,266 to 2,267, shift passes | floorplan check and `make scan-shift` on full-3, full-4's tree database, and the cloning stage of commit d9926a8 on full-3's placed database |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes. full-4: 2,159 to 2,520 (missed); full-5d after cloning and restitching: 7 chains of 2,331 and 917 (scan shift not run on it) | floorplan check and `make scan-shift` on full-3 and full-4's tree database; floorplan check on full-5d's cloned database |
 | routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
 | DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
 | static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed); the register file has a grid of its own in the flow, not yet run | full-3 power and ir rerun |
-| CI time | aim 20 to 30 minutes | 22.9 minutes on six threads, both jobs passed; ci-4 took 35.9 minutes | ci-5, `.ci/run` on a clean clone of commit e9fed5a with `CI_THREADS=6` |
+| CI time | aim 20 to 30 minutes | 22.3 minutes on six threads, both jobs passed (22.9 in ci-5, 21.9 in ci-6); ci-4 took 35.9 minutes | ci-7, `.ci/run` on a clean clone of commit edc35ec with `CI_THREADS=6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
 
 The flow's slack figures are the flow's own (reports/*.txt of each run) and
