@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=basic", "+test=phases", "+test=back_to_back", "+test=worst_decode",
-                 "+test=crc_fail_guard", "+test=saturation_rate", "+test=framing_registers", "+test=workload",
+                 "+test=crc_fail_guard", "+test=saturation_threshold_rate", "+test=framing_registers", "+test=workload",
                  "+test=reset_core", "+test=reset_fabric", "+test=powerup", "+test=stalls +seed=7"]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,7 @@ First round
        present; a strong DMRS saturates both and is missed.
      - minor
      - Both accumulators stop together; a flag records it.
-     - ``test=saturation_rate``
+     - ``test=saturation_threshold_rate``
    * - R8
      - P chosen from a pre-hold cell count lands well above 50,000 after
        hold repair.
@@ -113,7 +113,7 @@ Second round
      - serious
      - Despread values are 12 bits; products, energies and bundle sums widened
        to match, in the RTL and the model.
-     - ``test=saturation_rate`` (clipped flat channel at zero phase); model
+     - ``test=saturation_threshold_rate`` (clipped flat channel at zero phase); model
        self-check
    * - S2
      - Software late with the next slot index: the core still holds a

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
+import random
 import shutil
 import sys
 import tempfile
@@ -32,7 +34,7 @@ class Send:
 
 class Occasion:
     def __init__(self, title, config, channels, sends=(), seed=1, framing=None, expect=None,
-                 note=None, payload_bits=None):
+                 note=None, payload_bits=None, symbol=None):
         self.title = title
         self.config = config
         self.channels = channels
@@ -42,6 +44,7 @@ class Occasion:
         self.expect = expect or {}
         self.note = note
         self.payload_bits = payload_bits or {}
+        self.symbol = symbol
 
 
 def flat(level=7000.0, phase=0.0, sigma=0.0, dmrs=True):
@@ -75,7 +78,10 @@ def stimulus(occasion):
         coded = gm.dci_encode(payload, size, rnti, send.al_code, scramble)
         placements.append((send.subband, send.first_cce, coded))
         sent.append(payload)
-    beats = gm.build_symbol(config, occasion.channels, placements, noise)
+    if occasion.symbol is not None:
+        beats = occasion.symbol(config, noise)
+    else:
+        beats = gm.build_symbol(config, occasion.channels, placements, noise)
     if occasion.framing is not None:
         beats = occasion.framing(beats)
     return beats, sent
@@ -130,6 +136,13 @@ def check(occasion, result, sent):
         problems.append("available %X" % available)
     if "saturation" in expect and result["saturation"] != expect["saturation"]:
         problems.append("saturation %x" % result["saturation"])
+    if "halves" in expect:
+        for s, (metric_half, energy_half) in enumerate(expect["halves"]):
+            lane = result["lanes"][s]
+            if (lane["metric"], lane["energy"]) != (2 * metric_half, 2 * energy_half):
+                problems.append("lane %d M %d E %d" % (s, lane["metric"], lane["energy"]))
+            if deciding_carry(occasion.config.alpha, metric_half, energy_half)[0] != lane["outcome"]:
+                problems.append("lane %d adder disagrees" % s)
     if "framing" in expect and result["framing_error"] != expect["framing"]:
         problems.append("framing %s" % result["framing_error"])
     if "decoded" in expect and len(result["decoded"]) != expect["decoded"]:
@@ -504,6 +517,268 @@ def case_saturation():
     return vector
 
 
+# THRESHOLD EDGE
+
+# The lane's threshold adder, bit for bit: ALPHA E/2 as radix-4 Booth rows and
+# three carry-save levels, one row of full adders with 256 M/2, and the +1 in
+# the free low bit of the carry row. Only the choice of cases depends on it.
+ADDER_MASK = (1 << 33) - 1
+ROW_MASK = (1 << 34) - 1
+
+
+def booth_rows(alpha, multiplicand):
+    window = alpha << 1
+    rows = [0] * 6
+    for j in range(5):
+        low, middle, high = (window >> (2 * j)) & 1, (window >> (2 * j + 1)) & 1, (window >> (2 * j + 2)) & 1
+        negative = high and not (middle and low)
+        if middle ^ low:
+            chosen = multiplicand
+        elif (high, middle, low) in ((0, 1, 1), (1, 0, 0)):
+            chosen = multiplicand << 1
+        else:
+            chosen = 0
+        if negative:
+            chosen = ~chosen & ROW_MASK
+        rows[j] = (chosen << (2 * j)) & ROW_MASK
+        rows[5] |= int(negative) << (2 * j)
+    return rows
+
+
+def carry_save(rows, count):
+    result = []
+    for group in range(count // 3):
+        a, b, c = rows[3 * group:3 * group + 3]
+        result += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & ROW_MASK]
+    return result + rows[3 * (count // 3):count]
+
+
+def deciding_carry(alpha, metric_half, energy_half):
+    scaled = carry_save(carry_save(carry_save(booth_rows(alpha, energy_half), 6), 4), 3)
+    left = (metric_half << 8) & ADDER_MASK
+    right = ~scaled[0] & ADDER_MASK
+    carry = ~scaled[1] & ADDER_MASK
+    reduced_sum = left ^ right ^ carry
+    reduced_carry = ((((left & right) | (left & carry) | (right & carry)) << 1) | 1) & ADDER_MASK
+    generate = reduced_sum & reduced_carry
+    propagate = reduced_sum ^ reduced_carry
+    carries = [0]
+    for b in range(32):
+        carries.append(((generate >> b) & 1) | ((propagate >> b) & 1 & carries[-1]))
+    outcome = int(not ((reduced_sum ^ reduced_carry) >> 32) ^ carries[32])
+    for b in range(31, -1, -1):
+        if not (propagate >> b) & 1:
+            kind = "G" if (generate >> b) & 1 else "K"
+            return outcome, b, kind, carries[b]
+    return outcome, None, None, 0
+
+
+# Lane pilots for an exact M/2 and E/2. A sine-shaped run of despread pilots
+# (v, v) carries the metric, a pilot of 1 and a free pilot x trim it to the
+# unit, and pilots with zero neighbours add energy alone.
+PILOT_LIMIT = 511
+
+
+def pilot_plan(metric_half, energy_half, count):
+    for body in range(count - 2):
+        pads = max(0, (count - body - 2) // 2)
+        plan = body_plan(metric_half, energy_half, body, pads)
+        if plan is not None:
+            return plan + [(0, 0)] * (count - len(plan))
+    return None
+
+
+def body_plan(metric_half, energy_half, body, pads):
+    capacity = pads * 2 * PILOT_LIMIT ** 2
+    signs = [1 if metric_half >= 0 or k % 2 == 0 else -1 for k in range(body)]
+    shape = [signs[k] * math.sin(math.pi * (k + 1) / (body + 1)) for k in range(body)]
+    weight = sum(shape[k - 1] * shape[k] for k in range(1, body))
+    if body < 2 or weight == 0:
+        centre = 0.0
+    else:
+        centre = math.sqrt(abs(metric_half / weight))
+    if centre > PILOT_LIMIT + 3:
+        return None
+    estimate = centre * centre * sum(w * w for w in shape)
+    if estimate > 1.01 * energy_half + 1000 or energy_half - estimate > 1.01 * capacity + 1000:
+        return None
+    steps = [0] if centre == 0 else range(-100, 101)
+    for step in steps:
+        scale = centre + step / 100
+        if scale < 0 or scale > PILOT_LIMIT:
+            continue
+        values = [int(math.floor(scale * w + 0.5)) for w in shape] + [1]
+        trimmed = sum(values[k - 1] * values[k] for k in range(1, len(values)))
+        free = metric_half - trimmed
+        if abs(free) > PILOT_LIMIT:
+            continue
+        values.append(free)
+        rest = energy_half - sum(v * v for v in values)
+        if rest < 0 or rest > capacity:
+            continue
+        squares = pad_squares(rest, pads)
+        if squares is None:
+            continue
+        plan = [("despread", v) for v in values]
+        for square in squares:
+            plan += [(0, 0), ("plain",) + square]
+        return plan
+    return None
+
+
+def pad_squares(rest, pads):
+    full = []
+    while rest > 4 * PILOT_LIMIT ** 2:
+        full.append((PILOT_LIMIT, PILOT_LIMIT))
+        rest -= 2 * PILOT_LIMIT ** 2
+    last = four_squares(rest)
+    if last is None or len(full) + 2 > pads:
+        return None
+    return full + [last[:2], last[2:]]
+
+
+def four_squares(value):
+    for a in range(min(PILOT_LIMIT, math.isqrt(value)), -1, -1):
+        rest_a = value - a * a
+        if rest_a > 3 * a * a:
+            break
+        for b in range(min(a, math.isqrt(rest_a)), -1, -1):
+            rest_b = rest_a - b * b
+            if rest_b > 2 * b * b:
+                break
+            for c in range(min(b, math.isqrt(rest_b)), -1, -1):
+                d_squared = rest_b - c * c
+                if d_squared > c * c:
+                    break
+                d = math.isqrt(d_squared)
+                if d * d == d_squared:
+                    return (a, b, c, d)
+    return None
+
+
+def threshold_symbol(plans):
+    def build(config, noise):
+        n_rb = config.n_rb
+        c_init = gm.dmrs_c_init(config.slot, config.symbol, config.dmrs_id)
+        grid = [[None] * (12 * n_rb) for _ in range(4)]
+        for s in range(4):
+            signs = gm.dmrs_signs(c_init, config.first_rb[s], n_rb)
+            for k, entry in enumerate(plans[s]):
+                a, b = signs[k]
+                if entry[0] == "despread":
+                    sample = (entry[1] * (a - b) // 2, entry[1] * (a + b) // 2)
+                elif entry[0] == "plain":
+                    sample = (entry[1], entry[2])
+                else:
+                    sample = entry
+                grid[s][12 * (k // 3) + gm.PILOT_SUBCARRIERS[k % 3]] = sample
+        beats = []
+        for position in range(12 * n_rb):
+            samples = []
+            for s in range(4):
+                sample = grid[s][position]
+                if sample is None:
+                    sample = (300 * (2 * noise.bit() - 1), 300 * (2 * noise.bit() - 1))
+                samples.append(sample)
+            beats.append([int(position == 0), int(position == 12 * n_rb - 1), gm.pack_beat(samples)])
+        return beats
+    return build
+
+
+def threshold_occasion(title, slot, alpha, lanes, bundles=None):
+    for size in ([bundles] if bundles else [1, 2, 4, 8]):
+        plans = [pilot_plan(m, e, 18 * size) for m, e in lanes]
+        if all(plans):
+            break
+    else:
+        raise AssertionError("%s: no pilots for %s" % (title, lanes))
+    outcome = sum(int(256 * m > alpha * e) << s for s, (m, e) in enumerate(lanes))
+    config = base_config(slot=slot, bundles=size, re_shift=0, alpha=alpha)
+    return Occasion(title, config, None, seed=1300 + slot, symbol=threshold_symbol(plans),
+                    expect={"outcome": outcome, "saturation": 0, "candidate": None, "decoded": 0,
+                            "halves": lanes})
+
+
+# 256 M - ALPHA E = 2 T. T = 0 is equality, T = 1 leaves a difference of 0, whose
+# carry runs from bit 0 to the sign. At even ALPHA the unit of T is gcd(ALPHA, 256).
+EDGE_ALPHAS = [0, 1, 77, 128, 200, 255]
+EDGE_ENERGIES = [5000, 45000, 1100000, 4100000]
+
+
+def edge_occasions():
+    occasions = []
+    for index, alpha in enumerate(EDGE_ALPHAS):
+        unit = math.gcd(alpha, 256)
+        lanes = []
+        for s, t in enumerate((-1, 0, 1, 2)):
+            energy_half = EDGE_ENERGIES[(s + index) % 4]
+            while (unit * t + alpha * energy_half) % 256:
+                energy_half += 1
+            lanes.append(((unit * t + alpha * energy_half) // 256, energy_half))
+        title = "ALPHA %d, 256 M - ALPHA E of %s" % (alpha, ", ".join(str(2 * unit * t) for t in (-1, 0, 1, 2)))
+        occasions.append(threshold_occasion(title, index, alpha, lanes))
+    return occasions
+
+
+# Cases where the carry generated (G) or killed (K) at each bit of the
+# difference decides the outcome, found by search near the threshold. Bit 0
+# decides only at a difference of 0, and no case makes bit 31 generate.
+CARRY_ALPHAS = [77, 1, 200, 129, 3, 128, 250]
+CARRY_TARGETS = [(position, "G") for position in range(1, 31)] + [(position, "K") for position in range(1, 32)]
+
+
+def carry_target(alpha, position, kind, search):
+    for attempt in range(3000):
+        span = 1 << max(position - 2, 0)
+        difference = search.randrange(span, 8 * span)
+        if kind == "K":
+            difference = -difference
+        if (difference + 1) % math.gcd(alpha, 256):
+            continue
+        energy_half = search.choice((6000, 30000, 900000, 3000000)) + search.randrange(1000)
+        while (difference + 1 + alpha * energy_half) % 256:
+            energy_half += 1
+        metric_half = (difference + 1 + alpha * energy_half) // 256
+        if not -(1 << 22) < metric_half < (1 << 22) or energy_half >= 1 << 23:
+            continue
+        outcome, decided, decided_kind, carry_in = deciding_carry(alpha, metric_half, energy_half)
+        if decided != position or decided_kind != kind or (kind == "K" and not carry_in):
+            continue
+        if pilot_plan(metric_half, energy_half, 72) is not None:
+            return metric_half, energy_half
+    return None
+
+
+def carry_occasions():
+    search = random.Random(1301)
+    groups = {alpha: [] for alpha in CARRY_ALPHAS}
+    for index, target in enumerate(CARRY_TARGETS):
+        order = CARRY_ALPHAS[index % len(CARRY_ALPHAS):] + CARRY_ALPHAS[:index % len(CARRY_ALPHAS)]
+        for alpha in order:
+            found = carry_target(alpha, target[0], target[1], search)
+            if found is not None:
+                groups[alpha].append(("%d%s" % target, found))
+                break
+        else:
+            raise AssertionError("no case decided by bit %d %s" % target)
+    occasions = []
+    for alpha, lanes in groups.items():
+        for first in range(0, len(lanes), 4):
+            chosen = lanes[first:first + 4]
+            names = [name for name, _ in chosen]
+            halves = [found for _, found in chosen]
+            halves += [halves[-1]] * (4 - len(halves))
+            title = "ALPHA %d, carries decided at bits %s" % (alpha, ", ".join(names))
+            occasions.append(threshold_occasion(title, 6 + len(occasions), alpha, halves))
+    return occasions
+
+
+def case_threshold_edge():
+    vector = VectorFile("threshold_edge", "256 M within a few units of ALPHA E, and the carry of every bit deciding")
+    sequential(vector, edge_occasions() + carry_occasions())
+    return vector
+
+
 def case_rate_match():
     vector = VectorFile("rate_match", "puncturing, shortening, repetition and skipped candidates")
     occasions = []
@@ -675,6 +950,7 @@ CASES = [
     ("crc_fail", case_crc_fail),
     ("guard_bands", case_guard_bands),
     ("saturation", case_saturation),
+    ("threshold_edge", case_threshold_edge),
     ("rate_match", case_rate_match),
     ("framing", case_framing),
     ("workload", case_workload),

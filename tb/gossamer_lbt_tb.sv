@@ -2239,8 +2239,10 @@ module gossamer_lbt_tb;
         run_file("crc_fail.vec");
         run_file("guard_bands.vec");
       end
-      "saturation_rate": begin
+      "threshold_edge":    run_file("threshold_edge.vec");
+      "saturation_threshold_rate": begin
         run_file("saturation.vec");
+        run_file("threshold_edge.vec");
         run_file("rate_match.vec");
       end
       "framing_registers": test_framing_registers();
