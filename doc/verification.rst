@@ -25,6 +25,34 @@ worst-case decode (N = 512)        at most 1,750 cycles        1,476 cycles
 outcome latency                    at most 12 cycles           10 cycles
 =================================  ==========================  ==============
 
+Threshold test
+--------------
+
+threshold_edge.vec (in the saturation_threshold_rate run) sets each lane's
+pilots so that ``256 · M`` and ``ALPHA · E`` are exact chosen values, with no
+DCI to decode. The generator builds the pilots from a target ``M/2`` and
+``E/2`` and checks them against the model. It has two groups:
+
+- ALPHA of 0, 1, 77, 128, 200 and 255, ``E/2`` from about 5,000 to
+  4,100,000, and ``256 · M - ALPHA · E`` of -1, 0, +1 and +2 times
+  ``2 · gcd(ALPHA, 256)``, the smallest step it can take. Equality must give
+  0. At odd ALPHA a step of +1 leaves 0 in the adder, so a carry from bit 0
+  runs through all three stages to the sign.
+- 19 symbols in which the deciding carry is generated at bit 1 to 30, or
+  killed with a carry arriving at bit 1 to 31, one lane each. The generator
+  finds these by search, with a copy of the lane's Booth and carry-save
+  arithmetic that says which bit decides.
+
+The copy only chooses cases. Outcomes in the vectors come from the model, and
+the generator stops if the copy and the model disagree on any lane.
+
+The all-modules draw holds ``bit_generate[13]`` stuck at 0 in the lane's
+``carry_middle``. In ``signoff run --only lock,design,bench,coverage,mutants``
+on commit cf08b43 the saturation_threshold_rate run catches it, and the draws
+give 27 of 30 and 16 of 20. The same mutant, applied by hand to a copy of the
+lane, fails threshold_edge.vec on the ALPHA 128 symbol whose lane 0 is decided
+at bit 13 (outcome 6 against 7).
+
 Simulator fault
 ---------------
 
