@@ -34,10 +34,11 @@ The flow has changed since full-3 and full-4, each change from a line of their
 reports (runs/signoff_full3.rst, runs/closure_trials.rst):
 
 - RTL: the lane pipeline is rebalanced (commits 3abeb8c, f58d938 and
-  11b1e52), with the same 10-cycle latency. Bench, coverage and mutants pass on it (26 of
-  30 and 16 of 20 caught), but one survivor lies in the new carry chain
-  (dmrs_lane.sv line 513, `bit_generate[13]` stuck at 0), because no test puts
-  a lane's metric within a few units of its threshold; it is a listed miss. On
+  11b1e52), with the same 10-cycle latency. Bench, coverage and mutants pass on it. A
+  mutant in the new carry chain (`bit_generate[13]` stuck at 0) survived until
+  the bench gained near-threshold vectors (tests/cases/threshold_edge.vec, in
+  the run `saturation_threshold_rate`); with them the mutants check caught 27
+  of 30 and 16 of 20, on the tree of commit cf08b43 (lanes of f58d938). On
   full-5d's placed database (commit 11b1e52, parasitics from placement, before
   cloning) the stages span 487.2 to 735.1 ps, a spread of 247.9 ps, or 183.5
   ps without the despread stage, which cloning shortened by 248 ps in full-4;
@@ -66,7 +67,7 @@ so they must not run beside CI or another run.
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-3 sign-off |
 | bench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL; gatesim 24 of 24 | full-3 sign-off and its gatesim rerun (testbench of commit d54c018) |
 | RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | ci-7, commit edc35ec (rebalanced lanes), and the function checks on commit 11b1e52 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 control; one survivor in the new outcome carry (listed) | ci-7, commit edc35ec, and the function checks on commit 11b1e52 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control, with the near-threshold vectors; 26 of 30 before them, the survivor in the new outcome carry | function checks on the tree of commit cf08b43; ci-7, commit edc35ec |
 | core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
 | core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
 | core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
