@@ -87,29 +87,32 @@ so they must not run beside CI or another run.
 The flow's slack figures are the flow's own (reports/*.txt of each run) and
 are not sign-off figures.
 
-Closed: the specification, interface notes, review table and verification
-note; the bit-exact model and its vectors; the full RTL at `PE_PER_PATH` = 8;
-the testbench, all twelve runs of which pass on the RTL and on both netlists;
-coverage; mutants; the constraints for both modes; the flow from synthesis to
-GDS with the designed floorplan, pins, power grid, eight scan chains, register
-cloning, clock trees and hold repair; placed timing within the -45 ps target;
-a complete sign-off run on the frozen design's GDS; `make signoff`, which runs
-the sign-off command and the own checks with one summary; the own checks, each
-seen to fail on its bad input; RTL freeze.
+Closed: the specification, interface notes, integration notes, review table
+and verification note; the bit-exact model and its vectors; the full RTL at
+`PE_PER_PATH` = 8; the testbench, all twelve runs of which pass on the RTL
+(and, up to the lane change, on both netlists); coverage; mutants; the
+constraints for both modes; the flow from synthesis to GDS with the designed
+floorplan, pins, power grid, eight scan chains, register cloning, buffer trees
+for the test controls, clock trees, hold repair and an ECO stage; a complete
+sign-off run on the frozen design's GDS; `make signoff`, which runs the
+sign-off command and the own checks with one summary; `make handoff`, which
+builds every view for the chip and reads each back; the own checks, each seen
+to fail on its bad input; RTL freeze.
 
 Open, each with its figure in signoff/pending: the cell count, 148,415 logic
 cells after routing in full-4 against the requirement's estimate of about
 50,000 (the specification's size section counts them by unit), where
 `PE_PER_PATH` = 4, the smallest setting the requirements accept, would save
-about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC and LVS, since the router's two passes leave
-violations at this size and the rail stacks blocked M3 (fixed in the flow, not
-yet run through sign-off); setup, hold, slew and clock slew after routing; the
-register file's IR drop (its own grid in the flow, not yet run through
-sign-off); stage balance on the lane path; scan chain balance
-after cloning, until a run with the restitching is made; the flow-only multicycle
-on `test_mode`, which has no testbench assertion. The polar
-code's reliability order and the missing CRC interleaver are open items of the
-specification.
+about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC
+and LVS, setup, hold, slew, clock slew and the register file's IR drop, whose
+fixes in the flow (padding and routing rules, rail stacks of one cut, the
+register file's own grid, the ECO stage, the test control trees, smaller leaf
+clusters) have not yet been through a routed run and sign-off; stage balance
+on the lane path after routing; the scan-shift simulation on a restitched
+netlist; the flow-only multicycle on `test_mode`, which has no testbench
+assertion; release 1.0, which waits for the closure's final run. The polar
+code's reliability order and the missing CRC interleaver are open items of
+the specification.
 
 ## Layout of the repository
 
