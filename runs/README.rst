@@ -72,6 +72,9 @@ ci-8       commit be714a0, clean   quick       (1)        (1)          n/a      
 full-5d    commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  fourth start of full-5;
            rebalanced), 8          cloned      -13.0      -0.27        +30.2 ps                 stopped in the tree stage,
            threads                                                                              see closure_trials.rst
+full-5     commit 2c1776d, 8       placed      -47.4      -1.86        +30.1 ps  n/a       n/a  as full-5d
+           threads, router on 12   cloned      -13.0      -0.27        +30.2 ps                 451 registers, 1,189 copies
+                                   tree        -18.1      -0.28        +4.3 ps                  after setup and hold repair
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
