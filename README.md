@@ -55,8 +55,11 @@ reports (runs/signoff_full3.rst, runs/closure_trials.rst):
   router's first pass left 23,198 violations at 90% against full-4's 61,678.
 
 Run full-5 (commit 2c1776d: the rebalanced RTL and all of the above; its four
-earlier starts are in runs/closure_trials.rst) is under way; none of its
-figures are in the table yet. ci-7 (commit edc35ec) passed both CI jobs in
+earlier starts are in runs/closure_trials.rst) is under way: placed at -47.4
+ps, -18.1 ps after the tree, no global-route overflow, and -42.6 ps (hold
++9.9 ps) after the repair on global-route parasitics, where its router
+started. None of its figures are in the table below yet, since they are the
+flow's own. ci-7 (commit edc35ec) passed both CI jobs in
 1,337 s. The detailed router needs about 43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
 stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
 so they must not run beside CI or another run.
