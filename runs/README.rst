@@ -75,7 +75,7 @@ full-5d    commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps 
 full-5     commit 2c1776d, 8       placed      -47.4      -1.86        +30.1 ps  n/a       n/a  as full-5d
            threads, router on 12   cloned      -13.0      -0.27        +30.2 ps                 451 registers, 1,189 copies
                                    tree        -18.1      -0.28        +4.3 ps                  after setup and hold repair
-                                   global rt   -89.9      -10.8        -14.7 ps  0                M2 59.4%, M3 54.3% of the
+                                   global rt   -89.9      -10.8        -14.7 ps  0              M2 59.4%, M3 54.3% of the
                                                                                                 capacity left by the
                                                                                                 adjustments
                                    repaired    -42.6      -1.79        +9.9 ps                  router started 19:24
