@@ -119,13 +119,17 @@ clean:
 # FUNCTION
 SIGNOFF_CI_OUT ?= build/signoff_ci
 
-.PHONY: model ci ci-function xcheck xcheck-bad
+.PHONY: model ci ci-function xcheck xcheck-bad bench-test-mode-bad
 
 model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-ci-function: model
+# The bench's test_mode protocol check, run once on a bad input (test_mode changed with the core running).
+bench-test-mode-bad:
+	THREADS=$(THREADS) scripts/bench_test_mode_bad.sh $(BUILD_DIR)
+
+ci-function: model bench-test-mode-bad
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_CI_OUT)
 

@@ -258,7 +258,61 @@ module gossamer_lbt_tb;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+    check_test_mode_edge();
   end
+
+  // TEST MODE PROTOCOL
+  // The flow's own constraints give paths from test_mode four core_clk cycles. That holds
+  // because test_mode changes only while core_rst_n has held the core in reset for at least
+  // TEST_MODE_RESET_BEFORE edges, and the reset stays asserted for TEST_MODE_RESET_AFTER edges
+  // after the change. Two edges after core_rst_n falls, every reset copy is asserted on both
+  // inputs of its test multiplexer (the port and the synchronised reset), and the reset enables
+  // every clock gate, so no register that captures in the four edges depends on test_mode.
+  // The bench checks this at every change and at every core_clk edge that follows it.
+  // +test_mode_outside_reset makes the powerup test change test_mode with the core running, a
+  // run that must fail (make bench-test-mode-bad).
+  localparam int TEST_MODE_RESET_BEFORE = 2;
+  localparam int TEST_MODE_RESET_AFTER  = 4;
+  longint test_mode_changed_at    = -1;  // core_cycle of the last change of test_mode
+  bit     test_mode_outside_reset = 1'b0;
+
+  always @(test_mode) begin
+    if ($time > 0) begin
+      if (core_rst_n !== 1'b0 || core_cycle - core_rst_changed_at < TEST_MODE_RESET_BEFORE) begin
+        fail($sformatf("test_mode changed to %b at core cycle %0d without the core held in reset for %0d edges",
+                       test_mode, core_cycle, TEST_MODE_RESET_BEFORE));
+      end
+      test_mode_changed_at = core_cycle;
+    end
+  end
+
+  function automatic void check_test_mode_edge();
+    if (test_mode_changed_at >= 0 && core_cycle - test_mode_changed_at <= TEST_MODE_RESET_AFTER
+        && core_rst_n !== 1'b0) begin
+      fail($sformatf("core not held in reset at core cycle %0d, %0d edges after test_mode changed, within %0d",
+                     core_cycle, core_cycle - test_mode_changed_at, TEST_MODE_RESET_AFTER));
+    end
+  endfunction
+
+  // Changes test_mode with the core held in reset, as the protocol above requires, and releases
+  // the reset again.
+  task automatic change_test_mode(input logic value);
+    if (test_mode_outside_reset) begin
+      test_mode = value;
+      idle_core(20);
+      return;
+    end
+    #(core_period_ns * 0.4);
+    core_rst_n = 1'b0;
+    core_rst_changed_at = core_cycle;
+    idle_core(TEST_MODE_RESET_BEFORE + 2);
+    test_mode = value;
+    idle_core(TEST_MODE_RESET_AFTER + 2);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    core_rst_changed_at = core_cycle;
+    idle_core(20);
+  endtask
 
   // RE DRIVER
   logic [129:0] drive_beats[$];      // {first, last, data}
@@ -2145,7 +2199,7 @@ module gossamer_lbt_tb;
 
     // scan mode: core_rst_n drives the core reset and the clock gates are open
     where = "powerup test_mode";
-    test_mode = 1'b1;
+    change_test_mode(1'b1);
     load_lines("basic.vec", first, last);
     vec_split(first, last);
     run_lines(occasion_first[0], occasion_last[0]);
@@ -2170,7 +2224,8 @@ module gossamer_lbt_tb;
     run_lines(occasion_first[1], occasion_last[1]);
     idle_core(20);
     check_no_events(where);
-    test_mode = 1'b0;
+    change_test_mode(1'b0);
+    check_no_events({where, " exit"});
   endtask
 
   task automatic test_stalls();
@@ -2213,6 +2268,7 @@ module gossamer_lbt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", test_seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    test_mode_outside_reset = $test$plusargs("test_mode_outside_reset");
     random_state = 32'h2545_F491 ^ (32'(test_seed) * 32'h9E37_79B9);
     if (random_state == 0) begin
       random_state = 32'h1;
