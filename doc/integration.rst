@@ -244,7 +244,11 @@ Test
 
 In ``shift`` both clocks run at 100 MHz (10 ns), with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` opens every clock gate and drives the core
-reset straight from ``core_rst_n``.
+reset straight from ``core_rst_n``. The chip's test controller changes
+``test_mode`` only while ``core_rst_n`` holds the core in reset, for two
+``core_clk`` edges before the change and four after (the interface notes, Test
+mode): the block's implementation gives paths from ``test_mode`` four cycles
+on that condition.
 
 - There are eight chains, each within one clock domain, so no lockup latch is
   needed: chains 0 to 6 on ``core_clk`` (``scan_in[0:6]`` to

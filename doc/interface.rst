@@ -224,3 +224,17 @@ core in reset                 Outputs as above. No beat is taken.
 
 The outputs of the core during a fabric reset, and of AHB during a core reset,
 go on unchanged.
+
+Test mode
+---------
+
+``test_mode`` is a static select. It changes only while ``core_rst_n`` holds
+the core in reset: low for at least two ``core_clk`` edges before the change,
+and for at least four edges after it. Two edges after ``core_rst_n`` falls,
+every reset copy is asserted on both inputs of its test multiplexer and the
+reset enables every clock gate, so no register that captures in those four
+edges depends on ``test_mode``; the block's implementation constraints rely on
+this and give paths from ``test_mode`` four cycles. With ``test_mode`` high the
+clock gates stay open and ``core_rst_n`` drives the core reset without the
+synchroniser; the ports behave as in functional mode otherwise. The testbench
+checks the rule at every change of ``test_mode``.

@@ -566,6 +566,13 @@ Clocks, resets and modes
   because routed wires are longer than the estimate. Paths from ``scan_en``
   are timed in one ``core_clk`` cycle. ``test_mode`` has four cycles in the
   flow's constraints, because through the reset multiplexers it misses one.
+  The four cycles hold because ``test_mode`` changes only with the core in
+  reset, two edges before the change and four after (the interface notes,
+  Test mode): then both inputs of every reset multiplexer assert the reset
+  and the reset enables every clock gate, so no capture in those edges
+  depends on ``test_mode``. The testbench checks that rule at every change,
+  and ``make bench-test-mode-bad`` shows the check failing when
+  ``test_mode`` changes with the core running.
 
 The trees on full-4's cloned database, with placement parasitics (delay from
 the port to the latest load):
