@@ -30,7 +30,8 @@ CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constrain
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-ECO_INPUTS := flow/eco.tcl flow/memory_check.sh $(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh \
+	$(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 
 .PHONY: all synth floorplan place clone cts groute route eco gds check-floorplan check-floorplan-bad signoff-early signoff \
@@ -60,9 +61,13 @@ route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
 		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
+# Three sessions: the repair on extracted parasitics, the router alone, and the report.
+ECO_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
 eco: route
 	@STAGE_KEY="iterations=$(ECO_ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
-		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+		sh -c '$(ECO_OPENROAD) flow/eco.tcl \
+			&& flow/memory_check.sh $(ROUTE_MEMORY_GB) $(ECO_OPENROAD) flow/eco_route.tcl \
+			&& $(ECO_OPENROAD) flow/eco_report.tcl'
 
 gds: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl

@@ -6,37 +6,7 @@ set_layer_parasitics
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file delete $build_dir/reports/eco.txt
-
-# Pins over their slew and capacitance limits at each corner, listed in reports/eco_*.txt.
-proc report_electrical {file title} {
-    global build_dir corners
-    set out [open $build_dir/reports/$file a]
-    puts $out $title
-    foreach corner $corners {
-        set counts {}
-        foreach check {slew capacitance} {
-            set listing $build_dir/reports/eco_${check}_$corner.txt
-            report_check_types -scenes $corner -max_$check -violators > $listing
-            set handle [open $listing]
-            lappend counts [regexp -all {\(VIOLATED\)} [read $handle]]
-            close $handle
-        }
-        puts $out [format "  %-8s slew over %6d pins   capacitance over %6d pins" $corner {*}$counts]
-    }
-    close $out
-    puts [exec tail -[expr {[llength $corners] + 1}] $build_dir/reports/$file]
-}
-
-# Extracted parasitics at every corner, then constraints, so that the port budgets count from
-# the routed tree. The kit has one set of extraction rules, so every corner reads the same SPEF.
-proc read_extracted {name} {
-    global build_dir platform_dir corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/$name.spef
-    }
-}
+source flow/eco_common.tcl
 
 # EXTRACTION
 read_extracted eco_routed
@@ -71,11 +41,22 @@ foreach net [$block getNets] {
 # REPAIR
 # Nets that repair changes get placement estimates, the others keep their extracted values.
 est::set_parasitics_src placement
+# The global-route stage's layer adjustments and padding, so that new and resized cells are
+# legalised with the same room for pin access and the changed nets see the same capacity.
+set_routing_rules
 global_route -start_incremental
 set eco_slew_margin 15
 set eco_cap_margin 15
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_iterations
+# The routed database fails on a few hundred endpoints, so the ECO works on all of them
+# (the earlier stages work on the worst alone, see settings.tcl), with a margin for the
+# difference between the changed nets' estimates and their wires after the reroute. On
+# full-6's routed database the worst-endpoint repair left -9.0 ps on 7 endpoints.
+set eco_setup_margin_ps 10
+set eco_repair_tns_percent 100
+set eco_repair_iterations 2000
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $eco_repair_tns_percent \
+    -max_iterations $eco_repair_iterations
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_dont_use $repair_dont_use
@@ -98,7 +79,12 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+# On full-6's routed database, after repair with a 10 ps setup margin (193 hold buffers),
+# the incremental route stopped at GRT-0116 (congestion) without a report. The detailed
+# router is given the guides with their overflow, which the log's usage table shows, and
+# clears what is left; its violations are the judge.
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 # NETS TO REROUTE
 set moved {}
@@ -129,52 +115,3 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $changed_nets nets changed, $removed_wires wires removed"
 write_checkpoint eco_grouted
-
-# DETAILED ROUTE
-# The router works over the whole design again, not only the changed nets, so this costs about
-# as much as the route stage's first pass. On full-4's routed database, with four threads, it
-# reached 27 GB at 10% of pass 0 and stopped at a 30 GB limit.
-# It can also stop on a pin without an access point (DRT-1231) on a net that repair did not
-# touch. Removing that net's wire as well and routing again has cleared it.
-proc nets_named {line} {
-    global block
-    set nets {}
-    foreach word [split $line] {
-        set word [string trimright $word .,:]
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [string first / $word] > 0} {
-            set term [$block findITerm $word]
-            if {$term ne "NULL"} { set net [$term getNet] }
-        }
-        if {$net ne "NULL" && $net ne ""} { lappend nets $net }
-    }
-    return $nets
-}
-
-set router_iterations [setting_from_env ECO_ROUTER_ITERATIONS $router_iterations]
-set route_log $build_dir/reports/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-            -droute_end_iter $router_iterations -verbose 1}} message]} break
-    set blocked {}
-    set handle [open $route_log]
-    foreach line [split [read $handle] \n] {
-        if {[string match {*DRT-1231*} $line]} { lappend blocked {*}[nets_named $line] }
-    }
-    close $handle
-    if {$attempt >= 3 || ![llength $blocked]} { error $message }
-    foreach net [lsort -unique $blocked] {
-        if {[$net getWire] ne "NULL"} {
-            puts "eco: wire of [$net getName] removed after DRT-1231"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-global_connect
-
-write_checkpoint eco
-
-# RESULT
-read_extracted eco
-report_slack eco.txt "ECO route, extracted"
-report_electrical eco.txt "ECO route, extracted"
