@@ -10,10 +10,8 @@ ROUTE_THREADS ?= 12
 # Memory that the detailed router needs, in GB, checked before it starts.
 ROUTE_MEMORY_GB ?= 43
 SIGNOFF_JOBS ?= $(THREADS)
-# The ECO stage's router passes, on top of a routed database.
-ECO_ROUTER_ITERATIONS ?= $(ROUTER_ITERATIONS)
 
-export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS ECO_ROUTER_ITERATIONS
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -30,8 +28,7 @@ CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constrain
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh \
-	$(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/routed.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 
 .PHONY: all synth floorplan place clone cts groute route eco gds check-floorplan check-floorplan-bad signoff-early signoff \
@@ -61,13 +58,9 @@ route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
 		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
-# Three sessions: the repair on extracted parasitics, the router alone, and the report.
-ECO_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
+# Threshold-voltage swaps on the routed database, without a new route (flow/eco.tcl).
 eco: route
-	@STAGE_KEY="iterations=$(ECO_ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
-		sh -c '$(ECO_OPENROAD) flow/eco.tcl \
-			&& flow/memory_check.sh $(ROUTE_MEMORY_GB) $(ECO_OPENROAD) flow/eco_route.tcl \
-			&& $(ECO_OPENROAD) flow/eco_report.tcl'
+	@$(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_apply.tcl'
 
 gds: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl

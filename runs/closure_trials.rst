@@ -171,3 +171,74 @@ spread       357.6 ps        247.9 ps
 
 Without the despread stage the spread is 183.5 ps, against a limit of
 180.8 ps after routing.
+
+full-6: the closure's run to GDS
+--------------------------------
+
+full-5's router stopped with the session that started it, and its build
+folder did not survive, so full-6 started again from an empty build folder on
+a clean checkout of commit 0ddaaac, whose flow up to the router is that of
+full-5 (commit 2c1776d): every stage up to global route repeated full-5's
+figures to the tenth of a picosecond on the same thread counts (placed -47.4
+ps, cloned -13.0 ps, -42.6 ps and hold +9.9 ps after the repair at global
+route). The stage times: synthesis 334 s, floorplan 28 s, placement 312 s,
+cloning 526 s, tree 581 s, global route 1,711 s.
+
+The router, on twelve threads, converged in eight passes and 3,665 s:
+
+======  ===========  ==================
+pass    violations   memory at its end
+======  ===========  ==================
+0       47,315       41.3 GB
+1       7,673        43.3 GB
+2       5,290        42.2 GB
+3       79           41.6 GB
+4       12           41.5 GB
+5       8            41.5 GB
+6       8            41.5 GB
+7       0            41.5 GB
+======  ===========  ==================
+
+Its peak was 47.8 GB (``DRT-0267``), on a machine of 48.3 GB; the available
+memory read every minute fell below 1 GB during pass 1, and no swap was used.
+
+On parasitics extracted from the routing (the ECO stage's first report), the
+routed database stood at -67.5 ps (TNS -4.57 ns), hold -12.5 ps (TNS -36.7
+ps, worst ``u_polar_decoder.u_llr_ram0.u_macro/wd_in[117]``) and 54 pins over
+the slew limit at SS, none at TT or FF.
+
+The ECO stage, three attempts:
+
+1. The stage as written (repair, legalisation, incremental global route and
+   the router in one session) stopped at ``STA-0574``: ``tee`` runs its command
+   as a list, so ``$router_iterations`` reached ``detailed_route`` unsubstituted.
+   The repair before it, on the worst endpoint alone, took setup from -61.9 to
+   -9.0 ps (270 cells resized, 234 of them to a faster threshold) and hold to
+   +10.0 ps with 27 buffers.
+2. With the command built as a list, the repair over every failing endpoint
+   and a 10 ps setup margin reached +10.0 ps setup and +10.0 ps hold on
+   estimates (9 buffers, 227 cells resized, 193 hold buffers), and the
+   incremental global route stopped at ``GRT-0116`` with 3 overflow on M6 and
+   no report. With ``-allow_congestion`` and the router in a session of its
+   own on the repaired checkpoint (commit 3676962), the router counted
+   2,240,589 violations at 50% of its first pass, at 45.8 GB with no memory
+   left, against 47,315 in the route stage's whole first pass. It was stopped:
+   it could not finish within the memory, and the count says that it was
+   routing against the existing wires rather than around them. The cause was
+   not found.
+3. The stage now swaps threshold voltages only, on the routed database,
+   since the kit's LVT, RVT and SLVT cells share outlines and pin shapes: no
+   cell moves and no wire changes. Setup by ``repair_timing -sequence
+   vt_swap`` over every failing endpoint: -67.5 to -47.8 ps (TNS -4.57 to
+   -0.15 ns, 393 to 19 endpoints, 451 cells swapped, on the swapped nets'
+   placement estimates). Hold by swapping cells on failing hold paths to RVT
+   where their setup slack allows: none could be, since the 10 endpoints under
+   2 ps are SRAM inputs driven by a register with no cell between. Slew misses
+   at SS fell from 54 to 37 with the swaps; the stage does not repair them.
+   In the resizer's session each swap removed the wires of its cell's nets
+   (1,402 nets lost theirs, with or without an open incremental global route,
+   and without one the first swap crashed in the global router's callback),
+   which the stage's own count of routed nets caught. The timing session now
+   writes the swaps to a list, and a session without timing or global routing
+   makes them on the routed database (flow/eco_apply.tcl) and checks that no
+   cell moved and every routed net keeps its wire.
