@@ -22,8 +22,8 @@ close $handle
 set count 0
 foreach line $lines {
     if {$line eq ""} continue
-    if {[llength $line] != 2} { error "eco apply: cannot read the line '$line'" }
-    lassign $line name master_name
+    # Not read as a Tcl list, which would take the backslashes out of escaped names.
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} { error "eco apply: cannot read the line '$line'" }
     set inst [$block findInst $name]
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { error "eco apply: no cell $name or master $master_name" }
