@@ -78,7 +78,21 @@ full-5     commit 2c1776d, 8       placed      -47.4      -1.86        +30.1 ps 
                                    global rt   -89.9      -10.8        -14.7 ps  0              M2 59.4%, M3 54.3% of the
                                                                                                 capacity left by the
                                                                                                 adjustments
-                                   repaired    -42.6      -1.79        +9.9 ps                  router started 19:24
+                                   repaired    -42.6      -1.79        +9.9 ps                  router started 19:24; stopped
+                                                                                                with the session, build
+                                                                                                folder lost
+full-6     commit 0ddaaac, clean   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  as full-5 at every stage
+           checkout, empty build,  cloned      -13.0      -0.27        +30.2 ps                 to global route (same
+           8 threads, router on    tree        -18.1      -0.28        +4.3 ps                  flow, thread counts and
+           12; ECO of commit       global rt   -89.9      -10.8        -14.7 ps  0              figures)
+           5a595d1 and finish on   repaired    -42.6      -1.79        +9.9 ps
+           14                      routed      -67.5      -4.57        -12.5 ps  n/a       0    extracted; 8 router passes,
+                                                                                                3,665 s, peak 47.8 GB; 54
+                                                                                                slew misses at SS
+                                   ECO         -47.8      -0.15        -12.5 ps  n/a       0    451 threshold swaps, no
+                                                                                                cell moved; 37 slew misses
+                                                                                                at SS; see
+                                                                                                closure_trials.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

@@ -44,6 +44,11 @@ switch $kind {
                 $port disconnect
                 $port connect $target
             }
+            # The copy's scan-enable pin hangs on the test control tree, whose nets are dont_touch.
+            foreach term [$clone getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} { $net setDoNotTouch 0 }
+            }
             odb::dbInst_destroy $clone
             odb::dbNet_destroy $source
         }
