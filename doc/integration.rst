@@ -8,8 +8,8 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The block is not signed off. The views below are built from run full-4, the
-last run that reached GDS, and every figure names the run that made it.
+The block is not signed off. The views below are built from run full-6, the
+release run, and every figure names the run that made it.
 
 Views
 -----
@@ -41,7 +41,8 @@ register copies        clone_list.txt               --
 =====================  ===========================  ===========================
 
 On full-4 the whole target took 8 min 25 s with three jobs of one thread
-each. The extraction (220 s) and the three models (207 to 221 s, in parallel)
+each; on full-6, with two jobs of one thread beside the sign-off run, about
+seven minutes. The extraction (220 s) and the three models (207 to 221 s, in parallel)
 are most of it.
 
 - The GDS is the layout as sign-off reads it: the flow's fill, decap and tap
@@ -80,7 +81,8 @@ are most of it.
 
 In full-4's SPEF 1,983 drivers have no parasitics. Two are ports, one of them
 the unread ``ahb_htrans[0]``, and the other 1,981 are cell outputs that drive
-no load.
+no load. The read-back of full-6's SPEF counts 480 such drivers; they were not
+sorted by kind.
 
 Placement
 ---------
@@ -234,10 +236,10 @@ the macros, are pins too, but the block does not need them to be fed.
 Static drop adds through the hierarchy. The block's limit is 3% of the supply
 from its M9 pins to any cell or macro, so the chip must keep its own drop to
 those pins within what remains of the modem's budget after that 3%. In
-full-3 the block itself used more: 4.03% (28.2 mV) on VDD at the register-file
-macro ``u_polar_decoder.u_decisions.u_macro``, with all 56 M9 straps as the
-source, while VSS passed. That figure is an open item, and until it is
-closed the chip should budget for the 4.03%.
+full-6's sign-off the block used 1.01% on VDD (7.0 mV) and 0.97% on VSS, with
+all 56 M9 pin shapes as the source, since the register file has a grid of its
+own; full-3 had 4.03% on VDD at the register file. The chip should budget for
+the 1.01%, which rests on the macros' estimated power (section Estimates).
 
 Test
 ----
@@ -255,11 +257,10 @@ on that condition.
   ``scan_out[0:6]``) and chain 7 on ``fab_clk``.
 - The shift budgets are 2.0 ns outside the block on every ``scan_in`` and
   ``scan_out``. The tester holds ``core_rst_n`` steady around capture edges.
-- In full-4 the ``core_clk`` chains hold 2,159 to 2,520 flops, which misses
-  the balance of one flop. The flow now stitches every chain again after the
-  register copies are made, which gave 2,266 to 2,267 flops on ``core_clk``
-  and 923 on ``fab_clk`` on full-3's placed database, but no full run has been
-  made with it.
+- In full-6 the seven ``core_clk`` chains hold 2,331 flops each and the
+  ``fab_clk`` chain 917, stitched again after the register copies are made;
+  the scan-shift simulation shifts 2,395 bits through each of the eight
+  chains of the final netlist without a mismatch.
 - The chains are in the netlist only. No scan description file is part of the
   hand-off.
 
@@ -267,8 +268,8 @@ Register copies
 ---------------
 
 Registers that drive more than 24 sinks are copied between placement and the
-clock tree (Gossamer-LBT specification, section Timing). In full-4, 441
-registers got 1,177 copies. ``clone_list.txt`` gives, for each register, its
+clock tree (Gossamer-LBT specification, section Timing). In full-6, 451
+registers got 1,189 copies. ``clone_list.txt`` gives, for each register, its
 master and sink count, then the original and its copies in chain order, each
 with the sinks it drives::
 
@@ -292,13 +293,12 @@ typical Liberty view only, which is used at every corner with a 10% derate.
 These figures rest on it and are estimates:
 
 - setup and hold slack at SS and FF on paths into and out of the macros, such
-  as full-3's hold miss of -0.55 ps at FF at the ``wd_in`` pins of
+  as full-6's hold miss of -12.5 ps at FF at the ``wd_in`` pins of
   ``u_llr_ram0``;
-- the block's power, 78.6 mW in full-3's sign-off, in which each macro
+- the block's power, 74.2 mW in full-6's sign-off, in which each macro
   instance counts at a fixed figure of the sign-off configuration (5.0 mW for
   a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
-- the static drop, 4.03% at the register file in full-3, which follows from
-  that power;
+- the static drop, 1.01% on VDD in full-6, which follows from that power;
 - the SS and FF models' clock insertion delay, which includes the macros'
   clock pins. No port arc passes through a macro.
 
@@ -314,30 +314,24 @@ interleaver.
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-sign-off            SIGNOFF FAIL (full-3); only parasitics, slack, electrical
-                    and clocks were run on full-4
-routing             14,142 router violations after two passes, 1,580 of them
-                    M3 shorts (full-4); 14,147 shorts (full-3)
-DRC                 20 rules beyond a stock block's in 109 of 544 windows
-                    (full-3), most from the power grid's rail stacks, which
-                    the flow has since narrowed
-LVS                 518 shorts, VDD to VSS among them (full-3)
-setup and hold      setup -59.5 ps at SS on 245 of 35,096 endpoints (TNS
-                    -3.24 ns), hold met at every corner (full-4, routed
-                    database)
-electrical          238 pins over the 0.32 ns slew limit at SS, 119 of them
-                    scan-enable pins; capacitance met (full-4)
-clock slew          76.0 ps against 60 ps at TT on 15 clock pins (full-4)
-static drop         VDD 4.03% against 3% at the register file (full-3)
-stage balance       259.9 to 666.6 ps on the ``re_last`` to outcome path,
-                    spread 406.7 ps against 180.8 ps (full-3)
-scan balance        2,159 to 2,520 flops on the ``core_clk`` chains (full-4)
-cell count          140,845 placed cells against about 50,000 planned (full-3)
-test multicycle     the flow's four-cycle multicycle on ``scan_en`` and
-                    ``test_mode`` has no testbench assertion; the handed-off
-                    SDC does not contain it
+sign-off            SIGNOFF FAIL (full-6): drc, slack, clocks and electrical
+                    open
+setup and hold      setup -47.8 ps at SS on 14 of 35,992 endpoints (TNS
+                    -0.148 ns); hold -12.5 ps at FF on 5 endpoints, the
+                    ``wd_in`` pins of ``u_llr_ram0`` (full-6)
+electrical          37 pins over the 0.32 ns slew limit at SS (worst 0.339
+                    ns), none at TT or FF; capacitance met (full-6)
+clock slew          109.1 ps against 60 ps at TT on 92 of 17,240 clock pins
+                    (full-6)
+DRC                 M5.W.3, 88 markers on the power grid's VSS shapes over
+                    an RE bank macro, in 109 of 544 windows (full-6)
+stage balance       404.8 to 588.6 ps on the ``re_last`` to outcome path,
+                    spread 183.8 ps against 180.8 ps (full-6)
+cell count          149,252 logic cells after routing against about 50,000
+                    planned (full-6)
 ==================  ===========================================================
 
-full-4 was made before the rail stacks' 114 nm pitch, the five macro columns
-and the restitched chains. The views will be built again from the next full
-run, and these notes' figures with them.
+Routing (0 violations), LVS and the static drop pass in full-6's sign-off.
+The flow's four-cycle multicycle on ``test_mode`` rests on the rule in
+section Test, which the testbench checks; the handed-off SDC does not contain
+it.

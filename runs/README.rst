@@ -93,6 +93,11 @@ full-6     commit 0ddaaac, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                                                 cell moved; 37 slew misses
                                                                                                 at SS; see
                                                                                                 closure_trials.rst
+                                   sign-off    -47.8      -0.15        -12.5 ps  n/a       88   SIGNOFF FAIL: drc, slack,
+                                                                                                clocks, electrical open;
+                                                                                                routing, LVS, IR pass;
+                                                                                                19,615 um2 of cells; see
+                                                                                                signoff_full6.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

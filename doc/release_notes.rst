@@ -1,0 +1,66 @@
+Gossamer-LBT release 1.0
+========================
+
+Release 1.0 is the block as the flow builds it from this commit: the RTL,
+its testbench and model, the constraints for ``func`` and ``shift``, the flow
+from synthesis to GDS, the sign-off configuration and the hand-off views.
+Its figures come from run full-6 (an empty build folder on a clean checkout
+of commit 0ddaaac, whose stages up to global route are those of this commit,
+with the ECO stage of commit 5a595d1), recorded in runs/README.rst,
+runs/closure_trials.rst and runs/signoff_full6.rst, and in the README's
+targets table.
+
+Verdict
+-------
+
+The block is **not signed off**. ``make signoff`` on full-6 ended SIGNOFF
+FAIL. Routing (0 router violations), LVS, static IR drop (VDD 1.01%, VSS
+0.97%), timing constraints, crossings, equivalence, the testbench on the RTL
+and both netlists, coverage (99.47% of lines, 98.40% of branches) and mutants
+pass. The scan-shift simulation passes through all eight chains, and every
+register drives at most 24 sinks.
+
+Views
+-----
+
+``make handoff`` builds them in ``$(BUILD_DIR)/handoff`` from the finish
+stage's database, each read back once by the tool that uses it (the
+integration notes, section Views):
+
+- ``gossamer_lbt.gds``: the layout with the flow's fill, decap and tap cells;
+  the eight macros are empty cells, since the kit's SRAM views have no layout.
+- ``gossamer_lbt.lvs.v`` (supply pins and physical cells) and
+  ``gossamer_lbt.v`` (for simulation and timing).
+- ``gossamer_lbt.lef``: the abstract, with signal pins on their layers and
+  edges, VDD and VSS on M8 and M9, and obstructions over M1 to M7.
+- ``gossamer_lbt_SS.lib``, ``gossamer_lbt_TT.lib``, ``gossamer_lbt_FF.lib``:
+  timing models from the routed block, one session a corner.
+- ``gossamer_lbt.spef``: parasitics extracted from the routing.
+- ``func.sdc`` and ``shift.sdc``: the constraints as sign-off reads them.
+- ``pin_order.txt`` and ``clone_list.txt``: the north pin order and every
+  cloned register with its copies and their sinks.
+
+Figures that rest on the kit's SRAM and register-file views, which have
+typical timing only, are estimates.
+
+Open items
+----------
+
+Each has its figure and cause in signoff/pending.
+
+- Setup -47.8 ps at SS on 14 endpoints; hold -12.5 ps at FF on 5 endpoints,
+  the ``wd_in`` pins of ``u_llr_ram0``, each driven straight by a register.
+- 37 pins over the 0.32 ns slew limit at SS.
+- Clock slew 109.1 ps against 60 ps at TT on 92 clock pins.
+- DRC: M5.W.3, 88 markers on the power grid's VSS shapes over an RE bank
+  macro (one rule beyond a stock block's).
+- Stage balance after routing: spread 183.8 ps against 180.8 ps.
+- Setup after placement: -47.4 ps against -45 ps.
+- Cell count: 149,252 logic cells after routing against about 50,000.
+- The specification's own open items: the frozen set uses the
+  polarization-weight order, not the standard's reliability table, and the
+  payload has no CRC interleaver.
+
+The ECO stage swaps threshold voltages on the routed database only, because
+a repair with buffers could not be routed again within the machine's memory
+(runs/closure_trials.rst); setup, hold and slew wait for an ECO that can.

@@ -10,112 +10,87 @@ per carrier.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed database of run full-4 (commit 495729e, the frozen
-RTL), each cell coloured by its unit, drawn by `make picture`
+The picture is the final database of run full-6 (the release run: RTL of
+commit 2c6a95e with the lane change of commit 11b1e52, flow of commit
+5a595d1), each cell coloured by its unit, drawn by `make picture`
 (scripts/layout_picture.py); see runs/README.rst.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 2c6a95e (see the
-specification's RTL freeze section); at freeze the die is 338.148 x 156.060 um
-with a core of 333.828 x 151.740 um.
+The block is **not signed off**: release 1.0's sign-off run ends SIGNOFF FAIL, with
+setup, hold, slew, clock slew and one DRC rule open, and the stage balance
+missed by 3.0 ps. Routing, LVS, static IR drop and every logic and function
+check pass.
 
-Run full-3 took the frozen RTL to GDS with the flow of commit c2d6c77, and its
-whole `signoff run` (both modes, SS, TT and FF) ended SIGNOFF FAIL. After
-fixes to the sign-off configuration and the testbench, and reruns on the same
-GDS, every logic and function check passes: bench, gatesim, coverage, mutants,
-equiv, rtl, structure, crossings, size, design, sdc, constrained, exceptions,
-corners, parasitics, macros, grid, placement, power and goals. Routing, drc,
-lvs, slack, electrical, clocks and ir fail, with their figures in
-signoff/pending and runs/signoff_full3.rst. The block is flat, so sign-off's
-own timing is the flat timing.
+Run full-6 is the release run. It started from an empty build folder on a
+clean checkout of commit 0ddaaac; its ECO stage failed twice on faults of the
+stage script, which were fixed (commits 3676962 to 5a595d1, recorded in
+runs/closure_trials.rst), and the stages after global route ran from those
+commits. Every stage's inputs up to global route are the same at commit
+5a595d1, and the stamps key on their content, so `make signoff` on a clean
+checkout of commit 5a595d1 rebuilds the same database. `make signoff
+SIGNOFF_ARGS=--record` ran on that database (sign-off on 12 threads, the own
+checks beside it on 2) and `make handoff` built the views.
 
-The flow has changed since full-3 and full-4, each change from a line of their
-reports (runs/signoff_full3.rst, runs/closure_trials.rst):
+Full-6 in brief (runs/closure_trials.rst has the whole record):
 
-- RTL: the lane pipeline is rebalanced (commits 3abeb8c, f58d938 and
-  11b1e52), with the same 10-cycle latency. Bench, coverage and mutants pass on it. A
-  mutant in the new carry chain (`bit_generate[13]` stuck at 0) survived until
-  the bench gained near-threshold vectors (tests/cases/threshold_edge.vec, in
-  the run `saturation_threshold_rate`); with them the mutants check caught 27
-  of 30 and 16 of 20, on the tree of commit cf08b43 (lanes of f58d938). On
-  full-5d's placed database (commit 11b1e52, parasitics from placement, before
-  cloning) the stages span 487.2 to 735.1 ps, a spread of 247.9 ps, or 183.5
-  ps without the despread stage, which cloning shortened by 248 ps in full-4;
-  the figure after routing, which the requirement judges, comes from full-5.
-- Power grid: rail stacks of one cut a level at the 114 nm pitch, and a grid
-  of its own for the register file without M8 straps. The outline is fixed at
-  the frozen core in the flow.
-- Placement and routing: macros on the M4 track grid, one site of padding a
-  side, global-route adjustments of 0.50 on M2 and 0.35 on M3, leaf clusters of
-  25 um, buffer trees for `scan_en` and `test_mode`, global and detailed routing
-  as stages of their own, the router run to convergence, and an ECO stage that
-  repairs on extracted parasitics at SS, TT and FF before the finish.
-- In trial-5 (full-4's netlist with these placement and routing rules) the
-  router's first pass left 23,198 violations at 90% against full-4's 61,678.
+- Placement -47.4 ps, after cloning -13.0 ps, after the tree -18.1 ps (hold
+  +4.3 ps), global route without overflow and -42.6 ps (hold +9.9 ps) after its
+  repair, all on the flow's own estimates.
+- The detailed router converged to 0 violations in eight passes (47,315 after
+  the first) in 3,665 s on twelve threads, at a peak of 47.8 GB.
+- Routed and extracted: setup -67.5 ps, hold -12.5 ps, 54 slew misses at SS.
+  A repair with buffers met setup and hold on estimates, but its reroute could
+  not finish (2.2 million violations at half its first pass, with the memory
+  spent), so the ECO stage now swaps threshold voltages on the routed database
+  without moving a cell or a wire: setup -47.8 ps and 37 slew misses after it.
+- The hold misses (-12.5 ps at FF, 5 endpoints) are register-to-SRAM inputs of
+  `u_llr_ram0` with no cell between, which only a buffer and a reroute mend.
 
-Run full-5 (commit 2c1776d: the rebalanced RTL and all of the above; its four
-earlier starts are in runs/closure_trials.rst) is under way: placed at -47.4
-ps, -18.1 ps after the tree, no global-route overflow, and -42.6 ps (hold
-+9.9 ps) after the repair on global-route parasitics, where its router
-started. None of its figures are in the table below yet, since they are the
-flow's own. ci-7 (commit edc35ec) passed both CI jobs in
-1,337 s. The detailed router needs about 43 GB (trial-5's peak in its first pass, on twelve threads); the route and ECO
-stages check for `ROUTE_MEMORY_GB` (43) of available memory before they start,
-so they must not run beside CI or another run.
-
-| target | requirement | measured | source |
+| target | requirement | measured (full-6 unless named) | source |
 |---|---|---|---|
-| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-3 sign-off (goals) |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-3 sign-off |
-| bench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL; gatesim 24 of 24 | full-3 sign-off and its gatesim rerun (testbench of commit d54c018) |
-| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | ci-7, commit edc35ec (rebalanced lanes), and the function checks on commit 11b1e52 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control, with the near-threshold vectors; 26 of 30 before them, the survivor in the new outcome carry | function checks on the tree of commit cf08b43; ci-7, commit edc35ec |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -37.6 ps, TNS -1.4 ns | full-3 and full-4 (flow report) |
-| core_clk setup and hold at sign-off | 0 | full-4: setup -59.5 ps at SS (245 endpoints, TNS -3.24 ns), hold met (missed); full-3: setup -126.2 ps (967 endpoints), hold -0.55 ps at FF | full-4 timing checks on its routed database; full-3 sign-off |
-| core_clk setup at global route, after its repair | -- | -8.2 ps, TNS -25.6 ps, hold +9.8 ps | full-4 (flow report, global-route parasitics) |
-| slew, capacitance | Liberty limits at every corner | full-4: 238 pins over 0.32 ns at SS, half of them scan-enable pins, 120 at FF; capacitance met (missed); full-3: 1,677 pins at SS, 3 outputs over 23.04 fF | full-4 timing checks; full-3 sign-off |
-| cells | about 50,000 placed | 148,415 logic cells after routing, 138,363 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit` on full-4's synthesized and routed netlists (commit 495729e) |
-| utilization | 54% at the start | 54.0% at the start, 59.4% at the end | `make check-utilization` on full-3 |
-| SLVT share | at most 25% of cells | 11.6% (full-3), 11.2% of 148,415 cells (full-4) | `make check-slvt` on full-3's final and full-4's routed database |
-| stage balance, re_last to outcome | within 20% of the period after routing | 259.9 to 666.6 ps, spread 406.7 ps against 180.8 ps (missed) | `make check-stage-balance` on full-3's routed database |
-| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 16,792 registers over, with 1,177 copies listed in clone_list.txt; full-3, without the cloning stage, had 441 registers over 24 | `make check-fanout` on full-4's routed database and on full-3 |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,098 to 2,099 flops on core_clk, 917 on fab_clk; shift passes. full-4: 2,159 to 2,520 (missed); full-5d after cloning and restitching: 7 chains of 2,331 and 917 (scan shift not run on it) | floorplan check and `make scan-shift` on full-3 and full-4's tree database; floorplan check on full-5d's cloned database |
-| routing | routed, clean | 14,147 shorts, about 35,600 router violations after two passes (missed); 14,142 router violations after two passes in full-4 | full-3 sign-off; full-4 router report |
-| DRC, LVS | no class of error beyond a stock block's | 20 rules (55,900 V8.S.1-2 and 6,543 M7.W.2 markers from the rail stacks); LVS 518 shorts (missed) | full-3 sign-off, 109 of 544 windows |
-| static IR drop | at most 3% | VDD 4.03% at the register-file macro, VSS passes; power 78.6 mW (missed); the register file has a grid of its own in the flow, not yet run | full-3 power and ir rerun |
-| CI time | aim 20 to 30 minutes | 22.3 minutes on six threads, both jobs passed (22.9 in ci-5, 21.9 in ci-6); ci-4 took 35.9 minutes | ci-7, `.ci/run` on a clean clone of commit edc35ec with `CI_THREADS=6` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL | full-3 |
+| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-6 sign-off (goals) |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-6 sign-off |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on the RTL, gatesim 24 of 24 | full-6 sign-off (bench, gatesim) |
+| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-6 sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-6 sign-off (mutants) |
+| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-6 (flow report) |
+| core_clk setup at sign-off | 0 | -47.8 ps at SS, 14 of 35,992 endpoints, TNS -0.148 ns (missed); worst `u_polar_decoder.pointers[1]` to a PE b input | full-6 sign-off (slack) |
+| hold at sign-off | 0 | -12.5 ps at FF in func and shift, 5 endpoints at `u_llr_ram0` wd_in (missed) | full-6 sign-off (slack) |
+| slew, capacitance | Liberty limits at every corner | 37 pins over 0.32 ns at SS (worst 0.339 ns), none at TT or FF; capacitance met (missed) | full-6 sign-off (electrical) |
+| clock slew | at most 60 ps at TT | 109.1 ps on 92 of 17,240 clock pins, worst `u_re_buffer.u_bank0.write_data[0]` (missed) | full-6 sign-off (clocks) |
+| cells | about 50,000 placed | 149,252 logic cells after routing, 141,310 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit` on full-6 |
+| utilization | 54% at the start | 54.7% at the start, 60.3% at the end | `make check-utilization` on full-6 |
+| SLVT share | at most 25% of cells | 12.7% of 149,252 cells | `make check-slvt` on full-6 |
+| stage balance, re_last to outcome | within 20% of the period after routing | 404.8 to 588.6 ps, spread 183.8 ps against 180.8 ps (missed by 3.0 ps); full-3 406.7 ps | `make check-stage-balance` on full-6 (extracted) |
+| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,240 registers over, 1,189 copies in clone_list.txt | `make check-fanout` on full-6 |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` on full-6 |
+| routing | routed, clean | 0 router violations; sign-off's routing check passes | full-6 sign-off (routing) |
+| DRC, LVS | no class of error beyond a stock block's | one rule beyond a stock block's, M5.W.3 with 88 markers on the power grid's VSS shapes over an RE bank macro, in 109 of 544 windows (missed); LVS passes | full-6 sign-off (drc, lvs) |
+| static IR drop | at most 3% | VDD 1.01%, VSS 0.97%; power 74.2 mW (estimates: the SRAM views) | full-6 sign-off (power, ir) |
+| CI time | aim 20 to 30 minutes | CI_FIGURE | CI_SOURCE |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 checks pass; routing, ir and lvs fail only because their pending rows were no longer needed, and the rows are removed; drc, slack, clocks and electrical stay open) | full-6, `make signoff` (2,354 s) |
 
-The flow's slack figures are the flow's own (reports/*.txt of each run) and
-are not sign-off figures.
+The own checks of the release run all pass but two: the stage balance above,
+and the fanout check's bad-input run, whose spoiler stopped at a dont_touch
+net of the scan-enable tree (ODB-0372). That spoiler was fixed afterwards
+(commit 3ab22b5) and its run then failed the check on the same database, as it
+must; the release run's summary keeps the failure.
 
 Closed: the specification, interface notes, integration notes, review table
 and verification note; the bit-exact model and its vectors; the full RTL at
-`PE_PER_PATH` = 8; the testbench, all twelve runs of which pass on the RTL
-(and, up to the lane change, on both netlists); coverage; mutants; the
-constraints for both modes; the flow from synthesis to GDS with the designed
-floorplan, pins, power grid, eight scan chains, register cloning, buffer trees
-for the test controls, clock trees, hold repair and an ECO stage; a complete
-sign-off run on the frozen design's GDS; `make signoff`, which runs the
-sign-off command and the own checks with one summary; `make handoff`, which
-builds every view for the chip and reads each back; the own checks, each seen
-to fail on its bad input; RTL freeze.
+`PE_PER_PATH` = 8; the testbench, with the `test_mode` protocol check behind
+the flow's four-cycle multicycle on `test_mode`; coverage; mutants; the
+constraints for both modes; the flow from synthesis to GDS; routing, LVS and
+static IR drop at sign-off; the scan chains after cloning; register fanout;
+the hand-off views (`make handoff`) and doc/integration.rst; release 1.0.
 
-Open, each with its figure in signoff/pending: the cell count, 148,415 logic
-cells after routing in full-4 against the requirement's estimate of about
-50,000 (the specification's size section counts them by unit), where
-`PE_PER_PATH` = 4, the smallest setting the requirements accept, would save
-about 18,000 cells and still leave about 2.5 times the estimate; routing, DRC
-and LVS, setup, hold, slew, clock slew and the register file's IR drop, whose
-fixes in the flow (padding and routing rules, rail stacks of one cut, the
-register file's own grid, the ECO stage, the test control trees, smaller leaf
-clusters) have not yet been through a routed run and sign-off; stage balance
-on the lane path after routing; the scan-shift simulation on a restitched
-netlist; the flow-only multicycle on `test_mode`, which has no testbench
-assertion; release 1.0, which waits for the closure's final run. The polar
-code's reliability order and the missing CRC interleaver are open items of
-the specification.
+Open, each with its figure and cause in signoff/pending: setup (-47.8 ps) and
+hold (-12.5 ps) at sign-off, slew at SS (37 pins), clock slew at TT (92
+pins), DRC (M5.W.3, 88 markers from the power grid over an RE bank), the stage balance (3.0 ps over), setup after placement (2.4 ps
+over the -45 ps target), and the cell count (149,252 against about 50,000).
+The polar code's reliability order and the missing CRC interleaver are open
+items of the specification.
 
 ## Layout of the repository
 
@@ -147,22 +122,24 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
 | `make ci-flow` | synthesis, floorplan and global placement, then `signoff run --early` on the placed database, the floorplan check and its bad-input run side by side |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
-| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, routing, the ECO repair on extracted parasitics, fill and GDS (build/gossamer_lbt/final.gds) |
+| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, global and detailed routing, the ECO's threshold-voltage swaps on extracted parasitics, fill and GDS (build/gossamer_lbt/final.gds) |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
-| `make signoff` | everything to GDS, then `signoff run` and every own check, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
 | `make picture` | runs/layout.png from build/gossamer_lbt/final.odb, cells coloured by unit |
 | `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
 
-Make variables: `THREADS` (8), `ROUTE_THREADS` (12, also for the ECO stage),
+Make variables: `THREADS` (8), `ROUTE_THREADS` (12),
 `ROUTER_ITERATIONS` (64, the router's last pass, so it runs to convergence),
-`ECO_ROUTER_ITERATIONS` (the same, for the router in the ECO stage),
-`ROUTE_MEMORY_GB` (43, checked before the router starts),
+`ROUTE_MEMORY_GB` (43, checked before the router starts; full-6's router
+peaked at 47.8 GB on a 48 GB machine, so nothing else may run beside it),
 `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and `BUILD_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
-routing on 6; full-5 runs every stage to global route on 8 and the router on 12.
+routing on 6; full-6 ran every stage to global route on 8, the router on 12,
+and the ECO and finish stages on 14.
 
 CI runs synthesis and the floorplan on one thread beside the function job,
 which takes the other threads, and gives placement and its checks every
