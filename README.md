@@ -23,12 +23,13 @@ missed by 3.0 ps. Routing, LVS, static IR drop and every logic and function
 check pass.
 
 Run full-6 is the release run. It started from an empty build folder on a
-clean checkout of commit 0ddaaac; its ECO stage failed twice on faults of the
-stage script, which were fixed (commits 3676962 to 5a595d1, recorded in
-runs/closure_trials.rst), and the stages after global route ran from those
-commits. Every stage's inputs up to global route are the same at commit
-5a595d1, and the stamps key on their content, so `make signoff` on a clean
-checkout of commit 5a595d1 rebuilds the same database. `make signoff
+clean checkout of commit 0ddaaac. Its ECO stage stopped six times, on faults
+of the stage script and on a reroute that could not finish, each fixed or
+replaced (commits 3676962 to 5a595d1, recorded in runs/closure_trials.rst),
+and the ECO and finish stages ran from commit 5a595d1. Every stage's inputs
+up to the router are the same at commit 5a595d1, and the stamps key on their
+content, so `make signoff` on a clean checkout of that commit should rebuild
+the same database; such a run has not been made. `make signoff
 SIGNOFF_ARGS=--record` ran on that database (sign-off on 12 threads, the own
 checks beside it on 2) and `make handoff` built the views.
 
