@@ -69,6 +69,9 @@ ci-7       commit edc35ec, clean   quick       (1)        (1)          n/a      
 ci-8       commit be714a0, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,552 s
            clone, .ci/run,                                                                      beside full-5
            CI_THREADS=6
+ci-9       commit 3ab22b5, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 565 s
+           clone, .ci/run, 15                                                                   on the idle machine
+           threads
 full-5d    commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  fourth start of full-5;
            rebalanced), 8          cloned      -13.0      -0.27        +30.2 ps                 stopped in the tree stage,
            threads                                                                              see closure_trials.rst

@@ -69,7 +69,7 @@ Full-6 in brief (runs/closure_trials.rst has the whole record):
 | routing | routed, clean | 0 router violations; sign-off's routing check passes | full-6 sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | one rule beyond a stock block's, M5.W.3 with 88 markers on the power grid's VSS shapes over an RE bank macro, in 109 of 544 windows (missed); LVS passes | full-6 sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.01%, VSS 0.97%; power 74.2 mW (estimates: the SRAM views) | full-6 sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | CI_FIGURE | CI_SOURCE |
+| CI time | aim 20 to 30 minutes | 9.4 minutes (565 s) on the whole machine (15 threads), both jobs passed; 22.3 to 25.9 minutes capped at six threads beside a run (ci-5 to ci-8) | ci-9, `.ci/run` on a clean clone of commit 3ab22b5 with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 checks pass; routing, ir and lvs fail only because their pending rows were no longer needed, and the rows are removed; drc, slack, clocks and electrical stay open) | full-6, `make signoff` (2,354 s) |
 
 The own checks of the release run all pass but two: the stage balance above,
@@ -149,8 +149,8 @@ by default). In ci-5, capped at six threads, the function job took 838 s, of
 which signoff's mutants took 804 s on five cores. Placement then took 279 s
 and `signoff run --early` 256 s, so the run took 22.9 minutes. The three parts
 are the critical path and none can be cut without weakening what CI checks,
-so the 20-minute aim is not met on six threads. A run on the whole machine has
-not been measured since the change.
+so the 20-minute aim is not met on six threads. On the whole machine (15
+threads) ci-9 took 565 s.
 
 `make` keeps a stage's result while the content of its inputs is unchanged
 (build/ may be a link to a cache folder), so a fresh checkout rebuilds only what
