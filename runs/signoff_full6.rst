@@ -109,3 +109,15 @@ The own checks
   mismatches.
 - check-utilization: start 54.7%, end 60.3%; check-slvt: 12.7% of 149,252
   cells; check-fanout: worst 24 sinks, none of 17,240 registers over 24.
+
+After the rows were removed
+---------------------------
+
+``signoff run --only lvs,ir,routing`` on the same build, with the pending rows
+of lvs, ir and routing removed (own ``--out``):
+
+::
+
+    PASS  lvs          7 of 7 items passed, 202 s
+    PASS  ir           2 of 2 items passed, 767 s
+    PASS  routing      6 of 6 items passed, 949 s

@@ -70,7 +70,7 @@ Full-6 in brief (runs/closure_trials.rst has the whole record):
 | DRC, LVS | no class of error beyond a stock block's | one rule beyond a stock block's, M5.W.3 with 88 markers on the power grid's VSS shapes over an RE bank macro, in 109 of 544 windows (missed); LVS passes | full-6 sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.01%, VSS 0.97%; power 74.2 mW (estimates: the SRAM views) | full-6 sign-off (power, ir) |
 | CI time | aim 20 to 30 minutes | 9.4 minutes (565 s) on the whole machine (15 threads), both jobs passed; 22.3 to 25.9 minutes capped at six threads beside a run (ci-5 to ci-8) | ci-9, `.ci/run` on a clean clone of commit 3ab22b5 with an empty HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 checks pass; routing, ir and lvs fail only because their pending rows were no longer needed, and the rows are removed; drc, slack, clocks and electrical stay open) | full-6, `make signoff` (2,354 s) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 checks pass; routing, ir and lvs fail only because their pending rows were no longer needed; with the rows removed, `signoff run --only lvs,ir,routing` on the same build passes all three; drc, slack, clocks and electrical stay open) | full-6, `make signoff` (2,354 s) |
 
 The own checks of the release run all pass but two: the stage balance above,
 and the fanout check's bad-input run, whose spoiler stopped at a dont_touch
@@ -84,7 +84,8 @@ and verification note; the bit-exact model and its vectors; the full RTL at
 the flow's four-cycle multicycle on `test_mode`; coverage; mutants; the
 constraints for both modes; the flow from synthesis to GDS; routing, LVS and
 static IR drop at sign-off; the scan chains after cloning; register fanout;
-the hand-off views (`make handoff`) and doc/integration.rst; release 1.0.
+the hand-off views (`make handoff`) and doc/integration.rst; release 1.0
+(tag `v1.0`, doc/release_notes.rst), not signed off.
 
 Open, each with its figure and cause in signoff/pending: setup (-47.8 ps) and
 hold (-12.5 ps) at sign-off, slew at SS (37 pins), clock slew at TT (92
