@@ -85,8 +85,10 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
     # after the clock tree, +171.8 ps at SS on placement parasitics.
     # test_mode is a static mode select that changes only on test entry and exit, and it is
     # given four cycles. Behind its tree, the reset multiplexers drive the synchronous
-    # resets of whole units, and that path misses one cycle by 201.4 ps at SS. No testbench
-    # assertion covers the four cycles yet. Hold stays on the launch edge.
+    # resets of whole units, and that path misses one cycle by 201.4 ps at SS. The testbench
+    # checks the rule at every change: test_mode changes only while core_rst_n has held the
+    # core in reset for two core_clk edges, and the reset stays for four edges after
+    # (make bench-test-mode-bad shows the check failing). Hold stays on the launch edge.
     set_multicycle_path -setup 4 -from [get_ports test_mode]
     set_multicycle_path -hold 3 -from [get_ports test_mode]
     # Each domain times the test controls against its own clock, so the copies that cross

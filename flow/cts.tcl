@@ -35,18 +35,28 @@ set buffers [lmap buffer $clock_buffers { primary_cell $buffer }]
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that hangs on the same
-# clock net, through tree buffers only, so no SRAM moves behind a clock gate.
+# Each SRAM clock pin gets a clock buffer of its own beside the pin, fed from the net one
+# level above the leaf net of the nearest flop that hangs on the same clock net (through
+# tree buffers only, so no SRAM moves behind a clock gate). The macro is then clocked
+# through one buffer stage, as that leaf's flops are. In full-6 the clock pins joined the
+# leaf nets themselves: a macro's clock pin (25 fF, up to 56 um of wire away from the leaf
+# buffer) slowed the leaf, and all 92 clock pins over the 60 ps slew limit at TT hung on
+# the four leaf nets that carried SRAM clocks (worst 109.1 ps, the RE bank macros' pins at
+# 188.7 ps). The late, slow macro clock also set the hold misses at u_llr_ram0's wd_in.
 proc tree_root {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
     return $net
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
 }
 
 set leaves {}
@@ -55,26 +65,60 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     dict lappend leaves [tree_root [$clock getNet]] [list [$inst getLocation] [$clock getNet]]
 }
+set sram_clock_buffer [odb::dbMaster_getMaster [primary_cell BUFx8]]
+if {$sram_clock_buffer eq "NULL"} { error "cts: no master [primary_cell BUFx8]" }
+set sram_buffer_count 0
 foreach entry $sram_clocks {
     lassign $entry term root
-    set box [[$term getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best $root
+    set inst [$term getInst]
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set leaf $root
     set best_distance 1e12
     if {[dict exists $leaves $root]} {
-        foreach leaf [dict get $leaves $root] {
-            lassign $leaf location net
+        foreach entry [dict get $leaves $root] {
+            lassign $entry location net
             set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
             if {$distance < $best_distance} {
                 set best_distance $distance
-                set best $net
+                set leaf $net
             }
         }
     }
-    $term connect $best
-    puts "cts: [[$term getInst] getName]/[[$term getMTerm] getName] on [$best getName]"
+    # The feed: the leaf buffer's input net, or the leaf net itself where no buffer drives it.
+    set feed $leaf
+    set leaf_driver [net_driver $leaf]
+    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+    }
+    set name [string map {. _ / _} "[$inst getName]_[[$term getMTerm] getName]"]
+    set buffer [odb::dbInst_create $block $sram_clock_buffer clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+    # Beside the pin, just outside the macro's halo on the pin's edge; legalised below.
+    set macro [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set bx $x
+    set by $y
+    if {abs($x - [$macro xMin]) < abs($x - [$macro xMax])} {
+        set bx [expr {[$macro xMin] - $gap - [$sram_clock_buffer getWidth]}]
+    } else {
+        set bx [expr {[$macro xMax] + $gap}]
+    }
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    incr sram_buffer_count
+    puts "cts: [$inst getName]/[[$term getMTerm] getName] on [$net getName], buffer fed from [$feed getName] (leaf [$leaf getName])"
 }
+puts "cts: $sram_buffer_count SRAM clock buffers"
+if {$sram_buffer_count != [llength $sram_clocks]} { error "cts: not every SRAM clock pin got its buffer" }
+# The buffers sit on macro edges only roughly: legalise them before the timing below.
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.

@@ -27,12 +27,15 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m8_m9 -max_colu
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across the whole macro, taken up to the M9 straps.
-# Five columns at 114 nm keep the stack pads near 0.5 um, under M7's 640 nm limit.
+# A stack of n columns at 114 nm lands an M5 pad (n - 1) x 114 + 24 nm wide. Five columns
+# made it 480 nm, an even multiple of M5's 24 nm minimum width, which the deck forbids
+# (M5.W.3: 88 markers over the RE bank and LLR macros in full-6's sign-off, from 1,336 such
+# pads). Four columns give 366 nm, which passes, and keep the pads under M7's 640 nm limit.
 set sram_masters [lsearch -all -inline -not -exact $macro_masters $regfile_master]
 define_pdn_grid -name macros -macro -cells $sram_masters -voltage_domains CORE \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-set macro_stack_columns 5
+set macro_stack_columns 4
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_m8_m9 -max_columns $macro_stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
