@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     dict lappend leaves [tree_root [$clock getNet]] [list [$inst getLocation] [$clock getNet]]
 }
-set sram_clock_buffer [odb::dbMaster_getMaster [primary_cell BUFx8]]
+set sram_clock_buffer [[ord::get_db] findMaster [primary_cell BUFx8]]
 if {$sram_clock_buffer eq "NULL"} { error "cts: no master [primary_cell BUFx8]" }
 set sram_buffer_count 0
 foreach entry $sram_clocks {
