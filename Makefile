@@ -28,7 +28,7 @@ CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constrain
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
+ECO_INPUTS := flow/eco.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
 	constraints/func.sdc $(BUILD_DIR)/routed.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 
@@ -59,13 +59,15 @@ route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
 		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
-# Repair on the routed database, the changed nets routed again around the others, and a
-# report on parasitics extracted again, in three sessions (flow/eco.tcl).
+# Repair on the routed database, a new global route for the changed nets' guides, a detailed
+# route of the changed nets around the others, and a report on parasitics extracted again,
+# four sessions (flow/eco.tcl).
 ECO_ROUTE := flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl
 
 eco: route
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
-		sh -c '$(OPENROAD) flow/eco.tcl && THREADS=$(ROUTE_THREADS) $(ECO_ROUTE) && $(OPENROAD) flow/eco_report.tcl'
+		sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_groute.tcl \
+			&& THREADS=$(ROUTE_THREADS) $(ECO_ROUTE) && $(OPENROAD) flow/eco_report.tcl'
 
 gds: eco
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl

@@ -4,9 +4,10 @@ source flow/eco_common.tcl
 # ECO ON THE ROUTED DATABASE, FIRST SESSION: REPAIR
 # Repairs slew, capacitance, setup and hold on parasitics extracted from the routing, with
 # buffers, sizing and threshold-voltage swaps, legalises the new and changed cells with every
-# other cell locked, removes the wires of every net whose pins changed or moved, and routes
-# those nets globally. flow/eco_route.tcl then routes them in detail around the wires that
-# stay, and flow/eco_report.tcl reports the result on parasitics extracted again.
+# other cell locked, and removes the wires of every net whose pins changed or moved.
+# flow/eco_groute.tcl gives those nets guides, flow/eco_route.tcl routes them in detail
+# around the wires that stay, and flow/eco_report.tcl reports the result on parasitics
+# extracted again.
 
 open_design $build_dir/routed.odb $corners
 set block [ord::get_db_block]
@@ -127,10 +128,9 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, resized or moved, $changed_nets nets changed,\
     $removed_wires wires removed here, $unrouted nets without wires"
 
-# GLOBAL ROUTE OF THE CHANGED NETS
-# On full-6's routed database, after a repair with a 10 ps setup margin (193 hold buffers),
-# the incremental route stopped at GRT-0116 with 3 overflow on M6. The detailed router is
-# given the guides with their overflow, which the congestion report shows, and clears it.
-global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $build_dir/reports/congestion_eco.rpt
-write_checkpoint eco_grouted
+# The incremental global route closes here, so that the resizer's session ends cleanly. Its
+# guides are not used: on full-6's routed database it rerouted 1,133 of the 1,808 nets left
+# without wires, and 311 of them kept guides that missed one of their pins.
+# flow/eco_groute.tcl routes the whole design globally again in a session of its own.
+global_route -end_incremental -allow_congestion
+write_checkpoint eco_repaired
