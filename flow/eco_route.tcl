@@ -7,8 +7,9 @@ source flow/common.tcl
 # 724,977 vertical track wires for all 151,121 nets, and an earlier attempt that way (commit
 # 3676962) counted 2,240,589 violations at half of its first pass. With the guides of the
 # 150,299 nets that keep their wires cleared, it laid 1,909, for the 535 changed nets alone.
-# Its memory does not shrink with the work: it reached 33.7 GB at a fifth of its first pass
-# either way, as the route stage did (25.6 GB), so it needs the machine to itself.
+# Its memory does not shrink with the work: with the guides cleared it still reached 33.7 GB
+# at a fifth of its first pass, where the route stage stood at 25.6 GB, so it needs the
+# machine to itself, as the route stage does.
 read_db $build_dir/eco_grouted.odb
 set block [ord::get_db_block]
 set_routing_rules
