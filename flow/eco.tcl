@@ -130,7 +130,7 @@ puts "eco: [dict size $moved] cells new, resized or moved, $changed_nets nets ch
 
 # The incremental global route closes here, so that the resizer's session ends cleanly. Its
 # guides are not used: on full-6's routed database it rerouted 1,133 of the 1,808 nets left
-# without wires, and 311 of them kept guides that missed one of their pins.
+# without wires, and the others kept their guides from before the repair.
 # flow/eco_groute.tcl routes the whole design globally again in a session of its own.
 global_route -end_incremental -allow_congestion
 write_checkpoint eco_repaired

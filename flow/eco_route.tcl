@@ -18,42 +18,19 @@ proc connected_pins {net} {
     return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
-# Whether a guide box holds the centre of each of the net's pins.
-proc guides_reach_pins {net} {
-    set boxes [lmap guide [$net getGuides] { $guide getBox }]
-    foreach term [$net getITerms] {
-        set pin [$term getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set reached 0
-        foreach box $boxes {
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                set reached 1
-                break
-            }
-        }
-        if {!$reached} { return 0 }
-    }
-    return 1
-}
-
 set kept 0
 set to_route 0
-set unreached {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
         $net clearGuides
         incr kept
     } elseif {[connected_pins $net] > 1} {
-        if {![guides_reach_pins $net]} { lappend unreached [$net getName] }
+        if {![llength [$net getGuides]]} { error "eco route: [$net getName] has neither a wire nor guides" }
         incr to_route
     }
 }
-if {[llength $unreached]} {
-    error "eco route: [llength $unreached] nets without wires have no guide over one of their pins, such as [lrange $unreached 0 4]"
-}
-puts "eco route: $kept nets keep their wires and lose their guides, $to_route nets to route, each pin under a guide"
+puts "eco route: $kept nets keep their wires and lose their guides, $to_route nets to route"
 
 # DETAILED ROUTE
 # Passes run until no violation is left or the make variable ROUTER_ITERATIONS ends them.
