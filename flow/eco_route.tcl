@@ -1,15 +1,20 @@
 source flow/common.tcl
 
-# ECO ON THE ROUTED DATABASE, THIRD SESSION: DETAILED ROUTE OF THE CHANGED NETS
+# ECO ON THE ROUTED DATABASE, THIRD SESSION: DETAILED ROUTE OF THE REPAIRED DESIGN
 # The router runs in a session of its own on the guides' checkpoint, with no timing
-# libraries loaded. Every net that keeps its wire loses its guides first. With them, the
-# router assigns tracks to every net again: on a repair of full-6's routed database it laid
-# 724,977 vertical track wires for all 151,121 nets, and an earlier attempt that way (commit
-# 3676962) counted 2,240,589 violations at half of its first pass. With the guides of the
-# 150,299 nets that keep their wires cleared, it laid 1,909, for the 535 changed nets alone.
-# Its memory does not shrink with the work: with the guides cleared it still reached 33.7 GB
-# at a fifth of its first pass, where the route stage stood at 25.6 GB, so it needs the
-# machine to itself, as the route stage does.
+# libraries loaded, and routes every net again: each net that kept its wire loses it and
+# keeps the guides of the global-route stage, which the route stage followed, and the
+# changed nets follow their new guides.
+#
+# Two ways of routing the changed nets alone around the kept wires failed on full-6's and
+# full-7's routed databases. With every guide kept, the router assigned tracks to all
+# 151,121 nets again (724,977 vertical track wires) over their own wires, and an earlier
+# attempt that way (commit 3676962) counted 2,240,589 violations at half of its first pass.
+# With the kept nets' guides cleared, it assigned tracks to the changed nets alone, but its
+# memory grew with the kept wires in each region: on full-7, 42.5 GB at a fifth of its first
+# pass (the route stage: 25.6 GB), and the machine swapped with 12 GB out, so it was
+# stopped. A route of the whole design from its guides peaks at about 46.5 GB, as the
+# route stage did, within the memory that flow/memory_check.sh asks for.
 read_db $build_dir/eco_grouted.odb
 set block [ord::get_db_block]
 set_routing_rules
@@ -18,25 +23,26 @@ proc connected_pins {net} {
     return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
-set kept 0
-set to_route 0
+set rerouted 0
+set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr kept
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     } elseif {[connected_pins $net] > 1} {
-        if {![llength [$net getGuides]]} { error "eco route: [$net getName] has neither a wire nor guides" }
-        incr to_route
+        incr changed
+    }
+    if {[connected_pins $net] > 1 && ![llength [$net getGuides]]} {
+        error "eco route: [$net getName] has no guides"
     }
 }
-puts "eco route: $kept nets keep their wires and lose their guides, $to_route nets to route"
+puts "eco route: $rerouted nets lose their wires and keep their guides, $changed changed nets take new guides"
 
 # DETAILED ROUTE
 # Passes run until no violation is left or the make variable ROUTER_ITERATIONS ends them.
-# The router can stop on a pin without an access point (DRT-1231), on a net that repair did
-# not touch ('signoff help closing'). Such a net has lost its guides here, so the stage
-# names the nets and stops rather than route them without guides.
+# Should the router stop on a pin without an access point (DRT-1231), the stage names the
+# nets and stops.
 proc nets_named {line} {
     global block
     set nets {}
