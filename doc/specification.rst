@@ -786,8 +786,9 @@ Timing
 - SLVT cells are at most 25% of all cells.
 - After routing, an ECO stage extracts the routed wires, repairs slew,
   capacitance, setup and hold at SS, TT and FF on those parasitics with the
-  margins above, and reroutes only the nets whose pins changed or moved.
-  Cells that the repair left alone keep their places and their wires.
+  margins above, and routes the design again: the nets whose pins changed or
+  moved from new guides, every other net from the guides that the router
+  followed the first time. Cells that the repair left alone keep their places.
 
 RTL freeze
 ----------

@@ -242,3 +242,81 @@ The ECO stage, three attempts:
    writes the swaps to a list, and a session without timing or global routing
    makes them on the routed database (flow/eco_apply.tcl) and checks that no
    cell moved and every routed net keeps its wire.
+
+full-7: the SRAM clocks, the macro power stacks and an ECO that routes
+-----------------------------------------------------------------------
+
+full-6's reports named three causes, each fixed in the flow for full-7:
+
+- Every one of the 92 clock pins over the 60 ps slew limit at TT hung on one
+  of the four leaf nets that also carried an SRAM clock pin (25 fF each, up
+  to 56 um of wire from the leaf buffer): the RE banks' leaf (both banks'
+  pins and 30 write-data registers), the register file's (both its clocks),
+  and two of the LLR macros'. The macros' own pins stood at 188.7 ps. The
+  tree stage now gives each SRAM clock pin a BUFx8 of its own beside the
+  pin, fed from the net above the nearest flop's leaf (flow/cts.tcl), so
+  that a macro is clocked through one buffer stage, as the leaf's flops are.
+- The M5.W.3 markers were the M5 pads of the macros' supply stacks: five
+  cuts at 114 nm make a pad 480 nm wide, an even multiple of M5's 24 nm
+  minimum width. Four cuts make it 366 nm (flow/pdn.tcl). The database of
+  full-6 held 1,336 such pads; the 88 markers came from the 109 windows that
+  the deck ran on.
+- The ECO stage routes (below).
+
+full-7 started from an empty build folder on a clean checkout of commit
+4183ffe. The tree stage ran from commit 1c18394 (a fix to its SRAM buffer
+lookup, made before the stage started) and the ECO stage from commit bdd4707
+(its scripts only); every earlier stage's inputs are the same at that commit.
+Thread counts as full-6: 8, the router 12.
+
+Up to cloning the figures repeat full-6's (placed -47.4 ps, cloned -13.0 ps).
+After the tree and its repair: -14.2 ps (TNS -0.39 ns), hold +9.9 ps
+(full-6: -18.1 ps, +4.3 ps). Global route: no overflow (M2 59.1%, M3 54.3%
+of the capacity left by the adjustments), -100.7 ps and hold -21.0 ps before
+its repair, -43.0 ps (TNS -3.07 ns) and hold +10.0 ps after. The router
+converged in six passes and 3,087 s at a peak of 46.5 GB:
+
+======  ===========
+pass    violations
+======  ===========
+0       46,429
+1       7,746
+2       5,268
+3       151
+4       1
+5       0
+======  ===========
+
+Stage times: synthesis 290 s, floorplan 22 s, placement 274 s, cloning
+383 s, tree 527 s, global route 1,412 s.
+
+On parasitics extracted from the routing (reports/eco.txt): setup -78.7 ps
+(TNS -6.40 ns), hold -1.3 ps (one endpoint), 80 pins over the slew limit at
+SS, none at TT or FF. Sign-off's clocks check on the routed database
+(``signoff run --only clocks``) passed every item: clock slew 43.2 ps at TT at
+worst (``u_lane1.product[0]``), none of 17,240 pins over (full-6: 109.1 ps on
+92), port skew 32.5 ps on ``core_clk`` at SS against 45.2 ps. The hold miss of
+full-6 at ``u_llr_ram0``'s ``wd_in`` is gone with the late macro clock that
+caused it.
+
+The ECO stage (flow/eco.tcl and the three scripts after it), four attempts:
+
+1. The first start stopped at once: make had read the Makefile of the run's
+   first commit, whose ECO stage still listed flow/eco_apply.tcl.
+2. Repair on extracted parasitics, over every failing endpoint, with a 10 ps
+   setup margin: setup +10.1 ps and hold +10.0 ps on the changed nets'
+   placement estimates, no slew or capacitance miss (817 cells new, resized
+   or moved, 1,878 nets to route again). The router was then to route the
+   changed nets alone, around the kept wires, with the kept nets' guides
+   cleared (with them, on full-6's repaired database, track assignment had
+   taken up all 151,121 nets again). It stopped at its memory check: 40 GB
+   free, against 43 GB, since a sign-off run of the clocks check still ran
+   beside it.
+3. Started again alone: the router's memory grew with the kept wires in each
+   region, to 42.5 GB at a fifth of its first pass (the route stage: 25.6 GB
+   there), and the machine swapped 12 GB and left 90% of its cores idle. It
+   was stopped.
+4. The router now routes every net again from its guides: the kept nets from
+   the global-route stage's, which the route stage followed, and the changed
+   nets from a global route of their own in a session without timing (the
+   global router on a routed database routes only the nets without wires).
