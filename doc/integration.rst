@@ -8,8 +8,8 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The block is not signed off. The views below are built from run full-6, the
-release run, and every figure names the run that made it.
+The block is not signed off. The views below are built from run full-7, the
+closure run after release 1.0, and every figure names the run that made it.
 
 Views
 -----
@@ -42,7 +42,7 @@ register copies        clone_list.txt               --
 
 On full-4 the whole target took 8 min 25 s with three jobs of one thread
 each; on full-6, with two jobs of one thread beside the sign-off run, about
-seven minutes. The extraction (220 s) and the three models (207 to 221 s, in parallel)
+seven minutes; on full-7, three jobs beside the sign-off run, about six. The extraction (220 s) and the three models (207 to 221 s, in parallel)
 are most of it.
 
 - The GDS is the layout as sign-off reads it: the flow's fill, decap and tap
@@ -294,11 +294,13 @@ These figures rest on it and are estimates:
 
 - setup and hold slack at SS and FF on paths into and out of the macros, such
   as full-6's hold miss of -12.5 ps at FF at the ``wd_in`` pins of
-  ``u_llr_ram0``;
-- the block's power, 74.2 mW in full-6's sign-off, in which each macro
+  ``u_llr_ram0`` (met in full-7, +6.4 ps at worst, once each SRAM clock pin
+  had a buffer of its own);
+- the block's power, 74.2 mW in full-6's and full-7's sign-off, in which each macro
   instance counts at a fixed figure of the sign-off configuration (5.0 mW for
   a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
-- the static drop, 1.01% on VDD in full-6, which follows from that power;
+- the static drop, 1.01% on VDD in full-6 and 1.05% in full-7, which follows
+  from that power;
 - the SS and FF models' clock insertion delay, which includes the macros'
   clock pins. No port arc passes through a macro.
 
@@ -314,24 +316,20 @@ interleaver.
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-sign-off            SIGNOFF FAIL (full-6): drc, slack, clocks and electrical
-                    open
-setup and hold      setup -47.8 ps at SS on 14 of 35,992 endpoints (TNS
-                    -0.148 ns); hold -12.5 ps at FF on 5 endpoints, the
-                    ``wd_in`` pins of ``u_llr_ram0`` (full-6)
-electrical          37 pins over the 0.32 ns slew limit at SS (worst 0.339
-                    ns), none at TT or FF; capacitance met (full-6)
-clock slew          109.1 ps against 60 ps at TT on 92 of 17,240 clock pins
-                    (full-6)
-DRC                 M5.W.3, 88 markers on the power grid's VSS shapes over
-                    an RE bank macro, in 109 of 544 windows (full-6)
+sign-off            SIGNOFF OPEN (full-7): slack and electrical open, 26 checks
+                    pass
+setup               -110.8 ps at SS on 74 of 35,992 endpoints (TNS -1.383 ns);
+                    hold met at every corner, +6.4 ps at FF (full-7)
+electrical          6 pins over the 0.32 ns slew limit at SS (worst 0.356 ns),
+                    none at TT or FF; capacitance met (full-7)
 stage balance       404.8 to 588.6 ps on the ``re_last`` to outcome path,
-                    spread 183.8 ps against 180.8 ps (full-6)
-cell count          149,252 logic cells after routing against about 50,000
-                    planned (full-6)
+                    spread 183.8 ps against 180.8 ps (full-6 and full-7)
+cell count          148,517 logic cells after routing against about 50,000
+                    planned (full-7)
 ==================  ===========================================================
 
-Routing (0 violations), LVS and the static drop pass in full-6's sign-off.
+Routing (0 violations), clock slew (43.2 ps at TT at worst), DRC, LVS and the
+static drop pass in full-7's sign-off.
 The flow's four-cycle multicycle on ``test_mode`` rests on the rule in
 section Test, which the testbench checks; the handed-off SDC does not contain
 it.

@@ -72,6 +72,9 @@ ci-8       commit be714a0, clean   quick       (1)        (1)          n/a      
 ci-9       commit 3ab22b5, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 565 s
            clone, .ci/run, 15                                                                   on the idle machine
            threads
+ci-10      commit ef292f0, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 804 s
+           clone, .ci/run,                                                                      beside full-7's sign-off
+           CI_THREADS=10
 full-5d    commit 11b1e52 (lanes   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  fourth start of full-5;
            rebalanced), 8          cloned      -13.0      -0.27        +30.2 ps                 stopped in the tree stage,
            threads                                                                              see closure_trials.rst
@@ -101,6 +104,23 @@ full-6     commit 0ddaaac, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                                                 routing, LVS, IR pass;
                                                                                                 19,615 um2 of cells; see
                                                                                                 signoff_full6.rst
+full-7     commit 4183ffe, clean   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  as full-6 to cloning; SRAM
+           checkout, empty build,  cloned      -13.0      -0.27        +30.2 ps                 clock buffers and macro
+           8 threads, router on    tree        -14.2      -0.39        +9.9 ps                  stacks of four cuts
+           12; tree from 1c18394,  global rt   -100.7     -11.19       -21.0 ps  0
+           ECO from bdd4707        repaired    -43.0      -3.07        +10.0 ps
+                                   routed      -78.7      -6.40        -1.3 ps   n/a       0    extracted; 6 router passes,
+                                                                                                3,087 s, peak 46.5 GB; 80
+                                                                                                slew misses at SS
+                                   ECO         -110.8     -1.38        +6.4 ps   n/a       0    817 cells changed, whole
+                                                                                                design routed again (7
+                                                                                                passes, peak 47.6 GB); 6
+                                                                                                slew misses at SS; see
+                                                                                                closure_trials.rst
+                                   sign-off    -110.8     -1.38        +6.4 ps   n/a       0    SIGNOFF OPEN: slack and
+                                                                       at FF                    electrical open; 26 checks
+                                                                                                pass; see
+                                                                                                signoff_full7.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -178,9 +198,14 @@ paths and are not a record of a committed state. The records:
   decoder's channel LLR path and routing.
 - signoff_full3.rst: full-3's whole sign-off run, its reruns, the own checks,
   and the flow changes that its figures called for (full-4).
+- closure_trials.rst: placement trials, the router's memory, the lane
+  rebalance, full-6 and full-7 with their ECO attempts.
+- signoff_full6.rst and signoff_full7.rst: the sign-off runs of full-6
+  (release 1.0) and full-7, with the own checks.
 
-The layout picture layout.png is full-4's routed database (final.odb, commit
-495729e), drawn by ``make picture`` (scripts/layout_picture.py). Each standard
+The layout picture layout.png is full-7's final database (final.odb, after
+the ECO stage of commit bdd4707 and fill), drawn by ``make picture``
+(scripts/layout_picture.py). Each standard
 cell is coloured by the unit that it is counted with in the specification's
 size section, the macros are outlined and named, and the north and west pin
 edges are marked. The seven SRAMs stand on the south edge and the register

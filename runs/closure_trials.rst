@@ -320,3 +320,34 @@ The ECO stage (flow/eco.tcl and the three scripts after it), four attempts:
    the global-route stage's, which the route stage followed, and the changed
    nets from a global route of their own in a session without timing (the
    global router on a routed database routes only the nets without wires).
+
+   The repair (the same as attempt 2): 817 cells new, resized or moved,
+   1,878 nets to route again, setup +10.1 ps and hold +10.0 ps on the
+   changed nets' placement estimates, no slew or capacitance miss. The
+   global route of the 1,889 nets without wires took 11 s, with no overflow.
+   The router converged in seven passes (46,787 violations after the first,
+   then 7,825, 5,361, 122, 1, 1 and 0) in 58 min 50 s on twelve threads, at a
+   peak of 47.6 GB without swap; the stage took 4,554 s in all.
+
+   On parasitics extracted again (reports/eco.txt), against the routed
+   database: setup -110.8 ps (TNS -1.38 ns, 74 endpoints) against -78.7 ps
+   (TNS -6.40 ns); hold +6.4 ps against -1.3 ps; 6 pins over the slew limit
+   at SS against 80; capacitance met.
+
+The worse WNS comes from the repair's estimates. The worst path after the
+ECO, ``u_polar_decoder.u_node.read_row[391]`` to the ``a[1]`` input of the PE
+in ``g_path[7].g_lane[1]``, stood at -0.4 ps on the routed database. The
+repair replaced the SLVT ``INVx1`` on it (``_227939_``) with an RVT ``INVx2``,
+whose larger input and the rerouted wires raised the load of the
+``OA211x2`` before it from 24.5 fF to 30.0 fF (slew 203.6 to 252.4 ps) and the
+inverter's own delay from 117.0 to 184.0 ps. The repair had judged that
+change on placement estimates for the changed nets, which were short of the
+routed wires by more than its 10 ps margin. The clock arrivals at both ends
+moved by under 3 ps. Estimating the changed nets from an incremental global
+route instead of placement, and a wider setup margin, are the next steps;
+neither has been run.
+
+Sign-off of full-7 (runs/signoff_full7.rst) ends SIGNOFF OPEN: 26 checks
+pass, among them drc, clocks, routing, lvs and ir, and slack (setup at SS)
+and electrical (6 slew pins at SS) fail only on their pending rows. The own
+checks pass but the stage balance (183.8 ps against 180.8 ps, as full-6).
