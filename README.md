@@ -80,7 +80,8 @@ Full-7 in brief (runs/closure_trials.rst has the whole record):
 | CI time | aim 20 to 30 minutes | 13.4 minutes (804 s) capped at ten threads beside the sign-off run, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-10, `.ci/run` on a clean clone of commit ef292f0 with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup at SS) and electrical (6 slew pins at SS) open on their pending rows | full-7, `make signoff` (4,568 s) |
 
-The own checks of full-7 pass (15 of 16) but the stage balance above; each bad-input run fails its check, as it must (runs/signoff_full7.rst).
+Of full-7's own checks, 15 of 16 pass; the stage balance above fails. Each bad-input run
+fails its check, as it must (runs/signoff_full7.rst).
 
 Closed: the specification, interface notes, integration notes, review table
 and verification note; the bit-exact model and its vectors; the full RTL at
