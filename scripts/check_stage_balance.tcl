@@ -1,26 +1,5 @@
-# STAGES
-# From the RE port registers to the outcome bit at the mask port, one entry a pipeline
-# stage with glob patterns for its registers. A pattern is matched against the register's
-# name without bus indices and without the synthesis suffix, and flattening may keep the
-# outer name of a port register, so both names are listed.
-set stages {
-    port        {u_ingress.port_data}
-    scaling     {u_ingress.beat_i u_ingress.beat_q beat_i beat_q}
-    despread    {u_lane?.despread_i u_lane?.despread_q u_lane?.received_i u_lane?.received_q u_lane?.rotated_i u_lane?.rotated_q
-                 u_lane?.energy_select_i u_lane?.energy_select_q u_lane?.previous_select_i u_lane?.previous_select_q}
-    products    {u_lane?.metric_rows u_lane?.energy_rows}
-    sum         {u_lane?.metric_pair u_lane?.energy_pair}
-    candidate   {u_lane?.metric_low u_lane?.metric_high u_lane?.energy_low u_lane?.energy_high
-                 u_lane?.metric_high_carry u_lane?.energy_high_carry
-                 u_lane?.metric_candidate u_lane?.energy_candidate}
-    accumulate  {u_lane?.metric_half u_lane?.energy_half lane_metric lane_energy}
-    threshold1  {u_lane?.scaled_sum u_lane?.scaled_carry}
-    threshold2  {u_lane?.difference_generate u_lane?.difference_propagate u_lane?.difference_carry u_lane?.difference_top}
-    compare     {u_lane?.compare_generate u_lane?.compare_propagate u_lane?.compare_carry u_lane?.compare_top}
-    mask        {u_core_control.mask_outcome mask_outcome}
-}
-
 source flow/common.tcl
+source flow/pipeline_stages.tcl
 
 proc fail {message} {
     puts "check-stage-balance: FAIL, $message"
@@ -31,7 +10,8 @@ set database [setting_from_env DB $build_dir/final.odb]
 set spef [setting_from_env SPEF ""]
 set spread_limit [expr {0.2 * $clock_period_ps}]
 
-# A file named by STAGES replaces the list above.
+# The stage list is flow/pipeline_stages.tcl's; a file named by STAGES replaces it.
+set stages $pipeline_stages
 if {[info exists ::env(STAGES)]} {
     if {[catch {set stages [exec cat $::env(STAGES)]}]} { fail "cannot read the stage list $::env(STAGES)" }
 }
@@ -56,61 +36,32 @@ if {$spef ne ""} {
     if {[catch {read_spef $spef} message]} { fail "cannot read $spef: $message" }
     set parasitics "from [file tail $spef]"
 } elseif {$routed} {
+    # Extraction alone leaves the timing graph without the wires: they reach it through a
+    # SPEF written and read back. Until this was found, the check read routed databases
+    # without their wires' parasitics (full-6 and full-7: spread 183.8 ps, against 223.8 ps
+    # with them).
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set extracted [file join [setting_from_env TMPDIR /tmp] stage_balance_[pid].spef]
+    write_spef $extracted
+    if {[catch {read_spef $extracted} message]} { fail "cannot read the extracted parasitics: $message" }
+    file delete $extracted
     set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from the placement"
 }
 
-# REGISTERS BY STAGE
-set members [dict create]
-foreach {stage patterns} $stages { dict set members $stage {} }
-foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    regsub {\$.*$} [string map {\\ ""} [$inst getName]] "" base
-    regsub {(\[[^]]*\])+$} $base "" base
-    foreach {stage patterns} $stages {
-        foreach pattern $patterns {
-            if {[string match $pattern $base]} {
-                dict lappend members $stage [$inst getName]
-                break
-            }
-        }
-    }
-}
-foreach {stage patterns} $stages {
-    if {![llength [dict get $members $stage]]} { fail "stage $stage matches no register ($patterns)" }
-}
-
-# WORST DELAY OF EACH STAGE
-# The delay runs from the launching register's clock pin to the D pin of the register
-# that captures, so setup time and clock skew are left out.
+# REGISTERS AND WORST DELAY OF EACH STAGE
+if {[catch {set members [stage_registers $stages]} message]} { fail $message }
+if {[catch {set rows [stage_delays $stages $members]} message]} { fail $message }
 puts [format "%-12s %9s %9s  %s" stage registers delay "worst path"]
+set first [lindex $stages 0]
+puts [format "%-12s %9d %9s" $first [llength [dict get $members $first]] -]
 set figures {}
-set previous ""
-foreach {stage patterns} $stages {
-    set count [llength [dict get $members $stage]]
-    if {$previous eq ""} {
-        puts [format "%-12s %9d %9s" $stage $count -]
-        set previous $stage
-        continue
-    }
-    set from [lmap name [dict get $members $previous] { sta::find_instance $name }]
-    set to [lmap name [dict get $members $stage] { sta::find_instance $name }]
-    set worst -1
-    set worst_path ""
-    foreach end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
-        if {$delay > $worst} {
-            set worst $delay
-            set worst_path [get_full_name [$end pin]]
-        }
-    }
-    if {$worst < 0} { fail "no path from stage $previous to stage $stage" }
+foreach row $rows {
+    lassign $row stage count worst worst_path
     puts [format "%-12s %9d %9.1f  %s" $stage $count $worst $worst_path]
     lappend figures $worst
-    set previous $stage
 }
 
 # VERDICT

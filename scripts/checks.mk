@@ -63,7 +63,7 @@ check-stage-balance:
 # The stage list with the difference registers misspelt, as after a rename in the RTL.
 check-stage-balance-bad:
 	@mkdir -p $(CHECK_DIR)
-	@sed -n '/^set stages {/,/^}/p' scripts/check_stage_balance.tcl | sed '1d;$$d' \
+	@sed -n '/^set pipeline_stages {/,/^}/p' flow/pipeline_stages.tcl | sed '1d;$$d' \
 		| sed 's/u_lane?\.difference_/u_lane?.differences_/g' > $(CHECK_DIR)/stages_bad.tcl
 	@STAGES=$(CHECK_DIR)/stages_bad.tcl DB=$(DB) SPEF=$(SPEF) $(CHECK_OPENROAD) scripts/check_stage_balance.tcl > $(CHECK_DIR)/stage_balance_bad.log 2>&1; \
 	$(call expect_failure,check-stage-balance,$(CHECK_DIR)/stage_balance_bad.log,stage threshold2 matches no register,a stage list with a misspelt register)
