@@ -28,7 +28,7 @@ CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constrain
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
+ECO_INPUTS := flow/eco.tcl flow/pipeline_stages.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
 	constraints/func.sdc $(BUILD_DIR)/routed.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
 

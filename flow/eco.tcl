@@ -1,9 +1,10 @@
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/pipeline_stages.tcl
 
 # ECO ON THE ROUTED DATABASE, FIRST SESSION: REPAIR
 # Repairs slew, capacitance, setup and hold on parasitics extracted from the routing, with
-# buffers, sizing and threshold-voltage swaps, legalises the new and changed cells with every
+# buffers and sizing, shortens the longest stages of the outcome path, legalises the new and changed cells with every
 # other cell locked, and removes the wires of every net whose pins changed or moved.
 # flow/eco_groute.tcl gives those nets guides, flow/eco_route.tcl routes them in detail
 # around the wires that stay, and flow/eco_report.tcl reports the result on parasitics
@@ -13,7 +14,7 @@ open_design $build_dir/routed.odb $corners
 set block [ord::get_db_block]
 set_layer_parasitics
 set_dont_use $repair_dont_use
-file delete $build_dir/reports/eco.txt
+file delete $build_dir/reports/eco.txt $build_dir/reports/eco_stages.txt
 
 # EXTRACTION
 read_extracted eco_routed
@@ -47,24 +48,75 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Nets that repair changes get placement estimates, the others keep their extracted values.
+# Estimates from the changed nets' incremental global routes stop the resizer on a routed
+# database (RSZ-0074 in repair_design and in rebuffering, on nets that the global router
+# has no route for, since it leaves nets with wires alone), so the margins below stand for
+# the difference between estimate and wire.
 # The global-route stage's layer adjustments and padding apply, so that new and resized
 # cells are legalised with the same room for pin access. The resizer reports each change to
 # the global router, which stops the session (a crash in addDirtyNet) unless an incremental
 # global route is open.
-est::set_parasitics_src placement
 set_routing_rules
 global_route -start_incremental
-set eco_slew_margin 15
-set eco_cap_margin 15
+est::set_parasitics_src placement
+set eco_slew_margin 20
+set eco_cap_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# STAGE BALANCE
+# The stages of the outcome path are measured as the stage-balance check measures them
+# (flow/pipeline_stages.tcl). Each stage longer than the shortest plus a fifth of the period
+# gets a maximum delay without clock latency for this session alone, so that the setup
+# repair shortens it; the repair's setup margin below is the guard for the new route. The
+# sign-off constraints hold no such exception. On full-7's final database the spread was
+# 223.8 ps against 180.8 ps: despread (716.5 ps) and scaling (674.7 ps) the longest,
+# compare (492.7 ps) the shortest.
+set stage_members [stage_registers $pipeline_stages]
+set stage_rows [stage_delays $pipeline_stages $stage_members]
+report_stages eco_stages.txt "routed, extracted" $stage_rows
+set shortest [tcl::mathfunc::min {*}[lmap row $stage_rows { lindex $row 2 }]]
+set stage_target [expr {$shortest + 0.2 * $clock_period_ps}]
+set trimmed {}
+set previous [lindex $pipeline_stages 0]
+foreach row $stage_rows {
+    lassign $row stage count delay pin setup
+    if {$delay > $stage_target} {
+        set from [lmap name [dict get $stage_members $previous] { sta::find_instance $name }]
+        set to [lmap name [dict get $stage_members $stage] { sta::find_instance $name }]
+        # The exception's required time counts the capturing register's setup time, which
+        # the stage's delay leaves out.
+        set_max_delay -ignore_clock_latency [expr {$stage_target + $setup}] -from $from -to $to
+        lappend trimmed [list $from $to]
+        puts [format "eco: stage %s %.1f ps, shortened to %.1f ps" $stage $delay $stage_target]
+    }
+    set previous $stage
+}
+
+# SETUP
 # The routed database fails on a few hundred endpoints, so the ECO works on all of them
 # (the earlier stages work on the worst alone, see settings.tcl), with a margin for the
-# difference between the changed nets' estimates and their wires after the reroute.
-set eco_setup_margin_ps 10
+# difference between the changed nets' estimates and their wires after the reroute (10 ps
+# on full-7, whose worst path came out 121 ps under its estimate).
+# Cells that repair adds or resizes come from the SLVT library alone: on full-7, with every
+# flavour open, it sized SLVT cells up into RVT and LVT ones (INVx1 to INVx2, NAND2x1 to
+# NAND2x2, BUFx2 to BUFx3), each of which came out slower once routed, by up to 100 ps on
+# one path. The SLVT share is reported below and checked by make check-slvt.
+set eco_setup_margin_ps 25
 set eco_repair_tns_percent 100
-set eco_repair_iterations 2000
+set eco_repair_iterations 3000
+set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $eco_repair_tns_percent \
     -max_iterations $eco_repair_iterations
+set_dont_use $repair_dont_use
+foreach pair $trimmed {
+    lassign $pair from to
+    puts [format "eco: stage exception slack after repair %.1f ps" \
+        [sta::time_sta_ui [[lindex [find_timing_paths -from $from -to $to -path_delay max] 0] slack]]]
+    unset_path_exceptions -setup -from $from -to $to
+}
+report_stages eco_stages.txt "repair, changed nets estimated" [stage_delays $pipeline_stages $stage_members]
+
+# HOLD
 # The SRAM inputs want about 50 ps of hold at every corner; the kit's HB delay cells fall
 # under the *xp* bar, so they are freed for this step alone.
 unset_dont_use [get_lib_cells */HB*]

@@ -30,3 +30,20 @@ proc read_extracted {name} {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
+
+# Worst delay of each stage of the outcome path (rows of stage_delays, flow/pipeline_stages.tcl)
+# and their spread, appended to reports/FILE under a title.
+proc report_stages {file title rows} {
+    global build_dir clock_period_ps
+    set out [open $build_dir/reports/$file a]
+    puts $out $title
+    set delays {}
+    foreach row $rows {
+        puts $out [format "  %-12s %9d %9.1f  %s" {*}[lrange $row 0 3]]
+        lappend delays [lindex $row 2]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]
+    puts $out [format "  spread %.1f ps, limit %.1f ps" $spread [expr {0.2 * $clock_period_ps}]]
+    close $out
+    puts [exec tail -[expr {[llength $rows] + 2}] $build_dir/reports/$file]
+}

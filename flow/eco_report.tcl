@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/pipeline_stages.tcl
 
 # ECO ON THE ROUTED DATABASE, THIRD SESSION: REPORT
 # Timing and limits of the ECO's routed database, on parasitics extracted from its wires.
@@ -12,3 +13,4 @@ set_propagated_clock [all_clocks]
 report_slack eco.txt "ECO routed, extracted"
 report_electrical eco.txt "ECO routed, extracted"
 report_flavours eco_flavours.txt
+report_stages eco_stages.txt "ECO routed, extracted" [stage_delays $pipeline_stages [stage_registers $pipeline_stages]]
