@@ -9,9 +9,12 @@ ROUTER_ITERATIONS ?= 64
 ROUTE_THREADS ?= 12
 # Memory that the detailed router needs, in GB, checked before it starts.
 ROUTE_MEMORY_GB ?= 43
+# The ECO's setup margin in ps, and its slew and capacitance margins in percent (flow/eco.tcl).
+ECO_SETUP_MARGIN ?= 25
+ECO_SLEW_MARGIN ?= 20
 SIGNOFF_JOBS ?= $(THREADS)
 
-export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS
+export BUILD_DIR THREADS PLACE_QUICK REPAIR_SETUP ROUTER_ITERATIONS ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 export DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 export DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export TMPDIR ?= /tmp
@@ -65,7 +68,7 @@ route: groute
 ECO_ROUTE := flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl
 
 eco: route
-	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
+	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS) setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
 		sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_groute.tcl \
 			&& THREADS=$(ROUTE_THREADS) $(ECO_ROUTE) && $(OPENROAD) flow/eco_report.tcl'
 

@@ -789,6 +789,11 @@ Timing
   margins above, and routes the design again: the nets whose pins changed or
   moved from new guides, every other net from the guides that the router
   followed the first time. Cells that the repair left alone keep their places.
+  Cells that its setup repair adds or resizes are SLVT. Each stage of the
+  ``re_last`` to outcome path that is longer than the shortest stage plus a
+  fifth of the period gets, in the ECO's session alone, a maximum delay
+  without clock latency, so that the repair shortens it; the sign-off
+  constraints hold no such exception.
 
 RTL freeze
 ----------

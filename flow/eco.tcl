@@ -59,8 +59,9 @@ foreach net [$block getNets] {
 set_routing_rules
 global_route -start_incremental
 est::set_parasitics_src placement
-set eco_slew_margin 20
-set eco_cap_margin 20
+# The make variable ECO_SLEW_MARGIN sets both margins, in percent.
+set eco_slew_margin [setting_from_env ECO_SLEW_MARGIN 20]
+set eco_cap_margin $eco_slew_margin
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # STAGE BALANCE
@@ -101,9 +102,10 @@ foreach row $stage_rows {
 # flavour open, it sized SLVT cells up into RVT and LVT ones (INVx1 to INVx2, NAND2x1 to
 # NAND2x2, BUFx2 to BUFx3), each of which came out slower once routed, by up to 100 ps on
 # one path. The SLVT share is reported below and checked by make check-slvt.
-set eco_setup_margin_ps 25
+# The make variable ECO_SETUP_MARGIN sets it, in ps.
+set eco_setup_margin_ps [setting_from_env ECO_SETUP_MARGIN 25]
 set eco_repair_tns_percent 100
-set eco_repair_iterations 3000
+set eco_repair_iterations 6000
 set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $eco_repair_tns_percent \
     -max_iterations $eco_repair_iterations
