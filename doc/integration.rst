@@ -299,7 +299,7 @@ These figures rest on it and are estimates:
 - the block's power, 74.2 mW in full-6's and full-7's sign-off, in which each macro
   instance counts at a fixed figure of the sign-off configuration (5.0 mW for
   a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
-- the static drop, 1.01% on VDD in full-6 and 1.05% in full-7, which follows
+- the static drop, 1.01% on VDD in full-6 and 1.05% in full-7 and full-8, which follows
   from that power;
 - the SS and FF models' clock insertion delay, which includes the macros'
   clock pins. No port arc passes through a macro.
@@ -316,20 +316,19 @@ interleaver.
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-sign-off            SIGNOFF OPEN (full-7): slack and electrical open, 26 checks
+sign-off            SIGNOFF OPEN (full-8): slack and electrical open, 26 checks
                     pass
-setup               -110.8 ps at SS on 74 of 35,992 endpoints (TNS -1.383 ns);
-                    hold met at every corner, +6.4 ps at FF (full-7)
-electrical          6 pins over the 0.32 ns slew limit at SS (worst 0.356 ns),
-                    none at TT or FF; capacitance met (full-7)
-stage balance       404.8 to 588.6 ps on the ``re_last`` to outcome path,
-                    spread 183.8 ps against 180.8 ps (full-6 and full-7)
-cell count          148,517 logic cells after routing against about 50,000
-                    planned (full-7)
+setup               -94.2 ps at SS on 51 of 35,992 endpoints (TNS -1.468 ns);
+                    hold met at every corner, +7.0 ps at FF (full-8)
+electrical          2 pins over the 0.32 ns slew limit at SS (worst 0.3207 ns),
+                    none at TT or FF; capacitance met (full-8)
+cell count          149,283 logic cells after routing against about 50,000
+                    planned (full-8)
 ==================  ===========================================================
 
-Routing (0 violations), clock slew (43.2 ps at TT at worst), DRC, LVS and the
-static drop pass in full-7's sign-off.
+Routing (0 violations), clock slew (43.0 ps at TT at worst), DRC, LVS and the
+static drop pass in full-8's sign-off, and the stage balance (spread 156.2 ps
+against 180.8 ps) in its own checks.
 The flow's four-cycle multicycle on ``test_mode`` rests on the rule in
 section Test, which the testbench checks; the handed-off SDC does not contain
 it.

@@ -54,7 +54,10 @@ Each has its figure and cause in signoff/pending.
 - Clock slew 109.1 ps against 60 ps at TT on 92 clock pins.
 - DRC: M5.W.3, 88 markers on the power grid's VSS shapes over an RE bank
   macro (one rule beyond a stock block's).
-- Stage balance after routing: spread 183.8 ps against 180.8 ps.
+- Stage balance after routing: spread 183.8 ps against 180.8 ps, as the
+  check read it then. That check left the wires' parasitics out of every
+  routed database until commit f1e40e1; with them, full-7, which shares
+  full-6's placement, spreads 223.8 ps.
 - Setup after placement: -47.4 ps against -45 ps.
 - Cell count: 149,252 logic cells after routing against about 50,000.
 - The specification's own open items: the frozen set uses the

@@ -121,6 +121,19 @@ full-7     commit 4183ffe, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                        at FF                    electrical open; 26 checks
                                                                                                 pass; see
                                                                                                 signoff_full7.rst
+full-8     full-7 to the route     routed      -78.7      -6.40        -1.3 ps   n/a       0    full-7's checkpoints
+           stage; ECO of commit    repaired    +20.4      0            +10.0 ps                 1,444 cells changed (SLVT
+           73779e0, finish, 8                                                                   only, 25 ps margin, stage
+           threads, router on 12                                                                exceptions); placement
+                                                                                                estimates
+                                   ECO         -94.2      -1.47        +7.0 ps   n/a       0    whole design routed again
+                                                                                                (8 passes, peak 47.8 GB);
+                                                                                                2 slew misses at SS; stage
+                                                                                                spread 156.2 ps
+                                   sign-off    -94.2      -1.47        +7.0 ps   n/a       0    SIGNOFF OPEN: slack and
+                                                                       at FF                    electrical open; 26 checks
+                                                                                                pass; own checks 16 of 16;
+                                                                                                see signoff_full8.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -199,9 +212,9 @@ paths and are not a record of a committed state. The records:
 - signoff_full3.rst: full-3's whole sign-off run, its reruns, the own checks,
   and the flow changes that its figures called for (full-4).
 - closure_trials.rst: placement trials, the router's memory, the lane
-  rebalance, full-6 and full-7 with their ECO attempts.
-- signoff_full6.rst and signoff_full7.rst: the sign-off runs of full-6
-  (release 1.0) and full-7, with the own checks.
+  rebalance, full-6, full-7 and full-8 with their ECO attempts.
+- signoff_full6.rst, signoff_full7.rst and signoff_full8.rst: the sign-off
+  runs of full-6 (release 1.0), full-7 and full-8, with the own checks.
 
 The layout picture layout.png is full-7's final database (final.odb, after
 the ECO stage of commit bdd4707 and fill), drawn by ``make picture``

@@ -350,4 +350,101 @@ neither has been run.
 Sign-off of full-7 (runs/signoff_full7.rst) ends SIGNOFF OPEN: 26 checks
 pass, among them drc, clocks, routing, lvs and ir, and slack (setup at SS)
 and electrical (6 slew pins at SS) fail only on their pending rows. The own
-checks pass but the stage balance (183.8 ps against 180.8 ps, as full-6).
+checks pass but the stage balance (183.8 ps against 180.8 ps, as full-6;
+read without the wires' parasitics, see full-8 below).
+
+full-8: the ECO again, on full-7's routed database
+---------------------------------------------------
+
+full-8 is full-7 to the route stage (its build folder's checkpoints and
+stamps from synthesis to the routed database, copied), with the ECO stage of
+commit 73779e0 and finish run on it by ``make eco`` and ``make gds`` (8
+threads, router on 12). Every stage before the ECO was up to date against
+commit 73779e0's inputs, so make ran only the ECO and finish.
+
+What full-7's ECO showed, read on its databases with one corner (SS) loaded,
+each on its own extracted SPEF:
+
+- Every one of the 74 failing endpoints after the ECO had a changed cell on
+  its worst path, and the paths that lost most had SLVT cells sized up into
+  other flavours: ``INVx1`` SLVT to ``INVx2`` RVT (-10.4 to -110.8 ps),
+  ``NAND2x1`` SLVT to ``NAND2x2`` RVT, ``BUFx2`` SLVT to ``BUFx3`` LVT.
+  The resizer chose them on the changed nets' placement estimates; at SS
+  these flavours are slower, and the routed loads were larger.
+- The stage-balance check had read every routed database without its wires:
+  ``extract_parasitics`` alone leaves the timing graph unannotated. With the
+  extraction written to a SPEF and read back (commit f1e40e1), full-7's final
+  database gives 492.7 to 716.5 ps, spread 223.8 ps, not 183.8 ps. The
+  longest stages are despread (716.5 ps) and scaling (674.7 ps), the
+  shortest compare (492.7 ps).
+
+The changes of commit 73779e0:
+
+- Cells that the ECO's setup repair adds or resizes come from the SLVT
+  library alone (RVT and LVT are dont_use for that step).
+- Setup margin 25 ps (was 10), slew and capacitance margins 20% (were 15%).
+- The stages longer than the shortest plus a fifth of the period get a
+  maximum delay without clock latency, for the repair's session only, so
+  that the repair shortens them (flow/pipeline_stages.tcl holds the stage
+  list, shared with the check).
+- Changed nets estimated from their incremental global routes were tried
+  first, on a copy of full-7's routed database: the resizer stopped with
+  RSZ-0074 in repair_design, and again in rebuffering when only repair_timing
+  used them, on nets that the global router had no route for (it leaves nets
+  with wires alone). Placement estimates stay.
+
+The ECO stage took 4,108 s. Repair: repair_design 675 buffers in 400 nets
+and 28 cells resized; the stage exceptions on scaling (673.6 ps) and
+despread (713.5 ps), both to 670.3 ps; setup repair over 726 endpoints, 111
+cells sized up, 429 buffers (55 to split loads), 144 pin swaps, ending
+after 1,200 moves with 15 endpoints still under the margin (the worst of
+them a shortened despread register at +14.1 ps); 212 hold buffers. In all
+1,444 cells new, resized or moved and 2,742 nets to route again. The router
+converged in eight passes (47,622 violations after the first, then 7,855,
+5,229, 140, 19, 1, 1 and 0) in 49 min 8 s on twelve threads, peak 47.8 GB,
+no swap.
+
+==========================  ===========  ===========  ===========
+figure (reports/eco.txt)    routed       repaired     ECO routed
+==========================  ===========  ===========  ===========
+core_clk setup WNS, SS      -78.7 ps     +20.4 ps     -94.2 ps
+core_clk setup TNS          -6.40 ns     0            -1.47 ns
+hold WNS, worst corner      -1.3 ps      +10.0 ps     +7.0 ps
+slew misses at SS           80           0            2
+stage spread                224.0 ps     154.5 ps     156.2 ps
+==========================  ===========  ===========  ===========
+
+The repaired column is on placement estimates for the changed nets. The
+stages after the ECO's route (reports/eco_stages.txt): scaling 641.4 ps,
+despread 646.2 ps, compare 490.0 ps, mask 514.3 ps; the stage-balance check
+on the final database passes at 156.2 ps.
+
+Setup is still open. The 51 failing endpoints are PE inputs of
+``g_path[0]`` (and a few of paths 1, 5, 6 and 7) behind the survivor
+pointers, and each worst path has a changed cell on it. The worst,
+``pointers[22]`` to the ``b[5]`` input of the PE in ``g_path[0].g_lane[3]``,
+was -59.6 ps on the routed database (from ``pointers[13]``). The repair
+sized two SLVT buffers on it up (``BUFx2`` to ``BUFx3``, 56.2 to 49.6 ps at
+``_231708_``), but the rerouted wires of nets that the repair left alone
+grew: the RVT ``OR3x1`` ``_232171_`` drove 9.5 fF before and 15.2 fF after
+(96.4 to 118.8 ps), and the slower slew took the ``OA211x2`` after it from
+92.5 to 117.0 ps. The whole design is routed again, so every net's wire may
+change, and on a path of ten nets that moved this one by tens of
+picoseconds. Placement estimates of wire capacitance, against the
+extraction, on 1,112 sampled nets of the final database: ratio of sums
+1.07, median 0.98, deciles 0.67 to 1.25; the estimate has no bias, so the
+loss comes from the reroute's spread and not from a scale.
+
+Sign-off of full-8 (runs/signoff_full8.rst) ends SIGNOFF OPEN: 26 checks
+pass, and slack (-94.2 ps, 51 endpoints) and electrical (2 slew pins at SS,
+0.3207 and 0.3200 ns against 0.32) fail only on their pending rows. All 16
+own checks pass, the stage balance at 156.2 ps among them.
+
+The stage balance is closed at its cause in the layout, the longest stages'
+delays, by the third attempt (after full-3's pipeline and the lane
+rebalance of commits 3abeb8c, f58d938 and 11b1e52). Setup after the ECO has
+now been missed by three well-founded ECO attempts (full-6's threshold
+swaps, full-7's and full-8's repair with a whole-design reroute), and the
+record above names the cause: the reroute moves the wires of nets that the
+repair left alone. A route of the changed nets alone that keeps every other
+wire, within the machine's memory, is the step that this record points to.

@@ -100,6 +100,8 @@ The own checks
 
 - check-stage-balance: ``stages from 404.8 to 588.6 ps, spread 183.8 ps
   (limit 180.8 ps), parasitics extracted from the routing``.
+  The check read the routed database without its wires' parasitics until
+  commit f1e40e1 (runs/closure_trials.rst, section full-8).
 - check-fanout-bad failed because its spoiler stopped at ``ODB-0372`` (a copy's
   scan-enable pin on a dont_touch net of the scan_en tree), so no bad database
   was made. With the spoiler fixed (commit 3ab22b5), ``make check-fanout-bad``

@@ -111,6 +111,8 @@ The own checks
 - check-stage-balance: ``stages from 404.8 to 588.6 ps, spread 183.8 ps
   (limit 180.8 ps), parasitics extracted from the routing``, the same as
   full-6.
+  The check read the routed database without its wires' parasitics until
+  commit f1e40e1 (runs/closure_trials.rst, section full-8).
 - check-fanout-bad: ``check-fanout: FAIL, worst register drives 104 sinks, 1
   of 17236 registers over 24``, as it must.
 - scan-shift: ``8 chains of up to 2331 flops shifted 2395 bits each``, 0
