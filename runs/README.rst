@@ -134,6 +134,14 @@ full-8     full-7 to the route     routed      -78.7      -6.40        -1.3 ps  
                                                                        at FF                    electrical open; 26 checks
                                                                                                 pass; own checks 16 of 16;
                                                                                                 see signoff_full8.rst
+full-9     full-8 to the route     repaired    +4.3       0            +10.0 ps  n/a       n/a  2,832 cells changed, 5,533
+           stage; ECO of commit                                                                 nets; placement estimates
+           6b09278 with                                                                         (margin trial, not signed
+           ECO_SETUP_MARGIN=60,                                                                 off)
+           ECO_SLEW_MARGIN=30      ECO         -105.9     -1.29        +6.2 ps   n/a       0    6 router passes, peak 47.7
+                                                                                                GB; 55 slew misses at SS,
+                                                                                                4 at TT; stage spread
+                                                                                                181.6 ps
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -216,8 +224,8 @@ paths and are not a record of a committed state. The records:
 - signoff_full6.rst, signoff_full7.rst and signoff_full8.rst: the sign-off
   runs of full-6 (release 1.0), full-7 and full-8, with the own checks.
 
-The layout picture layout.png is full-7's final database (final.odb, after
-the ECO stage of commit bdd4707 and fill), drawn by ``make picture``
+The layout picture layout.png is full-8's final database (final.odb, after
+the ECO stage of commit 73779e0 and fill), drawn by ``make picture``
 (scripts/layout_picture.py). Each standard
 cell is coloured by the unit that it is counted with in the specification's
 size section, the macros are outlined and named, and the north and west pin

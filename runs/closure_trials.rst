@@ -448,3 +448,21 @@ swaps, full-7's and full-8's repair with a whole-design reroute), and the
 record above names the cause: the reroute moves the wires of nets that the
 repair left alone. A route of the changed nets alone that keeps every other
 wire, within the machine's memory, is the step that this record points to.
+
+full-9: a wider ECO margin (trial)
+----------------------------------
+
+full-9 ran the ECO stage of commit 6b09278 on a copy of full-8's checkpoints
+to the routed database with ``ECO_SETUP_MARGIN=60`` and
+``ECO_SLEW_MARGIN=30``, to see whether a margin wider than the reroute's
+spread would hold the repaired paths. The stage took 5,744 s. The repair
+reached only +4.3 ps on its estimates (645 endpoints still under the margin)
+and changed 2,832 cells and 5,533 nets, twice full-8's; repair_design
+inserted 1,452 buffers in 793 nets. The router converged in six passes
+(47,000 violations after the first, then 7,865, 5,575, 155, 4 and 0) in 53
+minutes, peak 47.7 GB. On the extracted ECO database (reports/eco.txt):
+setup -105.9 ps (TNS -1.29 ns), hold +6.2 ps, 55 slew misses at SS and 4 at
+TT, and a stage spread of 181.6 ps against 180.8 ps. Every figure but TNS
+is worse than full-8's: the wider margin changed more nets, and more
+rerouted wires moved. The margin stays at 25 ps and 20%; full-9 was neither
+finished nor signed off.

@@ -54,6 +54,9 @@ Full-8 in brief (runs/closure_trials.rst has the whole record):
   Routing the changed nets alone, around the kept wires, is the next step;
   it ran out of memory in full-7's attempt.
 - The router converged in eight passes in 49 minutes, peak 47.8 GB.
+- A trial with wider ECO margins (full-9: 60 ps, 30%; not finished or signed
+  off) changed twice the nets and came out worse (-105.9 ps, 55 slew misses
+  at SS), so the margins stay at 25 ps and 20%.
 
 | target | requirement | measured (full-8 unless named) | source |
 |---|---|---|---|
