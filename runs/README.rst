@@ -142,6 +142,9 @@ full-9     full-8 to the route     repaired    +4.3       0            +10.0 ps 
                                                                                                 GB; 55 slew misses at SS,
                                                                                                 4 at TT; stage spread
                                                                                                 181.6 ps
+ci-11      commit dbc055b, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 667 s
+           clone, .ci/run,                                                                      beside make picture
+           CI_THREADS=12
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

@@ -79,7 +79,7 @@ Full-8 in brief (runs/closure_trials.rst has the whole record):
 | routing | routed, clean | 0 router violations after the route stage and after the ECO's route; sign-off's routing check passes | full-8 sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-8 sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-8 sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | 13.4 minutes (804 s) capped at ten threads beside the sign-off run, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-10, `.ci/run` on a clean clone of commit ef292f0 with an empty HOME |
+| CI time | aim 20 to 30 minutes | 11.1 minutes (667 s) capped at twelve threads, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-11, `.ci/run` on a clean clone of commit dbc055b with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup at SS) and electrical (2 slew pins at SS) open on their pending rows | full-8, `make signoff` (4,947 s) |
 
 Of full-8's own checks, 16 of 16 pass. Each bad-input run fails its check,
