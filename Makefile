@@ -33,9 +33,11 @@ GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DI
 ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
 ECO_INPUTS := flow/eco.tcl flow/pipeline_stages.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
 	constraints/func.sdc $(BUILD_DIR)/routed.odb
-FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco.odb
+ECO_SWAP_INPUTS := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_swap_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl \
+	$(COMMON) constraints/func.sdc $(BUILD_DIR)/eco.odb
+FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco_swapped.odb
 
-.PHONY: all synth floorplan place clone cts groute route eco gds check-floorplan check-floorplan-bad signoff-early signoff \
+.PHONY: all synth floorplan place clone cts groute route eco eco-swap gds check-floorplan check-floorplan-bad signoff-early signoff \
 	ci-flow ci-flow-start ci-flow-finish ci-flow-checks clean
 
 all: gds
@@ -72,7 +74,14 @@ eco: route
 		sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_groute.tcl \
 			&& THREADS=$(ROUTE_THREADS) $(ECO_ROUTE) && $(OPENROAD) flow/eco_report.tcl'
 
-gds: eco
+# Threshold swaps on the ECO's routed database, which move no cell and change no wire, a
+# session that makes them without timing, and a report on parasitics extracted again
+# (flow/eco_swap.tcl).
+eco-swap: eco
+	@$(STAGE) eco_swap $(BUILD_DIR)/eco_swapped.odb "$(ECO_SWAP_INPUTS)" \
+		sh -c '$(OPENROAD) flow/eco_swap.tcl && $(OPENROAD) flow/eco_apply.tcl && $(OPENROAD) flow/eco_swap_report.tcl'
+
+gds: eco-swap
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl
 
 # CHECKS

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_design $build_dir/eco.odb $corners
+open_design $build_dir/eco_swapped.odb $corners
 set block [ord::get_db_block]
 
 # FILL
