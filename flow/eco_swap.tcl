@@ -75,13 +75,14 @@ proc faster_master {inst} {
 # The cells on the data part of a path: after the launching register, whose clock path the
 # path's pins hold too, and not the registers themselves. Clock gates count as registers
 # only where they launch.
+# Cells are named as the timer names them; a register's name in the database has its
+# brackets escaped, so the database cell comes from the timer's.
 proc data_path_cells {end} {
-    global block
     set cells {}
     set started 0
     foreach pin [lreverse [[$end path] pins]] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        if {$inst eq "NULL"} continue
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
         set register [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
         if {!$started} {
@@ -89,7 +90,7 @@ proc data_path_cells {end} {
             continue
         }
         if {$register || [get_property $pin direction] ne "output"} continue
-        lappend cells [$inst getName]
+        lappend cells [get_full_name [$pin instance]]
     }
     return $cells
 }
@@ -97,8 +98,8 @@ proc data_path_cells {end} {
 set swapped {}
 set barred {}
 proc swap_cell {name} {
-    global block swapped
-    set inst [$block findInst $name]
+    global swapped
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
     set faster [faster_master $inst]
     if {$faster eq ""} { return 0 }
     dict set swapped $name [[$inst getMaster] getName]
