@@ -11,9 +11,9 @@ source flow/eco_common.tcl
 # net's extracted parasitics (on full-8's worst path, the swapped NOR2's output net kept
 # its 0.371 fF of wire, and the path gained 7.9 ps).
 #
-# This session swaps cells on the failing setup paths and on the drivers of pins over their
-# slew limit, takes back every swap that brings a hold path under its floor, and writes the
-# swaps to a list. flow/eco_apply.tcl makes them on the routed database in a session
+# This session swaps the cells of the failing setup paths, their registers among them, and
+# the drivers of pins over their slew limit, takes back every swap that brings a hold path
+# under its floor, and writes the swaps to a list. flow/eco_apply.tcl makes them on the routed database in a session
 # without timing, and flow/eco_swap_report.tcl reports the result on parasitics extracted
 # again from it.
 
@@ -54,45 +54,58 @@ foreach inst [$block getInsts] {
 }
 
 # The SLVT cell of the same function and outline, or "" where there is none, where the
-# repair's dont-use list bars it (SLVT flops), or where the cell is SLVT already.
+# cell is SLVT already, or where a dont-use list bars it. Registers may take SLVT here,
+# although the repair's list bars SLVT flops from sizing: on full-8, after the swaps of the
+# cells between them, 12 endpoints stayed under the target with every cell between the
+# registers SLVT, behind an LVT launching register (92.8 ps from clock to output at SS) or
+# in front of RVT ones with 45 ps of setup time. Each register swap is checked against hold
+# like any other, and the flow's constraints leave scan_en and test_mode free, so the scan
+# shift paths from and to the register count too. Clock gates are left alone.
 set fastest_suffix [dict get $vt_suffix SLVT]
 proc faster_master {inst} {
-    global db fastest_suffix repair_dont_use
+    global db fastest_suffix repair_dont_use dont_use_common
     if {[$inst isDoNotTouch]} { return "" }
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential]} { return "" }
+    if {[$master getType] ne "CORE" || [string match ICG* [$master getName]]} { return "" }
     if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base suffix]} { return "" }
     if {$suffix eq $fastest_suffix} { return "" }
     set faster [$db findMaster ${base}_ASAP7_75t_$fastest_suffix]
     if {$faster eq "NULL"} { return "" }
-    foreach pattern $repair_dont_use {
+    foreach pattern [expr {[$master isSequential] ? $dont_use_common : $repair_dont_use}] {
         if {[string match $pattern [$faster getName]]} { return "" }
     }
     if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} { return "" }
     return $faster
 }
 
-# The cells on the data part of a path: after the launching register, whose clock path the
-# path's pins hold too, and not the registers themselves. Clock gates count as registers
-# only where they launch.
-# Cells are named as the timer names them; a register's name in the database has its
-# brackets escaped, so the database cell comes from the timer's.
+# The cells of a path: those between its launching register, whose clock path the path's
+# pins hold too, and its capturing one, and the two registers themselves (clock gates
+# count as registers only where they launch). Cells are named as the timer names them; a
+# register's name in the database has its brackets escaped, so the database cell comes from
+# the timer's.
 proc data_path_cells {end} {
     set cells {}
     set started 0
+    set last ""
     foreach pin [lreverse [[$end path] pins]] {
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
+        set name [get_full_name [$pin instance]]
         set register [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
         if {!$started} {
-            set started $register
+            if {$register} {
+                set started 1
+                lappend cells $name
+            }
             continue
         }
+        set last [expr {$register ? $name : ""}]
         if {$register || [get_property $pin direction] ne "output"} continue
-        lappend cells [get_full_name [$pin instance]]
+        lappend cells $name
     }
-    return $cells
+    if {$last ne ""} { lappend cells $last }
+    return [lsort -unique $cells]
 }
 
 set swapped {}
