@@ -8,8 +8,9 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The block is not signed off. The views below are built from run full-7, the
-closure run after release 1.0, and every figure names the run that made it.
+The block is signed off on run full-10 (SIGNOFF PASS, runs/signoff_full10.rst),
+and the views below are built from full-10's final database. Every figure
+names the run that made it.
 
 Views
 -----
@@ -42,8 +43,9 @@ register copies        clone_list.txt               --
 
 On full-4 the whole target took 8 min 25 s with three jobs of one thread
 each; on full-6, with two jobs of one thread beside the sign-off run, about
-seven minutes; on full-7, three jobs beside the sign-off run, about six. The extraction (220 s) and the three models (207 to 221 s, in parallel)
-are most of it.
+seven minutes; on full-7, three jobs beside the sign-off run, about six; on
+full-10, three jobs of four threads alone, about five. The extraction (123 s
+on full-10) and the three models (104 to 107 s, in parallel) are most of it.
 
 - The GDS is the layout as sign-off reads it: the flow's fill, decap and tap
   cells are in it. The flow draws no metal fill. The eight macros are empty
@@ -81,8 +83,8 @@ are most of it.
 
 In full-4's SPEF 1,983 drivers have no parasitics. Two are ports, one of them
 the unread ``ahb_htrans[0]``, and the other 1,981 are cell outputs that drive
-no load. The read-back of full-6's SPEF counts 480 such drivers; they were not
-sorted by kind.
+no load. The read-back of full-6's SPEF counts 480 such drivers, and so does
+full-10's; they were not sorted by kind.
 
 Placement
 ---------
@@ -95,7 +97,7 @@ resets, AHB-Lite port and scan ports. Nothing is shared between them.
   preferred direction.
 - The outline is 6,262 sites wide and 578 rows of 0.270 um high, so the block
   sits on the chip's placement grid when its origin does.
-- We ask for a halo of 2.16 um on every side, the same as the block keeps
+- The block asks for a halo of 2.16 um on every side, the same as the block keeps
   from its own edge to its core and around its macros. No chip cell is placed
   in it, and it leaves room for the chip's routes to the pins on M4 and M5.
 - The north edge is meant to face the downlink front end, which drives the
@@ -296,10 +298,12 @@ These figures rest on it and are estimates:
   as full-6's hold miss of -12.5 ps at FF at the ``wd_in`` pins of
   ``u_llr_ram0`` (met in full-7, +6.4 ps at worst, once each SRAM clock pin
   had a buffer of its own);
-- the block's power, 74.2 mW in full-6's and full-7's sign-off, in which each macro
+- the block's power, 74.2 mW in full-6's and full-7's sign-off and 74.3 mW in
+  full-10's, in which each macro
   instance counts at a fixed figure of the sign-off configuration (5.0 mW for
   a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
-- the static drop, 1.01% on VDD in full-6 and 1.05% in full-7 and full-8, which follows
+- the static drop, 1.01% on VDD in full-6 and 1.05% in full-7, full-8 and
+  full-10, which follows
   from that power;
 - the SS and FF models' clock insertion delay, which includes the macros'
   clock pins. No port arc passes through a macro.
@@ -307,8 +311,8 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-Every item below is on the sign-off's pending list, with the run that gave
-its figure. The specification's own open items (Gossamer-LBT specification,
+Every item below is on the pending list, with the run that gave its figure;
+none of them is a check of the sign-off command, whose run on full-10 passed. The specification's own open items (Gossamer-LBT specification,
 section Open items) apply as well: the frozen set uses the polarization-weight
 order, not the standard's reliability table, and the payload has no CRC
 interleaver.
@@ -316,19 +320,18 @@ interleaver.
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-sign-off            SIGNOFF OPEN (full-8): slack and electrical open, 26 checks
-                    pass
-setup               -94.2 ps at SS on 51 of 35,992 endpoints (TNS -1.468 ns);
-                    hold met at every corner, +7.0 ps at FF (full-8)
-electrical          2 pins over the 0.32 ns slew limit at SS (worst 0.3207 ns),
-                    none at TT or FF; capacitance met (full-8)
+setup after         -47.4 ps after placement against a WNS no worse than -45 ps
+placement           (full-7's placement, which full-8 and full-10 share)
 cell count          149,283 logic cells after routing against about 50,000
-                    planned (full-8)
+                    planned (full-10, as full-8)
 ==================  ===========================================================
 
-Routing (0 violations), clock slew (43.0 ps at TT at worst), DRC, LVS and the
-static drop pass in full-8's sign-off, and the stage balance (spread 156.2 ps
-against 180.8 ps) in its own checks.
+Setup (+6.4 ps at SS), hold (+5.6 ps at FF), slew and capacitance (no pin
+over at any corner), routing (0 violations), clock slew (43.0 ps at TT at
+worst), DRC, LVS and the static drop pass in full-10's sign-off, and the
+stage balance (spread 156.2 ps against 180.8 ps) in its own checks. The
+block's setup margin at SS is 6.4 ps: a chip that times it flat on other
+parasitics has little room.
 The flow's four-cycle multicycle on ``test_mode`` rests on the rule in
 section Test, which the testbench checks; the handed-off SDC does not contain
 it.

@@ -794,6 +794,14 @@ Timing
   fifth of the period gets, in the ECO's session alone, a maximum delay
   without clock latency, so that the repair shortens it; the sign-off
   constraints hold no such exception.
+- A second ECO round then swaps threshold voltages on the ECO's routed
+  database, on parasitics extracted from it: each cell of a path under +10 ps
+  of setup at any corner, its launching and capturing registers among them,
+  and the driver of each pin over its slew limit, takes the SLVT cell of the
+  same function, which has the same outline and pins, so that no cell moves
+  and no wire changes. A swap that takes a hold path, scan shift paths
+  included, under +5 ps at any corner is taken back. Clock gates and the
+  clock tree are left alone.
 
 RTL freeze
 ----------

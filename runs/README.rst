@@ -145,6 +145,15 @@ full-9     full-8 to the route     repaired    +4.3       0            +10.0 ps 
 ci-11      commit dbc055b, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 667 s
            clone, .ci/run,                                                                      beside make picture
            CI_THREADS=12
+full-10    full-8 to the ECO's     ECO         -94.2      -1.47        +7.0 ps   n/a       0    full-8's ECO database,
+           routed database; swap                                                                extracted
+           stage and finish of     swapped     +6.4       0            +5.6 ps   n/a       0    360 cells to SLVT, no cell
+           commit 44438a3, 8                                                                    moved, no wire changed; 0
+           threads, sign-off on                                                                 slew misses; extracted
+           12                                                                                   again
+                                   sign-off    +6.4       0            +5.6 ps   n/a       0    SIGNOFF PASS: 28 checks
+                                                                       at FF                    pass; own checks 16 of 16;
+                                                                                                see signoff_full10.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -223,13 +232,15 @@ paths and are not a record of a committed state. The records:
 - signoff_full3.rst: full-3's whole sign-off run, its reruns, the own checks,
   and the flow changes that its figures called for (full-4).
 - closure_trials.rst: placement trials, the router's memory, the lane
-  rebalance, full-6, full-7 and full-8 with their ECO attempts.
-- signoff_full6.rst, signoff_full7.rst and signoff_full8.rst: the sign-off
-  runs of full-6 (release 1.0), full-7 and full-8, with the own checks.
+  rebalance, full-6, full-7 and full-8 with their ECO attempts, and full-10
+  with the threshold-swap round that closed it.
+- signoff_full6.rst, signoff_full7.rst, signoff_full8.rst and
+  signoff_full10.rst: the sign-off runs of full-6 (release 1.0), full-7,
+  full-8 and full-10 (SIGNOFF PASS), with the own checks.
 
-The layout picture layout.png is full-8's final database (final.odb, after
-the ECO stage of commit 73779e0 and fill), drawn by ``make picture``
-(scripts/layout_picture.py). Each standard
+The layout picture layout.png is full-10's final database (final.odb, after
+full-8's ECO stage, the swap stage of commit 44438a3 and fill), drawn by
+``make picture`` (scripts/layout_picture.py). Each standard
 cell is coloured by the unit that it is counted with in the specification's
 size section, the macros are outlined and named, and the north and west pin
 edges are marked. The seven SRAMs stand on the south edge and the register

@@ -466,3 +466,87 @@ TT, and a stage spread of 181.6 ps against 180.8 ps. Every figure but TNS
 is worse than full-8's: the wider margin changed more nets, and more
 rerouted wires moved. The margin stays at 25 ps and 20%; full-9 was neither
 finished nor signed off.
+
+full-10: threshold swaps on the ECO's routed database
+-----------------------------------------------------
+
+full-10 is full-8 up to the ECO's routed database (``eco.odb``, made by the
+ECO stage of commit 73779e0), with a second ECO round and the finish stage
+of commit 44438a3 run on it: ``make -o eco signoff``, so that make took the
+ECO's checkpoint as it stood (the ECO scripts of commit 6b09278 and later
+differ from 73779e0's only by the make variables for the margins, at the
+same values, and a higher cap on repair moves that full-8's repair did not
+reach).
+
+The cause that full-8's record names, the reroute's spread, leaves the
+routed paths with cells that the repair never looked at: full-8's 51
+failing paths held 248 RVT and LVT cells, about half of the 22 cells on
+each. The kit's LVT, RVT and SLVT cells share outlines and pin shapes, so a
+swap to SLVT on the routed database moves no cell and changes no wire, and
+the parasitics extracted from the routing stay exact. A check on full-8's
+worst path showed that ``replace_cell`` keeps a net's extracted parasitics
+(the swapped NOR2's output net kept its 0.371 fF of wire) and that the path
+gained 7.9 ps from that one swap. full-6's ECO had swapped thresholds too,
+from the routed database before any repair, and reached -47.8 ps on
+placement estimates for the swapped nets; here the swaps come after the
+repair and its route, on extracted parasitics throughout.
+
+The stage (flow/eco_swap.tcl, flow/eco_apply.tcl, flow/eco_swap_report.tcl)
+swaps each cell of every path under +10 ps at any corner, and the driver of
+each pin over its slew limit, to its SLVT twin, and takes back every swap
+that brings a hold path under +5 ps at any corner; the flow's constraints
+leave ``scan_en`` and ``test_mode`` free, so shift paths count. Three
+attempts on the same checkpoint:
+
+1. The first found no cell: a register's name in the database has its
+   brackets escaped, so the lookup by the timer's name missed every
+   launching register, and no path's cells were collected. The swap list was
+   a single slew swap. The stage now takes the database cell from the
+   timer's.
+2. With that fixed, and registers left out (the repair's dont-use list bars
+   SLVT flops), 279 swaps took setup from -94.2 to -19.6 ps (TNS -1.468 to
+   -0.052 ns) and cleared both slew misses. 12 endpoints stayed under the
+   target with every cell between their registers already SLVT: four PE
+   inputs behind ``pointers[22]``, an LVT ``SDFHx2`` with 92.8 ps from clock
+   to output at SS, whose clock arrives 70 ps after the capture clock, and
+   eight copies of ``_264109_``, RVT ``SDFHx2`` capture registers with 45 ps
+   of setup time behind a 219 ps input slew.
+3. Registers on those paths may now take SLVT too, checked against hold like
+   every swap.
+
+Attempt 3, the stage as committed (680 s on eight threads):
+
+================================  ===========  ===========  ===========
+figure (reports/eco_swap.txt)     ECO routed   swaps        extracted
+                                                            again
+================================  ===========  ===========  ===========
+core_clk setup WNS, worst corner  -94.2 ps     +6.4 ps      +6.4 ps
+core_clk setup TNS                -1.468 ns    0            0
+hold WNS, worst corner            +7.0 ps      +5.6 ps      +5.6 ps
+slew misses (SS, TT, FF)          2, 0, 0      0, 0, 0      0, 0, 0
+SLVT share                        12.8%        13.1%        13.1%
+stage spread                      156.2 ps     n/a          156.2 ps
+================================  ===========  ===========  ===========
+
+Swaps: 358 in the first round (67 endpoints under +10 ps), then one each in
+the next two, and none in the fourth, where one endpoint stayed under the
+target with nothing left to swap; no swap was taken back for hold, and
+none was needed for slew. In all 360 cells changed flavour, and all 150,600
+routed nets kept their wires (the apply session counts them). The swaps
+column is the swap session's own timing on the extraction that it started
+from; the last column is a new extraction of the swapped database.
+
+The finish stage then ran on the swapped database, and its sign-off
+(runs/signoff_full10.rst) ends SIGNOFF PASS, 28 checks passed: setup +6.4 ps
+at SS (the same path as the swap session's worst), hold +5.6 ps at FF on a
+scan shift path between two PE registers, no pin over its slew or
+capacitance limit at any corner, and every other check as in full-8. All 16
+own checks pass.
+
+Closure came from the second ECO round, not from routing the changed nets
+alone: the repair with a whole-design reroute brought TNS from -6.40 to
+-1.47 ns, and the swaps, which the reroute cannot move, took the rest on
+exact parasitics. The route of the changed nets alone around the kept wires
+(the step that full-8's record pointed to) was not tried. The swap stage
+depends on paths that still hold RVT or LVT cells: the margin left is 6.4 ps,
+and a path made wholly of SLVT cells would need resizing and a route again.

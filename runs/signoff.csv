@@ -8,11 +8,11 @@ gossamer_lbt,core_area_um2,50655.1
 gossamer_lbt,die_area_um2,52771.4
 gossamer_lbt,excepted_endpoints,34450
 gossamer_lbt,exceptions,16
-gossamer_lbt,hold_slack_ns,0.007009
+gossamer_lbt,hold_slack_ns,0.005572
 gossamer_lbt,max_delays_ns,5.9042
 gossamer_lbt,period_ns,0.9042
-gossamer_lbt,power_mw,74.278
-gossamer_lbt,setup_slack_ns,-0.094231
+gossamer_lbt,power_mw,74.2979
+gossamer_lbt,setup_slack_ns,0.006392
 gossamer_lbt,synth_cells,141310
 gossamer_lbt,timed_endpoints,72784
 gossamer_lbt,wire_length_um,1.20152e+06

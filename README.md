@@ -10,96 +10,101 @@ per carrier.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run full-8 (RTL of commit 2c6a95e with
-the lane change of commit 11b1e52; full-7's flow to the routed database, the
-ECO stage of commit 73779e0), each cell coloured by its unit, drawn by
-`make picture` (scripts/layout_picture.py); see runs/README.rst.
+The picture is the final database of run full-10 (RTL of commit 2c6a95e with
+the lane change of commit 11b1e52; full-7's flow to the routed database,
+full-8's ECO stage, the threshold-swap stage of commit 44438a3), each cell
+coloured by its unit, drawn by `make picture` (scripts/layout_picture.py);
+see runs/README.rst.
 
 ## Status
 
-The block is **not signed off**. Full-8's sign-off run ends SIGNOFF OPEN: 26
-checks pass, and slack (setup at SS, -94.2 ps) and electrical (2 slew pins at
-SS, 0.7 ps over at worst) are open, each failing only on its pending row.
-Hold, clock slew, routing, DRC, LVS, static IR drop and every logic and
-function check pass. All 16 own checks pass, the stage balance among them.
+The block is **signed off** on run full-10: its sign-off run ends
+**SIGNOFF PASS** (28 checks pass, 6 not applicable, none open), and all 16
+own checks pass. Setup is +6.4 ps at SS, hold +5.6 ps at FF, and no pin is
+over its slew or capacitance limit at any corner. Two of the requirement's
+targets stay missed, each on its row in signoff/pending: setup after
+placement (-47.4 ps against -45 ps) and the cell count (149,283 against
+about 50,000). Neither is a check of the sign-off command.
 
-Run full-8 is run full-7 up to its routed database (full-7 started from an
-empty build folder on a clean checkout of commit 4183ffe, with its tree stage
-from commit 1c18394; runs/closure_trials.rst), with the ECO stage of commit
-73779e0 and the finish stage run on it. The stamps key on content, and every
-stage's inputs before the ECO equal commit 73779e0's, so make ran only the
-ECO and finish. `make signoff SIGNOFF_ARGS=--record` (sign-off on 12 threads,
-the own checks beside it on 2) ran on a checkout of commit 25f1446, which
-changed only the pending list. Release 1.0 (tag `v1.0`) is run full-6;
+Run full-10 is run full-8 up to the ECO's routed database (full-8 is full-7
+up to its routed database with the ECO stage of commit 73779e0; full-7
+started from an empty build folder on a clean checkout of commit 4183ffe,
+with its tree stage from commit 1c18394; runs/closure_trials.rst), with the
+swap stage and the finish stage of commit 44438a3 run on it. `make -o eco
+signoff THREADS=14 SIGNOFF_ARGS=--record` ran on a checkout of commit
+44438a3: `-o eco` makes make take the ECO's checkpoint as it stood, because
+the ECO's scripts changed after full-8 (commit 6b09278) by make variables for
+its margins, at the same values, and a higher cap on repair moves that
+full-8's repair did not reach. A `make` from an empty build folder runs the
+ECO stage again with those scripts; that rebuild has not been run.
+Release 1.0 (tag `v1.0`) is run full-6, not signed off;
 doc/release_notes.rst describes it.
 
-Full-8 in brief (runs/closure_trials.rst has the whole record):
+Full-10 in brief (runs/closure_trials.rst has the whole record):
 
-- The stage-balance check had read every routed database without its wires'
-  parasitics, since extraction alone does not annotate the timing graph; it
-  now writes the extraction to a SPEF and reads it back (commit f1e40e1).
-  Full-7's true spread was 223.8 ps, not 183.8 ps, with despread (716.5 ps)
-  and scaling (674.7 ps) the longest stages.
-- The ECO gives those stages a maximum delay for its repair alone, so that
-  the repair shortens them: despread 713.5 to 646.2 ps, spread 156.2 ps
-  against 180.8 ps after the route. The check passes.
-- The ECO's setup repair now takes SLVT cells alone: full-7's had sized
-  SLVT cells up into RVT and LVT ones that were slower once routed. Its
-  setup margin is 25 ps (was 10) and its slew and capacitance margins 20%.
-- Setup went from -78.7 ps on the routed database to -94.2 ps (full-7:
-  -110.8 ps), TNS from -6.40 to -1.47 ns, 51 endpoints, all PE inputs behind
-  the survivor pointers. The repair reached +20.4 ps on its estimates; the
-  ECO routes the whole design again, and on the worst path a net that the
-  repair left alone came back with 9.5 fF grown to 15.2 fF, which cost 47 ps.
-  Routing the changed nets alone, around the kept wires, is the next step;
-  it ran out of memory in full-7's attempt.
-- The router converged in eight passes in 49 minutes, peak 47.8 GB.
-- A trial with wider ECO margins (full-9: 60 ps, 30%; not finished or signed
-  off) changed twice the nets and came out worse (-105.9 ps, 55 slew misses
-  at SS), so the margins stay at 25 ps and 20%.
+- Full-8's ECO had routed the whole design again, and 51 endpoints failed by
+  up to 94.2 ps (TNS -1.47 ns), because the new wires of nets that the
+  repair had left alone came out longer. Those 51 paths held 248 RVT and LVT
+  cells.
+- A second ECO round (flow/eco_swap.tcl) swaps cells on the failing paths,
+  their registers among them, to SLVT, on parasitics extracted from the
+  routed database. The kit's flavours share outlines and pins, so no cell
+  moves and no wire changes, and the extraction stays exact. A swap that
+  takes a hold path under +5 ps at any corner is taken back.
+- 360 cells changed flavour (SLVT 12.8% to 13.1%); all 150,600 routed nets
+  kept their wires. Setup went from -94.2 to +6.4 ps, hold from +7.0 to +5.6
+  ps, and both slew misses went, all on a new extraction, and sign-off gave
+  the same figures.
+- The route of the changed nets alone, around the kept wires, which full-8's
+  record pointed to, was not tried.
+- The margin is small: 6.4 ps at SS. The swap stage can mend only paths that
+  still hold RVT or LVT cells.
 
-| target | requirement | measured (full-8 unless named) | source |
+| target | requirement | measured (full-10 unless named) | source |
 |---|---|---|---|
-| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-8 sign-off (goals) |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-8 sign-off |
-| bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | full-8 sign-off (bench, gatesim) |
-| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-8 sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-8 sign-off (mutants) |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-7's placement, which full-8 shares (flow report) |
-| core_clk setup at sign-off | 0 | -94.2 ps at SS, 51 of 35,992 endpoints, TNS -1.468 ns (missed); worst `u_polar_decoder.pointers[22]` to a PE b input of `g_path[0]`, -59.6 ps before the ECO; full-7 -110.8 ps | full-8 sign-off (slack) |
-| hold at sign-off | 0 | met at every corner, +7.0 ps at FF | full-8 sign-off (slack) |
-| slew, capacitance | Liberty limits at every corner | 2 pins over 0.32 ns at SS (0.3207 and 0.3200 ns), none at TT or FF; capacitance met (missed); full-7 6 pins | full-8 sign-off (electrical) |
-| clock slew | at most 60 ps at TT | 43.0 ps at worst, none of 17,240 clock pins over | full-8 sign-off (clocks) |
-| cells | about 50,000 placed | 149,283 logic cells after the ECO, 141,310 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make check-slvt` on full-8; `make cells-by-unit` on full-7's synthesis, which full-8 shares |
-| utilization | 54% at the start | 54.7% at the start, 60.4% at the end | `make check-utilization` on full-8 |
-| SLVT share | at most 25% of cells | 12.8% of 149,283 cells | `make check-slvt` on full-8 |
-| stage balance, re_last to outcome | within 20% of the period after routing | 490.0 to 646.2 ps, spread 156.2 ps against 180.8 ps; full-7 223.8 ps once the check read the wires | `make check-stage-balance` on full-8 (extracted) |
-| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,240 registers over, 1,189 copies in clone_list.txt | `make check-fanout` on full-8 |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` on full-8 |
-| routing | routed, clean | 0 router violations after the route stage and after the ECO's route; sign-off's routing check passes | full-8 sign-off (routing) |
-| DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-8 sign-off (drc, lvs) |
-| static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-8 sign-off (power, ir) |
+| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-10 sign-off (goals) |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-10 sign-off |
+| bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | full-10 sign-off (bench, gatesim) |
+| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-10 sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-10 sign-off (mutants) |
+| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-7's placement, which full-8 and full-10 share (flow report) |
+| core_clk setup at sign-off | 0 | +6.4 ps at SS, worst `u_polar_decoder.pointers[22]` to a PE b input of `g_path[0]`; +155.4 ps at TT, +220.4 ps at FF; full-8 -94.2 ps on 51 endpoints | full-10 sign-off (slack) |
+| hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF on a scan shift path between PE registers; full-8 +7.0 ps | full-10 sign-off (slack) |
+| slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.2793 ns at SS against 0.32 ns; full-8 2 pins over at SS | full-10 sign-off (electrical) |
+| clock slew | at most 60 ps at TT | 43.0 ps at worst, none of 17,240 clock pins over | full-10 sign-off (clocks) |
+| cells | about 50,000 placed | 149,283 logic cells after the ECO, 141,310 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make check-slvt` on full-10; `make cells-by-unit` on full-7's synthesis, which full-10 shares |
+| utilization | 54% at the start | 54.7% at the start, 60.4% at the end | `make check-utilization` on full-10 |
+| SLVT share | at most 25% of cells | 13.1% of 149,283 cells (full-8 12.8%) | `make check-slvt` on full-10 |
+| stage balance, re_last to outcome | within 20% of the period after routing | 490.0 to 646.2 ps, spread 156.2 ps against 180.8 ps; full-7 223.8 ps once the check read the wires | `make check-stage-balance` on full-10 (extracted) |
+| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,240 registers over, 1,189 copies in clone_list.txt | `make check-fanout` on full-10 |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` on full-10 |
+| routing | routed, clean | 0 router violations after the route stage and after the ECO's route; the swaps change no wire; sign-off's routing check passes | full-10 sign-off (routing) |
+| DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-10 sign-off (drc, lvs) |
+| static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-10 sign-off (power, ir) |
 | CI time | aim 20 to 30 minutes | 11.1 minutes (667 s) capped at twelve threads, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-11, `.ci/run` on a clean clone of commit dbc055b with an empty HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup at SS) and electrical (2 slew pins at SS) open on their pending rows | full-8, `make signoff` (4,947 s) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | full-10, `make -o eco signoff` (4,369 s) |
 
-Of full-8's own checks, 16 of 16 pass. Each bad-input run fails its check,
-as it must (runs/signoff_full8.rst).
+Of full-10's own checks, 16 of 16 pass. Each bad-input run fails its check,
+as it must (runs/signoff_full10.rst).
 
 Closed: the specification, interface notes, integration notes, review table
 and verification note; the bit-exact model and its vectors; the full RTL at
 `PE_PER_PATH` = 8; the testbench, with the `test_mode` protocol check behind
 the flow's four-cycle multicycle on `test_mode`; coverage; mutants; the
 constraints for both modes; the flow from synthesis to GDS, with an ECO stage
-that repairs and routes again; the stage balance; hold, clock slew, routing,
-DRC, LVS and static IR drop at sign-off; the scan chains after cloning; register fanout; the hand-off views
-(`make handoff`) and doc/integration.rst; release 1.0 (tag `v1.0`,
-doc/release_notes.rst), not signed off.
+that repairs and routes again and a second round of threshold swaps; sign-off
+(SIGNOFF PASS on full-10): setup and hold, slew and capacitance, the stage
+balance, clock slew, routing, DRC, LVS and static IR drop; the scan chains
+after cloning; register fanout; the hand-off views (`make handoff`, built on
+full-10) and doc/integration.rst; release 1.0 (tag `v1.0`,
+doc/release_notes.rst), not signed off. No release has been cut from
+full-10, and `signoff run --release` has not been run on it.
 
-Open, each with its figure and cause in signoff/pending: setup at sign-off
-(-94.2 ps), slew at SS (2 pins), setup after placement (2.4 ps over the -45
-ps target), and the cell count (about three times the estimate of 50,000). The
-polar code's reliability order and the missing CRC interleaver are open items
-of the specification.
+Open, each with its figure and cause in signoff/pending: setup after
+placement (2.4 ps over the -45 ps target) and the cell count (about three
+times the estimate of 50,000). The setup margin at sign-off is 6.4 ps. The
+polar code's reliability order and the missing CRC interleaver are open
+items of the specification.
 
 ## Layout of the repository
 
@@ -131,7 +136,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 | `make ci-function` | `signoff run` of lock, design, bench, coverage and mutants; model self-checks and vector check |
 | `make ci-flow` | synthesis, floorplan and global placement, then `signoff run --early` on the placed database, the floorplan check and its bad-input run side by side |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
-| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, global and detailed routing, the ECO (repair on extracted parasitics with SLVT cells, the outcome path's longest stages shortened, guides for the changed nets, the whole design routed again from its guides, a report on parasitics extracted again), fill and GDS (build/gossamer_lbt/final.gds) |
+| `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, global and detailed routing, the ECO (repair on extracted parasitics with SLVT cells, the outcome path's longest stages shortened, guides for the changed nets, the whole design routed again from its guides, a report on parasitics extracted again), a second ECO round of threshold swaps to SLVT on the failing paths with hold take-backs, made without moving a cell or a wire (flow/eco_swap.tcl), fill and GDS (build/gossamer_lbt/final.gds) |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
 | `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
@@ -153,7 +158,7 @@ Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6; full-6 ran every stage to global route on 8, the router on 12,
 and the ECO and finish stages on 14; full-7 and full-8 ran every stage on 8
-and both routers on 12.
+and both routers on 12, and full-10 the swap and finish stages on 8.
 
 CI runs synthesis and the floorplan on one thread beside the function job,
 which takes the other threads, and gives placement and its checks every
