@@ -154,6 +154,9 @@ full-10    full-8 to the ECO's     ECO         -94.2      -1.47        +7.0 ps  
                                    sign-off    +6.4       0            +5.6 ps   n/a       0    SIGNOFF PASS: 28 checks
                                                                        at FF                    pass; own checks 16 of 16;
                                                                                                 see signoff_full10.rst
+ci-12      commit 3afbe6a, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 688 s
+           clone, .ci/run,
+           CI_THREADS=12
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

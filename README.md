@@ -81,7 +81,7 @@ Full-10 in brief (runs/closure_trials.rst has the whole record):
 | routing | routed, clean | 0 router violations after the route stage and after the ECO's route; the swaps change no wire; sign-off's routing check passes | full-10 sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-10 sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-10 sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | 11.1 minutes (667 s) capped at twelve threads, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-11, `.ci/run` on a clean clone of commit dbc055b with an empty HOME |
+| CI time | aim 20 to 30 minutes | 11.5 minutes (688 s) capped at twelve threads, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-12, `.ci/run` on a clean clone of commit 3afbe6a with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | full-10, `make -o eco signoff` (4,369 s) |
 
 Of full-10's own checks, 16 of 16 pass. Each bad-input run fails its check,
