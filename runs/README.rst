@@ -157,6 +157,12 @@ full-10    full-8 to the ECO's     ECO         -94.2      -1.47        +7.0 ps  
 ci-12      commit 3afbe6a, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 688 s
            clone, .ci/run,
            CI_THREADS=12
+full-11    full-8 to the route     ECO         -94.2      -1.47        +7.0 ps   n/a       0    eco.odb byte-identical to
+           stage; ECO, swap and                                                                 full-8's (4,626 s, peak
+           finish of commit                                                                     47.7 GB)
+           3afbe6a, 8 threads,     swapped     +6.4       0            +5.6 ps   n/a       0    final.odb identical to
+           router on 12                                                                         full-10's; not signed off
+                                                                                                again
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -236,7 +242,8 @@ paths and are not a record of a committed state. The records:
   and the flow changes that its figures called for (full-4).
 - closure_trials.rst: placement trials, the router's memory, the lane
   rebalance, full-6, full-7 and full-8 with their ECO attempts, and full-10
-  with the threshold-swap round that closed it.
+  with the threshold-swap round that closed it, and full-11, the rebuild of
+  its ECO checkpoint with the committed scripts.
 - signoff_full6.rst, signoff_full7.rst, signoff_full8.rst and
   signoff_full10.rst: the sign-off runs of full-6 (release 1.0), full-7,
   full-8 and full-10 (SIGNOFF PASS), with the own checks.

@@ -550,3 +550,21 @@ exact parasitics. The route of the changed nets alone around the kept wires
 (the step that full-8's record pointed to) was not tried. The swap stage
 depends on paths that still hold RVT or LVT cells: the margin left is 6.4 ps,
 and a path made wholly of SLVT cells would need resizing and a route again.
+
+full-11: the ECO stage rebuilt with the committed scripts
+----------------------------------------------------------
+
+full-10 took full-8's ECO checkpoint with ``make -o eco``, because the ECO's
+stamp no longer matched the scripts of commit 6b09278 and later. full-11
+checks that the committed flow builds the same checkpoint: ``make gds
+THREADS=8`` on a checkout of commit 3afbe6a, in a build folder holding
+full-8's checkpoints up to the routed database. make found every stage up to
+the route up to date and ran the ECO (4,626 s; the repair again changed
+1,444 cells and 2,742 nets, and the router again counted 47,622 violations
+after its first pass, peak 47.7 GB), the swap stage (740 s) and finish (353
+s). The figures of reports/eco.txt and reports/eco_swap.txt equal full-8's
+and full-10's line for line; ``eco.odb`` equals full-8's byte for byte, the
+swap list and ``eco_swapped.odb`` and ``final.odb`` equal full-10's, and
+``final.gds`` differs only in the dates of its BGNLIB record and of 239
+BGNSTR records (its 25,565,602 records compared one by one). full-11 was
+not signed off again, since its final database is full-10's.

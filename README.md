@@ -35,8 +35,13 @@ signoff THREADS=14 SIGNOFF_ARGS=--record` ran on a checkout of commit
 44438a3: `-o eco` makes make take the ECO's checkpoint as it stood, because
 the ECO's scripts changed after full-8 (commit 6b09278) by make variables for
 its margins, at the same values, and a higher cap on repair moves that
-full-8's repair did not reach. A `make` from an empty build folder runs the
-ECO stage again with those scripts; that rebuild has not been run.
+full-8's repair did not reach. Run full-11 then ran `make gds THREADS=8` on
+a checkout of commit 3afbe6a with full-8's checkpoints up to the routed
+database: make ran the ECO stage again with the current scripts (4,626 s,
+router peak 47.7 GB), and its `eco.odb` is byte for byte full-8's, so
+full-10's inputs are what the committed flow builds. Its swap and finish
+stages then gave the same swap list and a byte-identical `final.odb`; the
+GDS differs only in the dates of its library and 239 cell header records.
 Release 1.0 (tag `v1.0`) is run full-6, not signed off;
 doc/release_notes.rst describes it.
 
