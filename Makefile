@@ -7,8 +7,9 @@ REPAIR_SETUP ?= 1
 # The router's last pass (its -droute_end_iter): 64 runs it to convergence.
 ROUTER_ITERATIONS ?= 64
 ROUTE_THREADS ?= 12
-# Memory that the detailed router needs, in GB, checked before it starts.
-ROUTE_MEMORY_GB ?= 43
+# Memory that a detailed-router session needs, in GB, checked free before it starts. The
+# session is stopped as soon as it holds what was free at its start (flow/router_session.py).
+ROUTE_MEMORY_GB ?= 44
 # The ECO's setup margin in ps, and its slew and capacitance margins in percent (flow/eco.tcl).
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN ?= 20
@@ -30,14 +31,14 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/tes
 CLONE_INPUTS := flow/clone_registers.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/placed.odb
 CTS_INPUTS := flow/cts.tcl flow/test_control_tree.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cloned.odb
 GROUTE_INPUTS := flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD_DIR)/cts.odb
-ROUTE_INPUTS := flow/detail_route.tcl flow/memory_check.sh $(COMMON) $(BUILD_DIR)/grouted.odb
-ECO_INPUTS := flow/eco.tcl flow/pipeline_stages.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/memory_check.sh $(COMMON) \
+ROUTE_INPUTS := flow/detail_route.tcl flow/router_session.py $(COMMON) $(BUILD_DIR)/grouted.odb
+ECO_INPUTS := flow/eco.tcl flow/pipeline_stages.tcl flow/eco_groute.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/router_session.py $(COMMON) \
 	constraints/func.sdc $(BUILD_DIR)/routed.odb
 ECO_SWAP_INPUTS := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_swap_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl \
 	$(COMMON) constraints/func.sdc $(BUILD_DIR)/eco.odb
 FINISH_INPUTS := flow/finish.tcl flow/gds.py $(COMMON) $(BUILD_DIR)/eco_swapped.odb
 
-.PHONY: all synth floorplan place clone cts groute route eco eco-swap gds check-floorplan check-floorplan-bad signoff-early signoff \
+.PHONY: all synth floorplan place clone cts groute route eco eco-swap gds check-floorplan check-floorplan-bad router-session-bad signoff-early signoff \
 	ci-flow ci-flow-start ci-flow-finish ci-flow-checks clean
 
 all: gds
@@ -62,12 +63,12 @@ groute: cts
 
 route: groute
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" THREADS=$(ROUTE_THREADS) $(STAGE) route $(BUILD_DIR)/routed.odb "$(ROUTE_INPUTS)" \
-		flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
+		flow/router_session.py route $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
 # Repair on the routed database, a new global route for the changed nets' guides, a detailed
 # route of the changed nets around the others, and a report on parasitics extracted again,
 # four sessions (flow/eco.tcl).
-ECO_ROUTE := flow/memory_check.sh $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl
+ECO_ROUTE := flow/router_session.py eco_route $(ROUTE_MEMORY_GB) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl
 
 eco: route
 	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS) setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(STAGE) eco $(BUILD_DIR)/eco.odb "$(ECO_INPUTS)" \
@@ -85,6 +86,19 @@ gds: eco-swap
 	@$(STAGE) finish $(BUILD_DIR)/final.gds "$(FINISH_INPUTS)" $(OPENROAD) flow/finish.tcl
 
 # CHECKS
+# A session that grows past its bound must be stopped with a message, not left to the kernel.
+router-session-bad:
+	@mkdir -p $(BUILD_DIR)/bad
+	@BUILD_DIR=$(BUILD_DIR)/bad ROUTER_SESSION_LIMIT_GB=0.25 flow/router_session.py probe 0.1 \
+		python3 -c 'import time; block = bytearray(600 << 20); block[::4096] = b"1" * len(block[::4096]); time.sleep(6)' \
+		> $(BUILD_DIR)/bad/router_session.log 2>&1; \
+	status=$$?; cat $(BUILD_DIR)/bad/router_session.log; \
+	if [ $$status -ne 0 ] && grep -q 'over its 0.2 GB bound, and is stopped' $(BUILD_DIR)/bad/router_session.log; then \
+		echo "router-session-bad: the session was stopped at its bound, as it must be"; \
+	else \
+		echo "router-session-bad: the session was not stopped at its bound"; exit 1; \
+	fi
+
 # The floorplan check is plain Tcl and gains nothing from threads.
 CHECK_FLOORPLAN := THREADS=1 openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 

@@ -13,8 +13,8 @@ source flow/common.tcl
 # With the kept nets' guides cleared, it assigned tracks to the changed nets alone, but its
 # memory grew with the kept wires in each region: on full-7, 42.5 GB at a fifth of its first
 # pass (the route stage: 25.6 GB), and the machine swapped with 12 GB out, so it was
-# stopped. A route of the whole design from its guides peaks at about 46.5 GB, as the
-# route stage did, within the memory that flow/memory_check.sh asks for.
+# stopped. A route of the whole design from its guides needs what the route stage needs,
+# and flow/router_session.py holds both to the same bound.
 read_db $build_dir/eco_grouted.odb
 set block [ord::get_db_block]
 set_routing_rules

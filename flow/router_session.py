@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+import os
+import signal
+import subprocess
+import sys
+import time
+
+# The router holds every worker of a batch until the batch ends, and a batch covers a
+# quarter of the die. glibc kept the freed memory (41 GB resident between passes on this
+# design) and jemalloc returns it, which takes about 2 GB off the first pass's peak.
+JEMALLOC = "/usr/lib/x86_64-linux-gnu/libjemalloc.so.2"
+POLL_SECONDS = 2
+RESERVE = 512 * 1024
+
+
+def fail(message):
+    print(f"router session: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def kilobytes(field, pid):
+    with open(f"/proc/{pid}/status") as status:
+        for line in status:
+            if line.startswith(field + ":"):
+                return int(line.split()[1])
+    raise RuntimeError(f"no {field} in /proc/{pid}/status")
+
+
+def available_kilobytes():
+    with open("/proc/meminfo") as meminfo:
+        for line in meminfo:
+            if line.startswith("MemAvailable:"):
+                return int(line.split()[1])
+    fail("cannot read MemAvailable from /proc/meminfo")
+
+
+def main():
+    if len(sys.argv) < 4:
+        fail("usage: router_session.py NAME NEED_GB COMMAND...")
+    name = sys.argv[1]
+    need = int(float(sys.argv[2]) * 1048576)
+    command = sys.argv[3:]
+    build_dir = os.environ.get("BUILD_DIR")
+    if not build_dir:
+        fail("BUILD_DIR is not set")
+    if not os.path.isfile(JEMALLOC):
+        fail(f"{JEMALLOC} is missing (Debian package libjemalloc2)")
+
+    # MEMORY BEFORE THE START
+    # The session may grow to what was available at its start, less a reserve for the rest
+    # of the machine. ROUTER_SESSION_LIMIT_GB lowers that limit.
+    available = available_kilobytes()
+    if available < need:
+        fail(f"{available / 1048576:.1f} GB available, the {name} session needs {need / 1048576:.1f} GB")
+    bound = available - RESERVE
+    if os.environ.get("ROUTER_SESSION_LIMIT_GB"):
+        bound = min(bound, int(float(os.environ["ROUTER_SESSION_LIMIT_GB"]) * 1048576))
+    print(f"router session: {name}, {available / 1048576:.1f} GB available, {need / 1048576:.1f} GB needed, "
+          f"stopped past {bound / 1048576:.1f} GB", flush=True)
+
+    # SESSION UNDER WATCH
+    # Past its bound the session is stopped here, so that the kernel never has to kill it.
+    environment = dict(os.environ, LD_PRELOAD=JEMALLOC)
+    start = time.time()
+    process = subprocess.Popen(command, env=environment, start_new_session=True)
+    stopped_at = None
+    while True:
+        finished, status, usage = os.wait4(process.pid, os.WNOHANG)
+        if finished:
+            break
+        try:
+            resident = kilobytes("VmRSS", process.pid)
+        except (OSError, RuntimeError):
+            resident = 0
+        if resident > bound and stopped_at is None:
+            stopped_at = resident
+            print(f"router session: {name} holds {resident / 1048576:.1f} GB resident, over its "
+                  f"{bound / 1048576:.1f} GB bound, and is stopped", file=sys.stderr, flush=True)
+            os.killpg(process.pid, signal.SIGKILL)
+        time.sleep(POLL_SECONDS)
+
+    # PEAK AS THE KERNEL COUNTED IT
+    peak = usage.ru_maxrss
+    elapsed = time.time() - start
+    os.makedirs(os.path.join(build_dir, "reports"), exist_ok=True)
+    with open(os.path.join(build_dir, "reports", f"router_memory_{name}.txt"), "w") as record:
+        record.write(f"{name} peak_rss_kb {peak} elapsed_s {elapsed:.0f} exit {os.waitstatus_to_exitcode(status)}\n")
+    print(f"router session: {name} peak resident {peak / 1048576:.1f} GB in {elapsed:.0f} s", flush=True)
+    if stopped_at is not None:
+        sys.exit(1)
+    if peak > bound:
+        fail(f"{name} peaked at {peak / 1048576:.1f} GB resident, over its {bound / 1048576:.1f} GB bound")
+    code = os.waitstatus_to_exitcode(status)
+    if code != 0:
+        fail(f"{name} exited with {code}")
+
+
+if __name__ == "__main__":
+    main()

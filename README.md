@@ -21,10 +21,11 @@ see runs/README.rst.
 The block is **signed off** on run full-10: its sign-off run ends
 **SIGNOFF PASS** (28 checks pass, 6 not applicable, none open), and all 16
 own checks pass. Setup is +6.4 ps at SS, hold +5.6 ps at FF, and no pin is
-over its slew or capacitance limit at any corner. Two of the requirement's
-targets stay missed, each on its row in signoff/pending: setup after
-placement (-47.4 ps against -45 ps) and the cell count (149,283 against
-about 50,000). Neither is a check of the sign-off command.
+over its slew or capacitance limit at any corner. The requirements' cell
+estimate is missed (149,283 against about 50,000), and setup after placement
+is -47.4 ps against the plan's bound of -45 ps for the trial netlist (5% of the
+period), which is not a target of the requirements. Each stays on its row in
+signoff/pending, and neither is a check of the sign-off command.
 
 Run full-10 is run full-8 up to the ECO's routed database (full-8 is full-7
 up to its routed database with the ECO stage of commit 73779e0; full-7
@@ -72,7 +73,7 @@ Full-10 in brief (runs/closure_trials.rst has the whole record):
 | bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | full-10 sign-off (bench, gatesim) |
 | RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-10 sign-off (coverage) |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-10 sign-off (mutants) |
-| core_clk setup after placement (SS, 5% OCV, 27 ps) | WNS no worse than -45 ps | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-7's placement, which full-8 and full-10 share (flow report) |
+| core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-7's placement, which full-8 and full-10 share (flow report) |
 | core_clk setup at sign-off | 0 | +6.4 ps at SS, worst `u_polar_decoder.pointers[22]` to a PE b input of `g_path[0]`; +155.4 ps at TT, +220.4 ps at FF; full-8 -94.2 ps on 51 endpoints | full-10 sign-off (slack) |
 | hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF on a scan shift path between PE registers; full-8 +7.0 ps | full-10 sign-off (slack) |
 | slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.2793 ns at SS against 0.32 ns; full-8 2 pins over at SS | full-10 sign-off (electrical) |
@@ -105,9 +106,10 @@ full-10) and doc/integration.rst; release 1.0 (tag `v1.0`,
 doc/release_notes.rst), not signed off. No release has been cut from
 full-10, and `signoff run --release` has not been run on it.
 
-Open, each with its figure and cause in signoff/pending: setup after
-placement (2.4 ps over the -45 ps target) and the cell count (about three
-times the estimate of 50,000). The setup margin at sign-off is 6.4 ps. The
+Open, each with its figure and cause in signoff/pending: the cell count
+(about three times the estimate of 50,000) and setup after placement (2.4 ps
+over the plan's -45 ps bound for the trial netlist, which the requirements do
+not set). The setup margin at sign-off is 6.4 ps. The
 polar code's reliability order and the missing CRC interleaver are open
 items of the specification.
 
