@@ -8,7 +8,8 @@ REPAIR_SETUP ?= 1
 ROUTER_ITERATIONS ?= 64
 ROUTE_THREADS ?= 12
 # Memory that a detailed-router session needs, in GB, checked free before it starts. The
-# session is stopped as soon as it holds what was free at its start (flow/router_session.py).
+# session is stopped as soon as it holds the memory and swap that were free at its start
+# (flow/router_session.py).
 ROUTE_MEMORY_GB ?= 44
 # The ECO's setup margin in ps, and its slew and capacitance margins in percent (flow/eco.tcl).
 ECO_SETUP_MARGIN ?= 25

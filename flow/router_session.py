@@ -26,12 +26,12 @@ def kilobytes(field, pid):
     raise RuntimeError(f"no {field} in /proc/{pid}/status")
 
 
-def available_kilobytes():
+def meminfo_kilobytes(field):
     with open("/proc/meminfo") as meminfo:
         for line in meminfo:
-            if line.startswith("MemAvailable:"):
+            if line.startswith(field + ":"):
                 return int(line.split()[1])
-    fail("cannot read MemAvailable from /proc/meminfo")
+    fail(f"cannot read {field} from /proc/meminfo")
 
 
 def main():
@@ -47,12 +47,12 @@ def main():
         fail(f"{JEMALLOC} is missing (Debian package libjemalloc2)")
 
     # MEMORY BEFORE THE START
-    # The session may grow to what was available at its start, less a reserve for the rest
-    # of the machine. ROUTER_SESSION_LIMIT_GB lowers that limit.
-    available = available_kilobytes()
+    # The session may grow to the memory and swap that were free at its start, less a
+    # reserve, which is where the kernel would kill it. ROUTER_SESSION_LIMIT_GB lowers that.
+    available = meminfo_kilobytes("MemAvailable")
     if available < need:
         fail(f"{available / 1048576:.1f} GB available, the {name} session needs {need / 1048576:.1f} GB")
-    bound = available - RESERVE
+    bound = available + meminfo_kilobytes("SwapFree") - RESERVE
     if os.environ.get("ROUTER_SESSION_LIMIT_GB"):
         bound = min(bound, int(float(os.environ["ROUTER_SESSION_LIMIT_GB"]) * 1048576))
     print(f"router session: {name}, {available / 1048576:.1f} GB available, {need / 1048576:.1f} GB needed, "
@@ -64,17 +64,19 @@ def main():
     start = time.time()
     process = subprocess.Popen(command, env=environment, start_new_session=True)
     stopped_at = None
+    swapped = 0
     while True:
         finished, status, usage = os.wait4(process.pid, os.WNOHANG)
         if finished:
             break
         try:
             resident = kilobytes("VmRSS", process.pid)
+            swapped = max(swapped, kilobytes("VmSwap", process.pid))
         except (OSError, RuntimeError):
             resident = 0
-        if resident > bound and stopped_at is None:
+        if resident + swapped > bound and stopped_at is None:
             stopped_at = resident
-            print(f"router session: {name} holds {resident / 1048576:.1f} GB resident, over its "
+            print(f"router session: {name} holds {(resident + swapped) / 1048576:.1f} GB, over its "
                   f"{bound / 1048576:.1f} GB bound, and is stopped", file=sys.stderr, flush=True)
             os.killpg(process.pid, signal.SIGKILL)
         time.sleep(POLL_SECONDS)
@@ -84,12 +86,12 @@ def main():
     elapsed = time.time() - start
     os.makedirs(os.path.join(build_dir, "reports"), exist_ok=True)
     with open(os.path.join(build_dir, "reports", f"router_memory_{name}.txt"), "w") as record:
-        record.write(f"{name} peak_rss_kb {peak} elapsed_s {elapsed:.0f} exit {os.waitstatus_to_exitcode(status)}\n")
-    print(f"router session: {name} peak resident {peak / 1048576:.1f} GB in {elapsed:.0f} s", flush=True)
+        record.write(f"{name} peak_rss_kb {peak} peak_swap_kb {swapped} elapsed_s {elapsed:.0f} "
+                     f"exit {os.waitstatus_to_exitcode(status)}\n")
+    print(f"router session: {name} peak resident {peak / 1048576:.1f} GB, swapped out at most "
+          f"{swapped / 1048576:.1f} GB, in {elapsed:.0f} s", flush=True)
     if stopped_at is not None:
         sys.exit(1)
-    if peak > bound:
-        fail(f"{name} peaked at {peak / 1048576:.1f} GB resident, over its {bound / 1048576:.1f} GB bound")
     code = os.waitstatus_to_exitcode(status)
     if code != 0:
         fail(f"{name} exited with {code}")
