@@ -134,6 +134,8 @@ items of the specification.
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make,
 with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+The detailed router runs with jemalloc preloaded (Debian's libjemalloc2), which
+hands back each batch's memory between the router's batches (runs/router_memory.rst).
 
 ## Commands
 
@@ -154,10 +156,10 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 
 Make variables: `THREADS` (8), `ROUTE_THREADS` (12),
 `ROUTER_ITERATIONS` (64, the router's last pass, so it runs to convergence),
-`ROUTE_MEMORY_GB` (43, checked before the route stage's router and the ECO's
-router start; full-6's router peaked at 47.8 GB, full-7's at 46.5 GB and its
-ECO's at 47.6 GB, full-8's ECO router at 47.8 GB, on a 48 GB machine, so
-nothing else may run beside them), `ECO_SETUP_MARGIN` (25, the ECO's setup
+`ROUTE_MEMORY_GB` (44, the memory that a detailed-router session needs, checked
+free before it starts; the session is stopped with a message once it holds the
+memory and swap that were free at its start, and its peak resident size goes
+to reports/router_memory_NAME.txt; see runs/router_memory.rst), `ECO_SETUP_MARGIN` (25, the ECO's setup
 margin in ps), `ECO_SLEW_MARGIN` (20, its slew and capacitance margins in
 percent), `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and
 `BUILD_DIR`.
