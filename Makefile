@@ -197,8 +197,8 @@ HANDOFF_TOP := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_COMMON := flow/handoff/settings.tcl $(COMMON) $(HANDOFF_DB)
 STA := sta -no_init -no_splash -exit
 
-.PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-spef handoff-sdc handoff-lists handoff-bad \
-	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS))
+.PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-spef handoff-sdc handoff-lists handoff-bad handoff-sdc-bad \
+	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_CORNERS))
 
 handoff: handoff-gds handoff-netlist handoff-lef handoff-spef $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) \
 		handoff-sdc handoff-lists
@@ -228,10 +228,21 @@ $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)): handoff-liberty-%: handoff-spe
 		"flow/handoff/liberty.tcl flow/handoff/read_liberty.tcl $(HANDOFF_COMMON) constraints/func.sdc $(HANDOFF_TOP).spef" \
 		sh -c '$(OPENROAD) flow/handoff/liberty.tcl && $(STA) flow/handoff/read_liberty.tcl'
 
-handoff-sdc: handoff-netlist
-	@$(STAGE) handoff_sdc $(HANDOFF_DIR)/shift.sdc "flow/handoff/read_sdc.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_TOP).v" \
-		sh -c 'cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/ \
-			&& MODE=func $(STA) flow/handoff/read_sdc.tcl && MODE=shift $(STA) flow/handoff/read_sdc.tcl'
+# One SDC a mode and corner, since the port delays count from the clock arrival at that corner.
+HANDOFF_MODES := func shift
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# An older hand-off folder may still hold func.sdc and shift.sdc, which source the helper.
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CORNERS))
+	@rm -f $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+	@grep -h '^read-back' $(addprefix $(BUILD_DIR)/handoff_sdc_,$(addsuffix .log,$(HANDOFF_CORNERS)))
+
+$(addprefix handoff-sdc-,$(HANDOFF_CORNERS)): handoff-sdc-%: handoff-spef
+	@CORNER=$* $(STAGE) handoff_sdc_$* $(HANDOFF_DIR)/shift_$*.sdc \
+		"flow/handoff/sdc.tcl flow/handoff/read_sdc.tcl flow/handoff/settings.tcl $(COMMON) \
+			constraints/func.sdc constraints/shift.sdc $(SDC_HELPER) $(HANDOFF_TOP).v $(HANDOFF_TOP).spef" \
+		sh -c 'for mode in $(HANDOFF_MODES); do MODE=$$mode $(OPENROAD) flow/handoff/sdc.tcl || exit 1; done; \
+			for mode in $(HANDOFF_MODES); do MODE=$$mode $(STA) flow/handoff/read_sdc.tcl || exit 1; done'
 
 handoff-lists: gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -248,4 +259,17 @@ handoff-bad:
 		echo "handoff-bad: the read-back failed on a truncated Liberty view, as it must"; \
 	else \
 		echo "handoff-bad: the read-back did not catch a truncated Liberty view"; exit 1; \
+	fi
+
+# An SDC that still sources the helper must fail its read-back.
+handoff-sdc-bad:
+	@mkdir -p $(BUILD_DIR)/handoff_sdc_bad
+	@cp constraints/func.sdc $(BUILD_DIR)/handoff_sdc_bad/func_SS.sdc
+	@CORNER=SS MODE=func HANDOFF_DIR=$(BUILD_DIR)/handoff_sdc_bad $(STA) flow/handoff/read_sdc.tcl \
+		> $(BUILD_DIR)/handoff_sdc_bad/read.log 2>&1; \
+	status=$$?; grep -E '^Error' $(BUILD_DIR)/handoff_sdc_bad/read.log; \
+	if [ $$status -ne 0 ] && grep -q 'func_SS.sdc sources another file' $(BUILD_DIR)/handoff_sdc_bad/read.log; then \
+		echo "handoff-sdc-bad: the read-back failed on an SDC that sources the helper, as it must"; \
+	else \
+		echo "handoff-sdc-bad: the read-back did not catch an SDC that sources the helper"; exit 1; \
 	fi
