@@ -113,12 +113,12 @@ proc net_groups {net} {
         lassign $extent ex1 ey1 ex2 ey2
         set extent [list [expr {min($ex1, $x1)}] [expr {min($ey1, $y1)}] [expr {max($ex2, $x2)}] [expr {max($ey2, $y2)}]]
     }
-    dict for {layer list} $by_layer {
-        set count [llength $list]
+    dict for {layer layer_shapes} $by_layer {
+        set count [llength $layer_shapes]
         for {set first 0} {$first < $count} {incr first} {
-            lassign [lindex $list $first] node_a - ax1 ay1 ax2 ay2
+            lassign [lindex $layer_shapes $first] node_a - ax1 ay1 ax2 ay2
             for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
-                lassign [lindex $list $second] node_b - bx1 by1 bx2 by2
+                lassign [lindex $layer_shapes $second] node_b - bx1 by1 bx2 by2
                 if {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
                     set parent([find_root $node_a]) [find_root $node_b]
                 }

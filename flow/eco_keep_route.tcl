@@ -9,6 +9,9 @@ source flow/eco_keep_wires.tcl
 # from their guides. Nothing of this session is written back but the changed nets' wires
 # (flow/eco_keep_splice.tcl).
 set eco_dir [setting_from_env ECO_KEEP_DIR $build_dir/eco_keep]
+foreach name {routed_nets.txt routed_vias.txt route_summary.txt route_drc.rpt} {
+    file delete $eco_dir/$name
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -86,7 +89,6 @@ if {$held != [dict get $exported held]} {
 read_guides $eco_dir/eco.guide
 set_routing_rules
 set router_iterations [setting_from_env ROUTER_ITERATIONS $router_iterations]
-file delete $eco_dir/route_drc.rpt
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $router_iterations -verbose 1
 
 # ROUTED NETS

@@ -7,6 +7,7 @@ source flow/eco_keep_wires.tcl
 set eco_input [setting_from_env ECO_KEEP_INPUT $build_dir/eco_grouted.odb]
 set eco_output [setting_from_env ECO_KEEP_OUTPUT $build_dir/eco.odb]
 set eco_dir [setting_from_env ECO_KEEP_DIR $build_dir/eco_keep]
+if {![file exists $eco_dir/route_summary.txt]} { error "eco keep splice: no $eco_dir/route_summary.txt, so the scratch session did not end" }
 read_db $eco_input
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -22,7 +22,7 @@ session() {
   /usr/bin/time -f "%e %M" -o "$out/$name.time" "$@" >"$out/$name.log" 2>&1
   local status=$?
   read -r seconds kilobytes < <(tail -n 1 "$out/$name.time" 2>/dev/null) || { seconds=?; kilobytes=0; }
-  printf '%-8s %8s s %8d MB  exit %d\n' "$name" "$seconds" $((kilobytes / 1024)) "$status" | tee -a "$out/sessions.txt"
+  printf '%-10s %8s s %8d MB  exit %d\n' "$name" "$seconds" $((kilobytes / 1024)) "$status" | tee -a "$record"
   return $status
 }
 
@@ -36,7 +36,8 @@ if [ "$mode" = bad ]; then
   rm -rf "$bad" && mkdir -p "$bad"
   cp "$ECO_KEEP_DIR"/*.txt "$ECO_KEEP_DIR"/*.rpt "$bad/"
   SPOIL_DIR=$bad $OPENROAD scripts/spoil_eco_keep.tcl | grep '^spoil:' || exit 1
-  : >"$out/sessions.txt"
+  record=$bad/sessions.txt
+  : >"$record"
   ECO_KEEP_DIR=$bad ECO_KEEP_OUTPUT=$bad/gcd_eco_routed.odb session splice_bad $OPENROAD flow/eco_keep_splice.tcl || exit 1
   ECO_KEEP_DIR=$bad ECO_KEEP_OUTPUT=$bad/gcd_eco_routed.odb session check_bad $OPENROAD flow/eco_keep_check.tcl
   status=$?
@@ -62,7 +63,8 @@ fi
 # ECO AND ITS ROUTE
 # The router's session runs under flow/router_session.py, as the flow's router sessions do,
 # bounded here at 2 GB.
-: >"$out/sessions.txt"
+record=$out/sessions.txt
+: >"$record"
 GCD_ROUTED=$routed GCD_ECO=$ECO_KEEP_INPUT session eco $OPENROAD scripts/eco_keep_gcd.tcl || { tail -n 20 "$out/eco.log"; exit 1; }
 session export $OPENROAD flow/eco_keep_export.tcl || { tail -n 20 "$out/export.log"; exit 1; }
 ROUTER_SESSION_LIMIT_GB=2 session route flow/router_session.py eco_keep 1 $OPENROAD flow/eco_keep_route.tcl \

@@ -1,8 +1,7 @@
 source flow/settings.tcl
+suppress_message STA 1212
 
-# A small ECO on the routed gcd example of the installed flow: buffers on three nets and two
-# cells sized up, the touched nets without wires and with guides from an incremental global
-# route, every other net with its wire.
+# ROUTED GCD
 foreach library [cell_libraries TT] {
     if {[string match *_RVT_* $library]} { read_liberty $library }
 }
@@ -56,6 +55,8 @@ foreach inst $locked {
 check_placement
 
 # TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wire and gets guides from the
+# incremental global route; every other net keeps its wire.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
