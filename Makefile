@@ -288,3 +288,29 @@ handoff-sdc-bad:
 	else \
 		echo "handoff-sdc-bad: the read-back did not catch an SDC that sources the helper"; exit 1; \
 	fi
+
+# ECO 1
+# The released RTL, model and tests stay as they are: the ECO's patches in eco/eco1 are
+# applied to a copy in its own build folder, and its vectors are written there by its model.
+ECO1_DIR ?= build/gossamer_lbt_eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
+SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
+
+.PHONY: eco1-src eco1-model eco1-function
+
+eco1-src:
+	scripts/eco_source.sh eco/eco1 $(ECO1_SRC)
+	python3 $(ECO1_SRC)/model/gen_cases.py
+
+eco1-model: eco1-src
+	python3 $(ECO1_SRC)/model/test_model.py
+	python3 $(ECO1_SRC)/model/gen_cases.py --check
+	python3 $(ECO1_SRC)/eco/eco1/check_tables.py
+	python3 $(ECO1_SRC)/eco/eco1/check_tables.py --bad
+	python3 $(ECO1_SRC)/eco/eco1/check_builder.py
+	python3 $(ECO1_SRC)/eco/eco1/check_builder.py --bad
+
+eco1-function: eco1-model
+	signoff run $(ECO1_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) -j $(SIGNOFF_JOBS) \
+		--only lock,design,bench,coverage,mutants --out $(SIGNOFF_ECO1_FUNCTION_OUT)

@@ -102,17 +102,3 @@ check-utilization-bad:
 		$(SYNTH) > $(CHECK_DIR)/synth_bad.v
 	@START_DB=$(START_DB) SYNTH=$(CHECK_DIR)/synth_bad.v DB=$(DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_DIR)/utilization_bad.log 2>&1; \
 	$(call expect_failure,check-utilization,$(CHECK_DIR)/utilization_bad.log,start,a netlist with one RAM removed)
-
-# ECO ROUTE THAT KEEPS EVERY OTHER WIRE
-# The installed flow's gcd example, routed, given a small ECO, and routed again by the ECO
-# route's four sessions (flow/eco_keep_*.tcl) with two threads each.
-ECO_KEEP_GCD_DIR ?= build/eco_keep_gcd
-
-.PHONY: eco-keep-gcd eco-keep-gcd-bad
-
-eco-keep-gcd:
-	@THREADS=2 scripts/eco_keep_gcd.sh $(ECO_KEEP_GCD_DIR)
-
-# The scratch output of the last eco-keep-gcd with a held net altered and a changed net open.
-eco-keep-gcd-bad:
-	@THREADS=2 scripts/eco_keep_gcd.sh $(ECO_KEEP_GCD_DIR) bad

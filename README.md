@@ -148,8 +148,6 @@ hands back each batch's memory between the router's batches (runs/router_memory.
 | `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, global and detailed routing, the ECO (repair on extracted parasitics with SLVT cells, the outcome path's longest stages shortened, guides for the changed nets, the whole design routed again from its guides, a report on parasitics extracted again), a second ECO round of threshold swaps to SLVT on the failing paths with hold take-backs, made without moving a cell or a wire (flow/eco_swap.tcl), fill and GDS (build/gossamer_lbt/final.gds) |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, an SDC for each mode and corner that stands alone, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
 | `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make eco-keep-gcd` | the ECO route that keeps every other wire (flow/eco_keep_*.tcl), tried on the installed flow's gcd example: gcd routed, a small ECO (three buffers, two cells sized up), the changed nets routed around the others held as special nets, spliced back and checked; each session's time and peak memory in build/eco_keep_gcd/sessions.txt |
-| `make eco-keep-gcd-bad` | the same check on the last run's scratch output with a held net one track longer and a changed net lifted off its pins, which must fail |
 | `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
