@@ -146,3 +146,97 @@ Second round
      - serious
      - Four-phase level handshakes only.
      - ``test=reset_core``, ``test=reset_fabric``
+
+ECO 1
+-----
+
+ECO 1 changes the decoder's frozen set to the polar sequence of 3GPP TS
+38.212 and adds the standard's CRC interleaving (the specification as patched
+by eco/eco1/04-doc.patch, sections Frozen set to CRC interleaver). Its design
+was reviewed against the requirements before the RTL patch was written, by
+working concrete cases through it with the standard's tables: the syndrome
+algebra for A = 1 to 128, the walker cycle by cycle for all 468 codes, the
+build counts, the tree counts of the worst codeword and the storage. Those
+held. The rows below are what failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A = 20, K = 44, E = 432, codeword masked with RNTI 0x4A31, no noise:
+       every DCI_RNTI from 0x4A30 to 0x4A37 passes with the right payload.
+       RNTI bit b masks decoded bit K - 1 - b, the last three decoded bits
+       are parity bits 21 to 23, and the eight paths hold all their values.
+     - medium
+     - Not changed in ECO 1. The specification and the interface notes state
+       the limit, and it is an open item (RNTIs on one carrier should differ
+       above bit 2).
+     - model test ``test_rnti_differing_in_bits_2_to_0_passes``; ``rnti.vec``
+       in ``test=crc_fail_guard`` (XOR 1 to 7 pass, XOR 8 fails)
+   * - E2
+     - Sequence entries 481 and 482 swapped (positions 419 and 348) pass
+       every structural item of the table check; only the comparison with a
+       second package, which shares code with the first, catches it.
+     - medium
+     - No independently written package with both tables was found; the
+       open item names the packages that were looked at.
+     - ``check_tables.py --bad`` (make eco1-model); open item
+   * - E3
+     - The 213 puncturing and 119 shortening codes have no second source:
+       the package's encoder serves only E >= N.
+     - medium
+     - Two model tests: every bitwise superset of a shortened position is
+       pre-frozen, and each of the 468 codes decodes noise-free.
+     - ``test_shortened_bits_depend_on_frozen_positions_only`` and
+       ``test_noise_free_decode_of_every_code`` (make eco1-model)
+   * - E4
+     - The payload pass made the traceback word's bit 0 drive 128 payload
+       flops, over the 24-sink bound, and ECO 1 does not run the cloning
+       stage again.
+     - medium
+     - Six copies of bit 0 and of the shift strobe, each feeding at most 24
+       flops.
+     - ``make check-fanout`` on the ECO database, which is not built yet
+   * - E5
+     - The interface notes gave every passing candidate's result 165 cycles
+       later; build and decode lengths change with the frozen set (K = 33,
+       E = 108: build 452 to 443 cycles).
+     - low
+     - The payload pass adds 165 cycles after the verdict; build and decode
+       lengths follow the new frozen sets.
+     - ``test=worst_decode`` (1,482 cycles)
+   * - E6
+     - The cycle budget was counted from the decoder's start in one place
+       and from the first tree step in another; from the start the worst
+       codeword takes about 2,011 cycles.
+     - low
+     - From the first tree step to the verdict in both places.
+     - ``test=worst_decode``, goal bench_decode_cycles
+   * - E7
+     - Column ROM entries 152 to 163 can never be read, since K is at most
+       152.
+     - low
+     - A column ROM of 152 entries.
+     - ``test_column_rom_covers_every_kept_degree``; ``check_tables.py`` (crc roms)
+   * - E8
+     - DCI_SIZE = 200 gives K = 224: every pattern entry is kept and leaf
+       164's stage D pops an empty queue.
+     - low
+     - A DCI_SIZE of 0 or above 128 skips every candidate, as K > E does.
+     - ``test_payload_size_out_of_range_skips_every_candidate``;
+       ``crc_fail.vec`` in ``test=crc_fail_guard`` (sizes 0, 129, 140, 255)
+   * - E9
+     - The walker's end and its clears were not stated: a queue left from a
+       failing candidate shifts the next candidate's columns, and an A = 20
+       payload after an A = 128 one keeps ones above bit 20.
+     - low
+     - The walker stops after entry 163; each build clears its queue, count
+       and registers; the payload pass clears the payload first.
+     - ``test_back_to_back_occasions``; ``back_to_back.vec`` in
+       ``test=back_to_back`` and ``test=stalls``

@@ -97,3 +97,41 @@ A change to the model's noise or to the code construction makes those seeds
 meaningless. The search that found them (the model run with that bit
 inverted, keeping the seeds whose decode changes) is not in the repository,
 so it would have to be written again.
+
+ECO 1
+-----
+
+ECO 1's function is verified on the patched copy of the sources that ``make
+eco1-src`` writes (eco/eco1), with the vectors that its model writes there.
+``make eco1-function`` ran on commit 00e25aa, with four jobs:
+
+- the model's 53 tests, the vector check (14 files), the table check (8 of 8,
+  and its ``--bad`` run caught a swapped sequence pair, a changed and a
+  swapped pattern entry) and the builder check (the released frozen-set
+  builder with the new ROM gives the model's information set and build count
+  for all 468 codes; its ``--bad`` run, two ranks swapped, fails on two codes);
+- sign-off's lock, design, bench, coverage and mutants on the patched RTL:
+  all pass. The bench's twelve runs pass (16 items), with the worst codeword
+  at 1,482 cycles. Coverage is 99.49% of lines and 98.73% of branches.
+  Mutants: 27 of 30 caught in the all-modules draw and 15 of 20 in the
+  control draw, against bars of 85% and 70%.
+
+The new vectors cover standard-coded DCI at every aggregation level with
+repetition, puncturing and shortening, clean and noisy (dci_coding.vec, in
+``test=saturation_threshold_rate``), six codewords made by py3gpp's own
+encoder and rate matching where E >= N, RNTIs that differ from ``DCI_RNTI``
+in bits 2 to 0 (which pass, as the specification's open item says) and above
+them (which fail), DCI_SIZE of 0, 129, 140 and 255 (rnti.vec and crc_fail.vec,
+in ``test=crc_fail_guard``), and two occasions back to back in which the
+payload pass must clear bits above A (back_to_back.vec). Release 1.1's RTL
+fails the DCI_SIZE rule five times and every run that decodes a DCI.
+
+The survivors are those of release 1.1 above, plus one in the control draw:
+``4'(r) < next_active`` stuck at 1 in the path list's ``decisions``, which
+lets a slot outside the list copy its parent's decision bits. A slot takes
+its parent's bits again on the step that makes it active, and only the chosen
+path, always an active one, is traced back, so we believe that no output can
+see it. This has not been proved.
+
+Not yet run on ECO 1: gatesim on its netlists, equivalence, and every layout
+check, which need the ECO's database.
