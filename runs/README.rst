@@ -163,6 +163,17 @@ full-11    full-8 to the route     ECO         -94.2      -1.47        +7.0 ps  
            3afbe6a, 8 threads,     swapped     +6.4       0            +5.6 ps   n/a       0    final.odb identical to
            router on 12                                                                         full-10's; not signed off
                                                                                                 again
+full-12    commit 36212f2, clean   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1; every stage as
+           checkout, empty build,  tree        -14.2      -0.39        +9.9 ps                  full-7, full-8 and full-10:
+           Makefile's threads (8,  repaired    -43.0      -3.07        +10.0 ps  0              synth.v, routed.odb, eco.odb
+           routers on 12),         routed      -78.7      -6.40        -1.3 ps   n/a       0    and final.odb byte-identical;
+           jemalloc                                                                             router peaks 41.3 and 42.7
+                                                                                                GB resident
+                                   ECO         -94.2      -1.47        +7.0 ps   n/a       0
+                                   swapped     +6.4       0            +5.6 ps   n/a       0    360 cells to SLVT
+                                   sign-off    +6.4       0            +5.6 ps   n/a       0    SIGNOFF_SHORT; own checks
+                                                                       at FF                    16 of 16; see
+                                                                                                release_1_1.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -247,6 +258,11 @@ paths and are not a record of a committed state. The records:
 - signoff_full6.rst, signoff_full7.rst, signoff_full8.rst and
   signoff_full10.rst: the sign-off runs of full-6 (release 1.0), full-7,
   full-8 and full-10 (SIGNOFF PASS), with the own checks.
+- release_1_1.rst: full-12, the clean run of release 1.1, with each stage's
+  time, the router sessions' memory, sign-off, the record check and the
+  release bars.
+- router_memory.rst: what the detailed router holds, and the trials on its
+  memory.
 
 The layout picture layout.png is full-10's final database (final.odb, after
 full-8's ECO stage, the swap stage of commit 44438a3 and fill), drawn by

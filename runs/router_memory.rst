@@ -69,3 +69,10 @@ with jemalloc, records its peak resident size as the kernel counts it
 message when it would hold more than the memory and swap free at its start.
 The release run records the peaks of both sessions; signoff/pending keeps
 the row ``router_memory`` while they stay over 40 GB.
+
+A fourth way, built for ECO 1, routes the changed nets alone in a scratch
+session in which every other net is special, with its wire as special
+shapes, and splices the new wiring back (flow/eco_keep_*.tcl). It has run
+only on the installed flow's gcd example, outside the repository (14 nets
+routed around 420 held ones, 0 violations, every held wire unchanged, 1.4 GB),
+and not yet on this block, so its memory here is unmeasured.
