@@ -1,3 +1,75 @@
+Gossamer-LBT release 1.1
+========================
+
+Release 1.1 is the block as the flow builds it from this commit, signed off.
+Its figures come from one run, full-12: ``make signoff`` from an empty build
+folder on a clean checkout of commit 36212f2, whose inputs to every stage up
+to GDS and to sign-off are this commit's, then ``make handoff`` on the same
+build and ``signoff run --release`` (runs/release_1_1.rst). The README's
+targets table gives them against the requirements.
+
+Verdict
+-------
+
+The block is **signed off**. full-12's sign-off run ends SIGNOFF PASS
+(SIGNOFF_COUNTS), and all 16 own checks pass. Setup is +6.4 ps at SS and hold
++5.6 ps at FF, no pin is over its slew or capacitance limit at any corner,
+clock slew is 43.0 ps at TT, and the static drop is 1.05% on VDD and 0.97% on
+VSS. Sign-off's record check finds full-12's figures within 2% of full-10's.
+The release bars: RELEASE_VERDICT.
+
+full-12 builds byte for byte the databases of the runs that first closed the
+block: its synthesis and routed database are full-7's, its ECO database is
+full-8's, and its sign-off figures are full-10's.
+
+Views
+-----
+
+``make handoff`` builds them in ``$(BUILD_DIR)/handoff`` from the finish
+stage's database, each read back once by the tool that uses it (the
+integration notes, section Views):
+
+- ``gossamer_lbt.gds``: the layout with the flow's fill, decap and tap cells;
+  the eight macros are empty cells, since the kit's SRAM views have no layout.
+- ``gossamer_lbt.lvs.v`` (supply pins and physical cells) and
+  ``gossamer_lbt.v`` (for simulation and timing).
+- ``gossamer_lbt.lef``: the abstract, with signal pins on their layers and
+  edges, VDD and VSS on M8 and M9, and obstructions over M1 to M7.
+- ``gossamer_lbt_SS.lib``, ``gossamer_lbt_TT.lib``, ``gossamer_lbt_FF.lib``:
+  timing models from the routed block, one session a corner.
+- ``gossamer_lbt.spef``: parasitics extracted from the routing.
+- ``func_SS.sdc`` to ``shift_FF.sdc``: one file a mode and corner, with the
+  port budgets written as numbers against each clock's reference pin, so that
+  they read in a plain OpenSTA session without the sign-off command's helper.
+  Read back on full-12's netlist and SPEF, they give sign-off's worst setup and
+  hold slack in both modes at SS and FF.
+- ``pin_order.txt`` and ``clone_list.txt``: the north pin order and every
+  cloned register with its copies and their sinks.
+
+Figures that rest on the kit's SRAM and register-file views, which have
+typical timing only, are estimates.
+
+Open items
+----------
+
+None is a check of the sign-off command. Each has its figure and cause in
+signoff/pending.
+
+- Cell count: 149,283 logic cells after routing against the requirements'
+  estimate of about 50,000.
+- Router memory: the route stage's router peaked at 41.3 GB resident and the
+  ECO's at 42.7 GB, against 40 GB (runs/router_memory.rst). Both fit a 48 GB
+  machine without swap.
+- Setup after placement: -47.4 ps against the plan's bound of -45 ps for the
+  trial netlist, which the requirements do not set.
+- The flow's own SDC gives ``test_mode`` a four-cycle multicycle, which the
+  testbench's protocol check stands behind.
+- The specification's own open items: the frozen set uses the
+  polarization-weight order, not the standard's polar sequence, and the
+  payload has no CRC interleaver. ECO 1 (eco/eco1) is the fix, and it is not
+  part of this release.
+- The setup margin at sign-off is 6.4 ps.
+
 Gossamer-LBT release 1.0
 ========================
 

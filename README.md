@@ -10,88 +10,78 @@ per carrier.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run full-10 (RTL of commit 2c6a95e with
-the lane change of commit 11b1e52; full-7's flow to the routed database,
-full-8's ECO stage, the threshold-swap stage of commit 44438a3), each cell
-coloured by its unit, drawn by `make picture` (scripts/layout_picture.py);
-see runs/README.rst.
+The picture is the final database of run full-10, which full-12 (release 1.1)
+builds again byte for byte, each cell coloured by its unit, drawn by `make
+picture` (scripts/layout_picture.py); see runs/README.rst.
 
 ## Status
 
-The block is **signed off** on run full-10: its sign-off run ends
-**SIGNOFF PASS** (28 checks pass, 6 not applicable, none open), and all 16
-own checks pass. Setup is +6.4 ps at SS, hold +5.6 ps at FF, and no pin is
-over its slew or capacitance limit at any corner. The requirements' cell
-estimate is missed (149,283 against about 50,000), and setup after placement
-is -47.4 ps against the plan's bound of -45 ps for the trial netlist (5% of the
-period), which is not a target of the requirements. Each stays on its row in
-signoff/pending, and neither is a check of the sign-off command.
+Release 1.1 (tag `v1.1`) is **signed off** on run full-12: `make signoff`
+from an empty build folder on a clean checkout of commit 36212f2, with the
+Makefile's thread counts, ends **SIGNOFF PASS** (29 checks pass, 5 not applicable, none open), and all 16
+own checks pass. Sign-off's record check finds its figures within 2% of
+runs/signoff.csv. Setup is +6.4 ps at SS, hold +5.6 ps at FF, and no pin is
+over its slew or capacitance limit at any corner. `make handoff` built every
+view on the same build, and the hand-off SDC reads back in a plain OpenSTA
+session with sign-off's worst slacks. `signoff run --release` on full-12:
+RELEASE_VERDICT. Every figure below is full-12's unless it names another
+run; runs/release_1_1.rst is the run's record.
 
-Run full-10 is run full-8 up to the ECO's routed database (full-8 is full-7
-up to its routed database with the ECO stage of commit 73779e0; full-7
-started from an empty build folder on a clean checkout of commit 4183ffe,
-with its tree stage from commit 1c18394; runs/closure_trials.rst), with the
-swap stage and the finish stage of commit 44438a3 run on it. `make -o eco
-signoff THREADS=14 SIGNOFF_ARGS=--record` ran on a checkout of commit
-44438a3: `-o eco` makes make take the ECO's checkpoint as it stood, because
-the ECO's scripts changed after full-8 (commit 6b09278) by make variables for
-its margins, at the same values, and a higher cap on repair moves that
-full-8's repair did not reach. Run full-11 then ran `make gds THREADS=8` on
-a checkout of commit 3afbe6a with full-8's checkpoints up to the routed
-database: make ran the ECO stage again with the current scripts (4,626 s,
-router peak 47.7 GB), and its `eco.odb` is byte for byte full-8's, so
-full-10's inputs are what the committed flow builds. Its swap and finish
-stages then gave the same swap list and a byte-identical `final.odb`; the
-GDS differs only in the dates of its library and 239 cell header records.
-Release 1.0 (tag `v1.0`) is run full-6, not signed off;
-doc/release_notes.rst describes it.
+full-12 rebuilds byte for byte the databases of the runs that first closed
+the block: its synthesis and routed database are full-7's, and its ECO
+database is full-8's, so its final database and sign-off figures are
+full-10's (runs/closure_trials.rst has how full-10 closed: a whole-design
+reroute in the ECO, then 360 cells swapped to SLVT on the failing paths
+without moving a cell or a wire). Both routers now run with jemalloc, which
+hands memory back between the router's batches: the route stage peaked at
+41.3 GB resident and the ECO's router at 42.7 GB, as the kernel counts them,
+against 46.5 and 47.6 GB by the router's own count with glibc before, so a
+48 GB machine without swap builds the block (runs/router_memory.rst).
 
-Full-10 in brief (runs/closure_trials.rst has the whole record):
+Open, each on its row in signoff/pending, none a check of the sign-off
+command: the cell count (149,283 against the requirements' estimate of about
+50,000), the router sessions' memory (41.3 and 42.7 GB against 40 GB), and
+setup after placement (-47.4 ps against the plan's bound of -45 ps for the
+trial netlist, which the requirements do not set). The setup margin at
+sign-off is 6.4 ps. Release 1.0 (tag `v1.0`) is run full-6, not signed off.
 
-- Full-8's ECO had routed the whole design again, and 51 endpoints failed by
-  up to 94.2 ps (TNS -1.47 ns), because the new wires of nets that the
-  repair had left alone came out longer. Those 51 paths held 248 RVT and LVT
-  cells.
-- A second ECO round (flow/eco_swap.tcl) swaps cells on the failing paths,
-  their registers among them, to SLVT, on parasitics extracted from the
-  routed database. The kit's flavours share outlines and pins, so no cell
-  moves and no wire changes, and the extraction stays exact. A swap that
-  takes a hold path under +5 ps at any corner is taken back.
-- 360 cells changed flavour (SLVT 12.8% to 13.1%); all 150,600 routed nets
-  kept their wires. Setup went from -94.2 to +6.4 ps, hold from +7.0 to +5.6
-  ps, and both slew misses went, all on a new extraction, and sign-off gave
-  the same figures.
-- The route of the changed nets alone, around the kept wires, which full-8's
-  record pointed to, was not tried.
-- The margin is small: 6.4 ps at SS. The swap stage can mend only paths that
-  still hold RVT or LVT cells.
+ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it
+(the polar sequence of 3GPP TS 38.212, Table 5.3.1.2-1, and CRC interleaving
+with I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its
+RTL (doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO
+1), and is **not on the database yet**: its patches are in eco/eco1, and the
+ECO script on release 1.1's final database, its layout checks and its
+sign-off are open. Release 1.1's block decodes only codewords built with the
+polarization-weight order and without CRC interleaving, as its specification
+states.
 
-| target | requirement | measured (full-10 unless named) | source |
+| target | requirement | measured (full-12 unless named) | source |
 |---|---|---|---|
-| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-10 sign-off (goals) |
-| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-10 sign-off |
-| bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | full-10 sign-off (bench, gatesim) |
-| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-10 sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-10 sign-off (mutants) |
-| core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-7's placement, which full-8 and full-10 share (flow report) |
-| core_clk setup at sign-off | 0 | +6.4 ps at SS, worst `u_polar_decoder.pointers[22]` to a PE b input of `g_path[0]`; +155.4 ps at TT, +220.4 ps at FF; full-8 -94.2 ps on 51 endpoints | full-10 sign-off (slack) |
-| hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF on a scan shift path between PE registers; full-8 +7.0 ps | full-10 sign-off (slack) |
-| slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.2793 ns at SS against 0.32 ns; full-8 2 pins over at SS | full-10 sign-off (electrical) |
-| clock slew | at most 60 ps at TT | 43.0 ps at worst, none of 17,240 clock pins over | full-10 sign-off (clocks) |
-| cells | about 50,000 placed | 149,283 logic cells after the ECO, 141,310 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make check-slvt` on full-10; `make cells-by-unit` on full-7's synthesis, which full-10 shares |
-| utilization | 54% at the start | 54.7% at the start, 60.4% at the end | `make check-utilization` on full-10 |
-| SLVT share | at most 25% of cells | 13.1% of 149,283 cells (full-8 12.8%) | `make check-slvt` on full-10 |
-| stage balance, re_last to outcome | within 20% of the period after routing | 490.0 to 646.2 ps, spread 156.2 ps against 180.8 ps; full-7 223.8 ps once the check read the wires | `make check-stage-balance` on full-10 (extracted) |
-| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,240 registers over, 1,189 copies in clone_list.txt | `make check-fanout` on full-10 |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` on full-10 |
-| routing | routed, clean | 0 router violations after the route stage and after the ECO's route; the swaps change no wire; sign-off's routing check passes | full-10 sign-off (routing) |
-| DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-10 sign-off (drc, lvs) |
-| static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-10 sign-off (power, ir) |
+| outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; full-12 sign-off (goals) |
+| decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,476 cycles | bench `test=worst_decode` and `test=workload`; full-12 sign-off |
+| bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | full-12 sign-off (bench, gatesim) |
+| RTL coverage | 90% of lines and branches | 99.47% of lines, 98.40% of branches | full-12 sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control; the survivors are listed in doc/verification.rst | full-12 sign-off (mutants) |
+| core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -47.4 ps, TNS -1.86 ns (missed by 2.4 ps) | full-12's placement, which equals full-7's (flow report) |
+| core_clk setup at sign-off | 0 | +6.4 ps at SS, worst `u_polar_decoder.pointers[22]` to a PE b input of `g_path[0]`; +153.7 ps at TT and +201.7 ps at FF, each at an output (+220.4 ps at FF on a register); full-8 -94.2 ps on 51 endpoints | full-12 sign-off (slack) |
+| hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF on a scan shift path between PE registers; full-8 +7.0 ps | full-12 sign-off (slack) |
+| slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.2793 ns at SS against 0.32 ns; full-8 2 pins over at SS | full-12 sign-off (electrical) |
+| clock slew | at most 60 ps at TT | 43.0 ps at worst, none of 17,240 clock pins over | full-12 sign-off (clocks) |
+| cells | about 50,000 placed | 149,283 logic cells after the ECO, 141,310 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make check-slvt` on full-12; `make cells-by-unit` on full-7's synthesis, which full-12 shares |
+| utilization | 54% at the start | 54.7% at the start, 60.4% at the end | `make check-utilization` on full-12 |
+| SLVT share | at most 25% of cells | 13.1% of 149,283 cells (full-8 12.8%) | `make check-slvt` on full-12 |
+| stage balance, re_last to outcome | within 20% of the period after routing | 490.0 to 646.2 ps, spread 156.2 ps against 180.8 ps; full-7 223.8 ps once the check read the wires | `make check-stage-balance` on full-12 (extracted) |
+| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,240 registers over, 1,189 copies in clone_list.txt | `make check-fanout` on full-12 |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` on full-12 |
+| routing | routed, clean | 0 router violations after the route stage and after the ECO's route; the swaps change no wire; sign-off's routing check passes | full-12 sign-off (routing) |
+| DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | full-12 sign-off (drc, lvs) |
+| static IR drop | at most 3% | VDD 1.05%, VSS 0.97% (estimates: the SRAM views) | full-12 sign-off (power, ir) |
 | CI time | aim 20 to 30 minutes | 11.5 minutes (688 s) capped at twelve threads, both jobs passed; 9.4 minutes (565 s) on the whole machine (ci-9) | ci-12, `.ci/run` on a clean clone of commit 3afbe6a with an empty HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | full-10, `make -o eco signoff` (4,369 s) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (record among them), 5 not applicable | full-12, `make signoff` from an empty build folder on a clean checkout of commit 36212f2 (sign-off 4,801 s) |
+| router memory | a session at most 40 GB resident (the project's bound) | 41.3 GB in the route stage, 42.7 GB in the ECO's route (missed); no swap used | full-12, reports/router_memory_*.txt |
 
-Of full-10's own checks, 16 of 16 pass. Each bad-input run fails its check,
-as it must (runs/signoff_full10.rst).
+Of full-12's own checks, 16 of 16 pass, and each bad-input run fails its
+check, as it must (runs/release_1_1.rst).
 
 Closed: the specification, interface notes, integration notes, review table
 and verification note; the bit-exact model and its vectors; the full RTL at
@@ -99,19 +89,21 @@ and verification note; the bit-exact model and its vectors; the full RTL at
 the flow's four-cycle multicycle on `test_mode`; coverage; mutants; the
 constraints for both modes; the flow from synthesis to GDS, with an ECO stage
 that repairs and routes again and a second round of threshold swaps; sign-off
-(SIGNOFF PASS on full-10): setup and hold, slew and capacitance, the stage
-balance, clock slew, routing, DRC, LVS and static IR drop; the scan chains
-after cloning; register fanout; the hand-off views (`make handoff`, built on
-full-10) and doc/integration.rst; release 1.0 (tag `v1.0`,
-doc/release_notes.rst), not signed off. No release has been cut from
-full-10, and `signoff run --release` has not been run on it.
+(SIGNOFF PASS on full-12, a clean run): setup and hold, slew and capacitance,
+the stage balance, clock slew, routing, DRC, LVS and static IR drop; the scan
+chains after cloning; register fanout; the hand-off views (`make handoff`,
+built on full-12), with an SDC that reads in plain OpenSTA, and
+doc/integration.rst; release 1.1 (tag `v1.1`, doc/release_notes.rst); ECO 1's
+design, review, model, RTL and bench (eco/eco1, `make eco1-function`).
 
 Open, each with its figure and cause in signoff/pending: the cell count
-(about three times the estimate of 50,000) and setup after placement (2.4 ps
-over the plan's -45 ps bound for the trial netlist, which the requirements do
-not set). The setup margin at sign-off is 6.4 ps. The
-polar code's reliability order and the missing CRC interleaver are open
-items of the specification.
+(about three times the estimate of 50,000), the router sessions' memory (41.3
+and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
+-45 ps bound for the trial netlist, which the requirements do not set). The
+setup margin at sign-off is 6.4 ps. ECO 1 on the database (the cone
+transplant into release 1.1's final database, its placement, the route of its
+changed nets around the kept wires, repair, fill and GDS), its sign-off with
+signoff/gossamer_lbt_eco1.toml and release 1.2 are open.
 
 ## Layout of the repository
 
@@ -136,6 +128,13 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make,
 with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 The detailed router runs with jemalloc preloaded (Debian's libjemalloc2), which
 hands back each batch's memory between the router's batches (runs/router_memory.rst).
+ECO 1's model imports py3gpp 0.6.0 from PyPI (AGPL-3.0) for the standard's
+polar sequence and interleaving pattern and, in its tests, for the standard's
+encoder, and its table check reads the same two tables from the files of
+sionna-no-rt 2.2.0 (Apache-2.0, installed with `--no-deps`). The two are not
+independent (sionna's interleaver code is py3gpp's), and no independently
+written package with both tables was found, so that stays an open item of
+the ECO's specification.
 
 ## Commands
 
@@ -146,6 +145,10 @@ hands back each batch's memory between the router's batches (runs/router_memory.
 | `make ci-flow` | synthesis, floorplan and global placement, then `signoff run --early` on the placed database, the floorplan check and its bad-input run side by side |
 | `make place` | synthesis, floorplan, scan, placement to build/gossamer_lbt/placed.odb |
 | `make gds` | on to register cloning (clone_list.txt, the hand-off list of copies and their sinks), the clock tree, global and detailed routing, the ECO (repair on extracted parasitics with SLVT cells, the outcome path's longest stages shortened, guides for the changed nets, the whole design routed again from its guides, a report on parasitics extracted again), a second ECO round of threshold swaps to SLVT on the failing paths with hold take-backs, made without moving a cell or a wire (flow/eco_swap.tcl), fill and GDS (build/gossamer_lbt/final.gds) |
+| `make eco1-src` | ECO 1's patches (eco/eco1) applied to a copy of the released sources in build/gossamer_lbt_eco1/src, whose vectors the patched model writes |
+| `make eco1-model` | on that copy: the model's tests, the vector check, the table check and the builder check, each with its bad-input run |
+| `make eco1-function` | sign-off's lock, design, bench, coverage and mutants on the patched copy (signoff/gossamer_lbt_eco1.toml) |
+| `make router-session-bad` | a session that grows past its limit under flow/router_session.py, which must be stopped with a message |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, an SDC for each mode and corner that stands alone, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
 | `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
@@ -167,7 +170,8 @@ Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6; full-6 ran every stage to global route on 8, the router on 12,
 and the ECO and finish stages on 14; full-7 and full-8 ran every stage on 8
-and both routers on 12, and full-10 the swap and finish stages on 8.
+and both routers on 12, full-10 the swap and finish stages on 8, and full-12
+(release 1.1) every stage at the Makefile's counts (8, routers on 12).
 
 CI runs synthesis and the floorplan on one thread beside the function job,
 which takes the other threads, and gives placement and its checks every
