@@ -8,9 +8,10 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The block is signed off on run full-10 (SIGNOFF PASS, runs/signoff_full10.rst),
-and the views below are built from full-10's final database. Every figure
-names the run that made it.
+This is release 1.1. The block is signed off on run full-12 (SIGNOFF PASS,
+runs/release_1_1.rst), a clean run from an empty build folder, and the views
+below are built from full-12's final database, which is byte for byte
+full-10's. Every figure names the run that made it.
 
 Views
 -----
@@ -48,7 +49,9 @@ register copies        clone_list.txt               --
 On full-4 the whole target took 8 min 25 s with three jobs of one thread
 each; on full-6, with two jobs of one thread beside the sign-off run, about
 seven minutes; on full-7, three jobs beside the sign-off run, about six; on
-full-10, three jobs of four threads alone, about five. The extraction (123 s
+full-10, three jobs of four threads alone, about five; on full-12, with the
+stand-alone SDC and three jobs of four threads beside a sign-off run of four
+jobs, 10 min 34 s. The extraction (123 s
 on full-10) and the three models (104 to 107 s, in parallel) are most of it.
 The SDC stage runs two OpenROAD and two OpenSTA sessions a corner. On
 full-10's views it took about six and a half minutes, with the three corners
@@ -322,11 +325,11 @@ drives), and a pin that the mode's constants keep from every path. The
 target ``make handoff-sdc-bad`` shows it failing on an SDC that still
 sources the sign-off command's SDC helper.
 
-The figures below are full-10's. The read-back ran on full-10's hand-off
+The figures below are full-12's (release 1.1), and full-10's were the same to
+the hundredth of a picosecond. The read-back ran on full-12's hand-off
 netlist and SPEF, and sign-off on its own extraction of the same database,
 which matches the hand-off SPEF line for line apart from its date. Sign-off's
-figures are the items of its slack check on full-10, whose worst values the
-record Sign-off of full-10 gives. Each is the worst of the setup and output
+figures are the items of its slack check on full-12 (runs/release_1_1.rst). Each is the worst of the setup and output
 setup items, or of the hold and output hold items. At TT and FF in ``func``
 the worst setup path ends at ``scan_out[6]``, so the figure there is the
 output setup item (the setup item at FF is +220.4 ps, on a register).
@@ -347,7 +350,7 @@ shift  FF      hold      +5.57 ps    +5.57 ps
 Every worst path is the one that sign-off reports. The two agree to
 0.01 ps, since the SDC's numbers are the reference pin's own early and late
 arrivals. This is a read-back of a view, and not a second timing sign-off.
-It shows that the hand-off SDC times the block as sign-off did on full-10,
+It shows that the hand-off SDC times the block as sign-off did on full-12,
 and checks nothing beyond that.
 
 Supply
@@ -437,7 +440,7 @@ Open items
 ----------
 
 Every item below is on the pending list, with the run that gave its figure;
-none of them is a check of the sign-off command, whose run on full-10 passed. The specification's own open items (Gossamer-LBT specification,
+none of them is a check of the sign-off command, whose run on full-12 passed. The specification's own open items (Gossamer-LBT specification,
 section Open items) apply as well: the frozen set uses the polarization-weight
 order, not the standard's reliability table, and the payload has no CRC
 interleaver.
@@ -445,15 +448,19 @@ interleaver.
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-setup after         -47.4 ps after placement against a WNS no worse than -45 ps
-placement           (full-7's placement, which full-8 and full-10 share)
+setup after         -47.4 ps after placement against the plan's bound of -45 ps
+placement           for the trial netlist, which the requirements do not set
+                    (full-12, as full-7)
 cell count          149,283 logic cells after routing against about 50,000
-                    planned (full-10, as full-8)
+                    planned (full-12, as full-8 and full-10)
+router memory       41.3 GB resident in the route stage's router and 42.7 GB
+                    in the ECO's against 40 GB (full-12); both fit a 48 GB
+                    machine without swap
 ==================  ===========================================================
 
 Setup (+6.4 ps at SS), hold (+5.6 ps at FF), slew and capacitance (no pin
 over at any corner), routing (0 violations), clock slew (43.0 ps at TT at
-worst), DRC, LVS and the static drop pass in full-10's sign-off, and the
+worst), DRC, LVS and the static drop pass in full-12's sign-off, and the
 stage balance (spread 156.2 ps against 180.8 ps) in its own checks. The
 block's setup margin at SS is 6.4 ps: a chip that times it flat on other
 parasitics has little room.

@@ -3,20 +3,24 @@ Gossamer-LBT release 1.1
 
 Release 1.1 is the block as the flow builds it from this commit, signed off.
 Its figures come from one run, full-12: ``make signoff`` from an empty build
-folder on a clean checkout of commit 36212f2, whose inputs to every stage up
-to GDS and to sign-off are this commit's, then ``make handoff`` on the same
-build and ``signoff run --release`` (runs/release_1_1.rst). The README's
+folder on a clean checkout of commit 36212f2, then ``make handoff`` on the
+same build and ``signoff run --release`` (runs/release_1_1.rst). Later
+commits changed no input of any stage up to GDS: before the hand-off, that
+checkout was brought to the hand-off SDC's commit, and make found every
+stage up to GDS up to date by content. They changed the documents, the
+hand-off SDC's scripts, the ECO 1 files and signoff/pending's own rows. The README's
 targets table gives them against the requirements.
 
 Verdict
 -------
 
 The block is **signed off**. full-12's sign-off run ends SIGNOFF PASS
-(SIGNOFF_COUNTS), and all 16 own checks pass. Setup is +6.4 ps at SS and hold
+(29 checks pass, record among them, and 5 are not applicable), and all 16 own checks pass. Setup is +6.4 ps at SS and hold
 +5.6 ps at FF, no pin is over its slew or capacitance limit at any corner,
 clock slew is 43.0 ps at TT, and the static drop is 1.05% on VDD and 0.97% on
 VSS. Sign-off's record check finds full-12's figures within 2% of full-10's.
-The release bars: RELEASE_VERDICT.
+``signoff run --release`` on the same build, with its own output folder, ends
+SIGNOFF PASS on the release bars (29 checks pass, 5 not applicable).
 
 full-12 builds byte for byte the databases of the runs that first closed the
 block: its synthesis and routed database are full-7's, its ECO database is

@@ -171,7 +171,9 @@ full-12    commit 36212f2, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                                                 GB resident
                                    ECO         -94.2      -1.47        +7.0 ps   n/a       0
                                    swapped     +6.4       0            +5.6 ps   n/a       0    360 cells to SLVT
-                                   sign-off    +6.4       0            +5.6 ps   n/a       0    SIGNOFF_SHORT; own checks
+                                   sign-off    +6.4       0            +5.6 ps   n/a       0    SIGNOFF PASS (29 checks,
+                                                                                                record too), release bars
+                                                                                                pass; own checks
                                                                        at FF                    16 of 16; see
                                                                                                 release_1_1.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================

@@ -157,4 +157,28 @@ within 2% of the period, every other figure within 2%)::
 Release bars
 ------------
 
-RELEASE_LINES
+``signoff run --release --out build/signoff_release -j 4`` ran on the same
+build, beside the sign-off run for most of its time, and ended::
+
+    SIGNOFF PASS gossamer_lbt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every check as in the sign-off run above (5,199 s).
+
+Hand-off
+--------
+
+``make -j3 handoff THREADS=4`` then ran on the same build, after the checkout
+was brought to the commit of the stand-alone hand-off SDC. make found every
+stage from synthesis to finish up to date by content, so the hand-off rests
+on full-12's own databases. It took 10 min 34 s. The SDC read-back in plain
+OpenSTA gave sign-off's worst slacks::
+
+    read-back func SS setup +6.39 ps, u_polar_decoder.pointers[22] to g_path[0].g_lane[5].u_pe.b[5]/D
+    read-back func SS hold +20.43 ps, scan_in[1] to u_demapper.channel_q[6]/SI
+    read-back func FF setup +201.67 ps, u_polar_decoder.u_paths.path_usable[3] to scan_out[6]
+    read-back func FF hold +5.57 ps, g_path[0].g_lane[6].u_pe.b[5] to g_path[0].g_lane[5].u_pe.b[3]/SI
+    read-back shift SS setup +566.64 ps, u_cdc_config.snapshot[2] to cfg_re_shift[2]/D
+    read-back shift FF setup +745.20 ps, u_cdc_config.snapshot[2] to cfg_re_shift[2]/D
+
+What was not run: the hand-off's bad-input targets (``make handoff-bad``,
+``make handoff-sdc-bad``) on full-12's views; both ran on full-10's.

@@ -23,8 +23,8 @@ own checks pass. Sign-off's record check finds its figures within 2% of
 runs/signoff.csv. Setup is +6.4 ps at SS, hold +5.6 ps at FF, and no pin is
 over its slew or capacitance limit at any corner. `make handoff` built every
 view on the same build, and the hand-off SDC reads back in a plain OpenSTA
-session with sign-off's worst slacks. `signoff run --release` on full-12:
-RELEASE_VERDICT. Every figure below is full-12's unless it names another
+session with sign-off's worst slacks. `signoff run --release` on full-12
+ends SIGNOFF PASS. Every figure below is full-12's unless it names another
 run; runs/release_1_1.rst is the run's record.
 
 full-12 rebuilds byte for byte the databases of the runs that first closed
