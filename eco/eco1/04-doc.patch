@@ -1,192 +1,3 @@
-diff --git a/doc/integration.rst b/doc/integration.rst
-index 51fa6cf..c0288a8 100644
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -21,10 +21,8 @@ same run's clone list. Each view has its own short script under
- ``flow/handoff``, is content-stamped like a flow stage, and is read back once,
- when it is written, by the tool that uses it. A view that does not read back
- fails the target. The read-back shows that a view can be used, and checks
--nothing else, except that the SDC's read-back also times the block (section
--Constraints). ``make handoff-bad`` shows the Liberty read-back failing on a
--view cut off halfway, and ``make handoff-sdc-bad`` the SDC read-back failing
--on an SDC that still sources the sign-off command's SDC helper.
-+nothing else. ``make handoff-bad`` shows the Liberty read-back failing on a
-+view cut off halfway.
- 
- =====================  ===========================  ===========================
- view                   file                         read back by
-@@ -38,9 +36,7 @@ timing models          gossamer_lbt_SS.lib,         OpenSTA
-                        gossamer_lbt_TT.lib,
-                        gossamer_lbt_FF.lib
- parasitics             gossamer_lbt.spef            OpenSTA, on the netlist
--constraints            func_SS.sdc, func_TT.sdc,    OpenSTA, on the netlist
--                       func_FF.sdc, shift_SS.sdc,   and the SPEF
--                       shift_TT.sdc, shift_FF.sdc
-+constraints            func.sdc, shift.sdc          OpenSTA, on the netlist
- pin order              pin_order.txt                --
- register copies        clone_list.txt               --
- =====================  ===========================  ===========================
-@@ -50,9 +46,6 @@ each; on full-6, with two jobs of one thread beside the sign-off run, about
- seven minutes; on full-7, three jobs beside the sign-off run, about six; on
- full-10, three jobs of four threads alone, about five. The extraction (123 s
- on full-10) and the three models (104 to 107 s, in parallel) are most of it.
--The SDC stage runs two OpenROAD and two OpenSTA sessions a corner. On
--full-10's views it took about six and a half minutes, with the three corners
--side by side on two threads each.
- 
- - The GDS is the layout as sign-off reads it: the flow's fill, decap and tap
-   cells are in it. The flow draws no metal fill. The eight macros are empty
-@@ -82,9 +75,11 @@ side by side on two threads each.
-   0.1 fF is grounded. The platform's layer RC for estimates gives M8 and M9
-   no resistance, which the flow adds for its own estimates. The extraction
-   rules carry their own, and no signal net uses M8 or M9.
--- The SDC files are the constraints that sign-off reads, written out for
--  each mode and corner so that they stand alone. They are for block-level
--  timing on the netlist and the SPEF (section Constraints).
-+- The SDC files are those that the sign-off reads. Both source the sign-off
-+  command's SDC helper by its installed path, which places each port budget
-+  against the mean clock arrival at the block's registers. They are for
-+  block-level timing on the netlist and the SPEF, read with
-+  ``clock_tree_built`` set so that the clocks are propagated.
- 
- In full-4's SPEF 1,983 drivers have no parasitics. Two are ports, one of them
- the unread ``ahb_htrans[0]``, and the other 1,981 are cell outputs that drive
-@@ -200,8 +195,7 @@ Port budgets
- ------------
- 
- In ``func`` each port has the budget below outside the block, counted from
--the mean clock arrival at the block's registers (section Constraints gives
--the register that each clock counts from). Every minimum is 0. The
-+the mean clock arrival at the block's registers. Every minimum is 0. The
- block is timed with a BUFx2_ASAP7_75t_R driving every input and 3.0 fF on
- every output. The chip's drivers must be at least as strong and its loads
- no larger, or the budgets shrink.
-@@ -231,125 +225,6 @@ check. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and are not
- timed there. Every functional input and output has a register next to its
- pin.
- 
--Constraints
-------------
--
--The hand-off holds one SDC for each mode and corner, from ``func_SS.sdc`` to
--``shift_FF.sdc``. Each stands alone. It sources nothing, and a plain OpenSTA
--session with the hand-off netlist, the SPEF and the kit's cell and SRAM
--Liberty reads it. We write one file a corner rather than one file with a
--corner variable, because the port delays differ by corner and a file of plain
--numbers reads the same in any timer.
--
--``flow/handoff/sdc.tcl`` writes them, and the first line of each file says
--so. It reads the mode's constraints (``constraints/func.sdc`` or
--``constraints/shift.sdc``) in an OpenROAD session on the hand-off netlist and
--SPEF at one corner, as the sign-off command reads them, with the command's
--SDC helper loaded. It then writes the constraints out again line by line:
--
--- Clocks, case analysis, drivers, loads, derates and every exception stay as
--  the constraints state them, each with its comment.
--- The flow's own branches (``flow_test_free``) are taken as sign-off takes
--  them, without that variable. ``func`` keeps its case analysis on
--  ``scan_en`` and ``test_mode``. The flow's multicycle on ``test_mode``, its
--  false paths through the test controls and its 5 ns bound on ``core_rst_n``
--  through the test-mode bypass are left out.
--- ``set_propagated_clock`` is added for both clocks. The sign-off command
--  sets it itself after reading the constraints.
--- Each port delay becomes a number, as below.
--- In ``shift``, the enables of the five clock gates are set to don't care,
--  as below.
--
--The helper counts each port budget from one register clock pin, the one
--nearest the clock's mean arrival over the block's registers. The timer then
--takes that pin's late arrival for the ``-max`` delays and its early arrival
--for the ``-min`` delays. The hand-off SDC writes each input delay as the
--budget plus that arrival, and each output delay as the budget less it, so
--every ``-min`` output delay is negative. Full-10's references are the same
--in both modes, and they are the pins that sign-off chose:
--
--========  ======  =================================================  =========  =========  =========
--clock     corner  register clock pin                                 early      late       mean
--========  ======  =================================================  =========  =========  =========
--core_clk  SS      ``_264115__clone4/CLK``                            377.07 ps  435.20 ps  406.13 ps
--core_clk  TT      ``_264112__clone15/CLK``                           282.13 ps  324.69 ps  303.41 ps
--core_clk  FF      ``u_polar_decoder.pointers[6]$_SDFFCE_PN0P_/CLK``  228.69 ps  262.34 ps  245.51 ps
--fab_clk   SS      ``u_ahb_regs.dmrs_id[24]$_SDFF_PN0_/CLK``          169.38 ps  195.91 ps  182.63 ps
--fab_clk   TT      ``u_cdc_config.snapshot[191]$_DFFE_PP_/CLK``       127.43 ps  147.09 ps  137.26 ps
--fab_clk   FF      ``u_ahb_regs.payload[52]$_SDFFE_PN0P_/CLK``        103.73 ps  119.21 ps  111.47 ps
--========  ======  =================================================  =========  =========  =========
--
--The mean is the average, over the clock's registers, of each register's
--early and late arrival.
--
--In ``shift``, ``test_mode`` holds the SE pin of the five clock gates
--(ICGx1_ASAP7_75t_R, ``u_decoder_gate.u_icg`` and ``u_lane_gate0.u_icg`` to
--``u_lane_gate3.u_icg``) at 1. With the kit's Liberty, OpenSTA then lets only
--the falling clock edge through the gates, and the registers behind them lose
--``core_clk``. The sign-off command times with its own mended copy of the
--cell's Liberty. The hand-off SDC sets the five SE pins to don't care
--instead, which lets both edges through. OpenSTA notes each of the five pins
--with warning 1521 (propagated logic value 1 differs from constraint value of
--X), which is expected. Without that line, the read-back of full-10's
--``shift_SS.sdc`` fails, with ``check_setup`` naming 23,468 unconstrained
--pins.
--
--In OpenSTA the SDC is read as follows, after the kit's cell Liberty of the
--corner and the three SRAM views::
--
--    read_verilog gossamer_lbt.v
--    link_design gossamer_lbt
--    read_sdc func_SS.sdc
--    set sta_recovery_removal_checks_enabled 1
--    set sta_gated_clock_checks_enabled 1
--    read_spef gossamer_lbt.spef
--
--The two variables turn on the recovery, removal and clock gating checks,
--which sign-off times as well. The one SPEF serves every corner.
--
--Read-back
--~~~~~~~~~
--
--``make handoff`` reads every SDC back in that way, in ``sta`` with
--``flow/handoff/read_sdc.tcl``, and prints the worst setup and hold slack of
--each mode and corner. The read-back fails on a missing file, an error or
--warning while the SDC is read, a ``source`` line in the SDC, and a pin that
--``check_setup`` finds unconstrained. It lets two kinds of pin pass, because
--they have nothing to time against a clock. These are an input or endpoint
--whose paths only ``set_max_delay`` bounds (``core_rst_n``, and in ``shift``
--the D pin of ``u_ingress.final_index[0]``, which the test-mode reset
--drives), and a pin that the mode's constants keep from every path. The
--target ``make handoff-sdc-bad`` shows it failing on an SDC that still
--sources the sign-off command's SDC helper.
--
--The figures below are full-10's. The read-back ran on full-10's hand-off
--netlist and SPEF, and sign-off on its own extraction of the same database,
--which matches the hand-off SPEF line for line apart from its date. Sign-off's
--figures are the items of its slack check on full-10, whose worst values the
--record Sign-off of full-10 gives. Each is the worst of the setup and output
--setup items, or of the hold and output hold items. At TT and FF in ``func``
--the worst setup path ends at ``scan_out[6]``, so the figure there is the
--output setup item (the setup item at FF is +220.4 ps, on a register).
--
--=====  ======  ========  ==========  ==========
--mode   corner  check     read-back   sign-off
--=====  ======  ========  ==========  ==========
--func   SS      setup     +6.39 ps    +6.39 ps
--func   SS      hold      +20.43 ps   +20.43 ps
--func   FF      setup     +201.67 ps  +201.67 ps
--func   FF      hold      +5.57 ps    +5.57 ps
--shift  SS      setup     +566.64 ps  +566.64 ps
--shift  SS      hold      +20.43 ps   +20.43 ps
--shift  FF      setup     +745.20 ps  +745.2 ps
--shift  FF      hold      +5.57 ps    +5.57 ps
--=====  ======  ========  ==========  ==========
--
--Every worst path is the one that sign-off reports. The two agree to
--0.01 ps, since the SDC's numbers are the reference pin's own early and late
--arrivals. This is a read-back of a view, and not a second timing sign-off.
--It shows that the hand-off SDC times the block as sign-off did on full-10,
--and checks nothing beyond that.
--
- Supply
- ------
- 
 diff --git a/doc/interface.rst b/doc/interface.rst
 index ffcc835..dc4fcb7 100644
 --- a/doc/interface.rst
