@@ -126,8 +126,10 @@ signoff-early: place
 # Everything from the RTL to GDS, then sign-off and the own checks, with one summary.
 SIGNOFF_OUT ?= build/signoff/gossamer_lbt
 
+# Release 1.1's block first, then its ECO 1 (eco1-signoff); both run even if the first fails.
 signoff: gds
-	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
+	status=0; SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
 # CI FLOW
 # Synthesis and the floorplan need one thread, so CI runs them beside the function job and
@@ -297,7 +299,8 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
 SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
 
-.PHONY: eco1-src eco1-model eco1-function
+.PHONY: eco1-src eco1-model eco1-function eco1 eco1-synth eco1-names eco1-patch eco1-apply eco1-repair eco1-groute \
+	eco1-route eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list
 
 eco1-src:
 	scripts/eco_source.sh eco/eco1 $(ECO1_SRC)
@@ -314,3 +317,91 @@ eco1-model: eco1-src
 eco1-function: eco1-model
 	signoff run $(ECO1_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) -j $(SIGNOFF_JOBS) \
 		--only lock,design,bench,coverage,mutants --out $(SIGNOFF_ECO1_FUNCTION_OUT)
+
+# ECO 1 ON THE RELEASED DATABASE
+# Each step is a stage with its own checkpoint in the ECO's build folder, redone when its
+# inputs' content changes. The released build folder is read and never written.
+ECO1_START := $(BUILD_DIR)/final.odb
+ECO1_NAMES := $(ECO1_DIR)/release_names
+ECO1_PATCH := $(ECO1_DIR)/patch
+ECO1_DESIGN_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
+ECO1_STAGE := BUILD_DIR=$(ECO1_DIR) $(STAGE)
+ECO1_OPENROAD := BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
+ECO1_ROUTER := BUILD_DIR=$(ECO1_DIR) THREADS=$(ROUTE_THREADS) flow/router_session.py eco1_route $(ROUTE_MEMORY_GB) \
+	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_keep_route.tcl
+
+# The patched RTL's synthesis is flow/synth.tcl's, with the register names recorded beside it.
+eco1-synth: eco1-src
+	@$(ECO1_STAGE) synth $(ECO1_DIR)/synth.v "flow/eco/synth_names.tcl flow/synth.tcl flow/settings.tcl $(ECO1_SRC)/design.json $(ECO1_DESIGN_FILES)" \
+		env DESIGN_FILES="$(ECO1_DESIGN_FILES)" yosys -c flow/eco/synth_names.tcl
+
+# The released RTL through the same script: its netlist must equal the released synthesis byte
+# for byte, so that the names recorded belong to the released database's flops.
+eco1-names: synth
+	@BUILD_DIR=$(ECO1_NAMES) $(STAGE) names $(ECO1_NAMES)/synth.v "flow/eco/synth_names.tcl $(SYNTH_INPUTS) $(BUILD_DIR)/synth.v" \
+		sh -c 'BUILD_DIR=$(ECO1_NAMES) yosys -c flow/eco/synth_names.tcl && cmp $(ECO1_NAMES)/synth.v $(BUILD_DIR)/synth.v'
+
+eco1-patch: eco1-synth eco1-names gds
+	@$(ECO1_STAGE) patch $(ECO1_PATCH)/patch.txt "flow/eco/db_nets.tcl flow/eco/cone_patch.py flow/eco/netlist.py flow/eco/cells.py \
+			$(COMMON) $(ECO1_START) $(BUILD_DIR)/synth.v $(ECO1_NAMES)/synth.v $(ECO1_DIR)/synth.v" \
+		sh -c 'mkdir -p $(ECO1_PATCH) && ECO_START=$(ECO1_START) ECO_DB_NETS=$(ECO1_PATCH)/db_nets.txt $(ECO1_OPENROAD) flow/eco/db_nets.tcl \
+			&& python3 flow/eco/cone_patch.py $(BUILD_DIR)/synth.v $(ECO1_NAMES)/names $(ECO1_DIR)/synth.v $(ECO1_DIR)/names \
+				$(ECO1_PATCH)/db_nets.txt $(ECO1_PATCH)'
+
+eco1-apply: eco1-patch
+	@$(ECO1_STAGE) apply $(ECO1_DIR)/patched.odb "flow/eco/apply_patch.tcl $(COMMON) $(ECO1_START) $(BUILD_DIR)/clone_list.txt \
+			$(ECO1_PATCH)/patch.txt $(ECO1_PATCH)/registers.txt" \
+		env ECO_START=$(ECO1_START) ECO_START_CLONES=$(BUILD_DIR)/clone_list.txt ECO_PATCH_DIR=$(ECO1_PATCH) \
+			BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/eco/apply_patch.tcl
+
+eco1-repair: eco1-apply
+	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_STAGE) repair $(ECO1_DIR)/eco_repaired.odb \
+		"flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/patched.odb" \
+		env ECO_REPAIR_OUTPUT=eco_repaired $(ECO1_OPENROAD) flow/eco/repair.tcl
+
+eco1-groute: eco1-repair
+	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco_groute.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb" \
+		$(ECO1_OPENROAD) flow/eco_groute.tcl
+
+# The changed nets are routed in a scratch session where every other net is special, their
+# wires are spliced into the database, and the check compares every other wire with its
+# start (flow/eco_keep_*.tcl).
+eco1-route: eco1-groute
+	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" $(ECO1_STAGE) route $(ECO1_DIR)/eco.odb \
+		"flow/eco_keep_export.tcl flow/eco_keep_route.tcl flow/eco_keep_splice.tcl flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
+			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
+			$(ECO1_DIR)/eco_grouted.odb" \
+		sh -c '$(ECO1_OPENROAD) flow/eco_keep_export.tcl && $(ECO1_ROUTER) && $(ECO1_OPENROAD) flow/eco_keep_splice.tcl \
+			&& $(ECO1_OPENROAD) flow/eco_keep_check.tcl && $(ECO1_OPENROAD) flow/eco_report.tcl'
+
+# Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl).
+eco1-swap: eco1-route
+	@$(ECO1_STAGE) eco_swap $(ECO1_DIR)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(ECO1_DIR)/eco.odb)" \
+		sh -c '$(ECO1_OPENROAD) flow/eco_swap.tcl && $(ECO1_OPENROAD) flow/eco_apply.tcl && $(ECO1_OPENROAD) flow/eco_swap_report.tcl'
+
+eco1-gds: eco1-swap
+	@$(ECO1_STAGE) finish $(ECO1_DIR)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_DIR)/eco_swapped.odb)" \
+		$(ECO1_OPENROAD) flow/finish.tcl
+
+eco1: eco1-gds
+
+# The released cells that the patch removes, for the ECO's frozen check: generated by the
+# apply stage, committed as signoff/gossamer_lbt_eco1.frozen.toml, and renewed by this target
+# whenever the patch changes.
+eco1-frozen-list: eco1-apply
+	cp $(ECO1_DIR)/frozen_except.toml signoff/gossamer_lbt_eco1.frozen.toml
+
+# The ECO's sign-off and own checks on its database. The start utilization stays judged on
+# release 1.1's synthesis and floorplan, which set the outline.
+SIGNOFF_ECO1_OUT ?= build/signoff/gossamer_lbt_eco1
+ECO1_CHECKS := xcheck xcheck-bad check-utilization check-utilization-bad check-slvt check-slvt-bad \
+	check-stage-balance check-stage-balance-bad check-fanout check-fanout-bad scan-shift scan-shift-bad
+
+eco1-signoff: eco1
+	BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(SIGNOFF_ECO1_OUT) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+		SIGNOFF_DEFINES="-D build=$(BUILD_DIR) -D eco=$(ECO1_DIR)" CHECKS="$(ECO1_CHECKS)" \
+		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb" scripts/signoff_all.sh
+
+# Hand-off views of the ECO's database, by the release's hand-off targets on its build folder.
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_DIR)

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/signoff_all.sh   (after make gds; BUILD_DIR, THREADS, SIGNOFF_OUT and SIGNOFF_ARGS from the environment)
+# For the ECO: SIGNOFF_CONFIG names its configuration, SIGNOFF_DEFINES its -D settings,
+# CHECKS its own checks and CHECK_VARS the make settings that point them at its files.
 # The sign-off command and the own checks run side by side: the checks, one after another,
 # take CHECK_THREADS (2) of the THREADS, and the sign-off command the rest.
 set -u
@@ -11,6 +13,9 @@ threads=${THREADS:-8}
 check_threads=${CHECK_THREADS:-2}
 signoff_threads=$(( threads > check_threads + 1 ? threads - check_threads : 1 ))
 extra=${SIGNOFF_ARGS:-}
+config=${SIGNOFF_CONFIG:-signoff/gossamer_lbt.toml}
+defines=${SIGNOFF_DEFINES:--D build=$build}
+check_vars=${CHECK_VARS:-}
 logs=$build/summary
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.result
@@ -28,21 +33,21 @@ run_item() {
 
 # SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
-run_item signoff signoff run signoff/gossamer_lbt.toml -D build="$build" --out "$out" -j "$signoff_threads" $extra &
+run_item signoff signoff run "$config" $defines --out "$out" -j "$signoff_threads" $extra &
 signoff_pid=$!
 
 # OWN CHECKS
-checks="xcheck xcheck-bad check-floorplan check-floorplan-bad check-utilization check-utilization-bad
+checks=${CHECKS:-"xcheck xcheck-bad check-floorplan check-floorplan-bad check-utilization check-utilization-bad
   check-slvt check-slvt-bad check-stage-balance check-stage-balance-bad clone-bad check-fanout check-fanout-bad
-  scan-shift scan-shift-bad"
+  scan-shift scan-shift-bad"}
 for check in $checks; do
   run_item "$check" make --no-print-directory "$check" BUILD_DIR="$build" THREADS="$check_threads" \
-    CHECK_DIR="$build/checks" CHECK_ODB="$build/final.odb"
+    CHECK_DIR="$build/checks" CHECK_ODB="$build/final.odb" $check_vars
 done
 wait $signoff_pid
 
 # SUMMARY
-echo "summary of $build, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+echo "summary of $build ($config), commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 results=()
 for name in signoff $checks; do
   if [ -f "$logs/$name.result" ]; then

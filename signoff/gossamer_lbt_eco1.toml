@@ -1,4 +1,8 @@
-include = "signoff/gossamer_lbt.limits.toml"
+# The same locked limits as the released block. The second file lists the released cells
+# that the cone patch removes, which the frozen placement would otherwise count as changes,
+# with its reason. It is generated: the ECO's apply stage writes it into its build folder
+# (flow/eco/apply_patch.tcl), and make eco1-frozen-list copies it here.
+include = ["signoff/gossamer_lbt.limits.toml", "signoff/gossamer_lbt_eco1.frozen.toml"]
 name = "gossamer_lbt_eco1"
 design = "$eco/src/design.json"
 patience = 4
@@ -11,6 +15,14 @@ eco = "build/gossamer_lbt_eco1"
 synth = "$eco/synth.v"
 odb = "$eco/final.odb"
 gds = "$eco/final.gds"
+
+# FUNCTIONAL ECO ON RELEASE 1.1
+# The layout starts from release 1.1's final database and keeps its pins, their order, its
+# outline and the place of every released cell; the cells that the patch removed are the
+# exceptions listed in the included file.
+[frozen]
+start = "$build/final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
 
 [[mode]]
 name = "func"
