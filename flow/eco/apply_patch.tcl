@@ -136,6 +136,21 @@ proc output_net {inst pin prefix} {
 # that the port keeps one load.
 set clock_pins {}
 set reused_nets {}
+set held_names {}
+foreach name $held_nets { dict set held_names $name 1 }
+proc tree_source {net} {
+    global held_names
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set cell [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]] || [string match eco1_* [$cell getName]]} { return $net }
+        set input [[$cell findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]] || [dict exists $held_names [$input getName]]} { return $net }
+        set net $input
+    }
+    return $net
+}
 proc resolve {ref load_term} {
     global block db new_flops register_instance tie_count first_flavour new_cells clock_pins
     set colon [string first : $ref]
@@ -146,6 +161,11 @@ proc resolve {ref load_term} {
         db {
             set net [$block findNet $name]
             if {$net eq "NULL"} { error "eco patch: no net $name in the database" }
+            # Up through buffers and hold delay cells to the net that their tree starts from:
+            # a net behind the release's hold cells carries their delay, which a new path
+            # does not need.
+            set net [tree_source $net]
+            set name [$net getName]
             dict set ::reused_nets $name 1
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] ne "INPUT"} continue
@@ -430,7 +450,7 @@ for {set pass 1} {$pass <= 200} {incr pass} {
     }
     set placed [dict merge $placed $found]
     set left [llength [lmap inst $new_cells { expr {[dict exists $placed [$inst getName]] ? [continue] : 1} }]]
-    if {$left == $unplaced && $pass > 4} break
+    if {$left == $unplaced && $pass >= 20} break
     set unplaced $left
 }
 note "new cells' places settled in $pass passes"
@@ -487,7 +507,8 @@ proc location {inst} {
 
 # LOADS ON REUSED NETS
 # A released net that the patch reuses often has a buffer tree below it, made by the
-# release's repair; every net of that tree carries the same function. Each new load moves to
+# release's repair; every net of that tree carries the same function. Hold delay cells are
+# not part of the tree, so that no new load takes their delay. Each new load moves to
 # the tree's net whose driver is nearest to it, among those with fewer than 24 loads, so that
 # the new loads do not all hang on the tree's root.
 set spread_loads 0
@@ -502,7 +523,7 @@ dict for {name flag} $reused_nets {
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {[string match eco1_* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {[string match eco1_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![llength [[$out getNet] getBTerms]]} {
                     lappend tree [$out getNet]
@@ -904,6 +925,17 @@ set flop_chain {}
 dict for {chain flops} $chains {
     foreach flop $flops { dict set flop_chain [$flop getName] $chain }
 }
+# Each flop's place and clock tree root, looked up once.
+set flop_infos {}
+proc flop_info {flop} {
+    global flop_infos
+    set name [$flop getName]
+    if {![dict exists $flop_infos $name]} {
+        set net [[$flop findITerm CLK] getNet]
+        dict set flop_infos $name [list {*}[location $flop] [expr {$net eq "NULL" ? "" : [tree_root $net]}]]
+    }
+    return [dict get $flop_infos $name]
+}
 dict for {register inst} $new_flops {
     lassign [location $inst] x y
     set nearest ""
@@ -921,20 +953,27 @@ dict for {register inst} $new_flops {
     set domain [clock_root [$inst findITerm CLK]]
     set candidates [expr {$domain eq "core_clk" ? [lsearch -all -inline -not -exact [dict keys $chains] $scan_chain_fab] : [list $scan_chain_fab]}]
     set shortest [lindex [lsort -integer [lmap chain $candidates { llength [dict get $chains $chain] }]] 0]
+    # The flop before it is taken on the same clock tree where the chain has one, so that the
+    # shift path between them sees little skew.
+    set tree [tree_root [[$inst findITerm CLK] getNet]]
     set after ""
     set after_distance 0
-    foreach chain $candidates {
-        set flops [dict get $chains $chain]
-        if {[llength $flops] != $shortest} continue
-        foreach flop $flops {
-            lassign [location $flop] fx fy
+    foreach same_tree {1 0} {
+        foreach chain $candidates {
+            set flops [dict get $chains $chain]
+            if {[llength $flops] != $shortest} continue
+            foreach flop $flops {
+                lassign [flop_info $flop] fx fy root
+                if {$same_tree && $root ne $tree} continue
             set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$after eq "" || $distance < $after_distance} {
-                set after $flop
-                set after_distance $distance
-                set after_chain $chain
+                if {$after eq "" || $distance < $after_distance} {
+                    set after $flop
+                    set after_distance $distance
+                    set after_chain $chain
+                }
             }
         }
+        if {$after ne ""} break
     }
     set net [[$after findITerm QN] getNet]
     foreach load [chain_sinks $net] { attach $load [output_net $inst QN eco1_qn_] }

@@ -1,0 +1,73 @@
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -1069,6 +1069,70 @@
+ - The traceback's word is the payload itself, with no second pass over a
+   table.
+ 
++ECO 1 on the database
++---------------------
++
++ECO 1 changes release 1.1's final database, not its RTL's layout: ``make
++eco1`` builds it in its own build folder from release 1.1's build, which it
++reads and never writes. Each step below is a stage with its own checkpoint,
++redone when its inputs' content changes.
++
++1. Synthesis. The patched RTL goes through flow/synth.tcl as it stands, with
++   each flop's register name recorded beside the netlist
++   (flow/eco/synth_names.tcl): a dump of the flops and the wires that they
++   drive before the script's ``opt -purge``, and the names that
++   ``write_verilog`` gives to internal cells. Release 1.1's RTL through the
++   same script gives its netlist byte for byte, so its names belong to the
++   released database's flops.
++2. Cone patch (flow/eco/cone_patch.py). Registers of the two netlists match
++   by name. Every net gets a signature, its values under 8,192 random
++   patterns of the leaves (register outputs, ports, macro and clock-gate
++   outputs). A sink (a flop's or clock gate's input, a macro's input, an
++   output port) whose signature differs from the released one takes the
++   patched RTL's fan-in cone; a net of that cone whose signature equals that
++   of a released net that the database still drives reuses that net. Equal
++   signatures are a guess, so every equality that the patch rests on is
++   proved by ABC on one miter of both netlists' cones (``&fraig -x`` and
++   ``&sat -a``). An equality that is not proved is dropped and the patch made
++   again, until every one that it uses is proved.
++3. Apply (flow/eco/apply_patch.tcl), on release 1.1's final database without
++   its fill: the new gates and flops (each flop as its scan twin), the
++   removed registers out of their chains, a sweep of the released gates that
++   then drive nothing, and the placement of the new cells at their
++   neighbours' centre, legalised with every released cell locked. A new load
++   on a reused net moves to the nearest net of that net's buffer tree. No
++   register drives more than 24 sinks: the new loads are dealt to the
++   register's copies with room, and new copies are made where none has room.
++   A new flop joins the nearest leaf of its own clock tree that has fewer
++   sinks than the tree's fullest leaf, takes the scan enable of the nearest
++   released flop, and joins the chain of its domain that is shortest. Every
++   net whose pins changed loses its wire. clone_list.txt is written again.
++4. Repair (flow/eco/repair.tcl) of slew, capacitance, setup and hold on
++   placement estimates, with new cells legalised around the others. A
++   released cell that repair sizes to another width takes its released master
++   back, so that no released cell moves.
++5. Route of the changed nets alone, around every other wire
++   (flow/eco_keep_*.tcl), in a router session of its own, with the check that
++   every other net keeps its wire.
++6. Threshold swaps on the routed database, fill and GDS, as in release 1.1.
++
++Targets of ECO 1, as the sign-off's frozen check reports them on the ECO's
++final database against release 1.1's. They were set from the patch before the
++ECO's first sign-off run: its 13,930 new gates with about 700 new flops and
++copies, its 11,912 removed cells, its 18,400 changed nets, and room for the
++buffers of the repair and the nets that they change:
++
++=========================  ==================================================
++Figure                     Target
++=========================  ==================================================
++cells added                at most 20,000
++cells removed              at most 12,000, each listed with its reason in
++                           signoff/gossamer_lbt_eco1.frozen.toml
++cells moved                0 (the placement of every released cell is kept)
++nets rerouted              at most 26,000
++pins, pin order, outline   unchanged
++=========================  ==================================================
++
+ Open items
+ ----------
+ 
