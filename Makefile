@@ -356,12 +356,12 @@ eco1-apply: eco1-patch
 
 eco1-repair: eco1-apply
 	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_STAGE) repair $(ECO1_DIR)/eco_repaired.odb \
-		"flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/patched.odb" \
+		"flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/patched.odb $(ECO1_DIR)/released_cells.txt" \
 		env ECO_REPAIR_OUTPUT=eco_repaired $(ECO1_OPENROAD) flow/eco/repair.tcl
 
 eco1-groute: eco1-repair
-	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco_groute.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb" \
-		$(ECO1_OPENROAD) flow/eco_groute.tcl
+	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco/groute.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb" \
+		$(ECO1_OPENROAD) flow/eco/groute.tcl
 
 # The changed nets are routed in a scratch session where every other net is special, their
 # wires are spliced into the database, and the check compares every other wire with its
@@ -371,7 +371,7 @@ eco1-route: eco1-groute
 		"flow/eco_keep_export.tcl flow/eco_keep_route.tcl flow/eco_keep_splice.tcl flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
 			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
 			$(ECO1_DIR)/eco_grouted.odb" \
-		sh -c '$(ECO1_OPENROAD) flow/eco_keep_export.tcl && $(ECO1_ROUTER) && $(ECO1_OPENROAD) flow/eco_keep_splice.tcl \
+		sh -c 'export ECO_KEEP_CHECKER=0; $(ECO1_OPENROAD) flow/eco_keep_export.tcl && $(ECO1_ROUTER) && $(ECO1_OPENROAD) flow/eco_keep_splice.tcl \
 			&& $(ECO1_OPENROAD) flow/eco_keep_check.tcl && $(ECO1_OPENROAD) flow/eco_report.tcl'
 
 # Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl).

@@ -224,6 +224,15 @@ proc markers {path} {
 set area [string trim [read_file $eco_dir/check_area.txt]]
 if {[llength $area] != 4} { fail "$eco_dir/check_area.txt does not read 'X1 Y1 X2 Y2'" }
 lassign $area x1 y1 x2 y2
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+if {![setting_from_env ECO_KEEP_CHECKER 1]} {
+    # Left out with ECO_KEEP_CHECKER=0 (flow/eco_keep_export.tcl says why).
+    if {[llength $failures]} { exit 1 }
+    puts "eco-keep-check: PASS, $held held wires unchanged, $changed changed nets routed with all pins joined\
+        and clear of the rule spacing of $ruled held nets with a rule, no router violation; the router's checker\
+        was left out (ECO_KEEP_CHECKER=0), so the sign-off's drc judges the layout alone"
+    exit 0
+}
 if {![llength $extent]} { fail "checker: no changed net has a wire to check around" }
 lassign $extent ex1 ey1 ex2 ey2
 if {$ex1 < $x1 || $ey1 < $y1 || $ex2 > $x2 || $ey2 > $y2} {
@@ -247,7 +256,6 @@ if {$new} { failure "checker: $new violations that were not there before the rou
 
 # VERDICT
 if {[llength $failures]} { exit 1 }
-set micron [expr {double([$block getDbUnitsPerMicron])}]
 puts "eco-keep-check: PASS, $held held wires unchanged, $changed changed nets routed with all pins joined\
     and clear of the rule spacing of $ruled held nets with a rule, no router violation, no new one from the checker over [format %.1f [expr {($x2 - $x1) / $micron}]] by\
     [format %.1f [expr {($y2 - $y1) / $micron}]] um ($kept found there before the route too)"

@@ -86,7 +86,12 @@ set area [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], 
 set area_file [open $eco_dir/check_area.txt w]
 puts $area_file $area
 close $area_file
-set_routing_rules
+# ECO_KEEP_CHECKER=0 leaves the checker out, here and in the check at the end: on ECO 1, whose
+# changed nets reach over the whole die, it held 39.5 GB before it was stopped, as much as a
+# route of the whole design. The sign-off's drc then judges the layout alone.
 file delete $eco_dir/before_drc.rpt
-drt::check_drc -box $area -output_file $eco_dir/before_drc.rpt
-if {![file exists $eco_dir/before_drc.rpt]} { error "eco keep export: the checker wrote no $eco_dir/before_drc.rpt" }
+if {[setting_from_env ECO_KEEP_CHECKER 1]} {
+    set_routing_rules
+    drt::check_drc -box $area -output_file $eco_dir/before_drc.rpt
+    if {![file exists $eco_dir/before_drc.rpt]} { error "eco keep export: the checker wrote no $eco_dir/before_drc.rpt" }
+}

@@ -406,7 +406,8 @@ if {[llength $undriven] > $clock_later} {
 }
 
 # PLACEMENT
-# Each new cell starts at the centre of the placed cells that it connects to, found over
+# Each new cell starts at the centre of the placed cells that it connects to, for the
+# record of how far the placement below takes it, found over
 # passes, until no cell finds a new place, so that cells deep in a new cone take their
 # place from the cells around them; legalisation then moves only the new cells, every
 # released cell locked.
@@ -476,7 +477,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The centre of the neighbours piles the new cells onto the decoder, where the release's
+# cells already stand: on the patch's first placement, bins of about 28 by 20 um reached
+# 79% of their area in cells, and the global route of the new nets overflowed there
+# (54,882 over the layers). A global placement of the new cells alone, with every released
+# cell fixed and a target density, spreads them into the free space around.
 set_routing_rules
+global_placement -density [setting_from_env ECO_PLACE_DENSITY 0.62] -skip_io -pad_left $cell_padding_sites -pad_right $cell_padding_sites
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
@@ -497,7 +504,7 @@ foreach inst $new_cells {
     set travel [expr {$travel + $distance}]
     set worst [expr {max($worst, $distance)}]
 }
-note [format "legalised: new cells moved %.2f um on average, %.2f um at most" \
+note [format "placed: new cells %.2f um from their neighbours' centre on average, %.2f um at most" \
     [expr {$travel / max(1, [llength $new_cells])}] $worst]
 
 proc location {inst} {
@@ -962,7 +969,9 @@ dict for {register inst} $new_flops {
         foreach chain $candidates {
             set flops [dict get $chains $chain]
             if {[llength $flops] != $shortest} continue
-            foreach flop $flops {
+            # Not after a chain's last flop, whose QN goes to the scan_out port: a new flop
+            # there would stand between that flop and the port, and lengthen the port's path.
+            foreach flop [lrange $flops 0 end-1] {
                 lassign [flop_info $flop] fx fy root
                 if {$same_tree && $root ne $tree} continue
             set distance [expr {abs($fx - $x) + abs($fy - $y)}]
@@ -1046,6 +1055,13 @@ puts $handle "\]"
 puts $handle "reason = \"the cone patch removes the registers that the patched RTL no longer has, the copies of registers that lost every load, and the released gates that then drive nothing (reports/swept.txt)\""
 close $handle
 note "[llength $gone] released cells removed"
+
+# The released cells that stay, for the repair, which must not move them.
+set handle [open $build_dir/released_cells.txt w]
+foreach name [dict keys $released] {
+    if {[$block findInst $name] ne "NULL"} { puts $handle $name }
+}
+close $handle
 
 set handle [open $build_dir/reports/swept.txt w]
 puts $handle "# written by flow/eco/apply_patch.tcl: released gates that the sweep removed"

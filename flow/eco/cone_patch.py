@@ -266,7 +266,9 @@ def build_patch(eco, eco_ids, eco_registers, eco_flops, masters, reusable, banne
     for register in added:
         instance = eco_flops[register]
         master, pins = eco.instances[instance]
-        name = PREFIX + instance
+        # A new register keeps its synthesised name, which the released database does not
+        # have; an internal name (_N_) might, so it takes the prefix.
+        name = PREFIX + instance if re.fullmatch(r"_\d+_", instance) else instance
         flop_lines.append((register, name, master))
         for pin, net in sorted(pins.items()):
             if masters[master][pin.split("[")[0]] == "output":

@@ -32,11 +32,13 @@ report_checks -path_delay max -group_path_count 10 -format end > $build_dir/repo
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 > $build_dir/reports/patch_worst_before.txt
 
 # RELEASED CELLS STAY
-# Every cell that the patch made is named eco1_*; the others are the released ones.
+# The released cells that the patch left, as the apply stage lists them.
 set released {}
-foreach inst [$block getInsts] {
-    if {![string match eco1_* [$inst getName]]} { dict set released [$inst getName] 1 }
-}
+set released_list [setting_from_env ECO_RELEASED $build_dir/released_cells.txt]
+if {![file exists $released_list]} { error "eco repair: no $released_list" }
+set handle [open $released_list]
+while {[gets $handle name] >= 0} { dict set released $name 1 }
+close $handle
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -48,8 +50,10 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [cell_state $inst]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -62,16 +66,6 @@ global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 set eco_slew_margin [setting_from_env ECO_SLEW_MARGIN 20]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-set eco_setup_margin_ps [setting_from_env ECO_SETUP_MARGIN 25]
-set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal
-set_dont_use $repair_dont_use
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
-set_dont_use $repair_dont_use
-report_slack $report_file "repaired, new nets estimated"
-report_electrical $report_file "repaired, new nets estimated"
-report_flavours patch_flavours.txt
 
 # RELEASED CELLS IN PLACE
 # A released cell that repair sized to another width would have to move, so it takes its
@@ -79,11 +73,11 @@ report_flavours patch_flavours.txt
 set db [ord::get_db]
 set reverted 0
 set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $released $name]} continue
-    set before [lindex [dict get $cells_before $name] 0]
+foreach name [dict keys $released] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco repair: released cell $name is gone" }
     set master [$inst getMaster]
+    set before [dict get $masters_before $name]
     if {[$master getName] eq $before} continue
     set old [$db findMaster $before]
     if {[$old getWidth] == [$master getWidth]} {
@@ -94,7 +88,27 @@ foreach inst [$block getInsts] {
     incr reverted
 }
 puts "eco repair: $swapped released cells swapped within their width, $reverted sized back to their released master"
-report_slack $report_file "repaired, released cells in place, estimated"
+report_slack $report_file "design repaired, released cells in place, estimated"
+
+# The timing repair leaves released cells alone: they are dont_touch until it ends. Where
+# it can only buffer a net in front of a dont_touch pin, it stops (RSZ-3006); the stop is
+# reported and the session goes on with what it has repaired.
+foreach name [dict keys $released] { [$block findInst $name] setDoNotTouch 1 }
+set eco_setup_margin_ps [setting_from_env ECO_SETUP_MARGIN 25]
+set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal} message]} {
+    puts "eco repair: setup repair stopped: $message"
+}
+set_dont_use $repair_dont_use
+unset_dont_use [get_lib_cells */HB*]
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal} message]} {
+    puts "eco repair: hold repair stopped: $message"
+}
+foreach name [dict keys $released] { [$block findInst $name] setDoNotTouch 0 }
+set_dont_use $repair_dont_use
+report_slack $report_file "repaired, new nets estimated"
+report_electrical $report_file "repaired, new nets estimated"
+report_flavours patch_flavours.txt
 
 # LEGALISATION
 set locked {}
