@@ -819,6 +819,7 @@ set leaf_loads {}
 set leaf_sinks {}
 set clock_leaves 0
 set new_clock_buffers {}
+set leaf_reach [expr {[setting_from_env ECO_LEAF_REACH_UM 15] * $dbu}]
 set leaf_limit {}
 dict for {inst root_name} $clock_pins {
     if {![dict exists $trees $root_name]} {
@@ -848,9 +849,14 @@ dict for {inst root_name} $clock_pins {
             set best_distance $distance
         }
     }
+    # A leaf with room farther than the reach would give the flop a long clock wire, and with
+    # it a late clock: on trial a3, flops so joined were clocked up to 209 ps after their chain
+    # neighbours at FF, and hold repair could not mend their shift paths.
+    if {$best ne "" && $best_distance > $leaf_reach} { set best "" }
     if {$best eq ""} {
-        # Every leaf is full: a new leaf buffer, of the nearest leaf buffer's master and fed
-        # from the same net, stands at the flop and takes it.
+        # No leaf with room within reach: a new leaf buffer, of the nearest leaf buffer's
+        # master and fed from the same net, stands halfway between that buffer and the flop,
+        # and takes it and the new flops that follow near it.
         set nearest ""
         set nearest_distance 0
         foreach leaf [dict get $trees $root_name] {
@@ -870,10 +876,11 @@ dict for {inst root_name} $clock_pins {
         set best [odb::dbNet_create $block ${leaf_name}_net]
         $best setSigType CLOCK
         [$buffer findITerm Y] connect $best
-        $buffer setLocation $x $y
+        lassign [location $sibling] sx sy
+        $buffer setLocation [expr {($sx + $x) / 2}] [expr {($sy + $y) / 2}]
         $buffer setPlacementStatus PLACED
         lappend new_clock_buffers $buffer
-        dict set trees $root_name [concat [dict get $trees $root_name] [list [list $best $x $y 0]]]
+        dict set trees $root_name [concat [dict get $trees $root_name] [list [list $best [expr {($sx + $x) / 2}] [expr {($sy + $y) / 2}] 0]]]
         dict set leaf_sinks [$best getName] 0
     }
     attach [find_term $inst CLK] $best

@@ -70,42 +70,58 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # RELEASED CELLS IN PLACE
 # A released cell that repair sized to another width would have to move, so it takes its
 # released master back; one sized within its width (a threshold swap) keeps the new master.
+# Released cells cannot be dont_touch for the repair instead: the resizer then stops on the
+# first net that it would buffer in front of one (RSZ-3006, RSZ-3009 on trial a4).
 set db [ord::get_db]
-set reverted 0
-set swapped 0
-foreach name [dict keys $released] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco repair: released cell $name is gone" }
-    set master [$inst getMaster]
-    set before [dict get $masters_before $name]
-    if {[$master getName] eq $before} continue
-    set old [$db findMaster $before]
-    if {[$old getWidth] == [$master getWidth]} {
-        incr swapped
-        continue
+proc revert_released {stage} {
+    global released block masters_before db report_file
+    set reverted 0
+    set swapped 0
+    foreach name [dict keys $released] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco repair: released cell $name is gone" }
+        set master [$inst getMaster]
+        set before [dict get $masters_before $name]
+        if {[$master getName] eq $before} continue
+        set old [$db findMaster $before]
+        if {[$old getWidth] == [$master getWidth]} {
+            incr swapped
+            continue
+        }
+        $inst swapMaster $old
+        incr reverted
     }
-    $inst swapMaster $old
-    incr reverted
+    puts "eco repair: after $stage, $swapped released cells swapped within their width, $reverted sized back to their released master"
+    report_slack $report_file "$stage, released cells in place, estimated"
 }
-puts "eco repair: $swapped released cells swapped within their width, $reverted sized back to their released master"
-report_slack $report_file "design repaired, released cells in place, estimated"
+revert_released "design repair"
 
-# The timing repair leaves released cells alone: they are dont_touch until it ends. Where
-# it can only buffer a net in front of a dont_touch pin, it stops (RSZ-3006); the stop is
-# reported and the session goes on with what it has repaired.
-foreach name [dict keys $released] { [$block findInst $name] setDoNotTouch 1 }
+# SETUP
+# A first pass with every move, whose sizing of released cells is taken back, and a second
+# without sizing up, which buffers, clones, swaps pins and thresholds where the first sized.
 set eco_setup_margin_ps [setting_from_env ECO_SETUP_MARGIN 25]
 set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
-if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal} message]} {
-    puts "eco repair: setup repair stopped: $message"
-}
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal
+revert_released "setup repair"
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal \
+    -sequence "buffer,swap,clone,split,vt_swap"
+revert_released "setup repair without sizing"
 set_dont_use $repair_dont_use
+
+# HOLD
 unset_dont_use [get_lib_cells */HB*]
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal} message]} {
-    puts "eco repair: hold repair stopped: $message"
-}
-foreach name [dict keys $released] { [$block findInst $name] setDoNotTouch 0 }
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 set_dont_use $repair_dont_use
+revert_released "hold repair"
+
+# SETUP AGAIN
+# The hold buffers and downsizing cost setup (trial a4: -34.8 ps and -0.06 ns before hold
+# repair, -66.3 ps and -13.9 ns after), so a last setup pass without sizing follows.
+set_dont_use [concat $repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}]
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 6000 -skip_buffer_removal \
+    -sequence "buffer,swap,clone,split,vt_swap"
+set_dont_use $repair_dont_use
+revert_released "setup repair after hold"
 report_slack $report_file "repaired, new nets estimated"
 report_electrical $report_file "repaired, new nets estimated"
 report_flavours patch_flavours.txt
