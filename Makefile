@@ -326,8 +326,8 @@ ECO1_NAMES := $(ECO1_DIR)/release_names
 ECO1_PATCH := $(ECO1_DIR)/patch
 ECO1_DESIGN_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 ECO1_STAGE := BUILD_DIR=$(ECO1_DIR) $(STAGE)
-ECO1_OPENROAD := BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
-ECO1_ROUTER := BUILD_DIR=$(ECO1_DIR) THREADS=$(ROUTE_THREADS) flow/router_session.py eco1_route $(ROUTE_MEMORY_GB) \
+ECO1_OPENROAD := env BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
+ECO1_ROUTER := env BUILD_DIR=$(ECO1_DIR) THREADS=$(ROUTE_THREADS) flow/router_session.py eco1_route $(ROUTE_MEMORY_GB) \
 	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_keep_route.tcl
 
 # The patched RTL's synthesis is flow/synth.tcl's, with the register names recorded beside it.
@@ -360,7 +360,7 @@ eco1-repair: eco1-apply
 		env ECO_REPAIR_OUTPUT=eco_repaired $(ECO1_OPENROAD) flow/eco/repair.tcl
 
 eco1-groute: eco1-repair
-	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco/groute.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb" \
+	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb $(ECO1_DIR)/released_cells.txt" \
 		$(ECO1_OPENROAD) flow/eco/groute.tcl
 
 # The changed nets are routed in a scratch session where every other net is special, their
