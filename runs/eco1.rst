@@ -48,8 +48,18 @@ a3     a global placement of the new cells alone    bins at most 69%; after repa
                                                     cells sized by the design repair had to take their
                                                     masters back, which left setup TNS -18.6 ns and hold
                                                     -44.7 ps
-a4     no new flop after a chain's last; timing     running
-       repair with released cells dont_touch
+a4     no new flop after a chain's last; timing     the resizer stops at once (RSZ-3006 in the setup
+       repair with released cells dont_touch        repair, RSZ-3009 in the hold repair) wherever it would
+                                                    buffer in front of a dont_touch pin; dropped
+a5     repair in passes: every move, released       setup -34.8 ps (TNS -0.06 ns) after the setup passes;
+       cells sized to another width taken back,     the hold repair then left -90.2 ps and cost setup
+       then a pass without sizing up                (-66.3 ps, TNS -13.9 ns): new flops on full leaves far
+                                                    away were clocked up to 209 ps after their chain
+                                                    neighbours at FF
+a6     a new flop joins a leaf within 15 um, or a   30 new leaf buffers; hold +10.0 ps, setup +17.8 ps,
+       new leaf buffer beside the nearest leaf's;   no pin over its slew or capacitance limit, on
+       a setup pass without sizing after the hold   placement estimates; this is the repair of run eco1-1
+       repair
 =====  ===========================================  =====================================================
 
 Route
@@ -58,7 +68,23 @@ Route
 The router's checker over the changed nets' extent, which is the whole die,
 held 39.5 GB before it was stopped, as much as a route of the whole design,
 so the keeping route runs without it (``ECO_KEEP_CHECKER=0``) and the
-sign-off's drc judges the layout. The scratch session of the keeping route
-on trial a1's database (21,944 changed nets, 133,695 held) made its held
-nets special in 92 s and held 31 GB at a tenth of its first pass, on the
-congested placement of trial a1; it was stopped for trial a3's.
+sign-off's drc judges the layout.
+
+=====  ===========================================  =====================================================
+trial  database                                     result
+=====  ===========================================  =====================================================
+r1     trial a1 (21,944 changed nets, 133,695       held nets made special in 92 s; 31 GB resident at a
+       held), congested placement                   tenth of the first pass; stopped for trial a3's
+r2     trial a3 (21,964 changed nets, 133,572       no overflow in the global route (22 s); the router
+       held)                                        peaked at 42.8 GB by its own count; violations
+                                                    21,432 after the first pass, then 7,081, 6,570,
+                                                    1,788, 1,314, 1,065, 917, 820, 807, 796, 744, 730
+                                                    and 697 after the fourteenth, most of them M2
+                                                    shorts and end-of-line keep-outs at new cells' pins
+                                                    under held M2 wires; stopped
+=====  ===========================================  =====================================================
+
+From r2 on, a released net whose M2 wire runs over a new cell loses its wire
+in the guides' stage and is routed with the changed nets (flow/eco/groute.tcl):
+4,584 nets on run eco1-1's database, which then routes 25,513 nets around
+129,194 held ones.
