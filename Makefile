@@ -303,6 +303,7 @@ SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
 	eco1-route eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list
 
 eco1-src:
+	scripts/eco1_packages.sh
 	scripts/eco_source.sh eco/eco1 $(ECO1_SRC)
 	python3 $(ECO1_SRC)/model/gen_cases.py
 
@@ -327,8 +328,10 @@ ECO1_PATCH := $(ECO1_DIR)/patch
 ECO1_DESIGN_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 ECO1_STAGE := BUILD_DIR=$(ECO1_DIR) $(STAGE)
 ECO1_OPENROAD := env BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
-ECO1_ROUTER := env BUILD_DIR=$(ECO1_DIR) THREADS=$(ROUTE_THREADS) flow/router_session.py eco1_route $(ROUTE_MEMORY_GB) \
-	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_keep_route.tcl
+# The keeping route in rounds: at most ECO_ROUTE_ITERATIONS router passes a round, and the
+# nets of a round's violations routed again in the next, up to ECO_ROUTE_ROUNDS rounds.
+ECO_ROUTE_ITERATIONS ?= 24
+ECO_ROUTE_ROUNDS ?= 4
 
 # The patched RTL's synthesis is flow/synth.tcl's, with the register names recorded beside it.
 eco1-synth: eco1-src
@@ -367,12 +370,14 @@ eco1-groute: eco1-repair
 # wires are spliced into the database, and the check compares every other wire with its
 # start (flow/eco_keep_*.tcl).
 eco1-route: eco1-groute
-	@STAGE_KEY="iterations=$(ROUTER_ITERATIONS)" $(ECO1_STAGE) route $(ECO1_DIR)/eco.odb \
-		"flow/eco_keep_export.tcl flow/eco_keep_route.tcl flow/eco_keep_splice.tcl flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
+	@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" $(ECO1_STAGE) route $(ECO1_DIR)/eco.odb \
+		"flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
+			flow/eco_keep_splice.tcl flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
 			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
 			$(ECO1_DIR)/eco_grouted.odb" \
-		sh -c 'export ECO_KEEP_CHECKER=0; $(ECO1_OPENROAD) flow/eco_keep_export.tcl && $(ECO1_ROUTER) && $(ECO1_OPENROAD) flow/eco_keep_splice.tcl \
-			&& $(ECO1_OPENROAD) flow/eco_keep_check.tcl && $(ECO1_OPENROAD) flow/eco_report.tcl'
+		env BUILD_DIR=$(ECO1_DIR) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+			ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
+			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
 
 # Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl).
 eco1-swap: eco1-route

@@ -206,8 +206,16 @@ if {![regexp {^routed (\d+) held (\d+) violations (\d+)$} $summary -> routed_cou
     fail "$eco_dir/route_summary.txt does not read 'routed N held N violations N'"
 }
 set report_markers [regexp -all -line {^violation type:} [read_file $eco_dir/route_drc.rpt]]
-if {$route_markers != 0 || $report_markers != 0} {
+# A round of the ECO's route that frees its violations' nets for the next round
+# (flow/eco/route_rounds.sh) runs with ECO_KEEP_FINAL_ROUND=0: its violations are counted and
+# left to the next round, whose check judges them again.
+set final_round [setting_from_env ECO_KEEP_FINAL_ROUND 1]
+if {$route_markers != $report_markers} {
     failure "router: $report_markers violations in $eco_dir/route_drc.rpt, $route_markers in the summary"
+} elseif {$route_markers != 0 && $final_round} {
+    failure "router: $report_markers violations in $eco_dir/route_drc.rpt"
+} elseif {$route_markers != 0} {
+    puts "eco-keep-check: $report_markers router violations left to the next round"
 }
 
 # CHECKER
@@ -229,7 +237,7 @@ if {![setting_from_env ECO_KEEP_CHECKER 1]} {
     # Left out with ECO_KEEP_CHECKER=0 (flow/eco_keep_export.tcl says why).
     if {[llength $failures]} { exit 1 }
     puts "eco-keep-check: PASS, $held held wires unchanged, $changed changed nets routed with all pins joined\
-        and clear of the rule spacing of $ruled held nets with a rule, no router violation; the router's checker\
+        and clear of the rule spacing of $ruled held nets with a rule, [expr {$route_markers ? "$route_markers router violations left to the next round" : "no router violation"}]; the router's checker\
         was left out (ECO_KEEP_CHECKER=0), so the sign-off's drc judges the layout alone"
     exit 0
 }

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,70 @@
+@@ -1069,6 +1069,83 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -32,23 +32,36 @@
 +   again, until every one that it uses is proved.
 +3. Apply (flow/eco/apply_patch.tcl), on release 1.1's final database without
 +   its fill: the new gates and flops (each flop as its scan twin), the
-+   removed registers out of their chains, a sweep of the released gates that
-+   then drive nothing, and the placement of the new cells at their
-+   neighbours' centre, legalised with every released cell locked. A new load
-+   on a reused net moves to the nearest net of that net's buffer tree. No
++   removed registers out of their chains, and a sweep of the released gates
++   that then drive nothing. A reused net is taken at the source of its tree
++   of buffers and hold cells, and a new load on it moves to the nearest net
++   of that tree. The new cells start at their neighbours' centre and then
++   get a global placement of their own (density 0.62) with every released
++   cell fixed, and are legalised with every released cell locked. No
 +   register drives more than 24 sinks: the new loads are dealt to the
-+   register's copies with room, and new copies are made where none has room.
-+   A new flop joins the nearest leaf of its own clock tree that has fewer
-+   sinks than the tree's fullest leaf, takes the scan enable of the nearest
-+   released flop, and joins the chain of its domain that is shortest. Every
-+   net whose pins changed loses its wire. clone_list.txt is written again.
++   register's copies with room, and new copies are made where none has room,
++   each keeping a load for its scan chain. A new flop joins a leaf buffer of
++   its own clock tree, found from its RTL clock net, with room within
++   15 um, or else a new leaf buffer placed beside the nearest leaf of that
++   tree; it takes the scan enable of the nearest released flop and joins the
++   shortest chain of its domain on the same clock tree, never after a
++   chain's last flop. Every net whose pins changed loses its wire.
++   clone_list.txt is written again.
 +4. Repair (flow/eco/repair.tcl) of slew, capacitance, setup and hold on
 +   placement estimates, with new cells legalised around the others. A
 +   released cell that repair sizes to another width takes its released master
-+   back, so that no released cell moves.
++   back, and repair runs again without sizing, so that no released cell
++   moves or changes.
 +5. Route of the changed nets alone, around every other wire
-+   (flow/eco_keep_*.tcl), in a router session of its own, with the check that
-+   every other net keeps its wire.
++   (flow/eco/groute.tcl, flow/eco/route_rounds.sh and flow/eco_keep_*.tcl).
++   A released net whose M2 wire runs over a new cell loses its wire and is
++   routed with the changed nets, since such wires left the new cells' pins
++   no room. Guides come from a global route of the nets without wires. The
++   router runs in a scratch session where every other net is special, and
++   the routed wires are spliced into the database. Where a round leaves
++   violations, the nets that they name lose their wires and the next round
++   routes them alone, around every other wire. Each round's check finds
++   every wire that it held unchanged and every routed net's pins joined.
 +6. Threshold swaps on the routed database, fill and GDS, as in release 1.1.
 +
 +Targets of ECO 1, as the sign-off's frozen check reports them on the ECO's
