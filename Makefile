@@ -372,7 +372,7 @@ eco1-groute: eco1-repair
 eco1-route: eco1-groute
 	@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" $(ECO1_STAGE) route $(ECO1_DIR)/eco.odb \
 		"flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
-			flow/eco_keep_splice.tcl flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
+			flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
 			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
 			$(ECO1_DIR)/eco_grouted.odb" \
 		env BUILD_DIR=$(ECO1_DIR) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \

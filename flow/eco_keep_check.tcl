@@ -3,9 +3,10 @@ source flow/eco_keep_wires.tcl
 
 # ECO ROUTE THAT KEEPS EVERY OTHER WIRE, CHECK
 # On the spliced database: every held net's wire equal, item by item, to its wire in the
-# ECO's database; every changed net's wire joining all of its pins and clear of the held
-# nets' rule spacing; no violation left by the router in the scratch session, and none
-# found by the router's checker here that it did not find before the route.
+# ECO's database; every changed net's wire equal to the scratch session's, joining all of
+# its pins and clear of the held nets' rule spacing; no violation left by the router in the
+# scratch session, and none found by the router's checker here that it did not find before
+# the route.
 set eco_output [setting_from_env ECO_KEEP_OUTPUT $build_dir/eco.odb]
 set eco_dir [setting_from_env ECO_KEEP_DIR $build_dir/eco_keep]
 set failures {}
@@ -156,6 +157,25 @@ foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $listed [$net getName]]} { lappend strays [$net getName] }
 }
 if {[llength $strays]} { failure "[llength $strays] nets have wires but were neither held nor changed, such as [lrange $strays 0 4]" }
+
+# SPLICED WIRES
+# Each changed net's wire decodes to the items that the scratch session routed.
+set scratch 0
+set unlike {}
+if {![file exists $eco_dir/routed_nets.txt]} { fail "no $eco_dir/routed_nets.txt" }
+set handle [open $eco_dir/routed_nets.txt]
+while {[gets $handle line] >= 0} {
+    if {[catch {llength $line} length] || $length != 2} { fail "routed nets: line not read: [string range $line 0 79]" }
+    lassign $line name items
+    incr scratch
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_items [$net getWire]] ne $items} { lappend unlike $name }
+}
+close $handle
+if {$scratch != $changed} { failure "spliced wires: the scratch session routed $scratch nets, $changed were to be routed" }
+if {[llength $unlike]} {
+    failure "spliced wires: [llength $unlike] wires differ from the scratch session's, such as [lrange $unlike 0 4]"
+}
 
 # RULE SPACING
 # The router's checker does not measure a non-default rule's spacing, so each changed wire is

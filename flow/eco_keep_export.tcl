@@ -10,7 +10,7 @@ set eco_input [setting_from_env ECO_KEEP_INPUT $build_dir/eco_grouted.odb]
 set eco_dir [setting_from_env ECO_KEEP_DIR $build_dir/eco_keep]
 file mkdir $eco_dir
 # A session that stops leaves the files of an earlier run behind, which the splice must not take.
-foreach name {routed_nets.txt routed_vias.txt route_summary.txt route_drc.rpt after_drc.rpt} {
+foreach name {routed_nets.txt routed_nets.tsv routed_vias.txt routed_vias.tsv route_summary.txt route_drc.rpt after_drc.rpt} {
     file delete $eco_dir/$name
 }
 read_db $eco_input

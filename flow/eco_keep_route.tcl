@@ -7,9 +7,9 @@ source flow/eco_keep_wires.tcl
 # (segmentation fault). Every net but the changed ones becomes a special net with its wire's
 # shapes as special wires, which the router treats as fixed, and the changed nets are routed
 # from their guides. Nothing of this session is written back but the changed nets' wires
-# (flow/eco_keep_splice.tcl).
+# (flow/eco_keep_splice.py).
 set eco_dir [setting_from_env ECO_KEEP_DIR $build_dir/eco_keep]
-foreach name {routed_nets.txt routed_vias.txt route_summary.txt route_drc.rpt} {
+foreach name {routed_nets.txt routed_nets.tsv routed_vias.txt routed_vias.tsv route_summary.txt route_drc.rpt} {
     file delete $eco_dir/$name
 }
 read_lef $tech_lef
@@ -93,8 +93,14 @@ detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $router_itera
 
 # ROUTED NETS
 # Each changed net's wire as items, and every block via that they use with its boxes, for the
-# splice into the ECO's database.
+# splice into the ECO's database: as Tcl lists for the check, and as lines of tab-separated
+# fields for the splice, which runs in Python (flow/eco_keep_splice.py), where an empty rule
+# is '-'.
+proc tsv_item {item} {
+    return [join [lmap field $item { expr {$field eq "" ? "-" : $field} }] " "]
+}
 set routed_file [open $eco_dir/routed_nets.txt w]
+set routed_tsv [open $eco_dir/routed_nets.tsv w]
 set vias {}
 set unrouted {}
 dict for {name flag} $changed {
@@ -110,19 +116,24 @@ dict for {name flag} $changed {
         if {[lindex $item 0] eq "via"} { dict set vias [lindex $item 2] 1 }
     }
     puts $routed_file [list $name $items]
+    puts $routed_tsv [join [concat [list $name] [lmap item $items { tsv_item $item }]] \t]
 }
 close $routed_file
+close $routed_tsv
 if {[llength $unrouted]} { error "eco keep route: [llength $unrouted] changed nets without wires, such as [lrange $unrouted 0 4]" }
 
 set via_file [open $eco_dir/routed_vias.txt w]
+set via_tsv [open $eco_dir/routed_vias.tsv w]
 foreach name [dict keys $vias] {
     set boxes {}
     foreach box [[$block findVia $name] getBoxes] {
         lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     puts $via_file [list $name $boxes]
+    puts $via_tsv [join [concat [list $name] [lmap box $boxes { join $box " " }]] \t]
 }
 close $via_file
+close $via_tsv
 
 if {![file exists $eco_dir/route_drc.rpt]} { error "eco keep route: the router wrote no $eco_dir/route_drc.rpt" }
 set handle [open $eco_dir/route_drc.rpt]

@@ -2,7 +2,7 @@
 # usage: flow/eco/route_rounds.sh (BUILD_DIR, THREADS and ROUTE_THREADS from the environment)
 # FUNCTIONAL ECO: THE ROUTE THAT KEEPS EVERY OTHER WIRE, IN ROUNDS
 # Round 1 routes the nets without wires of eco_grouted.odb around every other wire (export,
-# scratch route, splice and check, flow/eco_keep_*.tcl), with ECO_ROUTE_ITERATIONS passes at
+# scratch route, splice and check, flow/eco_keep_*), with ECO_ROUTE_ITERATIONS passes at
 # most. Where the router leaves violations, it cannot mend them by moving a held wire; so
 # the nets that they name lose their wires (flow/eco/free_violations.tcl) and the next round
 # routes those alone around every other wire, the last round's new ones among them. Each
@@ -30,7 +30,7 @@ while :; do
     $openroad_cmd flow/eco_keep_export.tcl
     ROUTER_ITERATIONS=$iterations THREADS=$threads flow/router_session.py "$session" "$memory" \
         openroad -no_init -exit -threads "$threads" flow/eco_keep_route.tcl
-    $openroad_cmd flow/eco_keep_splice.tcl
+    openroad -python -no_init -exit flow/eco_keep_splice.py
     read -r _ routed _ held _ violations < "$dir/route_summary.txt"
     echo "round $round: $routed nets routed around $held held, $violations router violations" \
         | tee -a "$build/reports/eco_route_rounds.txt"
