@@ -176,6 +176,19 @@ full-12    commit 36212f2, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                                                 pass; own checks
                                                                        at FF                    16 of 16; see
                                                                                                 release_1_1.rst
+eco1-1     ECO 1 of commit         apply      n/a        n/a          n/a       n/a       n/a  13,930 new gates, 11,912
+           1bea101 on full-12's                                                                 released cells removed; 281
+           final database, 8                                                                    new copies, 30 leaf buffers
+           threads, router on 12   repaired   +17.8      0            +10.0 ps                  placement estimates; no pin
+                                                                                                over its slew or capacitance
+                                                                                                limit
+                                   guides     n/a        n/a          n/a       0         n/a  4,584 released nets with M2
+                                                                                                over a new cell freed
+                                   route      n/a        n/a          n/a       n/a       n/a  25,513 nets around 129,194
+                                                                                                held; 25,757 router
+                                                                                                violations after the first
+                                                                                                pass; lost with the machine,
+                                                                                                build folder and all (11)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -232,6 +245,12 @@ routed: slack after the ECO route, the router's violation count and the
 DRT-1231 retry are unmeasured. A second run stopped before the router and
 gave the legalised figures and eco_grouted.odb, in which the 1,567 changed
 nets and 26 more have guides and no wires.
+
+(11) eco1-1's machine was shut down while its router ran, and the build
+folders went with it: release 1.1's database among them. eco1-2 starts from
+a new build of release 1.1 (run full-13). Its figures are those that the
+stages printed: the apply stage's counts, the repair stage's report on
+placement estimates and the router's count after its first pass.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

@@ -88,3 +88,20 @@ From r2 on, a released net whose M2 wire runs over a new cell loses its wire
 in the guides' stage and is routed with the changed nets (flow/eco/groute.tcl):
 4,584 nets on run eco1-1's database, which then routes 25,513 nets around
 129,194 held ones.
+
+Two faults of the route were found on the installed flow's gcd example
+(outside the repository) before ECO 1's next route, with the ECO's three
+buffers and two resized cells and one router pass a round:
+
+- The splice, written in Tcl, stopped on the third round's wires: the wire
+  encoder refuses its four-argument ``addPoint`` from Tcl, and with three
+  arguments Tcl calls the overload that takes the extension for a property,
+  so a routed point with an extension could not be rebuilt. ECO 1's 25,000
+  nets would have met one. The splice now runs in Python
+  (flow/eco_keep_splice.py), where the four-argument call works, and the
+  check compares every spliced wire with the scratch session's items.
+- A round's violations now free their nets for the next round
+  (flow/eco/free_violations.tcl, flow/eco/route_rounds.sh). On gcd with one
+  pass a round: 42 violations after round 1, 17 after round 2 on the 12
+  freed nets, 29 after round 3, where the rounds stop since they did not
+  fall; with the default 24 passes the 14 nets route clean in one round.
