@@ -189,6 +189,9 @@ eco1-1     ECO 1 of commit         apply      n/a        n/a          n/a       
                                                                                                 violations after the first
                                                                                                 pass; lost with the machine,
                                                                                                 build folder and all (11)
+ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
+           clone, .ci/run,                                                                      beside full-13's global
+           CI_THREADS=6                                                                         route
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
