@@ -103,7 +103,10 @@ ECO 1
 
 ECO 1's function is verified on the patched copy of the sources that ``make
 eco1-src`` writes (eco/eco1), with the vectors that its model writes there.
-``make eco1-function`` ran on commit 00e25aa, with four jobs:
+``make eco1-function`` ran on commit 00e25aa, with four jobs, and again on
+commit 6c002a3 on a new machine, where ``make eco1-src`` first installed the
+two PyPI packages (scripts/eco1_packages.sh); both runs gave the figures
+below, survivor for survivor:
 
 - the model's 53 tests, the vector check (14 files), the table check (8 of 8,
   and its ``--bad`` run caught a swapped sequence pair, a changed and a
@@ -134,4 +137,5 @@ path, always an active one, is traced back, so we believe that no output can
 see it. This has not been proved.
 
 Not yet run on ECO 1: gatesim on its netlists, equivalence, and every layout
-check, which need the ECO's database.
+check, which need the ECO's database. Its first run on the database (eco1-1,
+runs/README.rst) reached the route and was lost with its machine.
