@@ -49,11 +49,20 @@ ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it
 (the polar sequence of 3GPP TS 38.212, Table 5.3.1.2-1, and CRC interleaving
 with I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its
 RTL (doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO
-1), and is **not on the database yet**: its patches are in eco/eco1, and the
-ECO script on release 1.1's final database, its layout checks and its
-sign-off are open. Release 1.1's block decodes only codewords built with the
-polarization-weight order and without CRC interleaving, as its specification
-states.
+1), and is **not on the database yet** and **not signed off**. Its patches are
+in eco/eco1, and `make eco1` holds every stage of the ECO on release 1.1's
+final database (the specification's section "ECO 1 on the database"). Its
+first run, eco1-1, placed and repaired the patch (13,930 new gates, 11,912
+released cells removed, none moved; setup +17.8 ps and hold +10.0 ps on
+placement estimates) and was lost with its machine in the route, build folder
+and all. The route now runs in rounds with its splice in Python, after two
+faults found on the installed flow's gcd example (runs/eco1.rst). Release 1.1
+is being built again on the new machine (run full-13, each stage so far equal
+in its figures to full-12's), which ECO 1 needs as its start. The ECO's layout
+checks, gatesim on its netlist, equivalence, its sign-off with
+signoff/gossamer_lbt_eco1.toml and release 1.2 are open. Release 1.1's block
+decodes only codewords built with the polarization-weight order and without
+CRC interleaving, as its specification states.
 
 | target | requirement | measured (full-12 unless named) | source |
 |---|---|---|---|
@@ -100,10 +109,9 @@ Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000), the router sessions' memory (41.3
 and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 -45 ps bound for the trial netlist, which the requirements do not set). The
-setup margin at sign-off is 6.4 ps. ECO 1 on the database (the cone
-transplant into release 1.1's final database, its placement, the route of its
-changed nets around the kept wires, repair, fill and GDS), its sign-off with
-signoff/gossamer_lbt_eco1.toml and release 1.2 are open.
+setup margin at sign-off is 6.4 ps. ECO 1 on the database (its route around
+the kept wires, threshold swaps, fill and GDS on release 1.1's database), its
+sign-off with signoff/gossamer_lbt_eco1.toml and release 1.2 are open.
 
 ## Layout of the repository
 
@@ -148,9 +156,11 @@ the ECO's specification.
 | `make eco1-src` | ECO 1's patches (eco/eco1) applied to a copy of the released sources in build/gossamer_lbt_eco1/src, whose vectors the patched model writes |
 | `make eco1-model` | on that copy: the model's tests, the vector check, the table check and the builder check, each with its bad-input run |
 | `make eco1-function` | sign-off's lock, design, bench, coverage and mutants on the patched copy (signoff/gossamer_lbt_eco1.toml) |
+| `make eco1` | ECO 1 on release 1.1's final database in build/gossamer_lbt_eco1, a stage each with its checkpoint: the patched RTL's synthesis with its register names, the cone patch, the apply stage, repair on placement estimates, guides, the route of the changed nets around every other wire in rounds, threshold swaps, fill and GDS |
+| `make eco1-signoff` | `signoff run` with signoff/gossamer_lbt_eco1.toml and the own checks on the ECO's database, with one summary; `make eco1-handoff` builds its hand-off views |
 | `make router-session-bad` | a session that grows past its limit under flow/router_session.py, which must be stopped with a message |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, an SDC for each mode and corner that stands alone, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
-| `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary, then the same for ECO 1 (`make eco1-signoff`, which builds the ECO first); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
 | `make model` | model self-checks and the vector check |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
@@ -164,8 +174,9 @@ free before it starts; the session is stopped with a message once it holds the
 memory and swap that were free at its start, and its peak resident size goes
 to reports/router_memory_NAME.txt; see runs/router_memory.rst), `ECO_SETUP_MARGIN` (25, the ECO's setup
 margin in ps), `ECO_SLEW_MARGIN` (20, its slew and capacitance margins in
-percent), `REPAIR_SETUP` (1; 0 skips setup repair for a quick pass) and
-`BUILD_DIR`.
+percent), `ECO_ROUTE_ITERATIONS` (24, ECO 1's router passes a round) and
+`ECO_ROUTE_ROUNDS` (4, its rounds at most), `REPAIR_SETUP` (1; 0 skips setup
+repair for a quick pass), `BUILD_DIR` and `ECO1_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
 synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6; full-6 ran every stage to global route on 8, the router on 12,
