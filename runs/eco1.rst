@@ -105,3 +105,10 @@ buffers and two resized cells and one router pass a round:
   pass a round: 42 violations after round 1, 17 after round 2 on the 12
   freed nets, 29 after round 3, where the rounds stop since they did not
   fall; with the default 24 passes the 14 nets route clean in one round.
+
+The Python splice was then tried at the block's scale on full-13's routed
+database (release 1.1's route stage), outside the flow: every sixth routed
+net, 24,879 nets with 3,271 points with an extension and 46 paths with a
+rule, had its wire written as the scratch session writes it and then
+destroyed; the splice rebuilt all of them in 13 s, and each decoded to its
+original items.
