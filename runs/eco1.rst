@@ -112,3 +112,12 @@ net, 24,879 nets with 3,271 points with an extension and 46 paths with a
 rule, had its wire written as the scratch session writes it and then
 destroyed; the splice rebuilt all of them in 13 s, and each decoded to its
 original items.
+
+The stage that frees a round's nets (flow/eco/free_violations.tcl) was tried
+on full-13's routed database with a made-up router report of three
+violations: one naming a net whose name holds escaped brackets, one naming
+only an obstruction (freed by its box) and one naming a pin. It freed the two
+nets that they name and gave them guides, in 5.5 minutes, most of it the
+search by box over every wire. Read as a Tcl list, the first name had lost its
+escapes and matched no net, so the sources are now split on blanks. A box
+that crosses no wire stops the stage, as it must.

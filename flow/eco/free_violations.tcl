@@ -75,7 +75,8 @@ set freed {}
 set by_box {}
 foreach marker $markers {
     set named 0
-    foreach token [dict get $marker srcs] {
+    # Split on blanks, not read as a Tcl list, so that an escaped bracket in a name stays.
+    foreach token [regexp -all -inline {\S+} [dict get $marker srcs]] {
         set net [source_net $token]
         if {[freeable $net]} {
             dict set freed [$net getName] $net
