@@ -189,10 +189,10 @@ eco1-1     ECO 1 of commit         apply      n/a        n/a          n/a       
                                                                                                 violations after the first
                                                                                                 pass; lost with the machine,
                                                                                                 build folder and all (11)
-full-13    commit 1bea101 to       placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1 built again on a
-           b35050c (release        tree        -14.2      -0.39        +9.9 ps                  new machine for ECO 1: every
-           flow unchanged), empty  repaired    -43.0      -3.07        +10.0 ps  0              figure as full-12's; stage
-           build, Makefile's       routed      n/a        n/a          n/a       n/a       0    times about twice full-12's
+full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1 built again on a
+           from b8eb5af (release   tree        -14.2      -0.39        +9.9 ps                  new machine for ECO 1: every
+           flow as 36212f2's),     repaired    -43.0      -3.07        +10.0 ps  0              figure as full-12's; stage
+           empty build, Makefile's routed      n/a        n/a          n/a       n/a       0    times about twice full-12's
            threads (8, routers                                                                  (route 6,186 s, peak 41.3
            on 12)                                                                               GB resident); see (12)
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
@@ -261,9 +261,10 @@ a new build of release 1.1 (run full-13). Its figures are those that the
 stages printed: the apply stage's counts, the repair stage's report on
 placement estimates and the router's count after its first pass.
 
-(12) full-13 ran ``make gds`` in the main working tree from 09:04 while the
-commits named in its row landed; none of them touches a file of the release
-flow's stages, whose stamps hash their inputs. Stage times: synth 618 s,
+(12) full-13 ran ``make gds`` in the main working tree from 09:04 while
+later commits landed; none of them touches an input of the release flow's
+stages (their RTL, constraints, scripts and the stage runner are those of
+commit 36212f2, release 1.1's run), whose stamps hash their inputs. Stage times: synth 618 s,
 floorplan 46 s, place 618 s, clone 1,058 s, cts 1,273 s, groute 2,785 s,
 route 6,186 s (0 violations after the fifth pass; the router peaked at
 43,294,468 kB resident, full-12's at 43,277,572 kB). Its row lists the
