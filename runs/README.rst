@@ -176,15 +176,15 @@ full-12    commit 36212f2, clean   placed      -47.4      -1.86        +30.1 ps 
                                                                                                 pass; own checks
                                                                        at FF                    16 of 16; see
                                                                                                 release_1_1.rst
-eco1-1     ECO 1 of commit         apply      n/a        n/a          n/a       n/a       n/a  13,930 new gates, 11,912
+eco1-1     ECO 1 of commit         apply       n/a        n/a          n/a       n/a       n/a  13,930 new gates, 11,912
            1bea101 on full-12's                                                                 released cells removed; 281
            final database, 8                                                                    new copies, 30 leaf buffers
-           threads, router on 12   repaired   +17.8      0            +10.0 ps                  placement estimates; no pin
+           threads, router on 12   repaired    +17.8      0            +10.0 ps                 placement estimates; no pin
                                                                                                 over its slew or capacitance
                                                                                                 limit
-                                   guides     n/a        n/a          n/a       0         n/a  4,584 released nets with M2
+                                   guides      n/a        n/a          n/a       0         n/a  4,584 released nets with M2
                                                                                                 over a new cell freed
-                                   route      n/a        n/a          n/a       n/a       n/a  25,513 nets around 129,194
+                                   route       n/a        n/a          n/a       n/a       n/a  25,513 nets around 129,194
                                                                                                 held; 25,757 router
                                                                                                 violations after the first
                                                                                                 pass; lost with the machine,
@@ -192,9 +192,9 @@ eco1-1     ECO 1 of commit         apply      n/a        n/a          n/a       
 full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1 built again on a
            from b8eb5af (release   tree        -14.2      -0.39        +9.9 ps                  new machine for ECO 1: every
            flow as 36212f2's),     repaired    -43.0      -3.07        +10.0 ps  0              figure as full-12's; stage
-           empty build, Makefile's routed      n/a        n/a          n/a       n/a       0    times about twice full-12's
-           threads (8, routers                                                                  (route 6,186 s, peak 41.3
-           on 12)                                                                               GB resident); see (12)
+           empty build, the        routed      n/a        n/a          n/a       n/a       0    times about twice full-12's
+           Makefile's threads (8,                                                               (route 6,186 s, peak 41.3
+           routers on 12)                                                                       GB resident); see (12)
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
            clone, .ci/run,                                                                      beside full-13's global
            CI_THREADS=6                                                                         route
