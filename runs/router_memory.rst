@@ -48,11 +48,11 @@ glibc, arenas capped at two    pin access took 11:45 of CPU and 1:41       ruled
 (``MALLOC_ARENA_MAX=2``)       elapsed, against 1:16 and 0:09 uncapped     time in the allocator's locks;
                                                                            stopped before the first pass
 jemalloc preloaded, 12         pass 0 peak 40.26 GB (VmHWM; the router's   kept: 2.0 GB off pass 0's peak,
-threads                        count 41,231 MB against glibc's 43,353 MB), the memory comes back between
-                               16:09 elapsed against 15:35; violations     batches, and the routing is the
-                               after each batch 8,998, 17,994, 25,227,     same as glibc's, violation for
-                               32,709, as full-7's, and 46,429 at 20% of   violation
-                               pass 1, as full-7's
+threads                        count 41,231 MB against glibc's 43,353      the memory comes back between
+                               MB), 16:09 elapsed against 15:35;           batches, and the routing is the
+                               violations after each batch 8,998, 17,994,  same as glibc's, violation for
+                               25,227, 32,709, as full-7's, and 46,429 at  violation
+                               20% of pass 1, as full-7's
 jemalloc, 6 threads            first batch 28.4 GB (VmHWM), against 29.3   ruled out: the thread count does
                                GB on 12 threads                            not set the peak
 ECO route of the changed       full-7's ECO, with the kept nets' guides    ruled out in that form (recorded
