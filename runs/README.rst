@@ -192,9 +192,11 @@ eco1-1     ECO 1 of commit         apply       n/a        n/a          n/a      
 full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1 built again on a
            from b8eb5af (release   tree        -14.2      -0.39        +9.9 ps                  new machine for ECO 1: every
            flow as 36212f2's),     repaired    -43.0      -3.07        +10.0 ps  0              figure as full-12's; stage
-           empty build, the        routed      n/a        n/a          n/a       n/a       0    times about twice full-12's
-           Makefile's threads (8,                                                               (route 6,186 s, peak 41.3
-           routers on 12)                                                                       GB resident); see (12)
+           empty build, the        routed      -78.7      -6.40        -1.3 ps   n/a       0    times about twice full-12's
+           Makefile's threads (8,  ECO         -94.2      -1.47        +7.0 ps   n/a       0    (route 6,186 s, ECO 6,612 s;
+           routers on 12)                                                                       router peaks 41.3 and 42.8 GB
+                                                                                                resident); swap stage stopped
+                                                                                                unfinished; see (12)
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
            clone, .ci/run,                                                                      beside full-13's global
            CI_THREADS=6                                                                         route
@@ -267,8 +269,11 @@ stages (their RTL, constraints, scripts and the stage runner are those of
 commit 36212f2, release 1.1's run), whose stamps hash their inputs. Stage times: synth 618 s,
 floorplan 46 s, place 618 s, clone 1,058 s, cts 1,273 s, groute 2,785 s,
 route 6,186 s (0 violations after the fifth pass; the router peaked at
-43,294,468 kB resident, full-12's at 43,277,572 kB). Its row lists the
-stages that had ended when this table was last written.
+43,294,468 kB resident, full-12's at 43,277,572 kB), eco 6,612 s (its router
+at 0 violations after eight passes, peak 44,828,548 kB against full-12's
+44,801,808 kB). Every slack, TNS, slew count and stage spread that the stages
+reported equals full-12's. The swap stage was stopped unfinished, after the
+checkpoints up to eco.odb had been written.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.
