@@ -194,9 +194,10 @@ full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps 
            flow as 36212f2's),     repaired    -43.0      -3.07        +10.0 ps  0              figure as full-12's; stage
            empty build, the        routed      -78.7      -6.40        -1.3 ps   n/a       0    times about twice full-12's
            Makefile's threads (8,  ECO         -94.2      -1.47        +7.0 ps   n/a       0    (route 6,186 s, ECO 6,612 s;
-           routers on 12)                                                                       router peaks 41.3 and 42.8 GB
-                                                                                                resident); swap stage stopped
-                                                                                                unfinished; see (12)
+           routers on 12)          swapped     +6.4       0            +5.6 ps   n/a       0    router peaks 41.3 and 42.8 GB
+                                                                       at FF                    resident); 360 cells to SLVT;
+                                                                                                final.odb and GDS written; not
+                                                                                                signed off; see (12)
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
            clone, .ci/run,                                                                      beside full-13's global
            CI_THREADS=6                                                                         route
@@ -272,8 +273,10 @@ route 6,186 s (0 violations after the fifth pass; the router peaked at
 43,294,468 kB resident, full-12's at 43,277,572 kB), eco 6,612 s (its router
 at 0 violations after eight passes, peak 44,828,548 kB against full-12's
 44,801,808 kB). Every slack, TNS, slew count and stage spread that the stages
-reported equals full-12's. The swap stage was stopped unfinished, after the
-checkpoints up to eco.odb had been written.
+reported equals full-12's. eco_swap took 1,059 s and finish 570 s, the last
+stages' figures equal to full-12's too (360 cells to SLVT, +6.4 ps, hold
++5.6 ps, no slew or capacitance miss). full-13 was not signed off: its
+databases are release 1.1's start for ECO 1.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

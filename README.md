@@ -57,9 +57,9 @@ released cells removed, none moved; setup +17.8 ps and hold +10.0 ps on
 placement estimates) and was lost with its machine in the route, build folder
 and all. The route now runs in rounds with its splice in Python, after two
 faults found on the installed flow's gcd example (runs/eco1.rst). Release 1.1
-was built again on a new machine up to its ECO stage (run full-13), with every
-figure equal to full-12's and each stage about twice as long, for ECO 1's
-start. At that speed the release's stages to GDS take about 8 hours, and a
+was built again on a new machine to GDS (run full-13, not signed off), with
+every figure equal to full-12's and each stage about twice as long, for ECO
+1's start. At that speed the release's stages to GDS take about 8 hours, and a
 clean `make signoff` of both configurations, with full-12's sign-off time
 doubled for each, about 16 hours or more. The ECO's layout
 checks, gatesim on its netlist, equivalence, its sign-off with
