@@ -136,6 +136,16 @@ its parent's bits again on the step that makes it active, and only the chosen
 path, always an active one, is traced back, so we believe that no output can
 see it. This has not been proved.
 
-Not yet run on ECO 1: gatesim on its netlists, equivalence, and every layout
-check, which need the ECO's database. Its first run on the database (eco1-1,
-runs/README.rst) reached the route and was lost with its machine.
+On run eco1-2's database after the apply stage (patched.odb: the cone patch
+in place, before its timing repair), sign-off's equiv and gatesim ran alone
+(``signoff run --only equiv,gatesim`` with a copy of
+signoff/gossamer_lbt_eco1.toml whose odb is that database, sign-off 1.6d):
+equiv passes 6 of 6 items against the patched RTL's synthesis (692 s;
+compared with scan_en = 0, the scan outputs not compared, as its notes say),
+and gatesim passes 24 of 24 items on the database's netlist (2,407 s), the
+standard-coded vectors among them. The repair after it adds buffers and
+sizes cells only; the final netlist is judged again by the ECO's sign-off.
+
+Not yet run on ECO 1: every layout check, which needs the ECO's routed
+database. Its first run on the database (eco1-1, runs/README.rst) reached
+the route and was lost with its machine.
