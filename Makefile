@@ -300,7 +300,7 @@ ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
 SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
 
 .PHONY: eco1-src eco1-model eco1-function eco1 eco1-synth eco1-names eco1-patch eco1-apply eco1-repair eco1-groute \
-	eco1-route eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list
+	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list
 
 eco1-src:
 	scripts/eco1_packages.sh
@@ -379,14 +379,44 @@ eco1-route: eco1-groute
 			ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
 			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
 
-# Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl).
-eco1-swap: eco1-route
-	@$(ECO1_STAGE) eco_swap $(ECO1_DIR)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(ECO1_DIR)/eco.odb)" \
-		sh -c '$(ECO1_OPENROAD) flow/eco_swap.tcl && $(ECO1_OPENROAD) flow/eco_apply.tcl && $(ECO1_OPENROAD) flow/eco_swap_report.tcl'
+# A second repair on the routed ECO's extracted parasitics, in a build folder of its own
+# (ECO1_LAYOUT), and the route of the nets that it changes around every other wire, by the
+# same scripts as the first (flow/eco/retime.tcl).
+ECO1_LAYOUT := $(ECO1_DIR)/retime
+ECO1_LAYOUT_STAGE := BUILD_DIR=$(ECO1_LAYOUT) $(STAGE)
+ECO1_LAYOUT_OPENROAD := env BUILD_DIR=$(ECO1_LAYOUT) $(OPENROAD)
+
+eco1-retime: eco1-route
+	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_LAYOUT_STAGE) repair $(ECO1_LAYOUT)/eco_repaired.odb \
+		"flow/eco/retime.tcl flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/eco.odb \
+			$(ECO1_DIR)/eco.spef $(ECO1_DIR)/released_cells.txt" \
+		env ECO_REPAIR_INPUT=$(ECO1_DIR)/eco.odb ECO_REPAIR_SPEF=$(ECO1_DIR)/eco.spef ECO_RELEASED=$(ECO1_DIR)/released_cells.txt ECO_REPAIR_OUTPUT=eco_repaired \
+			$(ECO1_LAYOUT_OPENROAD) flow/eco/retime.tcl
+
+eco1-regroute: eco1-retime
+	@$(ECO1_LAYOUT_STAGE) groute $(ECO1_LAYOUT)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) \
+			$(ECO1_LAYOUT)/eco_repaired.odb $(ECO1_LAYOUT)/released_cells.txt" \
+		$(ECO1_LAYOUT_OPENROAD) flow/eco/groute.tcl
+
+eco1-reroute: eco1-regroute
+	@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" $(ECO1_LAYOUT_STAGE) route $(ECO1_LAYOUT)/eco.odb \
+		"flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
+			flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
+			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
+			$(ECO1_LAYOUT)/eco_grouted.odb" \
+		env BUILD_DIR=$(ECO1_LAYOUT) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+			ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
+			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
+
+# Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl),
+# then fill and GDS, in ECO1_LAYOUT; clone_list.txt goes beside the final database.
+eco1-swap: eco1-reroute
+	@$(ECO1_LAYOUT_STAGE) eco_swap $(ECO1_LAYOUT)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(ECO1_LAYOUT)/eco.odb)" \
+		sh -c '$(ECO1_LAYOUT_OPENROAD) flow/eco_swap.tcl && $(ECO1_LAYOUT_OPENROAD) flow/eco_apply.tcl && $(ECO1_LAYOUT_OPENROAD) flow/eco_swap_report.tcl'
 
 eco1-gds: eco1-swap
-	@$(ECO1_STAGE) finish $(ECO1_DIR)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_DIR)/eco_swapped.odb)" \
-		$(ECO1_OPENROAD) flow/finish.tcl
+	@$(ECO1_LAYOUT_STAGE) finish $(ECO1_LAYOUT)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_LAYOUT)/eco_swapped.odb)" \
+		sh -c '$(ECO1_LAYOUT_OPENROAD) flow/finish.tcl && cp $(ECO1_DIR)/clone_list.txt $(ECO1_LAYOUT)/clone_list.txt'
 
 eco1: eco1-gds
 
@@ -405,8 +435,9 @@ ECO1_CHECKS := xcheck xcheck-bad check-utilization check-utilization-bad check-s
 eco1-signoff: eco1
 	BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(SIGNOFF_ECO1_OUT) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
 		SIGNOFF_DEFINES="-D build=$(BUILD_DIR) -D eco=$(ECO1_DIR)" CHECKS="$(ECO1_CHECKS)" \
-		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb" scripts/signoff_all.sh
+		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb DB=$(ECO1_LAYOUT)/final.odb" \
+		scripts/signoff_all.sh
 
 # Hand-off views of the ECO's database, by the release's hand-off targets on its build folder.
 eco1-handoff: eco1
-	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_DIR)
+	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_LAYOUT)

@@ -121,3 +121,52 @@ nets that they name and gave them guides, in 5.5 minutes, most of it the
 search by box over every wire. Read as a Tcl list, the first name had lost its
 escapes and matched no net, so the sources are now split on blanks. A box
 that crosses no wire stops the stage, as it must.
+
+Run eco1-2
+----------
+
+eco1-2 ran ``make eco1`` on full-13's build of release 1.1 (main's working
+tree from commit 1c31632 on, the Makefile's threads: 8, the router on 12).
+Its patch, apply and repair stages gave eco1-1's figures: 13,930 new gates,
+11,912 released cells removed, 697 new flops on 60 leaf nets and 30 new leaf
+buffers, chains of 2,372 flops (seven on ``core_clk``) and 917 (``fab_clk``),
+495 registers with copies in clone_list.txt; setup +17.8 ps and hold
++10.0 ps after the repair on placement estimates. The apply stage's list of
+removed cells equals the committed signoff/gossamer_lbt_eco1.frozen.toml.
+
+Checks on the way, each with a copy of signoff/gossamer_lbt_eco1.toml whose
+odb is the stage's database (``signoff run --only``, sign-off 1.6d):
+
+- patched.odb (after apply): equiv 6 of 6 items pass (692 s), gatesim 24 of
+  24 (2,407 s);
+- eco_repaired.odb (after the repair, before the route): frozen 5 of 5
+  (pins, pin order, outline, placement, and every listed removal matched),
+  with cells added 15,786, removed 11,912, resized 0, moved 0 and nets
+  rerouted 16,822 at that point; placement, size and structure pass.
+
+Round 1 of the route freed 4,585 released nets with M2 over a new cell and
+routed 25,513 nets around 129,194 held ones: 20,292 violations after the
+first pass, then 6,876, 5,654, 276, 41, 6, 2, 2 and 0 after the ninth, in
+3,471 s; the router peaked at 42.7 GB resident (44,802,272 kB), with up to
+2.9 GB swapped out while the two checks above ran beside it. The splice wrote
+25,513 wires, and the check found every held wire unchanged and every routed
+net's pins joined.
+
+Extracted, the routed ECO missed: setup -125.2 ps (TNS -52.6 ns) and hold
+-8.2 ps at SS, 603 pins over their slew limit at SS and 22 at TT, most of
+them inputs on new nets and the scan enables of new flops (up to 435.6 ps
+against 320 ps). The patch's nets, routed around the held wires, came out
+longer than the repair's placement estimates. The threshold swaps were
+stopped, since they mend no slew, and a second repair on the routed ECO's
+extracted parasitics was added (flow/eco/retime.tcl, ``make eco1-retime``,
+in the folder retime), whose changed nets are routed around every other wire
+as in round 1.
+
+Its first try extracted the parasitics in its own session. The extraction
+reorders the database's wires into junction and short paths, which the
+scripts that keep wires do not read (flow/eco_keep_wires.tcl), and the
+guides' stage stopped on the first such wire. The repair now reads the SPEF
+that the route stage's report extracted from the same database, which gave
+the same slack, and leaves the wires as they are. The wire reader's gap
+stays: a routed database that has been through an extraction in a writing
+session cannot be routed again around its wires.

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,83 @@
+@@ -1069,6 +1069,92 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -62,7 +62,16 @@
 +   violations, the nets that they name lose their wires and the next round
 +   routes them alone, around every other wire. Each round's check finds
 +   every wire that it held unchanged and every routed net's pins joined.
-+6. Threshold swaps on the routed database, fill and GDS, as in release 1.1.
++6. A second repair (flow/eco/retime.tcl): the same repair, with the same
++   rules for released cells, on the routed ECO with every net's parasitics
++   extracted from its wires, in a build folder of its own (retime). Run
++   eco1-2 showed why: the patch's nets, routed around the held wires, came
++   out longer than their placement estimates, so the repair's +17.8 ps of
++   setup became -125.2 ps once routed, with 603 pins over their slew limit
++   at SS. The nets that this repair changes are routed around every other
++   wire as in step 5.
++7. Threshold swaps on the routed database, fill and GDS, as in release 1.1,
++   in the same folder.
 +
 +Targets of ECO 1, as the sign-off's frozen check reports them on the ECO's
 +final database against release 1.1's. They were set from the patch before the
