@@ -201,6 +201,18 @@ full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps 
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
            clone, .ci/run,                                                                      beside full-13's global
            CI_THREADS=6                                                                         route
+eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a       n/a       n/a  as eco1-1: 13,930 new gates,
+           final database, main's                                                               11,912 released cells removed
+           tree from commit        repaired    +17.8      0            +10.0 ps                 placement estimates
+           1c31632, 8 threads,     routed      -125.2     -52.60       -8.2 ps   n/a       0    25,513 nets around 129,194
+           routers on 12                                                                        held, 0 router violations
+                                                                                                after 9 passes; 603 slew pins
+                                                                                                at SS, 22 at TT; see
+                                                                                                runs/eco1.rst
+                                   retimed     +25.2      0            +10.0 ps                 second repair on extracted
+                                                                                                parasitics: 730 cells new,
+                                                                                                resized or moved, 1,458 nets
+                                                                                                changed, no slew pin over
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

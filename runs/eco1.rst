@@ -170,3 +170,28 @@ that the route stage's report extracted from the same database, which gave
 the same slack, and leaves the wires as they are. The wire reader's gap
 stays: a routed database that has been through an extraction in a writing
 session cannot be routed again around its wires.
+
+The second repair (retime, 1,093 s) read those parasitics and gave setup
++25.2 ps, hold +10.0 ps and no pin over its slew or capacitance limit at any
+corner, with the changed nets estimated: 730 cells new, resized or moved
+(60 released cells sized back to their released master after the design
+repair, 43 after the first setup pass), 1,458 nets changed. Its guides'
+stage freed 1,581 held nets with M2 over the new, moved or resized cells,
+and the route took 3,268 nets around 152,148 held ones:
+
+- round 1: 11,055 violations after the first pass, then 3,175, 2,528, 358,
+  117 and down to 8 after the 24th pass (3,711 s, 40.2 GB resident at the
+  peak, no swap);
+- round 2: the 10 nets of those violations freed and routed again, 2 left
+  after 24 passes: a short on M2 between inputs B2 and C1 of an AO222x2 of
+  the patch (``eco1__143457_``), whose two nets this repair had changed, and
+  a short on M3 between a changed net and VSS nearby;
+- round 3 was stopped: it routed the same three nets around the same held
+  wires, and its rounds would have ended on no fewer violations, which fails
+  the stage.
+
+The cell's neighbours' M2 wires, routed for the patch with its pins, held,
+left the pins no way out once their nets were routed again. The guides'
+stage now also frees the held nets with M2 over every cell with a pin on a
+net to be routed again (flow/eco/retime.tcl writes that list), and the
+retime stages were run again from the repair.

@@ -27,12 +27,26 @@ source flow/eco/repair.tcl
 
 # CELLS THAT STAY
 # flow/eco/groute.tcl frees the held nets whose M2 wire runs over a cell that is not in
-# released_cells.txt; here that is every cell that this repair added, moved or resized.
+# released_cells.txt. Here that is every cell that this repair added, moved or resized, and
+# every cell with a pin on a net that is routed again: such a pin needs room for its access
+# as much as a new cell's. On run eco1-2, with the first kind alone, the route ended its
+# rounds on a short between two inputs (B2 and C1) of an AO222x2 of the patch, whose nets
+# this repair changed, under M2 wires held from the patch's route.
+set to_route {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        foreach term [$net getITerms] { dict set to_route [[$term getInst] getName] 1 }
+    }
+}
+set stay 0
 set handle [open $build_dir/released_cells.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+        && ![dict exists $to_route $name]} {
         puts $handle $name
+        incr stay
     }
 }
 close $handle
+puts "eco retime: [dict size $to_route] cells with a pin on a net to route, $stay cells whose M2 neighbours stay"

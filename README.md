@@ -159,7 +159,7 @@ the ECO's specification.
 | `make eco1-src` | ECO 1's patches (eco/eco1) applied to a copy of the released sources in build/gossamer_lbt_eco1/src, whose vectors the patched model writes |
 | `make eco1-model` | on that copy: the model's tests, the vector check, the table check and the builder check, each with its bad-input run |
 | `make eco1-function` | sign-off's lock, design, bench, coverage and mutants on the patched copy (signoff/gossamer_lbt_eco1.toml) |
-| `make eco1` | ECO 1 on release 1.1's final database in build/gossamer_lbt_eco1, a stage each with its checkpoint: the patched RTL's synthesis with its register names, the cone patch, the apply stage, repair on placement estimates, guides, the route of the changed nets around every other wire in rounds, threshold swaps, fill and GDS |
+| `make eco1` | ECO 1 on release 1.1's final database in build/gossamer_lbt_eco1, a stage each with its checkpoint: the patched RTL's synthesis with its register names, the cone patch, the apply stage, repair on placement estimates, guides, the route of the changed nets around every other wire in rounds, then in build/gossamer_lbt_eco1/retime a second repair on the routed ECO's extracted parasitics with the route of its changed nets around every other wire (`make eco1-retime`, `eco1-regroute`, `eco1-reroute`), threshold swaps, fill and GDS (retime/final.gds) |
 | `make eco1-signoff` | `signoff run` with signoff/gossamer_lbt_eco1.toml and the own checks on the ECO's database, with one summary; `make eco1-handoff` builds its hand-off views |
 | `make router-session-bad` | a session that grows past its limit under flow/router_session.py, which must be stopped with a message |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, an SDC for each mode and corner that stands alone, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
