@@ -191,7 +191,19 @@ and the route took 3,268 nets around 152,148 held ones:
   the stage.
 
 The cell's neighbours' M2 wires, routed for the patch with its pins, held,
-left the pins no way out once their nets were routed again. The guides'
-stage now also frees the held nets with M2 over every cell with a pin on a
-net to be routed again (flow/eco/retime.tcl writes that list), and the
-retime stages were run again from the repair.
+left the pins no way out once their nets were routed again. Two ways to give
+such pins room were tried, each from the second repair on:
+
+- the M2 over every cell with a pin on a net to route freed as over a new
+  cell: 7,942 such cells, since the nets of many sinks that the repair
+  buffered (scan enables among them) reach far, and 18,947 held nets freed,
+  20,634 nets to route. Stopped before its router's first pass: with round
+  1's 25,513 nets it would go far past the ECO's target of 26,000 nets
+  rerouted, and it would route released nets again for no pin of theirs;
+- the held nets whose M2 comes within 0.1 um (about three M2 tracks) of a
+  pin of a net to route freed in the repair's session
+  (flow/eco/retime.tcl, ``ECO_PIN_ROOM_UM``; the list goes to
+  retime/reports/pin_room_nets.txt), the guides' stage freeing the M2 over
+  new, moved and resized cells as before. Tried first, outside the flow, on
+  the first repair's database: 20,929 nets to route with 88,693 pins there
+  would have freed 28,631 held nets, in 4 minutes.

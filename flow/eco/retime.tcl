@@ -25,28 +25,81 @@ proc estimate_parasitics {args} {
 }
 source flow/eco/repair.tcl
 
-# CELLS THAT STAY
-# flow/eco/groute.tcl frees the held nets whose M2 wire runs over a cell that is not in
-# released_cells.txt. Here that is every cell that this repair added, moved or resized, and
-# every cell with a pin on a net that is routed again: such a pin needs room for its access
-# as much as a new cell's. On run eco1-2, with the first kind alone, the route ended its
-# rounds on a short between two inputs (B2 and C1) of an AO222x2 of the patch, whose nets
-# this repair changed, under M2 wires held from the patch's route.
+# ROOM AT THE PINS OF THE NETS TO ROUTE
+# A pin of a net that is routed again needs room for its access. On run eco1-2 the route
+# ended its rounds on a short between two inputs (B2 and C1) of an AO222x2 of the patch,
+# whose nets this repair had changed, under M2 wires held from the patch's route. So every
+# held net whose M2 metal comes within ECO_PIN_ROOM_UM (0.1 um, about three M2 tracks) of
+# such a pin loses its wire and is routed with the changed nets. Freeing the M2 over every
+# cell with such a pin instead took 18,947 held nets on eco1-2 (the scan enables and other
+# nets of many sinks that the repair buffered reach 7,942 cells), more than the ECO's
+# target for nets rerouted allows.
+source flow/eco_keep_wires.tcl
+set units [$block getDbUnitsPerMicron]
+set room [expr {round([expr {[info exists ::env(ECO_PIN_ROOM_UM)] ? $::env(ECO_PIN_ROOM_UM) : 0.1}] * $units)}]
+set bin [expr {4 * $units}]
+set pin_bins {}
 set to_route {}
+set pins 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        foreach term [$net getITerms] { dict set to_route [[$term getInst] getName] 1 }
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set to_route [$net getName] 1
+    foreach term [$net getITerms] {
+        set box [$term getBBox]
+        set x1 [expr {[$box xMin] - $room}]
+        set y1 [expr {[$box yMin] - $room}]
+        set x2 [expr {[$box xMax] + $room}]
+        set y2 [expr {[$box yMax] + $room}]
+        incr pins
+        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+            for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+                dict lappend pin_bins $column,$row [list $x1 $y1 $x2 $y2]
+            }
+        }
     }
 }
-set stay 0
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach shape [wire_shapes [$net getWire]] {
+        foreach box [metal_boxes $shape] {
+            lassign $box layer x1 y1 x2 y2
+            if {$layer ne "M2"} continue
+            for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin && !$hit} {incr column} {
+                for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin && !$hit} {incr row} {
+                    if {![dict exists $pin_bins $column,$row]} continue
+                    foreach pin [dict get $pin_bins $column,$row] {
+                        lassign $pin px1 py1 px2 py2
+                        if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} break
+    }
+    if {$hit} { lappend freed $net }
+}
+foreach net $freed { odb::dbWire_destroy [$net getWire] }
+set handle [open $build_dir/reports/pin_room_nets.txt w]
+puts $handle "# written by flow/eco/retime.tcl: held nets with M2 near a pin of a net to route, routed again"
+foreach net $freed { puts $handle [$net getName] }
+close $handle
+puts "eco retime: [dict size $to_route] nets to route with $pins pins; [llength $freed] held nets with M2 near those pins lose their wires"
+write_checkpoint $eco_output
+
+# CELLS THAT STAY
+# flow/eco/groute.tcl frees the held nets whose M2 wire runs over a cell that is not in
+# released_cells.txt; here that is every cell that this repair added, moved or resized.
 set handle [open $build_dir/released_cells.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-        && ![dict exists $to_route $name]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
         puts $handle $name
-        incr stay
     }
 }
 close $handle
-puts "eco retime: [dict size $to_route] cells with a pin on a net to route, $stay cells whose M2 neighbours stay"

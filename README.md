@@ -49,23 +49,28 @@ ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it
 (the polar sequence of 3GPP TS 38.212, Table 5.3.1.2-1, and CRC interleaving
 with I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its
 RTL (doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO
-1), and is **not on the database yet** and **not signed off**. Its patches are
-in eco/eco1, and `make eco1` holds every stage of the ECO on release 1.1's
-final database (the specification's section "ECO 1 on the database"). Its
-first run, eco1-1, placed and repaired the patch (13,930 new gates, 11,912
-released cells removed, none moved; setup +17.8 ps and hold +10.0 ps on
-placement estimates) and was lost with its machine in the route, build folder
-and all. The route now runs in rounds with its splice in Python, after two
-faults found on the installed flow's gcd example (runs/eco1.rst). Release 1.1
-was built again on a new machine to GDS (run full-13, not signed off), with
-every figure equal to full-12's and each stage about twice as long, for ECO
-1's start. At that speed the release's stages to GDS take about 8 hours, and a
-clean `make signoff` of both configurations, with full-12's sign-off time
-doubled for each, about 16 hours or more. The ECO's layout
-checks, gatesim on its netlist, equivalence, its sign-off with
-signoff/gossamer_lbt_eco1.toml and release 1.2 are open. Release 1.1's block
-decodes only codewords built with the polarization-weight order and without
-CRC interleaving, as its specification states.
+1), and is **not signed off**. Its patches are in eco/eco1, and `make eco1`
+holds every stage of the ECO on release 1.1's final database (the
+specification's section "ECO 1 on the database"). Run eco1-2 (runs/eco1.rst)
+took it onto full-13's rebuild of release 1.1's database: 13,930 new gates,
+11,912 released cells removed and none moved; equiv and gatesim pass on the
+patched database before its repair (6 of 6 and 24 of 24 items, the
+standard-coded vectors among them), and frozen passes on the repaired one
+(cells added 15,786, removed 11,912, moved 0). The route of the 25,513
+changed nets around the 129,194 kept wires ended with no router violation,
+but on extracted parasitics setup was -125.2 ps and 603 pins were over their
+slew limit at SS, against +17.8 ps on the repair's placement estimates. A
+second repair on the routed ECO's extracted parasitics (`make eco1-retime`)
+then gave +25.2 ps, hold +10.0 ps and no slew miss before its own route;
+that route, around every other wire, and the threshold swaps, GDS and the
+ECO's sign-off with signoff/gossamer_lbt_eco1.toml are open, as is release
+1.2. Release 1.1 was built again on this machine to GDS (run full-13, not
+signed off), with every figure equal to full-12's and each stage about twice
+as long. At that speed the release's stages to GDS take about 8 hours and
+the ECO's about 4, and a clean `make signoff` of both configurations, with
+full-12's sign-off time doubled for each, about 16 hours or more. Release
+1.1's block decodes only codewords built with the polarization-weight order
+and without CRC interleaving, as its specification states.
 
 | target | requirement | measured (full-12 unless named) | source |
 |---|---|---|---|
@@ -112,9 +117,10 @@ Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000), the router sessions' memory (41.3
 and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 -45 ps bound for the trial netlist, which the requirements do not set). The
-setup margin at sign-off is 6.4 ps. ECO 1 on the database (its route around
-the kept wires, threshold swaps, fill and GDS on release 1.1's database), its
-sign-off with signoff/gossamer_lbt_eco1.toml and release 1.2 are open.
+setup margin at sign-off is 6.4 ps. ECO 1's second repair's route around the
+kept wires, its threshold swaps, fill and GDS (run eco1-2 reached the second
+repair), its sign-off with signoff/gossamer_lbt_eco1.toml and release 1.2 are
+open.
 
 ## Layout of the repository
 
