@@ -213,6 +213,9 @@ eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a      
                                                                                                 parasitics: 730 cells new,
                                                                                                 resized or moved, 1,458 nets
                                                                                                 changed, no slew pin over
+                                   rerouted    n/a        n/a          n/a       n/a       (13) third attempt: 18,815 nets
+                                                                                                around 136,601 held (17,128
+                                                                                                freed near pins to route)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -275,6 +278,12 @@ folders went with it: release 1.1's database among them. eco1-2 starts from
 a new build of release 1.1 (run full-13). Its figures are those that the
 stages printed: the apply stage's counts, the repair stage's report on
 placement estimates and the router's count after its first pass.
+
+(13) eco1-2's second repair was routed three times (runs/eco1.rst): 3,268
+nets in rounds that ended on 2 violations at one AO222x2 (stopped in round
+3), 20,634 nets with the M2 over every cell with a pin to route freed
+(stopped before the router's first pass), and 18,815 nets with the held M2
+near those pins freed, which was still running when this row was written.
 
 (12) full-13 ran ``make gds`` in the main working tree from 09:04 while
 later commits landed; none of them touches an input of the release flow's

@@ -206,4 +206,11 @@ such pins room were tried, each from the second repair on:
   retime/reports/pin_room_nets.txt), the guides' stage freeing the M2 over
   new, moved and resized cells as before. Tried first, outside the flow, on
   the first repair's database: 20,929 nets to route with 88,693 pins there
-  would have freed 28,631 held nets, in 4 minutes.
+  would have freed 28,631 held nets, in 4 minutes. In the flow it freed
+  17,128 held nets near the 9,955 pins of the second repair's 1,687 nets to
+  route, far more than the three or so a pin that the first repair's
+  database gave: the second repair's nets are those of many sinks, whose
+  pins (scan enables, flops' inputs) lie in the densest rows. This is run
+  eco1-2's third attempt at the second repair's route; it would reroute
+  released nets for no pin of theirs too, and is let run to learn whether the
+  rounds then end clean and what it costs in slack and nets rerouted.
