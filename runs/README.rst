@@ -213,9 +213,10 @@ eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a      
                                                                                                 parasitics: 730 cells new,
                                                                                                 resized or moved, 1,458 nets
                                                                                                 changed, no slew pin over
-                                   rerouted    n/a        n/a          n/a       n/a       (13) third attempt: 18,815 nets
+                                   rerouted    n/a        n/a          n/a       n/a       n/a  third attempt: 18,815 nets
                                                                                                 around 136,601 held (17,128
-                                                                                                freed near pins to route)
+                                                                                                freed near pins to route);
+                                                                                                see (13)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
