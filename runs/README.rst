@@ -216,7 +216,7 @@ eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a      
                                    rerouted    n/a        n/a          n/a       n/a       n/a  third attempt: 18,815 nets
                                                                                                 around 136,601 held (17,128
                                                                                                 freed near pins to route);
-                                                                                                see (13)
+                                                                                                stopped in pass 2; see (13)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -284,7 +284,10 @@ placement estimates and the router's count after its first pass.
 nets in rounds that ended on 2 violations at one AO222x2 (stopped in round
 3), 20,634 nets with the M2 over every cell with a pin to route freed
 (stopped before the router's first pass), and 18,815 nets with the held M2
-near those pins freed, which was still running when this row was written.
+near those pins freed: 26,431 violations after its first pass (the patch's
+route had 20,292), 21,747 at 70% of the second, stopped there with the session
+at 21:06. Its build folder keeps the second repair and its guides
+(retime/eco_grouted.odb), from which ``make eco1`` goes on.
 
 (12) full-13 ran ``make gds`` in the main working tree from 09:04 while
 later commits landed; none of them touches an input of the release flow's

@@ -212,5 +212,14 @@ such pins room were tried, each from the second repair on:
   database gave: the second repair's nets are those of many sinks, whose
   pins (scan enables, flops' inputs) lie in the densest rows. This is run
   eco1-2's third attempt at the second repair's route; it would reroute
-  released nets for no pin of theirs too, and is let run to learn whether the
-  rounds then end clean and what it costs in slack and nets rerouted.
+  released nets for no pin of theirs too, and was let run to learn whether
+  the rounds then end clean and what it costs in slack and nets rerouted. Its
+  router had 26,431 violations after the first pass and 21,747 at 70% of the
+  second when it was stopped with the session.
+
+What is open for the next run, from retime/eco_grouted.odb or from the second
+repair: the route of the second repair's nets (this attempt, or a narrower
+one that frees held wires only where a round's violations stand), then the
+threshold swaps, fill, GDS and the ECO's sign-off. The frozen figure for nets
+rerouted is not yet known on a routed ECO; with this attempt it would likely
+pass the target of 26,000.

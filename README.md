@@ -65,8 +65,9 @@ then gave +25.2 ps, hold +10.0 ps and no slew miss before its own route.
 That route, around every other wire, ended its rounds on two shorts at a
 patch cell whose changed inputs had no room under held M2 wires; giving such
 pins room frees far more released nets than planned (17,128 on the third
-attempt, which routes 18,815 nets), so the ECO's target of at most 26,000
-nets rerouted is at risk (runs/eco1.rst). That route, the threshold swaps,
+attempt, 18,815 nets to route, whose router was stopped in its second pass
+with the session), so the ECO's target of at most 26,000 nets rerouted is at
+risk (runs/eco1.rst). That route, the threshold swaps,
 GDS and the ECO's sign-off with signoff/gossamer_lbt_eco1.toml are open, as
 is release 1.2. Release 1.1 was built again on this machine to GDS (run full-13, not
 signed off), with every figure equal to full-12's and each stage about twice
