@@ -222,4 +222,4 @@ repair: the route of the second repair's nets (this attempt, or a narrower
 one that frees held wires only where a round's violations stand), then the
 threshold swaps, fill, GDS and the ECO's sign-off. The frozen figure for nets
 rerouted is not yet known on a routed ECO; with this attempt it would likely
-pass the target of 26,000.
+go past the target of 26,000.
