@@ -380,8 +380,9 @@ eco1-route: eco1-groute
 			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
 
 # A second repair on the routed ECO's extracted parasitics, in a build folder of its own
-# (ECO1_LAYOUT), and the route of the nets that it changes around every other wire, by the
-# same scripts as the first (flow/eco/retime.tcl).
+# (ECO1_LAYOUT), and the route of the nets that it changes, with every net that the first
+# route routed, around the released wires, by the same scripts as the first
+# (flow/eco/retime.tcl).
 ECO1_LAYOUT := $(ECO1_DIR)/retime
 ECO1_LAYOUT_STAGE := BUILD_DIR=$(ECO1_LAYOUT) $(STAGE)
 ECO1_LAYOUT_OPENROAD := env BUILD_DIR=$(ECO1_LAYOUT) $(OPENROAD)
@@ -389,8 +390,9 @@ ECO1_LAYOUT_OPENROAD := env BUILD_DIR=$(ECO1_LAYOUT) $(OPENROAD)
 eco1-retime: eco1-route
 	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_LAYOUT_STAGE) repair $(ECO1_LAYOUT)/eco_repaired.odb \
 		"flow/eco/retime.tcl flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/eco.odb \
-			$(ECO1_DIR)/eco.spef $(ECO1_DIR)/released_cells.txt" \
-		env ECO_REPAIR_INPUT=$(ECO1_DIR)/eco.odb ECO_REPAIR_SPEF=$(ECO1_DIR)/eco.spef ECO_RELEASED=$(ECO1_DIR)/released_cells.txt ECO_REPAIR_OUTPUT=eco_repaired \
+			$(ECO1_DIR)/eco.spef $(ECO1_DIR)/released_cells.txt $(ECO1_DIR)/reports/eco_routed_nets.txt" \
+		env ECO_REPAIR_INPUT=$(ECO1_DIR)/eco.odb ECO_REPAIR_SPEF=$(ECO1_DIR)/eco.spef ECO_RELEASED=$(ECO1_DIR)/released_cells.txt \
+			ECO_ROUTED_NETS=$(ECO1_DIR)/reports/eco_routed_nets.txt ECO_REPAIR_OUTPUT=eco_repaired \
 			$(ECO1_LAYOUT_OPENROAD) flow/eco/retime.tcl
 
 eco1-regroute: eco1-retime

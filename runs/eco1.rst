@@ -202,8 +202,8 @@ such pins room were tried, each from the second repair on:
   rerouted, and it would route released nets again for no pin of theirs;
 - the held nets whose M2 comes within 0.1 um (about three M2 tracks) of a
   pin of a net to route freed in the repair's session
-  (flow/eco/retime.tcl, ``ECO_PIN_ROOM_UM``; the list goes to
-  retime/reports/pin_room_nets.txt), the guides' stage freeing the M2 over
+  (flow/eco/retime.tcl as of commit 31e295c, ``ECO_PIN_ROOM_UM``; the
+  list went to retime/reports/pin_room_nets.txt), the guides' stage freeing the M2 over
   new, moved and resized cells as before. Tried first, outside the flow, on
   the first repair's database: 20,929 nets to route with 88,693 pins there
   would have freed 28,631 held nets, in 4 minutes. In the flow it freed

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,92 @@
+@@ -1069,6 +1069,94 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -68,8 +68,10 @@
 +   eco1-2 showed why: the patch's nets, routed around the held wires, came
 +   out longer than their placement estimates, so the repair's +17.8 ps of
 +   setup became -125.2 ps once routed, with 603 pins over their slew limit
-+   at SS. The nets that this repair changes are routed around every other
-+   wire as in step 5.
++   at SS. The nets that this repair changes are routed with every net that
++   step 5 routed, around the released wires alone, as in step 5. Routed
++   alone around every other wire, as run eco1-2 tried three ways, their
++   pins had no room under the M2 that step 5 had routed for the patch.
 +7. Threshold swaps on the routed database, fill and GDS, as in release 1.1,
 +   in the same folder.
 +

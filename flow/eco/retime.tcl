@@ -13,7 +13,8 @@
 # which the scripts that keep wires do not read (flow/eco_keep_wires.tcl). The reports keep
 # repair.tcl's titles, so "estimated" in them means extracted before the repair. It runs in a
 # build folder of its own, where flow/eco/groute.tcl and flow/eco/route_rounds.sh route the
-# nets that it changed around every other wire, as for the patch.
+# nets that it changed, with every net that the first route routed, around the released
+# wires, as for the patch.
 set retime_spef [expr {[info exists ::env(ECO_REPAIR_SPEF)] ? $::env(ECO_REPAIR_SPEF) : ""}]
 if {$retime_spef eq "" || ![file exists $retime_spef]} { error "eco retime: no extracted parasitics (ECO_REPAIR_SPEF)" }
 rename estimate_parasitics estimate_parasitics_placement
@@ -25,80 +26,58 @@ proc estimate_parasitics {args} {
 }
 source flow/eco/repair.tcl
 
-# ROOM AT THE PINS OF THE NETS TO ROUTE
-# A pin of a net that is routed again needs room for its access. On run eco1-2 the route
-# ended its rounds on a short between two inputs (B2 and C1) of an AO222x2 of the patch,
-# whose nets this repair had changed, under M2 wires held from the patch's route. So every
-# held net whose M2 metal comes within ECO_PIN_ROOM_UM (0.1 um, about three M2 tracks) of
-# such a pin loses its wire and is routed with the changed nets. Freeing the M2 over every
-# cell with such a pin instead took 18,947 held nets on eco1-2 (the scan enables and other
-# nets of many sinks that the repair buffered reach 7,942 cells), more than the ECO's
-# target for nets rerouted allows.
-source flow/eco_keep_wires.tcl
-set units [$block getDbUnitsPerMicron]
-set room [expr {round([expr {[info exists ::env(ECO_PIN_ROOM_UM)] ? $::env(ECO_PIN_ROOM_UM) : 0.1}] * $units)}]
-set bin [expr {4 * $units}]
-set pin_bins {}
-set to_route {}
-set pins 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    dict set to_route [$net getName] 1
-    foreach term [$net getITerms] {
-        set box [$term getBBox]
-        set x1 [expr {[$box xMin] - $room}]
-        set y1 [expr {[$box yMin] - $room}]
-        set x2 [expr {[$box xMax] + $room}]
-        set y2 [expr {[$box yMax] + $room}]
-        incr pins
-        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
-            for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
-                dict lappend pin_bins $column,$row [list $x1 $y1 $x2 $y2]
-            }
-        }
+# THE FIRST ROUTE'S NETS ROUTED AGAIN, WITH THIS REPAIR'S
+# On run eco1-2 the nets that this repair changed were routed alone around every other
+# wire, the first route's among them, and three ways of doing so failed: the rounds ended on
+# two shorts at an AO222x2 of the patch whose changed inputs had no room under M2 held from
+# the patch's route; freeing the M2 over every cell with a pin to route took 18,947 held
+# nets; freeing the M2 within 0.1 um of such pins took 17,128, with 26,431 violations after
+# the router's first pass. Here every net that the first route routed (its rounds' lists,
+# ECO_ROUTED_NETS) loses its wire as well, so that the patch's nets and this repair's are
+# routed together around the released wires alone, as the first route's nets were: that
+# route ended with no violation after nine passes. The nets rerouted against the release
+# are then the first route's and this repair's, with no held released net freed for a pin
+# of another net.
+set routed_list [expr {[info exists ::env(ECO_ROUTED_NETS)] ? $::env(ECO_ROUTED_NETS) : ""}]
+if {$routed_list eq "" || ![file exists $routed_list]} { error "eco retime: no list of the first route's nets (ECO_ROUTED_NETS)" }
+set handle [open $routed_list]
+set listed 0
+set gone 0
+set destroyed 0
+while {[gets $handle name] >= 0} {
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    incr listed
+    if {![dict exists $pins_before $name]} { error "eco retime: $routed_list names $name, which is no net of $eco_input" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        incr gone
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-set freed {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set hit 0
-    foreach shape [wire_shapes [$net getWire]] {
-        foreach box [metal_boxes $shape] {
-            lassign $box layer x1 y1 x2 y2
-            if {$layer ne "M2"} continue
-            for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin && !$hit} {incr column} {
-                for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin && !$hit} {incr row} {
-                    if {![dict exists $pin_bins $column,$row]} continue
-                    foreach pin [dict get $pin_bins $column,$row] {
-                        lassign $pin px1 py1 px2 py2
-                        if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
-                            set hit 1
-                            break
-                        }
-                    }
-                }
-            }
-            if {$hit} break
-        }
-        if {$hit} break
-    }
-    if {$hit} { lappend freed $net }
-}
-foreach net $freed { odb::dbWire_destroy [$net getWire] }
-set handle [open $build_dir/reports/pin_room_nets.txt w]
-puts $handle "# written by flow/eco/retime.tcl: held nets with M2 near a pin of a net to route, routed again"
-foreach net $freed { puts $handle [$net getName] }
 close $handle
-puts "eco retime: [dict size $to_route] nets to route with $pins pins; [llength $freed] held nets with M2 near those pins lose their wires"
+if {!$listed} { error "eco retime: $routed_list lists no net" }
+set to_route 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr to_route
+    }
+}
+puts "eco retime: $listed nets of the first route, $destroyed of them lose their wires here, $gone removed by the repair;\
+    $to_route nets without wires"
 write_checkpoint $eco_output
 
 # CELLS THAT STAY
 # flow/eco/groute.tcl frees the held nets whose M2 wire runs over a cell that is not in
-# released_cells.txt; here that is every cell that this repair added, moved or resized.
+# released_cells.txt: here every cell of the patch (ECO_RELEASED leaves them out, as for the
+# first route) and every cell that this repair added, moved or resized.
 set handle [open $build_dir/released_cells.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[dict exists $released $name] && [dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
         puts $handle $name
     }
 }

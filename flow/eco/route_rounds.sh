@@ -17,7 +17,8 @@ iterations=${ECO_ROUTE_ITERATIONS:-24}
 memory=${ROUTE_MEMORY_GB:?ROUTE_MEMORY_GB is not set}
 openroad_cmd="openroad -no_init -exit -threads ${THREADS:?THREADS is not set}"
 mkdir -p "$build/reports"
-rm -f "$build"/eco_keep_r*.odb "$build"/eco_freed_r*.odb "$build/reports/eco_route_rounds.txt"
+rm -f "$build"/eco_keep_r*.odb "$build"/eco_freed_r*.odb "$build/reports/eco_route_rounds.txt" "$build/reports/eco_routed_nets.txt"
+routed_lists=
 
 round=1
 input=$build/eco_grouted.odb
@@ -28,6 +29,7 @@ while :; do
     export ECO_KEEP_INPUT="$input" ECO_KEEP_DIR="$dir" ECO_KEEP_OUTPUT="$output"
     echo "eco route rounds: round $round from $input"
     $openroad_cmd flow/eco_keep_export.tcl
+    routed_lists="$routed_lists $dir/changed_nets.txt"
     ROUTER_ITERATIONS=$iterations THREADS=$threads flow/router_session.py "$session" "$memory" \
         openroad -no_init -exit -threads "$threads" flow/eco_keep_route.tcl
     openroad -python -no_init -exit flow/eco_keep_splice.py
@@ -55,4 +57,11 @@ while :; do
     input=$build/eco_freed_r$next.odb
     round=$next
 done
+# Every net that a round routed, for a later repair that routes them again with its own
+# (flow/eco/retime.tcl).
+{
+    echo "# written by flow/eco/route_rounds.sh: the nets that the rounds routed"
+    # shellcheck disable=SC2086
+    sort -u $routed_lists
+} > "$build/reports/eco_routed_nets.txt"
 mv "$output" "$build/eco.odb"
