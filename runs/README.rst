@@ -201,6 +201,14 @@ full-13    main's working tree     placed      -47.4      -1.86        +30.1 ps 
 ci-13      commit 524b66c, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,439 s
            clone, .ci/run,                                                                      beside full-13's global
            CI_THREADS=6                                                                         route
+full-14    commit 9185ef2, clean   placed      -47.4      -1.86        +30.1 ps  n/a       n/a  release 1.1 built again on
+           tree, empty build,      tree        -14.2      -0.39        +9.9 ps                  another machine for ECO 1:
+           ``make gds``, the       repaired    -43.0      -3.07        +10.0 ps  0              every figure as full-12's; in
+           Makefile's threads (8,  routed      -78.7      -6.40        -1.3 ps   n/a       0    2 h 45 min (route 2,627 s,
+           routers on 12)          ECO         -94.2      -1.47        +7.0 ps   n/a       0    ECO 3,496 s; router peaks
+                                   swapped     +6.4       0            +5.6 ps   n/a       0    43.3 and 44.8 GB by the
+                                                                       at FF                    kernel's count); not signed
+                                                                                                off; see (14)
 eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a       n/a       n/a  as eco1-1: 13,930 new gates,
            final database, main's                                                               11,912 released cells removed
            tree from commit        repaired    +17.8      0            +10.0 ps                 placement estimates
@@ -302,6 +310,18 @@ reported equals full-12's. eco_swap took 1,059 s and finish 570 s, the last
 stages' figures equal to full-12's too (360 cells to SLVT, +6.4 ps, hold
 +5.6 ps, no slew or capacitance miss). full-13 was not signed off: its
 databases are release 1.1's start for ECO 1.
+
+(14) full-14 ran ``make gds`` from 21:24 on a clean working tree at commit
+9185ef2, in an empty build folder, since the build folders of full-13 and
+eco1-2 were gone with the machine. Later commits landed while it ran; none
+of them touches an input of the release flow's stages, whose stamps hash
+their inputs. Stage times: synth 284 s, floorplan 22 s, place 273 s, clone
+422 s, cts 409 s, groute 1,605 s, route 2,627 s (0 violations after the
+fifth pass; peak 43,340,508 kB resident), eco 3,496 s (peak 44,822,216 kB),
+eco_swap 502 s and finish 292 s. Every slack, TNS and stage spread that the
+stages reported equals full-12's (360 cells to SLVT, +6.4 ps, hold
++5.6 ps). The release's sign-off was not run on full-14: its database is
+release 1.1's start for ECO 1's run eco1-3.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.
