@@ -225,6 +225,18 @@ eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a      
                                                                                                 around 136,601 held (17,128
                                                                                                 freed near pins to route);
                                                                                                 stopped in pass 2; see (13)
+eco1-3     ECO 1 on full-14's      repaired    +17.8      0            +10.0 ps                 as eco1-2, placement
+           final database, main's                                                               estimates
+           tree at commit          routed      -125.2     -52.60       -8.2 ps   0         0    25,513 nets around 129,194
+           4b5e7df, 8 threads,                                                                  held, 0 router violations
+           routers on 12                                                                        after 8 passes; 603 slew pins
+                                                                                                at SS
+                                   retimed     +25.2      0            +10.0 ps                 as eco1-2
+                                   rerouted    -118.0     -27.88       +4.5 ps   0         0    the first route's nets again
+                                                                                                with the second repair's:
+                                                                                                27,319 around 128,097 held,
+                                                                                                0 violations after 10 passes;
+                                                                                                141 slew pins at SS; see (15)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -322,6 +334,14 @@ eco_swap 502 s and finish 292 s. Every slack, TNS and stage spread that the
 stages reported equals full-12's (360 cells to SLVT, +6.4 ps, hold
 +5.6 ps). The release's sign-off was not run on full-14: its database is
 release 1.1's start for ECO 1's run eco1-3.
+
+(15) eco1-3 is run eco1-2 again on full-14's database, with the second
+repair's nets routed together with every net of the first route around the
+released wires alone (commit 4b5e7df, runs/eco1.rst). Both routes ended
+clean, but the second repair did not hold: a new route of all the patch's
+nets takes new detours, and the repair had judged the nets that it changed
+on placement estimates. Stage times and the sign-off on its final database
+are in runs/eco1.rst.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

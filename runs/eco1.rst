@@ -223,3 +223,65 @@ one that frees held wires only where a round's violations stand), then the
 threshold swaps, fill, GDS and the ECO's sign-off. The frozen figure for nets
 rerouted is not yet known on a routed ECO; with this attempt it would likely
 go past the target of 26,000.
+
+Run eco1-3
+----------
+
+The build folders of full-13 and eco1-2 were gone with their machine, so
+release 1.1 was built again from an empty folder (run full-14, every stage
+figure equal to full-12's, 2 h 45 min on this machine), and eco1-3 ran
+``make eco1`` on it from commit 4b5e7df (the Makefile's threads: 8, the
+routers on 12). That commit changes the second repair's route: every net
+that the first route routed loses its wire after the second repair, so that
+the patch's nets and the second repair's are routed together around the
+released wires alone, as the first route's nets were (flow/eco/retime.tcl;
+the first route's rounds list their nets in reports/eco_routed_nets.txt).
+The new part of retime.tcl was first tried outside the flow on the installed
+flow's gcd example: 20 listed nets lost their wires, and a list that names
+no net, a name that is no net of the database, and no list each stopped the
+session with its message.
+
+Stage times: synth of the patched RTL 292 s, names 235 s, patch 41 s, apply
+178 s, repair 382 s, guides 126 s, route 2,125 s, second repair 411 s, its
+guides 108 s, its route 2,232 s.
+
+- Patch, apply and repair gave eco1-2's figures: setup +17.8 ps and hold
+  +10.0 ps on placement estimates, no slew or capacitance miss, 2,095 cells
+  new, resized or moved and 3,353 nets changed by the repair; the apply
+  stage's list of removed cells equals the committed one. The guides' stage
+  freed 4,584 released nets with M2 over a new cell.
+- Route: 25,513 nets around 129,194 held, 25,757 violations after the first
+  pass, then 7,142, 5,840, 295, 41, 6, 2, 2 and 0 after the ninth (1,753 s
+  in the router, peak 44,944,948 kB resident, no swap). Extracted: setup -125.2 ps (TNS
+  -52.6 ns), hold -8.2 ps, 603 pins over their slew limit at SS and 22 at
+  TT, as on eco1-2.
+- Second repair, on those parasitics: setup +25.2 ps, hold +10.0 ps, no
+  slew or capacitance miss (730 cells new, resized or moved, 1,458 nets
+  changed, 60 and 43 released cells sized back), as on eco1-2. Of the
+  first route's 25,513 nets, 24,950 still had wires and lost them (the rest
+  had lost theirs to the repair); 26,637 nets were then without wires, and
+  the guides' stage freed 682 released nets with M2 over a cell that this
+  repair added, moved or resized. Global route of the 27,319 nets: no
+  overflow.
+- Its route: 27,319 nets around 128,097 held, 28,568 violations after the
+  first pass, then 7,818, 6,275, 437, 35, 20, 18, 18, 1 and 0 after the
+  tenth (1,849 s in the router, peak 45,001,756 kB resident and 155,328 kB
+  swapped); the check found every held wire unchanged and every routed
+  net's pins joined.
+- Extracted, it misses again: setup -118.0 ps (TNS -27.9 ns), hold +4.5 ps,
+  141 pins over their slew limit at SS, 15 at TT and 9 at FF. The worst
+  slews (up to 462.6 ps against 320 ps) are inputs of the patch's gates
+  and the scan enables of its syndrome flops.
+
+So routing the patch's nets again undoes the second repair: the repair
+judged the nets that it changed on placement estimates and the rest on the
+first route's wires, and a new route of all of them takes new detours
+around the released wires, as long as the first route's were. A repair
+that holds after the route must judge the changed nets on lengths that the
+route will keep: on the guides of a global route that sees the held wires,
+or with placement estimates scaled by the detour that the first route
+measured. That is the next attempt; it was not run.
+
+The threshold swaps, fill and GDS followed, and the ECO's sign-off ran on
+the result (below).
+
