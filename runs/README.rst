@@ -229,7 +229,7 @@ eco1-3     ECO 1 on full-14's      repaired    +17.8      0            +10.0 ps 
            final database, main's                                                               estimates
            tree at commit          routed      -125.2     -52.60       -8.2 ps   0         0    25,513 nets around 129,194
            4b5e7df, 8 threads,                                                                  held, 0 router violations
-           routers on 12                                                                        after 8 passes; 603 slew pins
+           routers on 12                                                                        after 9 passes; 603 slew pins
                                                                                                 at SS
                                    retimed     +25.2      0            +10.0 ps                 as eco1-2
                                    rerouted    -118.0     -27.88       +4.5 ps   0         0    the first route's nets again
