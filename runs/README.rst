@@ -206,7 +206,7 @@ full-14    commit 9185ef2, clean   placed      -47.4      -1.86        +30.1 ps 
            ``make gds``, the       repaired    -43.0      -3.07        +10.0 ps  0              every figure as full-12's; in
            Makefile's threads (8,  routed      -78.7      -6.40        -1.3 ps   n/a       0    2 h 45 min (route 2,627 s,
            routers on 12)          ECO         -94.2      -1.47        +7.0 ps   n/a       0    ECO 3,496 s; router peaks
-                                   swapped     +6.4       0            +5.6 ps   n/a       0    43.3 and 44.8 GB by the
+                                   swapped     +6.4       0            +5.6 ps   n/a       0    41.3 and 42.7 GB by the
                                                                        at FF                    kernel's count); not signed
                                                                                                 off; see (14)
 eco1-2     ECO 1 on full-13's      apply       n/a        n/a          n/a       n/a       n/a  as eco1-1: 13,930 new gates,

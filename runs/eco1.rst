@@ -253,8 +253,8 @@ guides 108 s, its route 2,232 s.
 - Route: 25,513 nets around 129,194 held, 25,757 violations after the first
   pass, then 7,142, 5,840, 295, 41, 6, 2, 2 and 0 after the ninth (1,753 s
   in the router, peak 44,944,948 kB resident, no swap). Extracted: setup
-  -125.2 ps (TNS -52.6 ns), hold -8.2 ps, 603 pins over their slew limit at SS and 22 at
-  TT, as on eco1-2.
+  -125.2 ps (TNS -52.6 ns), hold -8.2 ps, 603 pins over their slew limit at
+  SS and 22 at TT, as on eco1-2.
 - Second repair, on those parasitics: setup +25.2 ps, hold +10.0 ps, no
   slew or capacitance miss (730 cells new, resized or moved, 1,458 nets
   changed, 60 and 43 released cells sized back), as on eco1-2. Of the
