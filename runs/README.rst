@@ -237,6 +237,8 @@ eco1-3     ECO 1 on full-14's      repaired    +17.8      0            +10.0 ps 
                                                                                                 27,319 around 128,097 held,
                                                                                                 0 violations after 10 passes;
                                                                                                 141 slew pins at SS; see (15)
+                                   swapped     -43.3      -0.12        +4.5 ps   n/a       0    2,187 cells to SLVT; 116 slew
+                                                                                                pins at SS, 15 at TT, 9 at FF
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

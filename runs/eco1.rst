@@ -282,6 +282,8 @@ route will keep: on the guides of a global route that sees the held wires,
 or with placement estimates scaled by the detour that the first route
 measured. That is the next attempt; it was not run.
 
-The threshold swaps, fill and GDS followed, and the ECO's sign-off ran on
-the result (below).
+The threshold swaps (446 s) moved 2,187 cells to SLVT, 8 barred for hold,
+and changed no wire: setup -43.3 ps (TNS -0.12 ns), hold +4.5 ps, 116 pins
+over their slew limit at SS, 15 at TT and 9 at FF. Fill and GDS followed,
+and the ECO's sign-off ran on the result (below).
 
