@@ -194,14 +194,16 @@ cells-by-unit:
 	python3 scripts/cells_by_unit.py --synth $(BUILD_DIR)/synth.v --routed $(BUILD_DIR)/final.v \
 		--out $(BUILD_DIR)/reports/cells_by_unit.txt
 
-# The picture is committed as runs/layout.png with the run that made it named in README.md.
+# The picture is committed as runs/layout.png with the run that made it named in README.md;
+# ECO 1's as runs/layout_eco1.png (make eco1-picture).
+PICTURE_OUT ?= runs/layout.png
 picture:
 	@mkdir -p $(PICTURE_DIR)
 	@test -f $(BUILD_DIR)/final.odb || { echo "picture: no $(BUILD_DIR)/final.odb"; exit 1; }
 	echo 'read_db $(BUILD_DIR)/final.odb; write_def $(PICTURE_DIR)/final.def; write_verilog $(PICTURE_DIR)/final.v' \
 		| $(OPENROAD) /dev/stdin > $(PICTURE_DIR)/export.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DIR)/final.def --netlist $(PICTURE_DIR)/final.v \
-		--out runs/layout.png
+		--out $(PICTURE_OUT)
 
 # HAND-OFF
 # Views for the chip, from the database that finish writes.
@@ -300,7 +302,7 @@ ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
 SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
 
 .PHONY: eco1-src eco1-model eco1-function eco1 eco1-synth eco1-names eco1-patch eco1-apply eco1-repair eco1-groute \
-	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list
+	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list eco1-picture
 
 eco1-src:
 	scripts/eco1_packages.sh
@@ -439,6 +441,10 @@ eco1-signoff: eco1
 		SIGNOFF_DEFINES="-D build=$(BUILD_DIR) -D eco=$(ECO1_DIR)" CHECKS="$(ECO1_CHECKS)" \
 		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb DB=$(ECO1_LAYOUT)/final.odb" \
 		scripts/signoff_all.sh
+
+# The picture of the ECO's final database.
+eco1-picture:
+	$(MAKE) --no-print-directory picture BUILD_DIR=$(ECO1_LAYOUT) PICTURE_DIR=$(ECO1_LAYOUT)/picture PICTURE_OUT=runs/layout_eco1.png
 
 # Hand-off views of the ECO's database, by the release's hand-off targets on its build folder.
 eco1-handoff: eco1

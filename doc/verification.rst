@@ -146,6 +146,15 @@ and gatesim passes 24 of 24 items on the database's netlist (2,407 s), the
 standard-coded vectors among them. The repair after it adds buffers and
 sizes cells only; the final netlist is judged again by the ECO's sign-off.
 
-Not yet run on ECO 1: every layout check, which needs the ECO's routed
-database. Its first run on the database (eco1-1, runs/README.rst) reached
-the route and was lost with its machine.
+On run eco1-3's final database (runs/eco1.rst), ``make eco1-signoff``
+(sign-off 1.6d, the ECO's configuration, THREADS=15) ran every check of the
+sign-off and the twelve own checks. equiv passes 6 of 6 items against the
+patched RTL's synthesis, gatesim 24 of 24 on the final netlist, frozen 5 of
+5 (pins, pin order, outline, the placement of every released cell, and the
+listed removals), and the bench, coverage and mutants pass again on the
+patched RTL. The own checks pass on the ECO database, each of them and each
+bad-input run: the four-state reset, utilization (54.7% at the start on
+release 1.1's floorplan, 61.6% at the end), the SLVT share (14.3% of 153,866
+cells), stage balance, fanout with the clone list, and scan shift through
+all eight chains. Sign-off fails setup at SS (-43.3 ps on 4 endpoints) and
+slew at every corner (116 pins at SS); see the README and runs/eco1.rst.

@@ -12,7 +12,8 @@ per carrier.
 
 The picture is the final database of run full-10, which full-12 (release 1.1)
 builds again byte for byte, each cell coloured by its unit, drawn by `make
-picture` (scripts/layout_picture.py); see runs/README.rst.
+picture` (scripts/layout_picture.py); see runs/README.rst. ECO 1's final
+database on run eco1-3 is runs/layout_eco1.png (`make eco1-picture`).
 
 ## Status
 
@@ -50,32 +51,36 @@ ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it
 with I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its
 RTL (doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO
 1), and is **not signed off**. Its patches are in eco/eco1, and `make eco1`
-holds every stage of the ECO on release 1.1's final database (the
-specification's section "ECO 1 on the database"). Run eco1-2 (runs/eco1.rst)
-took it onto full-13's rebuild of release 1.1's database: 13,930 new gates,
-11,912 released cells removed and none moved; equiv and gatesim pass on the
-patched database before its repair (6 of 6 and 24 of 24 items, the
-standard-coded vectors among them), and frozen passes on the repaired one
-(cells added 15,786, removed 11,912, moved 0). The route of the 25,513
-changed nets around the 129,194 kept wires ended with no router violation,
-but on extracted parasitics setup was -125.2 ps and 603 pins were over their
-slew limit at SS, against +17.8 ps on the repair's placement estimates. A
-second repair on the routed ECO's extracted parasitics (`make eco1-retime`)
-then gave +25.2 ps, hold +10.0 ps and no slew miss before its own route.
-That route, around every other wire, ended its rounds on two shorts at a
-patch cell whose changed inputs had no room under held M2 wires; giving such
-pins room frees far more released nets than planned (17,128 on the third
-attempt, 18,815 nets to route, whose router was stopped in its second pass
-with the session), so the ECO's target of at most 26,000 nets rerouted is at
-risk (runs/eco1.rst). That route, the threshold swaps,
-GDS and the ECO's sign-off with signoff/gossamer_lbt_eco1.toml are open, as
-is release 1.2. Release 1.1 was built again on this machine to GDS (run full-13, not
-signed off), with every figure equal to full-12's and each stage about twice
-as long. At that speed the release's stages to GDS take about 8 hours and
-the ECO's about 4, and a clean `make signoff` of both configurations, with
-full-12's sign-off time doubled for each, about 16 hours or more. Release
-1.1's block decodes only codewords built with the polarization-weight order
-and without CRC interleaving, as its specification states.
+builds every stage of the ECO on release 1.1's final database (the
+specification's section "ECO 1 on the database"). Run eco1-3 (runs/eco1.rst)
+took it to GDS on full-14, a rebuild of release 1.1 whose stage figures all
+equal full-12's, from commit 4b5e7df: 13,930 new gates, 11,912 released
+cells removed and none moved. `make eco1-signoff` on its final database
+(sign-off 1.6d) fails: setup at SS misses by
+43.3 ps on 4 of 36,566 endpoints (TNS -0.12 ns, worst
+`u_polar_decoder.pointers[16]` to a PE input of `g_path[0]`), and 116 pins
+are over their slew limit at SS, 15 at TT and 9 at FF (worst 462.6 ps
+against 320 ps, inputs of the patch's gates and scan enables of its
+syndrome flops). Every other check that had ended when these notes were
+written passes: equiv (6 of 6 against
+the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
+standard-coded vectors among them), frozen (pins, pin order, outline and the
+placement of every released cell kept), hold, DRC, LVS, static IR drop,
+crossings, bench, coverage and mutants, and all 12 own checks on the ECO
+database (scan shift through every chain, fanout with the clone list, stage
+balance, SLVT share 14.3%, utilization 61.6% at the end, four-state reset).
+The cause is the ECO's repair, not its route: both routes of eco1-3 end with
+no router violation, but the repairs judge the nets that they change on
+placement estimates, and those nets, routed around the released wires, come
+out longer (a second repair on the first route's extracted parasitics gave
++25.2 ps, undone when the patch's nets were routed again). A repair that
+judges the changed nets on lengths the route will keep is the next attempt;
+it was not run. Release 1.2 is open: its clean run (release 1.1's stages to
+GDS, 2 h 45 min on this machine, its sign-off, the ECO's stages, 1 h 50 min,
+and the ECO's sign-off, about 1 h 15 min) takes about 7 hours in one
+command. Release 1.1's block decodes only codewords built with the
+polarization-weight order and without CRC interleaving, as its
+specification states.
 
 | target | requirement | measured (full-12 unless named) | source |
 |---|---|---|---|
@@ -122,9 +127,9 @@ Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000), the router sessions' memory (41.3
 and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 -45 ps bound for the trial netlist, which the requirements do not set). The
-setup margin at sign-off is 6.4 ps. ECO 1's second repair's route around the
-kept wires, its threshold swaps, fill and GDS (run eco1-2 reached the second
-repair), its sign-off with signoff/gossamer_lbt_eco1.toml and release 1.2 are
+setup margin at sign-off is 6.4 ps. ECO 1 is built to GDS (run eco1-3) and
+not signed off: its sign-off misses setup at SS by 43.3 ps and the slew limit
+on 116 pins; a repair that holds after the route, and release 1.2, are
 open.
 
 ## Layout of the repository
