@@ -287,3 +287,78 @@ and changed no wire: setup -43.3 ps (TNS -0.12 ns), hold +4.5 ps, 116 pins
 over their slew limit at SS, 15 at TT and 9 at FF. Fill and GDS followed,
 and the ECO's sign-off ran on the result (below).
 
+Sign-off of eco1-3
+------------------
+
+``make eco1-signoff THREADS=15`` ran on the final database from 02:00 (the
+sign-off command with 13 jobs, the own checks on two threads beside it). At
+03:07, when this record was written, these checks had ended (the sign-off's
+own lines); the routing check was still running, and the checks after it,
+and the frozen check's figures (cells added and removed, nets rerouted),
+which the run's report gives at its end, were not yet out:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 95 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 166 s
+    PASS  gatesim      24 of 24 items passed, 645 s
+    PASS  frozen       5 of 5 items passed, 653 s
+    PASS  equiv        6 of 6 items passed, 667 s
+    PASS  mutants      2 of 2 items passed, 753 s
+    PASS  crossings    6 of 6 items passed, 813 s
+    PASS  power        4 of 4 items passed, 1271 s
+    FAIL  electrical   7 of 13 items passed, 1701 s
+    PASS  parasitics   3 of 3 items passed, 1709 s
+    FAIL  slack        41 of 42 items passed, 1716 s
+    PASS  corners      11 of 11 items passed, 1717 s
+    PASS  drc          3 of 3 items passed, 1798 s
+    PASS  lvs          7 of 7 items passed, 1931 s
+    PASS  rtl          6 of 6 items passed, 1976 s
+    PASS  grid         7 of 7 items passed, 2442 s
+    PASS  ir           2 of 2 items passed, 2608 s
+    PASS  exceptions   3 of 3 items passed, 3074 s
+    PASS  clocks       16 of 16 items passed, 3075 s
+    PASS  constrained  19 of 19 items passed, 3075 s
+    PASS  sdc          21 of 21 items passed, 3075 s
+    PASS  macros       15 of 15 items passed, 3216 s
+
+The failing items:
+
+::
+
+    fail setup/func/SS: -0.043284 ns (at least 0), u_polar_decoder.pointers[16]$_SDFFCE_PN0P_/QN
+      to u_polar_decoder.u_node.g_path[0].g_lane[6].u_pe.b[1]$_SDFF_PP0_/D; 4 of 36566 endpoints
+      miss, by 0.1192 ns in all
+    fail slew/func/SS: 116 pins over; worst _237713_/A1 0.4626 ns (at most 0.32)
+    fail slew/func/TT: 15 pins over; worst _237713_/A1 0.4037 ns (at most 0.32)
+    fail slew/func/FF: 9 pins over; worst _237713_/A1 0.3798 ns (at most 0.32)
+    (and the same three in the shift mode)
+
+The own checks on the ECO database, all ended:
+
+::
+
+    check-fanout-bad           pass     15 s
+    check-fanout               pass      6 s
+    check-slvt-bad             pass     16 s
+    check-slvt                 pass      5 s
+    check-stage-balance-bad    pass    106 s
+    check-stage-balance        pass    131 s
+    check-utilization-bad      pass     10 s
+    check-utilization          pass      9 s
+    scan-shift-bad             pass    342 s
+    scan-shift                 pass    369 s
+    xcheck-bad                 pass     61 s
+    xcheck                     pass     16 s
+
+No record of the ECO's figures is in runs/signoff.csv, since no ECO run has
+signed off: the record check is expected to fail on it until one does and is
+recorded with ``SIGNOFF_ARGS=--record``.
+

@@ -66,7 +66,9 @@ written passes: equiv (6 of 6 against
 the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
 standard-coded vectors among them), frozen (pins, pin order, outline and the
 placement of every released cell kept), hold, DRC, LVS, static IR drop,
-crossings, bench, coverage and mutants, and all 12 own checks on the ECO
+crossings, bench, coverage and mutants (the routing check and those after
+it, and frozen's figures for nets rerouted, had not ended), and all 12 own
+checks on the ECO
 database (scan shift through every chain, fanout with the clone list, stage
 balance, SLVT share 14.3%, utilization 61.6% at the end, four-state reset).
 The cause is the ECO's repair, not its route: both routes of eco1-3 end with
