@@ -56,20 +56,17 @@ specification's section "ECO 1 on the database"). Run eco1-3 (runs/eco1.rst)
 took it to GDS on full-14, a rebuild of release 1.1 whose stage figures all
 equal full-12's, from commit 4b5e7df: 13,930 new gates, 11,912 released
 cells removed and none moved. `make eco1-signoff` on its final database
-(sign-off 1.6d) fails: setup at SS misses by
-43.3 ps on 4 of 36,566 endpoints (TNS -0.12 ns, worst
+(sign-off 1.6d) fails: setup at SS misses by 43.3 ps on 4 of 36,566 endpoints (TNS -0.12 ns, worst
 `u_polar_decoder.pointers[16]` to a PE input of `g_path[0]`), and 116 pins
 are over their slew limit at SS, 15 at TT and 9 at FF (worst 462.6 ps
 against 320 ps, inputs of the patch's gates and scan enables of its
 syndrome flops). Every other check that had ended when these notes were
-written passes: equiv (6 of 6 against
-the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
+written passes: equiv (6 of 6 against the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
 standard-coded vectors among them), frozen (pins, pin order, outline and the
 placement of every released cell kept), hold, DRC, LVS, static IR drop,
 crossings, bench, coverage and mutants (the routing check and those after
 it, and frozen's figures for nets rerouted, had not ended), and all 12 own
-checks on the ECO
-database (scan shift through every chain, fanout with the clone list, stage
+checks on the ECO database (scan shift through every chain, fanout with the clone list, stage
 balance, SLVT share 14.3%, utilization 61.6% at the end, four-state reset).
 The cause is the ECO's repair, not its route: both routes of eco1-3 end with
 no router violation, but the repairs judge the nets that they change on
@@ -78,9 +75,9 @@ out longer (a second repair on the first route's extracted parasitics gave
 +25.2 ps, undone when the patch's nets were routed again). A repair that
 judges the changed nets on lengths the route will keep is the next attempt;
 it was not run. Release 1.2 is open: its clean run (release 1.1's stages to
-GDS, 2 h 45 min on this machine, its sign-off, the ECO's stages, 1 h 50 min,
-and the ECO's sign-off, about 1 h 15 min) takes about 7 hours in one
-command. Release 1.1's block decodes only codewords built with the
+GDS, 2 h 45 min on this machine; its sign-off, 80 minutes on full-12; the
+ECO's stages, 1 h 50 min; and the ECO's sign-off, over an hour) takes about
+7 hours in one command. Release 1.1's block decodes only codewords built with the
 polarization-weight order and without CRC interleaving, as its
 specification states.
 
