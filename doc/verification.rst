@@ -156,5 +156,8 @@ patched RTL. The own checks pass on the ECO database, each of them and each
 bad-input run: the four-state reset, utilization (54.7% at the start on
 release 1.1's floorplan, 61.6% at the end), the SLVT share (14.3% of 153,866
 cells), stage balance, fanout with the clone list, and scan shift through
-all eight chains. Sign-off fails setup at SS (-43.3 ps on 4 endpoints) and
-slew at every corner (116 pins at SS); see the README and runs/eco1.rst.
+all eight chains. Sign-off ends SIGNOFF FAIL: setup at SS (-43.3 ps on 4
+endpoints), slew at every corner (116 pins at SS), routing (9 M2
+end-of-line keep-out faults at one register copy of the patch) and record
+(no row for the ECO in runs/signoff.csv); frozen's nets rerouted, 38,815,
+misses the ECO's target of 26,000. See the README and runs/eco1.rst.

@@ -342,8 +342,11 @@ repair's nets routed together with every net of the first route around the
 released wires alone (commit 4b5e7df, runs/eco1.rst). Both routes ended
 clean, but the second repair did not hold: a new route of all the patch's
 nets takes new detours, and the repair had judged the nets that it changed
-on placement estimates. Stage times and the sign-off on its final database
-are in runs/eco1.rst.
+on placement estimates. Its sign-off ends SIGNOFF FAIL: setup -43.3 ps at
+SS after the swaps, 116 slew pins at SS, 9 M2 end-of-line faults in
+sign-off's routing check where the router counted none, and nets rerouted
+38,815 against the ECO's target of 26,000. Stage times and the sign-off's
+lines are in runs/eco1.rst.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

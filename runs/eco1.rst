@@ -290,12 +290,9 @@ and the ECO's sign-off ran on the result (below).
 Sign-off of eco1-3
 ------------------
 
-``make eco1-signoff THREADS=15`` ran on the final database from 02:00 (the
-sign-off command with 13 jobs, the own checks on two threads beside it). At
-03:07, when this record was written, these checks had ended (the sign-off's
-own lines); the routing check was still running, and the checks after it,
-and the frozen check's figures (cells added and removed, nets rerouted),
-which the run's report gives at its end, were not yet out:
+``make eco1-signoff THREADS=15`` ran on the final database from 02:00 to
+03:07 (the sign-off command with 13 jobs, the own checks on two threads
+beside it). Its lines:
 
 ::
 
@@ -328,6 +325,12 @@ which the run's report gives at its end, were not yet out:
     PASS  constrained  19 of 19 items passed, 3075 s
     PASS  sdc          21 of 21 items passed, 3075 s
     PASS  macros       15 of 15 items passed, 3216 s
+    FAIL  routing      5 of 6 items passed, 3953 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL gossamer_lbt_eco1 (not signed off): 26 passed; failed: routing, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
 
 The failing items:
 
@@ -340,6 +343,17 @@ The failing items:
     fail slew/func/TT: 15 pins over; worst _237713_/A1 0.4037 ns (at most 0.32)
     fail slew/func/FF: 9 pins over; worst _237713_/A1 0.3798 ns (at most 0.32)
     (and the same three in the shift mode)
+    fail rules/Lef58EolKeepOut/M2: 9 ...: _008907_ and
+      inst:eco1_clone237_u_polar_decoder.u_walker.queue[0][2]$_SDFFCE_PN0P_ at 181.982 85.698 um ...
+    error run: runs/signoff.csv has no row for gossamer_lbt_eco1: run once with --record, and commit it
+
+frozen's figures (report.json): cells added 16,495, removed 11,912, resized
+1,123, moved 0, nets rerouted 38,815. The last misses the ECO's target of
+26,000 by far: the route itself rerouted 27,319 nets, so frozen's count
+takes in more than the routed nets (the nets that the removed cells drove
+are the likely rest; not checked). The router's own count after both
+routes was 0, where sign-off's routing check finds 9 M2 end-of-line
+keep-out faults at one register copy of the patch.
 
 The own checks on the ECO database, all ended:
 
@@ -359,6 +373,6 @@ The own checks on the ECO database, all ended:
     xcheck                     pass     16 s
 
 No record of the ECO's figures is in runs/signoff.csv, since no ECO run has
-signed off: the record check is expected to fail on it until one does and is
-recorded with ``SIGNOFF_ARGS=--record``.
+signed off, so the record check fails: this run was not made with
+``SIGNOFF_ARGS=--record``.
 

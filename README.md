@@ -56,17 +56,22 @@ specification's section "ECO 1 on the database"). Run eco1-3 (runs/eco1.rst)
 took it to GDS on full-14, a rebuild of release 1.1 whose stage figures all
 equal full-12's, from commit 4b5e7df: 13,930 new gates, 11,912 released
 cells removed and none moved. `make eco1-signoff` on its final database
-(sign-off 1.6d) fails: setup at SS misses by 43.3 ps on 4 of 36,566 endpoints (TNS -0.12 ns, worst
-`u_polar_decoder.pointers[16]` to a PE input of `g_path[0]`), and 116 pins
-are over their slew limit at SS, 15 at TT and 9 at FF (worst 462.6 ps
-against 320 ps, inputs of the patch's gates and scan enables of its
-syndrome flops). Every other check that had ended when these notes were
-written passes: equiv (6 of 6 against the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
-standard-coded vectors among them), frozen (pins, pin order, outline and the
-placement of every released cell kept), hold, DRC, LVS, static IR drop,
-crossings, bench, coverage and mutants (the routing check and those after
-it, and frozen's figures for nets rerouted, had not ended), and all 12 own
-checks on the ECO database (scan shift through every chain, fanout with the clone list, stage
+(sign-off 1.6d) ends **SIGNOFF FAIL** (26 checks pass; routing, slack,
+electrical and record fail). Setup at SS misses by 43.3 ps on 4 of 36,566
+endpoints (TNS -0.12 ns, worst `u_polar_decoder.pointers[16]` to a PE input
+of `g_path[0]`); 116 pins are over their slew limit at SS, 15 at TT and 9 at
+FF (worst 462.6 ps against 320 ps, inputs of the patch's gates and scan
+enables of its syndrome flops); the routing check finds 9 M2 end-of-line
+keep-out faults at one register copy of the patch, where the router counted
+none; and runs/signoff.csv has no row for the ECO, since none has signed
+off. frozen passes (pins, pin order, outline, the placement of every
+released cell) with cells added 16,495 and removed 11,912 (targets 20,000
+and 12,000), moved 0, resized 1,123, and nets rerouted 38,815, which misses
+the ECO's target of 26,000. equiv (6 of 6 against the patched RTL's
+synthesis), gatesim (24 of 24 on the final netlist, the standard-coded
+vectors among them), hold, DRC, LVS, static IR drop, crossings, bench,
+coverage, mutants and goals pass, and so do all 12 own checks on the ECO
+database (scan shift through every chain, fanout with the clone list, stage
 balance, SLVT share 14.3%, utilization 61.6% at the end, four-state reset).
 The cause is the ECO's repair, not its route: both routes of eco1-3 end with
 no router violation, but the repairs judge the nets that they change on
@@ -127,9 +132,10 @@ Open, each with its figure and cause in signoff/pending: the cell count
 and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 -45 ps bound for the trial netlist, which the requirements do not set). The
 setup margin at sign-off is 6.4 ps. ECO 1 is built to GDS (run eco1-3) and
-not signed off: its sign-off misses setup at SS by 43.3 ps and the slew limit
-on 116 pins; a repair that holds after the route, and release 1.2, are
-open.
+not signed off: its sign-off misses setup at SS by 43.3 ps, the slew limit
+on 116 pins and the routing rules at one cell, and its nets rerouted
+(38,815) miss the ECO's target of 26,000; a repair that holds after the
+route, and release 1.2, are open.
 
 ## Layout of the repository
 
