@@ -302,7 +302,7 @@ ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
 SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
 
 .PHONY: eco1-src eco1-model eco1-function eco1 eco1-synth eco1-names eco1-patch eco1-apply eco1-repair eco1-groute \
-	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list eco1-picture
+	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-mend eco1-mend-groute eco1-mend-route eco1-mend-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list eco1-picture
 
 eco1-src:
 	scripts/eco1_packages.sh
@@ -371,15 +371,20 @@ eco1-groute: eco1-repair
 # The changed nets are routed in a scratch session where every other net is special, their
 # wires are spliced into the database, and the check compares every other wire with its
 # start (flow/eco_keep_*.tcl).
+# The route of one round's folder ($(1)): the stage, its files and the router's settings.
+ECO_ROUTE_FILES := flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
+	flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
+	flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc
+define eco_route_stage
+@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" BUILD_DIR=$(1) $(STAGE) route $(1)/eco.odb \
+	"$(ECO_ROUTE_FILES) $(1)/eco_grouted.odb" \
+	env BUILD_DIR=$(1) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
+		sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
+endef
+
 eco1-route: eco1-groute
-	@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" $(ECO1_STAGE) route $(ECO1_DIR)/eco.odb \
-		"flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
-			flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
-			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
-			$(ECO1_DIR)/eco_grouted.odb" \
-		env BUILD_DIR=$(ECO1_DIR) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
-			ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
-			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
+	$(call eco_route_stage,$(ECO1_DIR))
 
 # A second repair on the routed ECO's extracted parasitics, in a build folder of its own
 # (ECO1_LAYOUT), and the route of the nets that it changes, with every net that the first
@@ -403,24 +408,58 @@ eco1-regroute: eco1-retime
 		$(ECO1_LAYOUT_OPENROAD) flow/eco/groute.tcl
 
 eco1-reroute: eco1-regroute
-	@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" $(ECO1_LAYOUT_STAGE) route $(ECO1_LAYOUT)/eco.odb \
-		"flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
-			flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
-			flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc \
-			$(ECO1_LAYOUT)/eco_grouted.odb" \
-		env BUILD_DIR=$(ECO1_LAYOUT) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
-			ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
-			sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
+	$(call eco_route_stage,$(ECO1_LAYOUT))
 
-# Threshold swaps on the routed ECO, which move no cell and change no wire (flow/eco_swap.tcl),
-# then fill and GDS, in ECO1_LAYOUT; clone_list.txt goes beside the final database.
+# Threshold swaps on a routed round ($(1)), which move no cell and change no wire
+# (flow/eco_swap.tcl).
+define eco_swap_stage
+@BUILD_DIR=$(1) $(STAGE) eco_swap $(1)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(1)/eco.odb)" \
+	sh -c 'env BUILD_DIR=$(1) $(OPENROAD) flow/eco_swap.tcl && env BUILD_DIR=$(1) $(OPENROAD) flow/eco_apply.tcl \
+		&& env BUILD_DIR=$(1) $(OPENROAD) flow/eco_swap_report.tcl'
+endef
+
 eco1-swap: eco1-reroute
-	@$(ECO1_LAYOUT_STAGE) eco_swap $(ECO1_LAYOUT)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(ECO1_LAYOUT)/eco.odb)" \
-		sh -c '$(ECO1_LAYOUT_OPENROAD) flow/eco_swap.tcl && $(ECO1_LAYOUT_OPENROAD) flow/eco_apply.tcl && $(ECO1_LAYOUT_OPENROAD) flow/eco_swap_report.tcl'
+	$(call eco_swap_stage,$(ECO1_LAYOUT))
 
-eco1-gds: eco1-swap
-	@$(ECO1_LAYOUT_STAGE) finish $(ECO1_LAYOUT)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_LAYOUT)/eco_swapped.odb)" \
-		sh -c '$(ECO1_LAYOUT_OPENROAD) flow/finish.tcl && cp $(ECO1_DIR)/clone_list.txt $(ECO1_LAYOUT)/clone_list.txt'
+# A third repair on the swapped round's extracted parasitics, in a build folder of its own
+# (ECO1_MEND): it mends the few misses left, and only the nets that it changes are routed,
+# around every other wire, with the held nets whose M2 ends at an ECO cell (flow/eco/mend.tcl).
+# Its threshold swaps, fill and GDS follow there; clone_list.txt goes beside the final database.
+ECO1_MEND := $(ECO1_DIR)/mend
+ECO1_MEND_STAGE := BUILD_DIR=$(ECO1_MEND) $(STAGE)
+ECO1_MEND_OPENROAD := env BUILD_DIR=$(ECO1_MEND) $(OPENROAD)
+ECO1_FINAL := $(ECO1_MEND)
+# Margins of the third repair (ps, and percent of slew and capacitance). Every net that it
+# does not change is judged on its extracted wires, so a margin only widens the repair: with
+# 30 ps and 30% its design repair found 677 pins to mend where 116 miss, and buffered 484 nets.
+ECO_MEND_SETUP_MARGIN ?= 10
+ECO_MEND_SLEW_MARGIN ?= 10
+
+eco1-mend: eco1-swap
+	@STAGE_KEY="setup_margin=$(ECO_MEND_SETUP_MARGIN) slew_margin=$(ECO_MEND_SLEW_MARGIN)" $(ECO1_MEND_STAGE) repair $(ECO1_MEND)/eco_repaired.odb \
+		"flow/eco/mend.tcl flow/eco/repair.tcl flow/eco_keep_wires.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc \
+			$(ECO1_LAYOUT)/eco_swapped.odb $(ECO1_LAYOUT)/eco_swapped.spef $(ECO1_DIR)/released_cells.txt \
+			$(ECO1_LAYOUT)/released_cells.txt $(ECO1_LAYOUT)/reports/eco_routed_nets.txt" \
+		env ECO_REPAIR_INPUT=$(ECO1_LAYOUT)/eco_swapped.odb ECO_REPAIR_SPEF=$(ECO1_LAYOUT)/eco_swapped.spef \
+			ECO_RELEASED=$(ECO1_DIR)/released_cells.txt ECO_KEPT_CELLS=$(ECO1_LAYOUT)/released_cells.txt \
+			ECO_ROUTED_NETS=$(ECO1_LAYOUT)/reports/eco_routed_nets.txt ECO_REPAIR_OUTPUT=eco_repaired \
+			ECO_SETUP_MARGIN=$(ECO_MEND_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_MEND_SLEW_MARGIN) \
+			$(ECO1_MEND_OPENROAD) flow/eco/mend.tcl
+
+eco1-mend-groute: eco1-mend
+	@$(ECO1_MEND_STAGE) groute $(ECO1_MEND)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) \
+			$(ECO1_MEND)/eco_repaired.odb $(ECO1_MEND)/released_cells.txt" \
+		$(ECO1_MEND_OPENROAD) flow/eco/groute.tcl
+
+eco1-mend-route: eco1-mend-groute
+	$(call eco_route_stage,$(ECO1_MEND))
+
+eco1-mend-swap: eco1-mend-route
+	$(call eco_swap_stage,$(ECO1_MEND))
+
+eco1-gds: eco1-mend-swap
+	@$(ECO1_MEND_STAGE) finish $(ECO1_FINAL)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_FINAL)/eco_swapped.odb)" \
+		sh -c '$(ECO1_MEND_OPENROAD) flow/finish.tcl && cp $(ECO1_DIR)/clone_list.txt $(ECO1_FINAL)/clone_list.txt'
 
 eco1: eco1-gds
 
@@ -439,13 +478,13 @@ ECO1_CHECKS := xcheck xcheck-bad check-utilization check-utilization-bad check-s
 eco1-signoff: eco1
 	BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(SIGNOFF_ECO1_OUT) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
 		SIGNOFF_DEFINES="-D build=$(BUILD_DIR) -D eco=$(ECO1_DIR)" CHECKS="$(ECO1_CHECKS)" \
-		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb DB=$(ECO1_LAYOUT)/final.odb" \
+		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb DB=$(ECO1_FINAL)/final.odb" \
 		scripts/signoff_all.sh
 
 # The picture of the ECO's final database.
 eco1-picture:
-	$(MAKE) --no-print-directory picture BUILD_DIR=$(ECO1_LAYOUT) PICTURE_DIR=$(ECO1_LAYOUT)/picture PICTURE_OUT=runs/layout_eco1.png
+	$(MAKE) --no-print-directory picture BUILD_DIR=$(ECO1_FINAL) PICTURE_DIR=$(ECO1_FINAL)/picture PICTURE_OUT=runs/layout_eco1.png
 
 # Hand-off views of the ECO's database, by the release's hand-off targets on its build folder.
 eco1-handoff: eco1
-	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_LAYOUT)
+	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_FINAL)

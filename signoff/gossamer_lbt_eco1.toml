@@ -13,8 +13,8 @@ eco = "build/gossamer_lbt_eco1"
 
 [files]
 synth = "$eco/synth.v"
-odb = "$eco/retime/final.odb"
-gds = "$eco/retime/final.gds"
+odb = "$eco/mend/final.odb"
+gds = "$eco/mend/final.gds"
 
 # FUNCTIONAL ECO ON RELEASE 1.1
 # The layout starts from release 1.1's final database and keeps its pins, their order, its

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,94 @@
+@@ -1069,6 +1069,106 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -72,8 +72,20 @@
 +   step 5 routed, around the released wires alone, as in step 5. Routed
 +   alone around every other wire, as run eco1-2 tried three ways, their
 +   pins had no room under the M2 that step 5 had routed for the patch.
-+7. Threshold swaps on the routed database, fill and GDS, as in release 1.1,
-+   in the same folder.
++7. Threshold swaps on the routed database, as in release 1.1, in the same
++   folder.
++8. A third repair (flow/eco/mend.tcl) on the swapped database's extracted
++   parasitics, by the same rules, in a folder of its own (mend). Run eco1-3
++   showed why: routing the patch's nets again with the second repair's undid
++   that repair (-118.0 ps once routed), and after the swaps 4 endpoints
++   missed setup by up to 43.3 ps and 116 pins their slew limit at SS. Only
++   the nets that this repair changes are routed, around every other wire;
++   its margins are 10 ps of setup and 10% of slew. A held net whose M2 ends
++   within 0.04 um, along its track, of a cell that the ECO placed is routed
++   with them: the router does not judge the tech LEF's M2 end-of-line
++   keep-out (0.031 um) between a held wire and a cell, and run eco1-3's
++   sign-off found three such places. Threshold swaps, fill and GDS follow in
++   that folder.
 +
 +Targets of ECO 1, as the sign-off's frozen check reports them on the ECO's
 +final database against release 1.1's. They were set from the patch before the

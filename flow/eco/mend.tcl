@@ -1,0 +1,136 @@
+# FUNCTIONAL ECO: A THIRD REPAIR, ON THE SWAPPED ECO'S OWN WIRES, WITH EVERY WIRE KEPT
+# On run eco1-3 the second repair (flow/eco/retime.tcl) met its targets on the first
+# route's extracted parasitics, and then lost them when every net of the first route was
+# routed again with its own: -118.0 ps, and -43.3 ps (4 endpoints) with 116 pins over their
+# slew limit at SS after the threshold swaps. The misses left are few: scan enables of the
+# patch's syndrome flops, inputs of a few gates behind long nets, and one path whose OR3
+# drives 22 fF. This repair mends them on the swapped database's extracted parasitics
+# (ECO_REPAIR_SPEF, written by flow/eco_swap_report.tcl from the same database, for the reason
+# that flow/eco/retime.tcl gives), by the rules of flow/eco/repair.tcl, and every wire that
+# it does not change stays: only the nets that it changes are routed, around all the others.
+# Every net that it does not change is judged on its extracted wires, and the nets that it
+# changes on placement estimates, with the margins of the Makefile's ECO_MEND_* settings
+# (ECO_SETUP_MARGIN and ECO_SLEW_MARGIN here).
+set mend_spef [expr {[info exists ::env(ECO_REPAIR_SPEF)] ? $::env(ECO_REPAIR_SPEF) : ""}]
+if {$mend_spef eq "" || ![file exists $mend_spef]} { error "eco mend: no extracted parasitics (ECO_REPAIR_SPEF)" }
+rename estimate_parasitics estimate_parasitics_placement
+proc estimate_parasitics {args} {
+    global corners mend_spef
+    foreach corner $corners {
+        read_spef -corner $corner $mend_spef
+    }
+}
+source flow/eco/repair.tcl
+source flow/eco_keep_wires.tcl
+
+# HELD WIRES THAT END AT A NEW CELL
+# On run eco1-3 sign-off found 9 end-of-line keep-out markers on M2 (the router reported
+# none), at three places of one kind: a released net, held by both routes, whose M2 wire
+# ends in a VIA23 0.027 um short of a new flop's left edge, on a track inside the flop's row.
+# The tech LEF gives M2 an end-of-line keep-out 0.031 um ahead of a line end
+# (LEF58_EOLKEEPOUT), which the router does not judge between a held wire and a cell: held
+# nets are special wires in its session. Here each held net whose M2 comes within
+# eco_eol_reach along the track (M2 runs across) of a cell placed by the ECO loses its wire
+# and is routed with the changed nets: against a cell that this repair changed, any net;
+# against a cell of the patch or of the second repair (not in ECO_KEPT_CELLS), a net that
+# neither route routed (not in ECO_ROUTED_NETS), since the router judged the others with
+# those cells in place. The plain overlap of M2 with a changed cell is freed by
+# flow/eco/groute.tcl.
+set eco_eol_reach [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+foreach {variable name} {kept_list ECO_KEPT_CELLS routed_list ECO_ROUTED_NETS} {
+    set $variable [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    if {[set $variable] eq "" || ![file exists [set $variable]]} { error "eco mend: no list $name" }
+}
+proc read_names {path} {
+    set names {}
+    set handle [open $path]
+    while {[gets $handle name] >= 0} {
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        dict set names $name 1
+    }
+    close $handle
+    if {![dict size $names]} { error "eco mend: $path lists nothing" }
+    return $names
+}
+set kept [read_names $kept_list]
+set routed_before [read_names $routed_list]
+set bin [expr {4 * [$block getDbUnitsPerMicron]}]
+set bins {}
+set changed_cells 0
+set patch_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        set kind changed
+        incr changed_cells
+    } elseif {![dict exists $kept $name]} {
+        set kind patch
+        incr patch_cells
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+        for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
+            dict lappend bins $column,$row [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set eol_freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set held_before [expr {![dict exists $routed_before [$net getName]]}]
+    set hit 0
+    foreach shape [wire_shapes [$net getWire]] {
+        foreach box [metal_boxes $shape] {
+            lassign $box layer x1 y1 x2 y2
+            if {$layer ne "M2"} continue
+            set x1 [expr {$x1 - $eco_eol_reach}]
+            set x2 [expr {$x2 + $eco_eol_reach}]
+            for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin && !$hit} {incr column} {
+                for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin && !$hit} {incr row} {
+                    if {![dict exists $bins $column,$row]} continue
+                    foreach cell [dict get $bins $column,$row] {
+                        lassign $cell kind cx1 cy1 cx2 cy2
+                        if {$kind eq "patch" && !$held_before} continue
+                        if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} break
+    }
+    if {$hit} { lappend eol_freed $net }
+}
+foreach net $eol_freed { odb::dbWire_destroy [$net getWire] }
+set handle [open $build_dir/reports/eol_freed_nets.txt w]
+puts $handle "# written by flow/eco/mend.tcl: nets whose M2 came within [expr {$eco_eol_reach / double([$block getDbUnitsPerMicron])}] um\
+    along the track of a cell that this repair changed ($changed_cells), or, held by both routes, of a cell of the patch or the\
+    second repair ($patch_cells)"
+foreach net $eol_freed { puts $handle [$net getName] }
+close $handle
+set to_route 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr to_route
+    }
+}
+puts "eco mend: [llength $eol_freed] nets with M2 within the end-of-line reach of an ECO cell lose their wires; $to_route nets without wires"
+write_checkpoint $eco_output
+
+# CELLS THAT STAY
+# flow/eco/groute.tcl frees the held nets whose M2 runs over a cell that is not in
+# released_cells.txt: here the cells that this repair added, moved or resized, and no other.
+set handle [open $build_dir/released_cells.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+        puts $handle $name
+    }
+}
+close $handle
