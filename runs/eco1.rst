@@ -376,3 +376,67 @@ No record of the ECO's figures is in runs/signoff.csv, since no ECO run has
 signed off, so the record check fails: this run was not made with
 ``SIGNOFF_ARGS=--record``.
 
+
+The routing check's 9 markers lie at three places, not one (corrected after
+the run, from routing/violations.txt): three released nets, held by both
+routes, whose M2 wires end in a VIA23 0.027 um short of a new flop
+(SDFHx1, LVT, flipped), on the track of the flop's M2 obstruction that
+starts 0.016 um inside its edge. The tech LEF's M2 end-of-line keep-out
+reaches 0.031 um ahead of a line end; the router, whose session holds such
+nets as special wires, does not judge them against cells.
+
+frozen's count of nets rerouted was read against the databases after the
+run (a script outside the flow that hashed every net's wire items in
+release 1.1's final database and in eco1-3's): 11,719 nets of release 1.1
+are gone, 16,495 nets are new and 10,672 kept nets have other wires,
+38,886 in all against frozen's 38,815. So frozen counts removed and new
+nets as rerouted, and the patch alone, with no released net routed again,
+comes to 28,214: the target of 26,000 was set from the 18,400 changed nets,
+and no route of this patch can meet it.
+
+Run eco1-4
+----------
+
+A third repair on eco1-3's swapped database (commit d1bccaa,
+flow/eco/mend.tcl, ``make eco1-mend`` and the stages after it in the
+folder mend): the repair of flow/eco/repair.tcl on the swapped database's
+extracted parasitics, with only the nets that it changes routed, around
+every other wire. The held nets whose M2 came within 0.04 um along the
+track of a cell's outline that the ECO placed lost their wires too, for the
+end-of-line faults above.
+
+- Its first start, with margins of 30 ps and 30% of slew, was stopped in
+  its design repair: it found 677 pins to mend where 116 miss, and buffered
+  484 nets, since every net that it does not change is judged on its
+  extracted wires. The margins became 10 ps and 10%.
+- Repair (472 s): 23 slew faults found at 10%, 32 buffers in 20 nets, 3
+  and 5 released cells sized back; setup +10.8 ps and hold +10.0 ps on the
+  extracted parasitics with the changed nets estimated, no slew or
+  capacitance miss. 221 cells new or resized (220 new buffers, 1 patch
+  buffer resized in place), 430 nets changed.
+- 817 held nets lost their wires for the end-of-line reach, the three of
+  eco1-3's faults among them. Global route of 1,282 nets (110 s): no
+  overflow. 35 of them had lost their wires to the repair session's
+  incremental global route although the repair left their pins and cells
+  as they were: three clock leaves of the decoder and three scan-enable
+  nets of up to 87 sinks among them.
+- Route (1,297 s): 1,282 nets around 154,354 held, 4,139 violations after
+  the first pass, then 586, 393, 31, 16, 14, 14 and 0 after the eighth
+  (962 s in the router, peak 39,538,456 kB resident, no swap: the first
+  router session of the ECO within the 40 GB bound).
+- Extracted: setup -34.5 ps (TNS -0.15 ns), hold +7.4 ps, 94 pins over
+  their slew limit at SS, 39 at TT and 21 at FF. The scan enables of the
+  syndrome flops, whose net of 87 sinks was one of the 35, rose from 408 to
+  459 ps at SS: routed again around every held wire, it came out longer.
+  The worst path is eco1-3's (``pointers[16]`` to ``g_path[0]``'s PE
+  inputs), through a released OR3x1 that drives 20.6 fF.
+- Threshold swaps (486 s): 28 cells, setup -34.5 ps (TNS -0.13 ns), 87
+  slew pins at SS, 39 at TT and 21 at FF; fill and GDS (275 s) followed. Its sign-off was not run, since the flow's own reports
+  already showed setup and slew missed.
+
+Two causes, each mended for the next run in flow/eco/mend.tcl: the
+incremental global route around the repair is left out (the repair judges
+its changed nets on placement estimates, and the guides' stage routes every
+net without a wire), and the end-of-line reach is measured from the M2 pins
+and obstructions of the ECO's cells (0.045 um along the track and 0.0125 um
+across it) in place of their outlines.

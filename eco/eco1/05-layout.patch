@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,106 @@
+@@ -1069,6 +1069,109 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -80,10 +80,13 @@
 +   that repair (-118.0 ps once routed), and after the swaps 4 endpoints
 +   missed setup by up to 43.3 ps and 116 pins their slew limit at SS. Only
 +   the nets that this repair changes are routed, around every other wire;
-+   its margins are 10 ps of setup and 10% of slew. A held net whose M2 ends
-+   within 0.04 um, along its track, of a cell that the ECO placed is routed
-+   with them: the router does not judge the tech LEF's M2 end-of-line
-+   keep-out (0.031 um) between a held wire and a cell, and run eco1-3's
++   its margins are 10 ps of setup and 10% of slew, and it runs without an
++   incremental global route, whose end took the wires of nets that the
++   repair left as they were (run eco1-4). A held net whose M2 comes within
++   0.045 um along its track, or 0.0125 um across it, of an M2 pin or
++   obstruction of a cell that the ECO placed is routed with them: the router
++   does not judge the tech LEF's M2 end-of-line keep-out (0.031 um ahead,
++   0.0125 um to the sides) between a held wire and a cell, and run eco1-3's
 +   sign-off found three such places. Threshold swaps, fill and GDS follow in
 +   that folder.
 +

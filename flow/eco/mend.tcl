@@ -20,23 +20,42 @@ proc estimate_parasitics {args} {
         read_spef -corner $corner $mend_spef
     }
 }
+# No incremental global route around the repair: on run eco1-4 its end took the wires of 35
+# nets whose pins and cells the repair left as they were (three clock leaves and three
+# scan-enable nets of up to 87 sinks among them), and their new routes around every held wire came out longer
+# (the scan enables' slew rose from 408 to 459 ps at SS). The repair judges the nets that it
+# changes on placement estimates, which need no global route, and flow/eco/groute.tcl
+# gives guides to every net without a wire.
+rename global_route global_route_of_the_tool
+proc global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+        puts "eco mend: global_route $args left out"
+        return
+    }
+    global_route_of_the_tool {*}$args
+}
 source flow/eco/repair.tcl
 source flow/eco_keep_wires.tcl
 
-# HELD WIRES THAT END AT A NEW CELL
+# HELD WIRES THAT END AT A NEW CELL'S M2
 # On run eco1-3 sign-off found 9 end-of-line keep-out markers on M2 (the router reported
 # none), at three places of one kind: a released net, held by both routes, whose M2 wire
-# ends in a VIA23 0.027 um short of a new flop's left edge, on a track inside the flop's row.
-# The tech LEF gives M2 an end-of-line keep-out 0.031 um ahead of a line end
+# ends in a VIA23 0.027 um short of a new flop (SDFHx1, LVT, flipped), on the track of the
+# flop's M2 obstruction that starts 0.016 um inside its edge. The tech LEF gives M2 an
+# end-of-line keep-out 0.031 um ahead of a line end and 0.0125 um to its sides
 # (LEF58_EOLKEEPOUT), which the router does not judge between a held wire and a cell: held
 # nets are special wires in its session. Here each held net whose M2 comes within
-# eco_eol_reach along the track (M2 runs across) of a cell placed by the ECO loses its wire
-# and is routed with the changed nets: against a cell that this repair changed, any net;
-# against a cell of the patch or of the second repair (not in ECO_KEPT_CELLS), a net that
-# neither route routed (not in ECO_ROUTED_NETS), since the router judged the others with
-# those cells in place. The plain overlap of M2 with a changed cell is freed by
-# flow/eco/groute.tcl.
-set eco_eol_reach [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+# eco_eol_reach along the track, or eco_eol_side across it, of an M2 pin or obstruction of a
+# cell placed by the ECO loses its wire and is routed with the changed nets: at a cell that
+# this repair changed, any net; at a cell of the patch or of the second repair (not in
+# ECO_KEPT_CELLS), a net that neither route routed (not in ECO_ROUTED_NETS), since the
+# router judged the others with those cells in place. The reach is the keep-out's 0.031 um
+# with 0.014 um to spare, measured from the wire's metal, via enclosures included. Run
+# eco1-4 freed 817 nets with the cells' outlines in place of their M2 shapes; the M2 over a
+# changed cell is freed by flow/eco/groute.tcl as well.
+set micron [$block getDbUnitsPerMicron]
+set eco_eol_reach [expr {round(0.045 * $micron)}]
+set eco_eol_side [expr {round(0.0125 * $micron)}]
 foreach {variable name} {kept_list ECO_KEPT_CELLS routed_list ECO_ROUTED_NETS} {
     set $variable [expr {[info exists ::env($name)] ? $::env($name) : ""}]
     if {[set $variable] eq "" || ![file exists [set $variable]]} { error "eco mend: no list $name" }
@@ -52,12 +71,57 @@ proc read_names {path} {
     if {![dict size $names]} { error "eco mend: $path lists nothing" }
     return $names
 }
+# A master's M2 boxes (pins and obstructions), relative to its outline's lower left corner.
+set master_m2 {}
+proc master_m2_boxes {master} {
+    global master_m2
+    set name [$master getName]
+    if {[dict exists $master_m2 $name]} { return [dict get $master_m2 $name] }
+    set boxes {}
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    foreach box $shapes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set master_m2 $name $boxes
+    return $boxes
+}
+# A cell's M2 boxes on the die: rows hold R0, MX, MY and R180 only.
+proc cell_m2_boxes {inst} {
+    set outline [$inst getBBox]
+    set x0 [$outline xMin]
+    set y0 [$outline yMin]
+    set width [$outline getDX]
+    set height [$outline getDY]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach box [master_m2_boxes [$inst getMaster]] {
+        lassign $box x1 y1 x2 y2
+        switch $orient {
+            R0 { }
+            MX { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+            MY { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+            R180 {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            default { error "eco mend: [$inst getName] has orientation $orient" }
+        }
+        lappend boxes [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+    }
+    return $boxes
+}
 set kept [read_names $kept_list]
 set routed_before [read_names $routed_list]
-set bin [expr {4 * [$block getDbUnitsPerMicron]}]
+set bin [expr {4 * $micron}]
 set bins {}
 set changed_cells 0
 set patch_cells 0
+set m2_shapes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -70,10 +134,17 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
-        for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
-            dict lappend bins $column,$row [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach box [cell_m2_boxes $inst] {
+        incr m2_shapes
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {$x1 - $eco_eol_reach}]
+        set x2 [expr {$x2 + $eco_eol_reach}]
+        set y1 [expr {$y1 - $eco_eol_side}]
+        set y2 [expr {$y2 + $eco_eol_side}]
+        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+            for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+                dict lappend bins $column,$row [list $kind $x1 $y1 $x2 $y2]
+            }
         }
     }
 }
@@ -86,8 +157,6 @@ foreach net [$block getNets] {
         foreach box [metal_boxes $shape] {
             lassign $box layer x1 y1 x2 y2
             if {$layer ne "M2"} continue
-            set x1 [expr {$x1 - $eco_eol_reach}]
-            set x2 [expr {$x2 + $eco_eol_reach}]
             for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin && !$hit} {incr column} {
                 for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin && !$hit} {incr row} {
                     if {![dict exists $bins $column,$row]} continue
@@ -109,9 +178,9 @@ foreach net [$block getNets] {
 }
 foreach net $eol_freed { odb::dbWire_destroy [$net getWire] }
 set handle [open $build_dir/reports/eol_freed_nets.txt w]
-puts $handle "# written by flow/eco/mend.tcl: nets whose M2 came within [expr {$eco_eol_reach / double([$block getDbUnitsPerMicron])}] um\
-    along the track of a cell that this repair changed ($changed_cells), or, held by both routes, of a cell of the patch or the\
-    second repair ($patch_cells)"
+puts $handle "# written by flow/eco/mend.tcl: nets whose M2 came within [expr {$eco_eol_reach / double($micron)}] um along the\
+    track, or [expr {$eco_eol_side / double($micron)}] um across it, of $m2_shapes M2 pins and obstructions of the cells that this\
+    repair changed ($changed_cells), or, held by both routes, of the cells of the patch and the second repair ($patch_cells)"
 foreach net $eol_freed { puts $handle [$net getName] }
 close $handle
 set to_route 0
@@ -120,7 +189,8 @@ foreach net [$block getNets] {
         incr to_route
     }
 }
-puts "eco mend: [llength $eol_freed] nets with M2 within the end-of-line reach of an ECO cell lose their wires; $to_route nets without wires"
+puts "eco mend: [llength $eol_freed] nets with M2 within the end-of-line reach of an ECO cell's M2 lose their wires;\
+    $to_route nets without wires"
 write_checkpoint $eco_output
 
 # CELLS THAT STAY
