@@ -239,6 +239,20 @@ eco1-3     ECO 1 on full-14's      repaired    +17.8      0            +10.0 ps 
                                                                                                 141 slew pins at SS; see (15)
                                    swapped     -43.3      -0.12        +4.5 ps   n/a       0    2,187 cells to SLVT; 116 slew
                                                                                                 pins at SS, 15 at TT, 9 at FF
+eco1-4     eco1-3's swapped        stopped     n/a        n/a          n/a       n/a       n/a  third repair at 30 ps and
+           database, commit                                                                     30%: 677 pins to mend, 484
+           d1bccaa, 8 threads,                                                                  nets buffered; stopped
+           routers on 12           mended      +10.8      0            +10.0 ps                 at 10 ps and 10%: 220 new
+                                                                                                buffers, 430 nets changed,
+                                                                                                817 held nets freed near ECO
+                                                                                                cells
+                                   routed      -34.5      -0.15        +7.4 ps   0         0    1,282 nets around 154,354
+                                                                                                held, 0 violations after 8
+                                                                                                passes, 39.5 GB; 94 slew pins
+                                                                                                at SS; see (16)
+                                   swapped     -34.5      -0.13        +7.4 ps   n/a       0    28 cells to SLVT; 87 slew
+                                                                                                pins at SS, 39 at TT, 21 at
+                                                                                                FF; not signed off
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -347,6 +361,15 @@ SS after the swaps, 116 slew pins at SS, 9 M2 end-of-line faults in
 sign-off's routing check where the router counted none, and nets rerouted
 38,815 against the ECO's target of 26,000. Stage times and the sign-off's
 lines are in runs/eco1.rst.
+
+(16) eco1-4 is a third repair on eco1-3's swapped database, on its extracted
+parasitics, with only the nets that it changes routed around every other
+wire (flow/eco/mend.tcl). Its route ended clean, but the repair session's
+incremental global route had taken the wires of 35 nets that the repair
+left as they were, clock leaves and scan enables among them, and their new
+routes came out longer; and its end-of-line freeing, measured from the ECO
+cells' outlines, freed 817 held nets for 3 faults. Both were mended for
+eco1-5 (commit 1befe56, runs/eco1.rst).
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

@@ -440,3 +440,42 @@ its changed nets on placement estimates, and the guides' stage routes every
 net without a wire), and the end-of-line reach is measured from the M2 pins
 and obstructions of the ECO's cells (0.045 um along the track and 0.0125 um
 across it) in place of their outlines.
+
+Run eco1-5
+----------
+
+The third repair again from eco1-3's swapped database, from commit 1befe56
+(no incremental global route around the repair; the end-of-line reach
+measured from the ECO cells' M2 pins and obstructions).
+
+- Repair (591 s): as eco1-4's, setup +10.8 ps and hold +10.0 ps with the
+  changed nets estimated, 221 cells new or resized, 430 nets changed; 5
+  released cells sized back after the first setup pass.
+- The end-of-line reach freed exactly eco1-3's three nets (``_008907_``,
+  ``_081415_``, ``_136124_``) among 4,331 M2 pins and obstructions of the
+  ECO's cells; 433 nets were without wires. The guides' stage freed 495
+  held nets whose M2 runs over the 220 new buffers, and routed 928 nets
+  globally with no overflow (138 s).
+- Route (1,112 s): 928 nets around 154,708 held, 3,244 violations after the
+  first pass, then 433, 266, 17, 4, 4 and 0 after the seventh (798 s in
+  the router, peak 30,468,820 kB resident, no swap).
+- Extracted: setup -44.1 ps (TNS -0.15 ns), hold +7.5 ps, 87 pins over
+  their slew limit at SS, 40 at TT and 26 at FF. The 87 at SS are the 86
+  SE pins of one scan-enable leaf, ``scan_en_tree_1_418``, and its output:
+  the apply stage had hung new flops and copies on that leaf, a BUFx4 that
+  the release built for at most 32 loads, which now drove 86 (113 fF). Its net
+  ran over a new buffer, so the guides' stage freed it, and its route
+  around every held wire gave 403 ps at the far pins where eco1-3 had 322
+  ps on the falling edge. The worst setup path is eco1-3's, unchanged:
+  ``pointers[16]`` to a PE input of ``g_path[0]`` through a released OR3x1
+  that drives 22.5 fF of wire.
+- Threshold swaps (482 s): no cell to swap (the failing paths are SLVT
+  already); fill and GDS followed. Its sign-off was not run, since the
+  flow's own reports showed setup and slew missed.
+
+Two causes, each mended for the next run in flow/eco/mend.tcl: test-control
+leaves with more than one and a half times the tree's fanout are split into
+leaves of at most 32 loads, driven from the old leaf's own input net (4
+leaves on eco1-3's database: 86, 58, 58 and 49 loads); and every setup pass
+runs without sizing, since the first pass's sizing of released cells, taken
+back afterwards, leaves placement estimates on their nets.

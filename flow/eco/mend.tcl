@@ -34,8 +34,139 @@ proc global_route {args} {
     }
     global_route_of_the_tool {*}$args
 }
+# Setup passes without sizing. flow/eco/repair.tcl's first setup pass sizes freely and then
+# sizes every released cell that it widened back to its released master; the resizer has
+# by then put placement estimates on that cell's nets in place of their extracted
+# parasitics, and the passes after it judge those nets short. On run eco1-5 the repair
+# reported +10.8 ps, and the route then gave -44.1 ps on eco1-3's worst path, unchanged: a
+# released OR3x1 there drives 22.5 fF of wire, the first thing that a sizing pass widens,
+# and 5 released cells were sized back after that pass. Here every setup pass takes
+# repair.tcl's sequence without sizing.
+rename repair_timing repair_timing_of_the_tool
+proc repair_timing {args} {
+    if {"-setup" in $args && "-sequence" ni $args} {
+        lappend args -sequence "buffer,swap,clone,split,vt_swap"
+        puts "eco mend: repair_timing $args"
+    }
+    repair_timing_of_the_tool {*}$args
+}
 source flow/eco/repair.tcl
 source flow/eco_keep_wires.tcl
+
+# SCAN-ENABLE LEAVES THAT THE PATCH OVERLOADED
+# The test-control trees (flow/test_control_tree.tcl) give a leaf buffer at most 32 loads in
+# a small region, and their nets and buffers are dont_touch, so
+# that repair leaves them as built. The apply stage hangs each new flop on the scan enable
+# of the nearest released flop, and one leaf of eco1-3 grew to 86 loads (113 fF on a BUFx4):
+# its 86 SE pins were most of eco1-3's and eco1-4's slew misses at SS (408 to 478 ps against
+# 320 ps, more each time the net was routed again). Such a leaf is split here as the tree was
+# built: its loads in groups of at most the tree's fanout, by halving along the longer side
+# (the span is left free: a leaf of 58 loads spread by the patch would split into groups of one
+# and two), the old leaf keeping the group nearest to it, and
+# each other group on a new leaf of the same master at the group's centre, driven by the
+# old leaf's own input net, so that every SE pin stays at the same depth of the tree. The
+# tree sized its leaves for half the slew limit, so a leaf is split only past one and a half
+# times the fanout: after eco1-3's route 74 leaves had 33 to 86 loads, and the one of 86
+# alone had pins over the limit (the next, 58 and 58).
+set mend_leaf_fanout 32
+set mend_leaf_split [expr {$mend_leaf_fanout * 3 / 2}]
+proc load_point {term} {
+    set box [[$term getInst] getBBox]
+    return [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc halve_points {points fanout} {
+    if {[llength $points] <= $fanout} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_points [lrange $sorted 0 $half-1] $fanout] [halve_points [lrange $sorted $half end] $fanout]]
+}
+proc points_centre {points} {
+    set count [llength $points]
+    return [list [expr {round([::tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 1 }]] / $count)}] \
+        [expr {round([::tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 2 }]] / $count)}]]
+}
+set new_leaves {}
+set split_report {}
+foreach leaf [$block getInsts] {
+    if {![regexp {^(scan_en|test_mode)_tree_1_[0-9]+$} [$leaf getName]]} continue
+    set output [$leaf findITerm Y]
+    set input [$leaf findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        error "eco mend: test-control leaf [$leaf getName] is not connected"
+    }
+    set leaf_net [$output getNet]
+    set loads {}
+    foreach term [$leaf_net getITerms] {
+        if {[$term isInputSignal]} { lappend loads [load_point $term] }
+    }
+    if {[llength $loads] <= $mend_leaf_split} continue
+    set groups [halve_points $loads $mend_leaf_fanout]
+    set leaf_box [$leaf getBBox]
+    set leaf_x [expr {([$leaf_box xMin] + [$leaf_box xMax]) / 2}]
+    set leaf_y [expr {([$leaf_box yMin] + [$leaf_box yMax]) / 2}]
+    set distances [lmap group $groups {
+        lassign [points_centre $group] x y
+        expr {abs($x - $leaf_x) + abs($y - $leaf_y)}
+    }]
+    set kept_group [lindex [lsort -real -indices $distances] 0]
+    set feed_net [$input getNet]
+    $leaf_net setDoNotTouch 0
+    $feed_net setDoNotTouch 0
+    set index 0
+    foreach group $groups {
+        if {$index == $kept_group} {
+            incr index
+            continue
+        }
+        set name [$leaf getName]_eco1_$index
+        incr index
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_y]
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $net
+        foreach point $group {
+            set term [lindex $point 0]
+            $term disconnect
+            $term connect $net
+        }
+        lassign [points_centre $group] x y
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend new_leaves $buffer
+    }
+    foreach net [list $leaf_net $feed_net] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $net setDoNotTouch 1
+    }
+    lappend split_report "[$leaf getName]: [llength $loads] loads in [llength $groups] leaves of\
+        [join [lmap group $groups { llength $group }] {, }] loads"
+}
+if {[llength $new_leaves]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_leaves $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+}
+set handle [open $build_dir/reports/split_leaves.txt w]
+puts $handle "# written by flow/eco/mend.tcl: test-control leaves with more than $mend_leaf_split loads, split into leaves of at\
+    most $mend_leaf_fanout"
+foreach line $split_report { puts $handle $line }
+close $handle
+puts "eco mend: [llength $split_report] test-control leaves split, [llength $new_leaves] new leaves"
 
 # HELD WIRES THAT END AT A NEW CELL'S M2
 # On run eco1-3 sign-off found 9 end-of-line keep-out markers on M2 (the router reported
