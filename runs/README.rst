@@ -253,6 +253,16 @@ eco1-4     eco1-3's swapped        stopped     n/a        n/a          n/a      
                                    swapped     -34.5      -0.13        +7.4 ps   n/a       0    28 cells to SLVT; 87 slew
                                                                                                 pins at SS, 39 at TT, 21 at
                                                                                                 FF; not signed off
+eco1-5     eco1-3's swapped        mended      +10.8      0            +10.0 ps                 as eco1-4; 3 held nets freed
+           database, commit                                                                     for the end of line, 495 over
+           1befe56, 8 threads,                                                                  new buffers
+           routers on 12           routed      -44.1      -0.15        +7.5 ps   0         0    928 nets around 154,708
+                                                                                                held, 0 violations after 7
+                                                                                                passes, 30.5 GB; 87 slew pins
+                                                                                                at SS, one scan-enable leaf
+                                                                                                of 86 loads; see (16)
+                                   swapped     -44.1      -0.15        +7.5 ps   n/a       0    no cell to swap; not signed
+                                                                                                off
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -369,7 +379,11 @@ incremental global route had taken the wires of 35 nets that the repair
 left as they were, clock leaves and scan enables among them, and their new
 routes came out longer; and its end-of-line freeing, measured from the ECO
 cells' outlines, freed 817 held nets for 3 faults. Both were mended for
-eco1-5 (commit 1befe56, runs/eco1.rst).
+eco1-5 (commit 1befe56, runs/eco1.rst). eco1-5's misses were one
+scan-enable leaf that the patch had grown to 86 loads and eco1-3's worst
+path, which its repair judged on placement estimates after sizing a released
+cell and taking it back; both were mended for the next run (commit
+107344e).
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

@@ -479,3 +479,45 @@ leaves of at most 32 loads, driven from the old leaf's own input net (4
 leaves on eco1-3's database: 86, 58, 58 and 49 loads); and every setup pass
 runs without sizing, since the first pass's sizing of released cells, taken
 back afterwards, leaves placement estimates on their nets.
+
+Run eco1-6
+----------
+
+The third repair from commit 107344e (test-control leaves split; setup
+passes without sizing), on eco1-3's swapped database. Its first start
+stopped at the route: a trial repair outside the flow, run beside it, left
+43.2 GB available where the router session asks for 44 GB, and the route
+was started again alone.
+
+- Repair (439 s): setup +10.8 ps and hold +10.0 ps with the changed nets
+  estimated, no released cell sized back after the setup passes; 224 cells
+  new or resized, 444 nets changed. Four scan-enable leaves were split (86,
+  58, 58 and 49 loads into leaves of 21 to 29), with 6 new leaves; the
+  end-of-line reach freed the same three nets; 461 nets without wires. The
+  guides' stage freed 523 held nets with M2 over the new cells and routed
+  984 nets globally with no overflow.
+- Route (1,170 s): 984 nets around 154,662 held, 3,511 violations after the
+  first pass, then 577, 362, 24, 9, 9 and 0 after the seventh (842 s in the
+  router, peak 30,642,964 kB resident, no swap).
+- Extracted: no pin over its slew or capacitance limit at any corner; hold
+  +7.5 ps; setup -34.0 ps (TNS -0.12 ns) on 5 endpoints, all of the family
+  of eco1-3's worst path: ``pointers[16]`` through released OR3x1 gates
+  that each drive 18 to 22.5 fF of wire to an OA211x2 58 um away, ending
+  at PE inputs of ``g_path[0]`` (lanes 5 to 7) and at ``pointers[82]``.
+  In release 1.1 the net of one of them held 16.7 fF (+6.4 ps at
+  sign-off); the ECO's routes around the held wires made it 22.0 fF.
+- Threshold swaps (539 s): no cell to swap; setup -34.0 ps. Fill and GDS
+  followed. Its sign-off was not run.
+
+The repair swapped the OA211x2's pins on those paths, which its placement
+estimate of the net judged enough; without pin swaps and with estimates at
+1.5 times the platform's wire RC (a trial outside the flow; the ECO's
+routed nets of 20 um and more carry 1.35 times their half-perimeter
+estimate at the median and 1.57 at the 75th percentile), it left the OR3x1
+nets alone and still reported +10.8 ps, with 57 slew pins over on its
+estimates. So the next run buffers those drivers itself (flow/eco/mend.tcl,
+weak drivers): before the repair, each released driver of x1 or weaker
+drive on a path within the setup margin, whose net of at most two loads
+holds 15 fF or more, gets an SLVT BUFx4 beside it; four such buffers took
+the worst slack from -43.3 to -12.2 ps in a session outside the flow on
+eco1-3's swapped database.

@@ -14,12 +14,115 @@
 set mend_spef [expr {[info exists ::env(ECO_REPAIR_SPEF)] ? $::env(ECO_REPAIR_SPEF) : ""}]
 if {$mend_spef eq "" || ![file exists $mend_spef]} { error "eco mend: no extracted parasitics (ECO_REPAIR_SPEF)" }
 rename estimate_parasitics estimate_parasitics_placement
+set weak_drivers {}
 proc estimate_parasitics {args} {
     global corners mend_spef
     foreach corner $corners {
         read_spef -corner $corner $mend_spef
     }
+    global weak_drivers_done
+    if {![info exists weak_drivers_done]} {
+        find_weak_drivers
+        buffer_weak_drivers
+        set weak_drivers_done 1
+    }
 }
+
+# WEAK RELEASED DRIVERS OF LONG NETS ON FAILING PATHS
+# After eco1-3's routes, the paths that fail setup at SS run from pointers[16] to the PE
+# inputs of g_path[0]: each ends in a released OR3x1 whose single load, an OA211x2, lies
+# 58 um away, so that the OR3x1 drives 19 to 22.5 fF and the OA211x2 sees 160 to 190 ps of
+# slew (80 and 130 ps of delay). Release 1.1 had the same gates with 16.7 fF (+6.4 ps); the
+# ECO's routes around the held wires made the wire longer, and the repair, which may not
+# widen a released cell, swapped the OA211x2's pins, which its placement estimate of the net
+# judged enough (+10.8 ps) and the route did not (-44.1 ps on eco1-5, -34.0 on eco1-6). Here,
+# before the repair, every path that misses the setup margin on the extracted parasitics is
+# read, and each released driver on it of the weakest drives (x1 and below) whose net, of
+# at most two loads, holds 15 fF or more gets an SLVT BUFx4 beside it before the repair, so
+# that it drives the buffer's pin and the buffer the wire. In a session outside the flow on
+# eco1-3's swapped database, four such buffers took the worst slack from -43.3 to -12.2 ps
+# with their nets' wires not yet estimated; the repair then works on the rest.
+proc find_weak_drivers {} {
+    global weak_drivers build_dir
+    set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25}]
+    set listing $build_dir/reports/mend_paths_before.txt
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
+        -fields {cap fanout} -digits 1 > $listing
+    set handle [open $listing]
+    set paths 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "Startpoint:*" $line]} { incr paths }
+        if {![regexp {^\s*([0-9]+)\s+([0-9.]+)(?:\s+[-0-9.]+){2} [v^] (\S+)/(\S+) \((\S+)\)$} $line \
+                -> fanout capacitance inst pin master]} continue
+        if {$fanout > 2 || $capacitance < 15.0 || ![regexp {x1_|xp[0-9]+_} $master]} continue
+        dict set weak_drivers $inst $pin
+    }
+    close $handle
+    puts "eco mend: $paths paths within $margin ps of setup before the repair, [dict size $weak_drivers] weak drivers of long nets on them"
+}
+# Each weak driver gets its BUFx4 before the repair starts, so that the repair judges the
+# paths with it: placed at the driver and legalised with every other cell locked. Its two
+# nets lose their wires after the repair. Released cells are those of ECO_RELEASED.
+set driver_buffers {}
+set weak_driver_nets {}
+proc buffer_weak_drivers {} {
+    global weak_drivers driver_buffers weak_driver_nets build_dir
+    set block [ord::get_db_block]
+    set released {}
+    set handle [open $::env(ECO_RELEASED)]
+    while {[gets $handle name] >= 0} { dict set released $name 1 }
+    close $handle
+    set buffered_report {}
+    set index 0
+    dict for {name pin} $weak_drivers {
+        set inst NULL
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+            if {[set inst [$block findInst $candidate]] ne "NULL"} break
+        }
+        if {$inst eq "NULL"} { error "eco mend: weak driver $name is no cell of the database" }
+        if {![dict exists $released [$inst getName]]} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL -location [list $x $y] \
+            -buffer_name eco1_mend_buffer_$index -net_name eco1_mend_net_$index
+        incr index
+        # The driver's net now feeds the new buffer alone (insert_buffer may give the driver
+        # the new net and the loads the old one).
+        set driven [[$inst findITerm $pin] getNet]
+        set sinks {}
+        foreach term [$driven getITerms] {
+            if {[$term isInputSignal]} { lappend sinks [$term getInst] }
+        }
+        set added [lindex $sinks 0]
+        if {[llength $sinks] != 1 || [[$added getMaster] getName] ne "BUFx4_ASAP7_75t_SL"} {
+            error "eco mend: insert_buffer on [$net getName] left [$inst getName] driving [llength $sinks] loads"
+        }
+        lappend driver_buffers $added
+        lappend weak_driver_nets [$driven getName] [[[$added findITerm Y] getNet] getName]
+        lappend buffered_report "[$inst getName]/$pin: [$net getName]"
+    }
+    if {[llength $driver_buffers]} {
+        set_routing_rules
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $driver_buffers $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+    }
+    set handle [open $build_dir/reports/weak_drivers.txt w]
+    puts $handle "# written by flow/eco/mend.tcl: weak released drivers of long nets on paths within the setup margin, buffered"
+    foreach line $buffered_report { puts $handle $line }
+    close $handle
+    puts "eco mend: [llength $driver_buffers] weak drivers of long nets buffered"
+}
+
 # No incremental global route around the repair: on run eco1-4 its end took the wires of 35
 # nets whose pins and cells the repair left as they were (three clock leaves and three
 # scan-enable nets of up to 87 sinks among them), and their new routes around every held wire came out longer
@@ -52,6 +155,13 @@ proc repair_timing {args} {
 }
 source flow/eco/repair.tcl
 source flow/eco_keep_wires.tcl
+
+# The weak drivers' buffers, placed and legalised in the hook above, count as cells that this
+# repair added; their nets lose their wires here, unless the repair changed them already.
+foreach name $weak_driver_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 # SCAN-ENABLE LEAVES THAT THE PATCH OVERLOADED
 # The test-control trees (flow/test_control_tree.tcl) give a leaf buffer at most 32 loads in
@@ -149,10 +259,11 @@ foreach leaf [$block getInsts] {
     lappend split_report "[$leaf getName]: [llength $loads] loads in [llength $groups] leaves of\
         [join [lmap group $groups { llength $group }] {, }] loads"
 }
-if {[llength $new_leaves]} {
+set new_cells $new_leaves
+if {[llength $new_cells]} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_leaves $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -256,7 +367,8 @@ set m2_shapes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]
+            || [lsearch -exact $driver_buffers $inst] >= 0} {
         set kind changed
         incr changed_cells
     } elseif {![dict exists $kept $name]} {
@@ -330,7 +442,8 @@ write_checkpoint $eco_output
 set handle [open $build_dir/released_cells.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+            && [lsearch -exact $driver_buffers $inst] < 0} {
         puts $handle $name
     }
 }
