@@ -146,18 +146,21 @@ and gatesim passes 24 of 24 items on the database's netlist (2,407 s), the
 standard-coded vectors among them. The repair after it adds buffers and
 sizes cells only; the final netlist is judged again by the ECO's sign-off.
 
-On run eco1-3's final database (runs/eco1.rst), ``make eco1-signoff``
-(sign-off 1.6d, the ECO's configuration, THREADS=15) ran every check of the
-sign-off and the twelve own checks. equiv passes 6 of 6 items against the
-patched RTL's synthesis, gatesim 24 of 24 on the final netlist, frozen 5 of
-5 (pins, pin order, outline, the placement of every released cell, and the
-listed removals), and the bench, coverage and mutants pass again on the
-patched RTL. The own checks pass on the ECO database, each of them and each
-bad-input run: the four-state reset, utilization (54.7% at the start on
-release 1.1's floorplan, 61.6% at the end), the SLVT share (14.3% of 153,866
-cells), stage balance, fanout with the clone list, and scan shift through
-all eight chains. Sign-off ends SIGNOFF FAIL: setup at SS (-43.3 ps on 4
-endpoints), slew at every corner (116 pins at SS), routing (9 M2
-end-of-line keep-out faults at one register copy of the patch) and record
-(no row for the ECO in runs/signoff.csv); frozen's nets rerouted, 38,815,
-misses the ECO's target of 26,000. See the README and runs/eco1.rst.
+On run eco1-7's final database (runs/eco1.rst), the third repair's, ``make
+eco1-signoff`` (sign-off 1.6d, the ECO's configuration, THREADS=15) ran
+every check of the sign-off and the twelve own checks. equiv passes 6 of 6
+items against the patched RTL's synthesis, gatesim 24 of 24 on the final
+netlist, frozen 5 of 5 (pins, pin order, outline, the placement of every
+released cell, and the listed removals), routing, DRC and LVS pass, and the
+bench, coverage and mutants pass again on the patched RTL. The own checks
+pass on the ECO database, each of them and each bad-input run: the
+four-state reset, utilization (54.7% at the start on release 1.1's
+floorplan, 61.6% at the end), the SLVT share (14.3% of 154,105 cells),
+stage balance, fanout with the clone list, and scan shift through all eight
+chains. Sign-off ends SIGNOFF FAIL: setup at SS (-9.8 ps on 1 endpoint),
+slew (6 pins of one net at SS), grid and ir (six new scan-enable leaves
+with their supply pins on no net) and record (no row for the ECO in
+runs/signoff.csv); frozen's nets rerouted, 39,272, misses the ECO's own
+target of 26,000. Run eco1-3's sign-off (runs/eco1.rst) had failed setup
+(-43.3 ps), slew (116 pins) and routing (9 end-of-line faults). See the
+README and runs/eco1.rst.

@@ -263,6 +263,28 @@ eco1-5     eco1-3's swapped        mended      +10.8      0            +10.0 ps 
                                                                                                 of 86 loads; see (16)
                                    swapped     -44.1      -0.15        +7.5 ps   n/a       0    no cell to swap; not signed
                                                                                                 off
+eco1-6     eco1-3's swapped        mended      +10.8      0            +10.0 ps                 4 scan-enable leaves split
+           database, commit                                                                     into 10; setup passes
+           107344e, 8 threads,                                                                  without sizing
+           routers on 12           routed      -34.0      -0.12        +7.5 ps   0         0    984 nets around 154,662
+                                                                                                held, 0 violations after 7
+                                                                                                passes, 30.6 GB; no slew pin
+                                                                                                over
+                                   swapped     -34.0      -0.12        +7.5 ps   n/a       0    no cell to swap; 5 endpoints
+                                                                                                behind weak released OR3x1
+                                                                                                drivers; not signed off
+eco1-7     eco1-3's swapped        mended      +10.8      0            +10.0 ps                 4 weak released drivers
+           database, commit                                                                     buffered first (-43.3 to
+           bfeba21, 8 threads,                                                                  -12.1 ps), leaves split
+           routers on 12           routed      -9.8       -0.02        +7.5 ps   0         0    1,031 nets around 154,624
+                                                                                                held, 0 violations after 7
+                                                                                                passes, 31.7 GB; 6 slew pins
+                                                                                                at SS on one freed net
+                                   swapped     -9.8       -0.01        +7.5 ps   n/a       0    17 cells to SLVT
+                                   sign-off    -9.8       -0.01        +7.5 ps   n/a       0    SIGNOFF FAIL, 25 pass; grid,
+                                                                       at FF                    ir, slack, electrical, record
+                                                                                                fail; routing passes; see
+                                                                                                (17)
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -384,6 +406,16 @@ scan-enable leaf that the patch had grown to 86 loads and eco1-3's worst
 path, which its repair judged on placement estimates after sizing a released
 cell and taking it back; both were mended for the next run (commit
 107344e).
+
+(17) eco1-6 (commit 107344e) met every slew limit but left setup at
+-34.0 ps behind weak released OR3x1 drivers of long nets, which eco1-7
+(commit bfeba21) buffers before its repair. eco1-7's sign-off (runs/eco1.rst)
+passes routing, DRC, LVS, equiv, gatesim, frozen, hold and every own check,
+and fails setup at SS by 9.8 ps on one endpoint, slew on 6 pins of one
+released net that the third route freed and routed again, the grid and IR
+checks (six new scan-enable leaves with their supply pins on no net, since
+global_connect skips dont_touch cells; mended in flow/eco/mend.tcl after
+the run) and record. frozen's nets rerouted: 39,272.
 
 (3) full-2's global route was stopped with the rest of the run once full-3's
 placement had met the target; its overflow was not read.

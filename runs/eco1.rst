@@ -521,3 +521,126 @@ drive on a path within the setup margin, whose net of at most two loads
 holds 15 fF or more, gets an SLVT BUFx4 beside it; four such buffers took
 the worst slack from -43.3 to -12.2 ps in a session outside the flow on
 eco1-3's swapped database.
+
+Run eco1-7
+----------
+
+The third repair from commit bfeba21 (weak drivers buffered before the
+repair), on eco1-3's swapped database.
+
+- Repair (453 s): 9 paths within 10 ps of setup on the extracted
+  parasitics, 4 weak drivers of long nets on them buffered (the released
+  OR3x1 gates ``_231960_``, ``_231919_``, ``_231989_`` and ``_231849_``),
+  which took the start from -43.3 to -12.1 ps; the repair then gave
+  +10.8 ps and hold +10.0 ps with the changed nets estimated, and no slew or
+  capacitance miss. 229 cells new or resized, 442 nets changed; the same 4
+  scan-enable leaves split into 10 and the same 3 nets freed for the end of
+  line; 467 nets without wires. The guides' stage freed 564 held nets with
+  M2 over the new cells and routed 1,031 nets globally with no overflow
+  (102 s).
+- Route (1,279 s): 1,031 nets around 154,624 held, 3,910 violations after
+  the first pass, then 638, 434, 42, 25, 25 and 0 after the seventh (880 s
+  in the router, peak 31,696,148 kB resident, no swap).
+- Extracted: setup -9.8 ps (TNS -0.02 ns), hold +7.5 ps; 6 pins over their
+  slew limit at SS, 4 at TT and 3 at FF, all loads of one released net,
+  ``_050613_``: a released BUFx2 (SLVT) at (275.8, 52.9) um drives 8 NAND2
+  and AO22 inputs 40 to 60 um away (up to 405.9 ps at SS). The guides'
+  stage had freed that net because its M2 ran over a new cell, and its
+  route around every held wire came out longer; no repair judged it after
+  that.
+
+- Threshold swaps (448 s): 17 cells to SLVT on the setup paths, none for
+  slew (the net's driver is SLVT already); setup -9.8 ps on one endpoint,
+  ``pointers[82]``, through the patch's gates (an AO221x1 behind a BUFx3
+  that drives 35.8 fF), which the repair could not widen since its setup
+  passes no longer size; the 6 slew pins stay. Fill and GDS (292 s)
+  followed.
+
+Sign-off of eco1-7
+------------------
+
+``make eco1-signoff THREADS=15`` ran on the final database from 06:39 to
+07:35, without ``--record``. Its lines:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  bench        16 of 16 items passed, 96 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    FAIL  grid         6 of 7 items passed, 419 s
+    PASS  frozen       5 of 5 items passed, 744 s
+    PASS  equiv        6 of 6 items passed, 749 s
+    PASS  gatesim      24 of 24 items passed, 759 s
+    PASS  lvs          7 of 7 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 964 s
+    PASS  crossings    6 of 6 items passed, 1066 s
+    PASS  power        4 of 4 items passed, 1363 s
+    ERROR ir           0 of 1 items passed, 1363 s
+    FAIL  electrical   7 of 13 items passed, 1805 s
+    PASS  parasitics   3 of 3 items passed, 1809 s
+    FAIL  slack        41 of 42 items passed, 1812 s
+    PASS  corners      11 of 11 items passed, 1812 s
+    PASS  macros       15 of 15 items passed, 1888 s
+    PASS  rtl          6 of 6 items passed, 1909 s
+    PASS  exceptions   3 of 3 items passed, 2774 s
+    PASS  constrained  19 of 19 items passed, 2774 s
+    PASS  clocks       16 of 16 items passed, 2774 s
+    PASS  sdc          21 of 21 items passed, 2774 s
+    PASS  routing      6 of 6 items passed, 3308 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL gossamer_lbt_eco1 (not signed off): 25 passed; failed: grid, ir, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The failing items:
+
+::
+
+    fail pins: 12 supply pins are on no net of their kind (global_connect ties cells that
+      were added late): scan_en_tree_1_536_eco1_1/VDD, scan_en_tree_1_536_eco1_1/VSS, ...
+    error run (ir): the current of scan_en_tree_1_536_eco1_1, scan_en_tree_1_533_eco1_1,
+      scan_en_tree_1_410_eco1_1 and 3 more cannot be counted, since their supply pins are on
+      no supply net
+    fail slew/func/SS: 6 pins over; worst _228715_/A 0.4059 ns (at most 0.32)
+    fail slew/func/TT: 4 pins over; worst _228715_/A 0.361 ns (at most 0.32)
+    fail slew/func/FF: 3 pins over; worst _228715_/A 0.3415 ns (at most 0.32)
+    (and the same three in the shift mode)
+    fail setup/func/SS: -0.009794 ns (at least 0), u_reset_sync.g_copy[7].delay2$_DFF_P_/QN
+      to u_polar_decoder.pointers[82]$_SDFFCE_PN0P_/D; 1 of 36566 endpoints miss
+    error run (record): runs/signoff.csv has no row for gossamer_lbt_eco1
+
+Against eco1-3's sign-off: routing now passes (0 violations, 0 shorts, 0
+of 155,902 nets open; the three end-of-line places are gone), setup went
+from -43.3 ps on 4 endpoints to -9.8 ps on 1, and slew from 116, 15 and 9
+pins to 6, 4 and 3, all on one net. Hold passes at every corner (+7.5 ps
+at FF), and so do clock slew (47.8 ps at TT) and port skew. New failures:
+grid and ir, from the six scan-enable leaves that the third repair added:
+global_connect skips a dont_touch cell (ODB-0383, seen again in a session
+on the final database, where the same cells took VDD and VSS once their
+dont_touch was lifted for the call), and the leaves were made dont_touch as
+they were created. flow/eco/mend.tcl now connects them first (after this
+run; not yet run in the flow).
+
+frozen's figures: cells added 16,734, removed 11,912, resized 1,140, moved
+0, nets rerouted 39,272 (eco1-3: 16,495, 11,912, 1,123, 0 and 38,815). The
+own checks all pass, each with its bad-input run: SLVT 14.3% of 154,105
+cells; utilization 54.7% at the start and 61.6% at the end; stage spread
+157.3 ps against 180.8 ps; worst register fanout 24; scan shift through all
+eight chains; the four-state reset.
+
+What is left, for the next run: the nets that the guides' stage frees for
+the M2 over new cells are routed again without being judged (one such
+released net carries all six slew pins), so a repair must judge them after
+they are freed, on estimates scaled to the detours measured above, or the
+freeing must spare nets whose drivers cannot be widened; and the setup
+passes should size the patch's own cells while leaving released ones alone
+(the one setup miss is behind a patch BUFx3). Release 1.2 waits for a
+signed-off ECO.

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1069,6 +1069,109 @@
+@@ -1069,6 +1069,119 @@
  - The traceback's word is the payload itself, with no second pass over a
    table.
  
@@ -80,15 +80,25 @@
 +   that repair (-118.0 ps once routed), and after the swaps 4 endpoints
 +   missed setup by up to 43.3 ps and 116 pins their slew limit at SS. Only
 +   the nets that this repair changes are routed, around every other wire;
-+   its margins are 10 ps of setup and 10% of slew, and it runs without an
++   its margins are 10 ps of setup and 10% of slew, it runs without an
 +   incremental global route, whose end took the wires of nets that the
-+   repair left as they were (run eco1-4). A held net whose M2 comes within
-+   0.045 um along its track, or 0.0125 um across it, of an M2 pin or
-+   obstruction of a cell that the ECO placed is routed with them: the router
-+   does not judge the tech LEF's M2 end-of-line keep-out (0.031 um ahead,
-+   0.0125 um to the sides) between a held wire and a cell, and run eco1-3's
-+   sign-off found three such places. Threshold swaps, fill and GDS follow in
-+   that folder.
++   repair left as they were (run eco1-4), and its setup passes do not size,
++   since a released cell sized and then taken back keeps placement estimates
++   on its nets (run eco1-5). Before the repair, each released driver of x1
++   or weaker drive on a path within the setup margin, whose net of at most
++   two loads holds 15 fF or more, gets an SLVT BUFx4 beside it (run eco1-6:
++   released OR3x1 gates drove 18 to 22.5 fF of wire on every failing path).
++   After it, each scan-enable or test-mode leaf of the test-control trees
++   that the patch grew past 48 loads is split into leaves of at most 32,
++   driven from the old leaf's own input net, and connected to the supplies
++   before it becomes dont_touch (run eco1-5: one leaf drove 86 loads; run
++   eco1-7: global_connect skips dont_touch cells). A held net whose M2 comes
++   within 0.045 um along its track, or 0.0125 um across it, of an M2 pin or
++   obstruction of a cell that the ECO placed is routed with the changed
++   nets: the router does not judge the tech LEF's M2 end-of-line keep-out
++   (0.031 um ahead, 0.0125 um to the sides) between a held wire and a cell,
++   and run eco1-3's sign-off found three such places. Threshold swaps, fill
++   and GDS follow in that folder.
 +
 +Targets of ECO 1, as the sign-off's frozen check reports them on the ECO's
 +final database against release 1.1's. They were set from the patch before the

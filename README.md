@@ -13,7 +13,7 @@ per carrier.
 The picture is the final database of run full-10, which full-12 (release 1.1)
 builds again byte for byte, each cell coloured by its unit, drawn by `make
 picture` (scripts/layout_picture.py); see runs/README.rst. ECO 1's final
-database on run eco1-3 is runs/layout_eco1.png (`make eco1-picture`).
+database on run eco1-7 is runs/layout_eco1.png (`make eco1-picture`).
 
 ## Status
 
@@ -46,45 +46,47 @@ setup after placement (-47.4 ps against the plan's bound of -45 ps for the
 trial netlist, which the requirements do not set). The setup margin at
 sign-off is 6.4 ps. Release 1.0 (tag `v1.0`) is run full-6, not signed off.
 
-ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it
-(the polar sequence of 3GPP TS 38.212, Table 5.3.1.2-1, and CRC interleaving
-with I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its
-RTL (doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO
-1), and is **not signed off**. Its patches are in eco/eco1, and `make eco1`
+ECO 1, which makes the decoder take DCI 2_0 as the NR standard codes it (the
+polar sequence of 3GPP TS 38.212, Table 5.3.1.2-1, and CRC interleaving with
+I_IL = 1, Table 5.3.1.1-1), is designed, reviewed and verified on its RTL
+(doc/design_review.rst, section ECO 1; doc/verification.rst, section ECO 1),
+and is **not signed off**. Its patches are in eco/eco1, and `make eco1`
 builds every stage of the ECO on release 1.1's final database (the
-specification's section "ECO 1 on the database"). Run eco1-3 (runs/eco1.rst)
-took it to GDS on full-14, a rebuild of release 1.1 whose stage figures all
-equal full-12's, from commit 4b5e7df: 13,930 new gates, 11,912 released
-cells removed and none moved. `make eco1-signoff` on its final database
-(sign-off 1.6d) ends **SIGNOFF FAIL** (26 checks pass; routing, slack,
-electrical and record fail). Setup at SS misses by 43.3 ps on 4 of 36,566
-endpoints (TNS -0.12 ns, worst `u_polar_decoder.pointers[16]` to a PE input
-of `g_path[0]`); 116 pins are over their slew limit at SS, 15 at TT and 9 at
-FF (worst 462.6 ps against 320 ps, inputs of the patch's gates and scan
-enables of its syndrome flops); the routing check finds 9 M2 end-of-line
-keep-out faults at one register copy of the patch, where the router counted
-none; and runs/signoff.csv has no row for the ECO, since none has signed
-off. frozen passes (pins, pin order, outline, the placement of every
-released cell) with cells added 16,495 and removed 11,912 (targets 20,000
-and 12,000), moved 0, resized 1,123, and nets rerouted 38,815, which misses
-the ECO's target of 26,000. equiv (6 of 6 against the patched RTL's
+specification's section "ECO 1 on the database"): the patch, a first repair
+and route, a second repair and route, threshold swaps, and a third repair
+(flow/eco/mend.tcl) whose changed nets alone are routed around every other
+wire. Its latest run, eco1-7 (runs/eco1.rst), ran the third repair from
+commit bfeba21 on eco1-3's database (run full-14, a rebuild of release 1.1
+whose stage figures all equal full-12's). `make eco1-signoff` on its final
+database (sign-off 1.6d) ends **SIGNOFF FAIL** (25 checks pass; grid, ir,
+slack, electrical and record fail). Setup at SS misses by 9.8 ps on 1 of
+36,566 endpoints (eco1-3: -43.3 ps on 4), on a path through the patch's
+gates to `u_polar_decoder.pointers[82]`; 6 pins are over their slew limit at
+SS, 4 at TT and 3 at FF (eco1-3: 116, 15 and 9), all loads of one released
+net that the third route freed and routed again longer (worst 405.9 ps
+against 320 ps); the six scan-enable leaves that the third repair added have
+their supply pins on no net, so the grid check fails and the static IR-drop
+check cannot count their current (global_connect skips dont_touch cells;
+flow/eco/mend.tcl now connects them before they become dont_touch, which is
+not yet run); and runs/signoff.csv has no row for the ECO, since none has
+signed off. frozen passes (pins, pin order, outline, the placement of every
+released cell) with cells added 16,734 and removed 11,912 (targets 20,000
+and 12,000), moved 0, resized 1,140 and nets rerouted 39,272; the nets
+rerouted miss the ECO's own target of 26,000, which no route of this patch
+can meet, since frozen counts the 11,719 nets that it removes and the 16,495
+that it adds (signoff/pending). equiv (6 of 6 against the patched RTL's
 synthesis), gatesim (24 of 24 on the final netlist, the standard-coded
-vectors among them), hold, DRC, LVS, static IR drop, crossings, bench,
-coverage, mutants and goals pass, and so do all 12 own checks on the ECO
-database (scan shift through every chain, fanout with the clone list, stage
-balance, SLVT share 14.3%, utilization 61.6% at the end, four-state reset).
-The cause is the ECO's repair, not its route: both routes of eco1-3 end with
-no router violation, but the repairs judge the nets that they change on
-placement estimates, and those nets, routed around the released wires, come
-out longer (a second repair on the first route's extracted parasitics gave
-+25.2 ps, undone when the patch's nets were routed again). A repair that
-judges the changed nets on lengths the route will keep is the next attempt;
-it was not run. Release 1.2 is open: its clean run (release 1.1's stages to
-GDS, 2 h 45 min on this machine; its sign-off, 80 minutes on full-12; the
-ECO's stages, 1 h 50 min; and the ECO's sign-off, over an hour) takes about
-7 hours in one command. Release 1.1's block decodes only codewords built with the
-polarization-weight order and without CRC interleaving, as its
-specification states.
+vectors among them), routing (no violation, short or open; eco1-3 had 9
+end-of-line faults), hold, clocks, DRC, LVS, crossings, bench, coverage,
+mutants and goals pass, and so do all 12 own checks on the ECO database
+(scan shift through every chain, fanout with the clone list, stage balance,
+SLVT share, utilization, four-state reset). Release 1.2 is open: its clean
+run (release 1.1's stages to GDS, 2 h 45 min on this machine; its sign-off,
+80 minutes on full-12; the ECO's stages, about 2 h 40 min with the third
+repair; and the ECO's sign-off, over an hour) takes about 7.5 hours in one
+command. Release 1.1's block decodes only codewords built with the
+polarization-weight order and without CRC interleaving, as its specification
+states.
 
 | target | requirement | measured (full-12 unless named) | source |
 |---|---|---|---|
@@ -131,11 +133,13 @@ Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000), the router sessions' memory (41.3
 and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 -45 ps bound for the trial netlist, which the requirements do not set). The
-setup margin at sign-off is 6.4 ps. ECO 1 is built to GDS (run eco1-3) and
-not signed off: its sign-off misses setup at SS by 43.3 ps, the slew limit
-on 116 pins and the routing rules at one cell, and its nets rerouted
-(38,815) miss the ECO's target of 26,000; a repair that holds after the
-route, and release 1.2, are open.
+setup margin at sign-off is 6.4 ps. ECO 1 is built to GDS (run eco1-7) and
+not signed off: its sign-off misses setup at SS by 9.8 ps on one endpoint,
+the slew limit on 6 pins of one net, and the grid and IR checks at six new
+scan-enable leaves whose supply pins are on no net (mended in the flow after
+the run, not yet run); its nets rerouted (39,272) miss the ECO's own target
+of 26,000, which no route of the patch can meet (signoff/pending). A repair
+that judges the nets freed for the route, and release 1.2, are open.
 
 ## Layout of the repository
 
@@ -180,7 +184,7 @@ the ECO's specification.
 | `make eco1-src` | ECO 1's patches (eco/eco1) applied to a copy of the released sources in build/gossamer_lbt_eco1/src, whose vectors the patched model writes |
 | `make eco1-model` | on that copy: the model's tests, the vector check, the table check and the builder check, each with its bad-input run |
 | `make eco1-function` | sign-off's lock, design, bench, coverage and mutants on the patched copy (signoff/gossamer_lbt_eco1.toml) |
-| `make eco1` | ECO 1 on release 1.1's final database in build/gossamer_lbt_eco1, a stage each with its checkpoint: the patched RTL's synthesis with its register names, the cone patch, the apply stage, repair on placement estimates, guides, the route of the changed nets around every other wire in rounds, then in build/gossamer_lbt_eco1/retime a second repair on the routed ECO's extracted parasitics with the route of its changed nets around every other wire (`make eco1-retime`, `eco1-regroute`, `eco1-reroute`), threshold swaps, fill and GDS (retime/final.gds) |
+| `make eco1` | ECO 1 on release 1.1's final database in build/gossamer_lbt_eco1, a stage each with its checkpoint: the patched RTL's synthesis with its register names, the cone patch, the apply stage, repair on placement estimates, guides, the route of the changed nets around every other wire in rounds, then in build/gossamer_lbt_eco1/retime a second repair on the routed ECO's extracted parasitics with the route of its changed nets around every other wire (`make eco1-retime`, `eco1-regroute`, `eco1-reroute`) and threshold swaps (`make eco1-swap`), then in build/gossamer_lbt_eco1/mend a third repair on the swapped database's extracted parasitics (weak drivers of long nets buffered, overloaded scan-enable leaves split, held wires that end at an ECO cell's M2 freed) with only its changed nets routed around every other wire (`make eco1-mend`, `eco1-mend-groute`, `eco1-mend-route`), threshold swaps (`make eco1-mend-swap`), fill and GDS (mend/final.gds) |
 | `make eco1-signoff` | `signoff run` with signoff/gossamer_lbt_eco1.toml and the own checks on the ECO's database, with one summary; `make eco1-handoff` builds its hand-off views |
 | `make router-session-bad` | a session that grows past its limit under flow/router_session.py, which must be stopped with a message |
 | `make handoff` | the views for the chip from the finish stage's database, each read back once: GDS, netlists for LVS and timing, abstract LEF, Liberty at SS, TT and FF, SPEF, an SDC for each mode and corner that stands alone, pin order and clone list, in build/gossamer_lbt/handoff; see doc/integration.rst |
@@ -198,7 +202,8 @@ free before it starts; the session is stopped with a message once it holds the
 memory and swap that were free at its start, and its peak resident size goes
 to reports/router_memory_NAME.txt; see runs/router_memory.rst), `ECO_SETUP_MARGIN` (25, the ECO's setup
 margin in ps), `ECO_SLEW_MARGIN` (20, its slew and capacitance margins in
-percent), `ECO_ROUTE_ITERATIONS` (24, ECO 1's router passes a round) and
+percent), `ECO_MEND_SETUP_MARGIN` and `ECO_MEND_SLEW_MARGIN` (10 and 10, the
+same for ECO 1's third repair), `ECO_ROUTE_ITERATIONS` (24, ECO 1's router passes a round) and
 `ECO_ROUTE_ROUNDS` (4, its rounds at most), `REPAIR_SETUP` (1; 0 skips setup
 repair for a quick pass), `BUILD_DIR` and `ECO1_DIR`.
 Runs repeat exactly only at the same thread counts; full-3 and full-4 ran
