@@ -627,7 +627,10 @@ global_connect skips a dont_touch cell (ODB-0383, seen again in a session
 on the final database, where the same cells took VDD and VSS once their
 dont_touch was lifted for the call), and the leaves were made dont_touch as
 they were created. flow/eco/mend.tcl now connects them first (after this
-run; not yet run in the flow).
+run). Its repair stage then ran alone, on the same inputs, in a scratch
+folder: the same 4 weak drivers, 4 leaves split into 10, 3 nets freed and
+467 nets without wires as eco1-7, and the six new leaves on VDD and VSS.
+The stages after it and the sign-off were not run again.
 
 frozen's figures: cells added 16,734, removed 11,912, resized 1,140, moved
 0, nets rerouted 39,272 (eco1-3: 16,495, 11,912, 1,123, 0 and 38,815). The

@@ -248,7 +248,6 @@ foreach leaf [$block getInsts] {
         set master [$buffer getMaster]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         $net setDoNotTouch 1
         lappend new_leaves $buffer
     }
@@ -272,6 +271,11 @@ if {[llength $new_cells]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 }
+# The new leaves take their supply pins before they become dont_touch, as the tree's own do:
+# global_connect skips a dont_touch cell (ODB-0383), and on run eco1-7 sign-off's grid check
+# found the six new leaves' VDD and VSS pins on no net.
+global_connect
+foreach buffer $new_leaves { $buffer setDoNotTouch 1 }
 set handle [open $build_dir/reports/split_leaves.txt w]
 puts $handle "# written by flow/eco/mend.tcl: test-control leaves with more than $mend_leaf_split loads, split into leaves of at\
     most $mend_leaf_fanout"

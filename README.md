@@ -67,8 +67,10 @@ net that the third route freed and routed again longer (worst 405.9 ps
 against 320 ps); the six scan-enable leaves that the third repair added have
 their supply pins on no net, so the grid check fails and the static IR-drop
 check cannot count their current (global_connect skips dont_touch cells;
-flow/eco/mend.tcl now connects them before they become dont_touch, which is
-not yet run); and runs/signoff.csv has no row for the ECO, since none has
+flow/eco/mend.tcl now connects them before they become dont_touch: its
+repair stage, run alone in a scratch folder, gave eco1-7's figures with the
+six leaves on VDD and VSS, and the stages after it and the sign-off were not
+run again); and runs/signoff.csv has no row for the ECO, since none has
 signed off. frozen passes (pins, pin order, outline, the placement of every
 released cell) with cells added 16,734 and removed 11,912 (targets 20,000
 and 12,000), moved 0, resized 1,140 and nets rerouted 39,272; the nets
