@@ -60,6 +60,19 @@ proc find_weak_drivers {} {
     close $handle
     puts "eco mend: $paths paths within $margin ps of setup before the repair, [dict size $weak_drivers] weak drivers of long nets on them"
 }
+# Legalises the given cells with every other placed cell locked.
+proc legalise_alone {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # Each weak driver gets its BUFx4 before the repair starts, so that the repair judges the
 # paths with it: placed at the driver and legalised with every other cell locked. Its two
 # nets lose their wires after the repair. Released cells are those of ECO_RELEASED.
@@ -106,15 +119,7 @@ proc buffer_weak_drivers {} {
     }
     if {[llength $driver_buffers]} {
         set_routing_rules
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $driver_buffers $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
+        legalise_alone $driver_buffers
     }
     set handle [open $build_dir/reports/weak_drivers.txt w]
     puts $handle "# written by flow/eco/mend.tcl: weak released drivers of long nets on paths within the setup margin, buffered"
@@ -260,15 +265,7 @@ foreach leaf [$block getInsts] {
 }
 set new_cells $new_leaves
 if {[llength $new_cells]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    legalise_alone $new_cells
     check_placement
 }
 # The new leaves take their supply pins before they become dont_touch, as the tree's own do:
