@@ -285,6 +285,9 @@ eco1-7     eco1-3's swapped        mended      +10.8      0            +10.0 ps 
                                                                        at FF                    ir, slack, electrical, record
                                                                                                 fail; routing passes; see
                                                                                                 (17)
+eco1-8     as eco1-7, commit       swapped     -9.8       -0.01        +7.5 ps   n/a       0    every stage figure as
+           af29bea                                                                              eco1-7's; sign-off's grid
+                                                                                                check alone: 7 of 7 pass
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

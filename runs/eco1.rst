@@ -630,7 +630,7 @@ they were created. flow/eco/mend.tcl now connects them first (after this
 run). Its repair stage then ran alone, on the same inputs, in a scratch
 folder: the same 4 weak drivers, 4 leaves split into 10, 3 nets freed and
 467 nets without wires as eco1-7, and the six new leaves on VDD and VSS.
-The stages after it and the sign-off were not run again.
+Run eco1-8 (below) then took it to GDS.
 
 frozen's figures: cells added 16,734, removed 11,912, resized 1,140, moved
 0, nets rerouted 39,272 (eco1-3: 16,495, 11,912, 1,123, 0 and 38,815). The
@@ -647,3 +647,16 @@ freeing must spare nets whose drivers cannot be widened; and the setup
 passes should size the patch's own cells while leaving released ones alone
 (the one setup miss is behind a patch BUFx3). Release 1.2 waits for a
 signed-off ECO.
+
+Run eco1-8
+----------
+
+``make eco1-gds`` again from commit af29bea (the new leaves connected to
+the supplies before they become dont_touch), on the same inputs. Every
+figure of the stages equals eco1-7's: 1,031 nets routed with 0 violations
+after 7 passes (1,236 s), setup -9.8 ps (TNS -0.02 ns) and 6 slew pins at
+SS once routed, 17 cells to SLVT, setup -9.8 ps after the swaps. Only
+sign-off's grid check ran on its final database (``signoff run
+signoff/gossamer_lbt_eco1.toml --only grid``, SIGNOFF PARTIAL): 7 of 7
+items pass, the six new leaves' supply pins among them. The rest of the
+sign-off was not run on eco1-8.

@@ -67,26 +67,26 @@ net that the third route freed and routed again longer (worst 405.9 ps
 against 320 ps); the six scan-enable leaves that the third repair added have
 their supply pins on no net, so the grid check fails and the static IR-drop
 check cannot count their current (global_connect skips dont_touch cells;
-flow/eco/mend.tcl now connects them before they become dont_touch: its
-repair stage, run alone in a scratch folder, gave eco1-7's figures with the
-six leaves on VDD and VSS, and the stages after it and the sign-off were not
-run again); and runs/signoff.csv has no row for the ECO, since none has
-signed off. frozen passes (pins, pin order, outline, the placement of every
-released cell) with cells added 16,734 and removed 11,912 (targets 20,000
-and 12,000), moved 0, resized 1,140 and nets rerouted 39,272; the nets
-rerouted miss the ECO's own target of 26,000, which no route of this patch
-can meet, since frozen counts the 11,719 nets that it removes and the 16,495
-that it adds (signoff/pending). equiv (6 of 6 against the patched RTL's
-synthesis), gatesim (24 of 24 on the final netlist, the standard-coded
-vectors among them), routing (no violation, short or open; eco1-3 had 9
-end-of-line faults), hold, clocks, DRC, LVS, crossings, bench, coverage,
-mutants and goals pass, and so do all 12 own checks on the ECO database
-(scan shift through every chain, fanout with the clone list, stage balance,
-SLVT share, utilization, four-state reset). Release 1.2 is open: its clean
-run (release 1.1's stages to GDS, 2 h 45 min on this machine; its sign-off,
-80 minutes on full-12; the ECO's stages, about 2 h 40 min with the third
-repair; and the ECO's sign-off, over an hour) takes about 7.5 hours in one
-command. Release 1.1's block decodes only codewords built with the
+flow/eco/mend.tcl now connects them before they become dont_touch: run
+eco1-8 from commit af29bea repeated every stage figure of eco1-7, and
+sign-off's grid check, run alone on its database, passes 7 of 7; the rest of
+the sign-off was not run on it); and runs/signoff.csv has no row for the
+ECO, since none has signed off. frozen passes (pins, pin order, outline, the
+placement of every released cell) with cells added 16,734 and removed 11,912
+(targets 20,000 and 12,000), moved 0, resized 1,140 and nets rerouted
+39,272; the nets rerouted miss the ECO's own target of 26,000, which no
+route of this patch can meet, since frozen counts the 11,719 nets that it
+removes and the 16,495 that it adds (signoff/pending). equiv (6 of 6 against
+the patched RTL's synthesis), gatesim (24 of 24 on the final netlist, the
+standard-coded vectors among them), routing (no violation, short or open;
+eco1-3 had 9 end-of-line faults), hold, clocks, DRC, LVS, crossings, bench,
+coverage, mutants and goals pass, and so do all 12 own checks on the ECO
+database (scan shift through every chain, fanout with the clone list, stage
+balance, SLVT share, utilization, four-state reset). Release 1.2 is open:
+its clean run (release 1.1's stages to GDS, 2 h 45 min on this machine; its
+sign-off, 80 minutes on full-12; the ECO's stages, about 2 h 40 min with the
+third repair; and the ECO's sign-off, over an hour) takes about 7.5 hours in
+one command. Release 1.1's block decodes only codewords built with the
 polarization-weight order and without CRC interleaving, as its specification
 states.
 
@@ -138,8 +138,8 @@ and 42.7 GB against 40 GB) and setup after placement (2.4 ps over the plan's
 setup margin at sign-off is 6.4 ps. ECO 1 is built to GDS (run eco1-7) and
 not signed off: its sign-off misses setup at SS by 9.8 ps on one endpoint,
 the slew limit on 6 pins of one net, and the grid and IR checks at six new
-scan-enable leaves whose supply pins are on no net (mended in the flow after
-the run, not yet run); its nets rerouted (39,272) miss the ECO's own target
+scan-enable leaves whose supply pins are on no net (mended in the flow; the
+grid check alone passes on run eco1-8); its nets rerouted (39,272) miss the ECO's own target
 of 26,000, which no route of the patch can meet (signoff/pending). A repair
 that judges the nets freed for the route, and release 1.2, are open.
 
