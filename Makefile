@@ -126,10 +126,8 @@ signoff-early: place
 # Everything from the RTL to GDS, then sign-off and the own checks, with one summary.
 SIGNOFF_OUT ?= build/signoff/gossamer_lbt
 
-# Release 1.1's block first, then its ECO 1 (eco1-signoff); both run even if the first fails.
 signoff: gds
-	status=0; SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
 # CI FLOW
 # Synthesis and the floorplan need one thread, so CI runs them beside the function job and
@@ -155,9 +153,15 @@ SIGNOFF_CI_OUT ?= build/signoff_ci
 
 .PHONY: model ci ci-function xcheck xcheck-bad bench-test-mode-bad
 
+# The polar sequence and the CRC interleaver pattern are checked against a second source.
 model:
+	scripts/python_packages.sh
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	python3 model/check_tables.py
+	python3 model/check_tables.py --bad
+	python3 model/check_builder.py
+	python3 model/check_builder.py --bad
 
 # The bench's test_mode protocol check, run once on a bad input (test_mode changed with the core running).
 bench-test-mode-bad:
@@ -194,8 +198,7 @@ cells-by-unit:
 	python3 scripts/cells_by_unit.py --synth $(BUILD_DIR)/synth.v --routed $(BUILD_DIR)/final.v \
 		--out $(BUILD_DIR)/reports/cells_by_unit.txt
 
-# The picture is committed as runs/layout.png with the run that made it named in README.md;
-# ECO 1's as runs/layout_eco1.png (make eco1-picture).
+# The picture is committed as runs/layout.png with the run that made it named in README.md.
 PICTURE_OUT ?= runs/layout.png
 picture:
 	@mkdir -p $(PICTURE_DIR)
@@ -292,199 +295,3 @@ handoff-sdc-bad:
 	else \
 		echo "handoff-sdc-bad: the read-back did not catch an SDC that sources the helper"; exit 1; \
 	fi
-
-# ECO 1
-# The released RTL, model and tests stay as they are: the ECO's patches in eco/eco1 are
-# applied to a copy in its own build folder, and its vectors are written there by its model.
-ECO1_DIR ?= build/gossamer_lbt_eco1
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_CONFIG ?= signoff/gossamer_lbt_eco1.toml
-SIGNOFF_ECO1_FUNCTION_OUT ?= build/signoff_eco1_function
-
-.PHONY: eco1-src eco1-model eco1-function eco1 eco1-synth eco1-names eco1-patch eco1-apply eco1-repair eco1-groute \
-	eco1-route eco1-retime eco1-regroute eco1-reroute eco1-swap eco1-mend eco1-mend-groute eco1-mend-route eco1-mend-swap eco1-gds eco1-signoff eco1-handoff eco1-frozen-list eco1-picture
-
-eco1-src:
-	scripts/eco1_packages.sh
-	scripts/eco_source.sh eco/eco1 $(ECO1_SRC)
-	python3 $(ECO1_SRC)/model/gen_cases.py
-
-eco1-model: eco1-src
-	python3 $(ECO1_SRC)/model/test_model.py
-	python3 $(ECO1_SRC)/model/gen_cases.py --check
-	python3 $(ECO1_SRC)/eco/eco1/check_tables.py
-	python3 $(ECO1_SRC)/eco/eco1/check_tables.py --bad
-	python3 $(ECO1_SRC)/eco/eco1/check_builder.py
-	python3 $(ECO1_SRC)/eco/eco1/check_builder.py --bad
-
-eco1-function: eco1-model
-	signoff run $(ECO1_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) -j $(SIGNOFF_JOBS) \
-		--only lock,design,bench,coverage,mutants --out $(SIGNOFF_ECO1_FUNCTION_OUT)
-
-# ECO 1 ON THE RELEASED DATABASE
-# Each step is a stage with its own checkpoint in the ECO's build folder, redone when its
-# inputs' content changes. The released build folder is read and never written.
-ECO1_START := $(BUILD_DIR)/final.odb
-ECO1_NAMES := $(ECO1_DIR)/release_names
-ECO1_PATCH := $(ECO1_DIR)/patch
-ECO1_DESIGN_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
-ECO1_STAGE := BUILD_DIR=$(ECO1_DIR) $(STAGE)
-ECO1_OPENROAD := env BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
-# The keeping route in rounds: at most ECO_ROUTE_ITERATIONS router passes a round, and the
-# nets of a round's violations routed again in the next, up to ECO_ROUTE_ROUNDS rounds.
-ECO_ROUTE_ITERATIONS ?= 24
-ECO_ROUTE_ROUNDS ?= 4
-
-# The patched RTL's synthesis is flow/synth.tcl's, with the register names recorded beside it.
-eco1-synth: eco1-src
-	@$(ECO1_STAGE) synth $(ECO1_DIR)/synth.v "flow/eco/synth_names.tcl flow/synth.tcl flow/settings.tcl $(ECO1_SRC)/design.json $(ECO1_DESIGN_FILES)" \
-		env DESIGN_FILES="$(ECO1_DESIGN_FILES)" yosys -c flow/eco/synth_names.tcl
-
-# The released RTL through the same script: its netlist must equal the released synthesis byte
-# for byte, so that the names recorded belong to the released database's flops.
-eco1-names: synth
-	@BUILD_DIR=$(ECO1_NAMES) $(STAGE) names $(ECO1_NAMES)/synth.v "flow/eco/synth_names.tcl $(SYNTH_INPUTS) $(BUILD_DIR)/synth.v" \
-		sh -c 'BUILD_DIR=$(ECO1_NAMES) yosys -c flow/eco/synth_names.tcl && cmp $(ECO1_NAMES)/synth.v $(BUILD_DIR)/synth.v'
-
-eco1-patch: eco1-synth eco1-names gds
-	@$(ECO1_STAGE) patch $(ECO1_PATCH)/patch.txt "flow/eco/db_nets.tcl flow/eco/cone_patch.py flow/eco/netlist.py flow/eco/cells.py \
-			$(COMMON) $(ECO1_START) $(BUILD_DIR)/synth.v $(ECO1_NAMES)/synth.v $(ECO1_DIR)/synth.v" \
-		sh -c 'mkdir -p $(ECO1_PATCH) && ECO_START=$(ECO1_START) ECO_DB_NETS=$(ECO1_PATCH)/db_nets.txt $(ECO1_OPENROAD) flow/eco/db_nets.tcl \
-			&& python3 flow/eco/cone_patch.py $(BUILD_DIR)/synth.v $(ECO1_NAMES)/names $(ECO1_DIR)/synth.v $(ECO1_DIR)/names \
-				$(ECO1_PATCH)/db_nets.txt $(ECO1_PATCH)'
-
-eco1-apply: eco1-patch
-	@$(ECO1_STAGE) apply $(ECO1_DIR)/patched.odb "flow/eco/apply_patch.tcl $(COMMON) $(ECO1_START) $(BUILD_DIR)/clone_list.txt \
-			$(ECO1_PATCH)/patch.txt $(ECO1_PATCH)/registers.txt" \
-		env ECO_START=$(ECO1_START) ECO_START_CLONES=$(BUILD_DIR)/clone_list.txt ECO_PATCH_DIR=$(ECO1_PATCH) \
-			BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/eco/apply_patch.tcl
-
-eco1-repair: eco1-apply
-	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_STAGE) repair $(ECO1_DIR)/eco_repaired.odb \
-		"flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/patched.odb $(ECO1_DIR)/released_cells.txt" \
-		env ECO_REPAIR_OUTPUT=eco_repaired $(ECO1_OPENROAD) flow/eco/repair.tcl
-
-eco1-groute: eco1-repair
-	@$(ECO1_STAGE) groute $(ECO1_DIR)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) $(ECO1_DIR)/eco_repaired.odb $(ECO1_DIR)/released_cells.txt" \
-		$(ECO1_OPENROAD) flow/eco/groute.tcl
-
-# The changed nets are routed in a scratch session where every other net is special, their
-# wires are spliced into the database, and the check compares every other wire with its
-# start (flow/eco_keep_*.tcl).
-# The route of one round's folder ($(1)): the stage, its files and the router's settings.
-ECO_ROUTE_FILES := flow/eco/route_rounds.sh flow/eco/free_violations.tcl flow/eco_keep_export.tcl flow/eco_keep_route.tcl \
-	flow/eco_keep_splice.py flow/eco_keep_check.tcl flow/eco_keep_wires.tcl \
-	flow/eco_report.tcl flow/eco_common.tcl flow/pipeline_stages.tcl flow/router_session.py $(COMMON) constraints/func.sdc
-define eco_route_stage
-@STAGE_KEY="iterations=$(ECO_ROUTE_ITERATIONS) rounds=$(ECO_ROUTE_ROUNDS)" BUILD_DIR=$(1) $(STAGE) route $(1)/eco.odb \
-	"$(ECO_ROUTE_FILES) $(1)/eco_grouted.odb" \
-	env BUILD_DIR=$(1) ECO_KEEP_CHECKER=0 ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
-		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) \
-		sh -c 'flow/eco/route_rounds.sh && $(OPENROAD) flow/eco_report.tcl'
-endef
-
-eco1-route: eco1-groute
-	$(call eco_route_stage,$(ECO1_DIR))
-
-# A second repair on the routed ECO's extracted parasitics, in a build folder of its own
-# (ECO1_LAYOUT), and the route of the nets that it changes, with every net that the first
-# route routed, around the released wires, by the same scripts as the first
-# (flow/eco/retime.tcl).
-ECO1_LAYOUT := $(ECO1_DIR)/retime
-ECO1_LAYOUT_STAGE := BUILD_DIR=$(ECO1_LAYOUT) $(STAGE)
-ECO1_LAYOUT_OPENROAD := env BUILD_DIR=$(ECO1_LAYOUT) $(OPENROAD)
-
-eco1-retime: eco1-route
-	@STAGE_KEY="setup_margin=$(ECO_SETUP_MARGIN) slew_margin=$(ECO_SLEW_MARGIN)" $(ECO1_LAYOUT_STAGE) repair $(ECO1_LAYOUT)/eco_repaired.odb \
-		"flow/eco/retime.tcl flow/eco/repair.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc $(ECO1_DIR)/eco.odb \
-			$(ECO1_DIR)/eco.spef $(ECO1_DIR)/released_cells.txt $(ECO1_DIR)/reports/eco_routed_nets.txt" \
-		env ECO_REPAIR_INPUT=$(ECO1_DIR)/eco.odb ECO_REPAIR_SPEF=$(ECO1_DIR)/eco.spef ECO_RELEASED=$(ECO1_DIR)/released_cells.txt \
-			ECO_ROUTED_NETS=$(ECO1_DIR)/reports/eco_routed_nets.txt ECO_REPAIR_OUTPUT=eco_repaired \
-			$(ECO1_LAYOUT_OPENROAD) flow/eco/retime.tcl
-
-eco1-regroute: eco1-retime
-	@$(ECO1_LAYOUT_STAGE) groute $(ECO1_LAYOUT)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) \
-			$(ECO1_LAYOUT)/eco_repaired.odb $(ECO1_LAYOUT)/released_cells.txt" \
-		$(ECO1_LAYOUT_OPENROAD) flow/eco/groute.tcl
-
-eco1-reroute: eco1-regroute
-	$(call eco_route_stage,$(ECO1_LAYOUT))
-
-# Threshold swaps on a routed round ($(1)), which move no cell and change no wire
-# (flow/eco_swap.tcl).
-define eco_swap_stage
-@BUILD_DIR=$(1) $(STAGE) eco_swap $(1)/eco_swapped.odb "$(ECO_SWAP_INPUTS:$(BUILD_DIR)/eco.odb=$(1)/eco.odb)" \
-	sh -c 'env BUILD_DIR=$(1) $(OPENROAD) flow/eco_swap.tcl && env BUILD_DIR=$(1) $(OPENROAD) flow/eco_apply.tcl \
-		&& env BUILD_DIR=$(1) $(OPENROAD) flow/eco_swap_report.tcl'
-endef
-
-eco1-swap: eco1-reroute
-	$(call eco_swap_stage,$(ECO1_LAYOUT))
-
-# A third repair on the swapped round's extracted parasitics, in a build folder of its own
-# (ECO1_MEND): it mends the few misses left, and only the nets that it changes are routed,
-# around every other wire, with the held nets whose M2 ends at an ECO cell (flow/eco/mend.tcl).
-# Its threshold swaps, fill and GDS follow there; clone_list.txt goes beside the final database.
-ECO1_MEND := $(ECO1_DIR)/mend
-ECO1_MEND_STAGE := BUILD_DIR=$(ECO1_MEND) $(STAGE)
-ECO1_MEND_OPENROAD := env BUILD_DIR=$(ECO1_MEND) $(OPENROAD)
-ECO1_FINAL := $(ECO1_MEND)
-# Margins of the third repair (ps, and percent of slew and capacitance). Every net that it
-# does not change is judged on its extracted wires, so a margin only widens the repair: with
-# 30 ps and 30% its design repair found 677 pins to mend where 116 miss, and buffered 484 nets.
-ECO_MEND_SETUP_MARGIN ?= 10
-ECO_MEND_SLEW_MARGIN ?= 10
-
-eco1-mend: eco1-swap
-	@STAGE_KEY="setup_margin=$(ECO_MEND_SETUP_MARGIN) slew_margin=$(ECO_MEND_SLEW_MARGIN)" $(ECO1_MEND_STAGE) repair $(ECO1_MEND)/eco_repaired.odb \
-		"flow/eco/mend.tcl flow/eco/repair.tcl flow/eco_keep_wires.tcl flow/eco_common.tcl $(COMMON) constraints/func.sdc \
-			$(ECO1_LAYOUT)/eco_swapped.odb $(ECO1_LAYOUT)/eco_swapped.spef $(ECO1_DIR)/released_cells.txt \
-			$(ECO1_LAYOUT)/released_cells.txt $(ECO1_LAYOUT)/reports/eco_routed_nets.txt" \
-		env ECO_REPAIR_INPUT=$(ECO1_LAYOUT)/eco_swapped.odb ECO_REPAIR_SPEF=$(ECO1_LAYOUT)/eco_swapped.spef \
-			ECO_RELEASED=$(ECO1_DIR)/released_cells.txt ECO_KEPT_CELLS=$(ECO1_LAYOUT)/released_cells.txt \
-			ECO_ROUTED_NETS=$(ECO1_LAYOUT)/reports/eco_routed_nets.txt ECO_REPAIR_OUTPUT=eco_repaired \
-			ECO_SETUP_MARGIN=$(ECO_MEND_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_MEND_SLEW_MARGIN) \
-			$(ECO1_MEND_OPENROAD) flow/eco/mend.tcl
-
-eco1-mend-groute: eco1-mend
-	@$(ECO1_MEND_STAGE) groute $(ECO1_MEND)/eco_grouted.odb "flow/eco/groute.tcl flow/eco_keep_wires.tcl $(COMMON) \
-			$(ECO1_MEND)/eco_repaired.odb $(ECO1_MEND)/released_cells.txt" \
-		$(ECO1_MEND_OPENROAD) flow/eco/groute.tcl
-
-eco1-mend-route: eco1-mend-groute
-	$(call eco_route_stage,$(ECO1_MEND))
-
-eco1-mend-swap: eco1-mend-route
-	$(call eco_swap_stage,$(ECO1_MEND))
-
-eco1-gds: eco1-mend-swap
-	@$(ECO1_MEND_STAGE) finish $(ECO1_FINAL)/final.gds "$(FINISH_INPUTS:$(BUILD_DIR)/eco_swapped.odb=$(ECO1_FINAL)/eco_swapped.odb)" \
-		sh -c '$(ECO1_MEND_OPENROAD) flow/finish.tcl && cp $(ECO1_DIR)/clone_list.txt $(ECO1_FINAL)/clone_list.txt'
-
-eco1: eco1-gds
-
-# The released cells that the patch removes, for the ECO's frozen check: generated by the
-# apply stage, committed as signoff/gossamer_lbt_eco1.frozen.toml, and renewed by this target
-# whenever the patch changes.
-eco1-frozen-list: eco1-apply
-	cp $(ECO1_DIR)/frozen_except.toml signoff/gossamer_lbt_eco1.frozen.toml
-
-# The ECO's sign-off and own checks on its database. The start utilization stays judged on
-# release 1.1's synthesis and floorplan, which set the outline.
-SIGNOFF_ECO1_OUT ?= build/signoff/gossamer_lbt_eco1
-ECO1_CHECKS := xcheck xcheck-bad check-utilization check-utilization-bad check-slvt check-slvt-bad \
-	check-stage-balance check-stage-balance-bad check-fanout check-fanout-bad scan-shift scan-shift-bad
-
-eco1-signoff: eco1
-	BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(SIGNOFF_ECO1_OUT) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
-		SIGNOFF_DEFINES="-D build=$(BUILD_DIR) -D eco=$(ECO1_DIR)" CHECKS="$(ECO1_CHECKS)" \
-		CHECK_VARS="-o synth SYNTH=$(BUILD_DIR)/synth.v START_DB=$(BUILD_DIR)/floorplan.odb DB=$(ECO1_FINAL)/final.odb" \
-		scripts/signoff_all.sh
-
-# The picture of the ECO's final database.
-eco1-picture:
-	$(MAKE) --no-print-directory picture BUILD_DIR=$(ECO1_FINAL) PICTURE_DIR=$(ECO1_FINAL)/picture PICTURE_OUT=runs/layout_eco1.png
-
-# Hand-off views of the ECO's database, by the release's hand-off targets on its build folder.
-eco1-handoff: eco1
-	$(MAKE) --no-print-directory -o gds handoff BUILD_DIR=$(ECO1_FINAL)

@@ -19,6 +19,9 @@
     "rtl/polar_node_engine.sv",
     "rtl/polar_survivor_sort.sv",
     "rtl/polar_path_list.sv",
+    "rtl/polar_interleaver_rom.sv",
+    "rtl/polar_crc_column_rom.sv",
+    "rtl/polar_crc_walker.sv",
     "rtl/polar_sequencer.sv",
     "rtl/polar_decoder.sv",
     "rtl/rb_mapper.sv",

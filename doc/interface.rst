@@ -3,7 +3,9 @@ Gossamer-LBT interface
 
 These notes give what is seen at the ports and registers of ``gossamer_lbt``,
 fully enough to verify the block from them. The arithmetic behind each result
-is in the specification.
+is in the specification. They describe the block with ECO 1 applied to the
+database of release 1.1, and the DCI coding section gives what differs from
+release 1.1 at the ports.
 
 Ports
 -----
@@ -85,6 +87,38 @@ For each symbol, in this order:
 The result is then offered to ``cdc_status``, and ``RESULT``, ``METRIC``,
 ``ENERGY`` and ``PAYLOAD`` are updated together in the fabric domain.
 
+DCI coding
+----------
+
+A candidate passes when it carries DCI format 2_0 coded as TS 38.212 sets out
+for downlink control, and scrambled as the specification gives:
+
+- CRC-24C over 24 ones and the payload, its last 16 bits masked with
+  ``DCI_RNTI`` (section 7.3.2);
+- the CRC interleaving of section 5.3.1.1 (``I_IL`` = 1);
+- the polar sequence of section 5.3.1.2, with no parity-check bits;
+- the rate matching of section 5.4.1, without coded-bit interleaving.
+
+``dci_payload`` and ``PAYLOAD0..3`` keep their bit order: bit ``i`` is
+``a(i)``, bit ``i`` of the DCI payload as section 7.3.1 maps the format's
+fields, before the CRC is attached and the bits are interleaved.
+
+A candidate also passes when its CRC was masked with an RNTI that differs
+from ``DCI_RNTI`` only in bits 2 to 0, almost always and with the right
+payload. List decoding spends three bits of the CRC on the choice among its
+eight paths, and those are the bits that RNTI bits 2 to 0 mask (the
+specification, Near misses). RNTIs that one carrier uses should differ above
+bit 2.
+
+Compared with release 1.1, the payload pass adds 165 core cycles after the
+verdict of a passing candidate, the time the decoder takes to de-interleave
+the payload. The frozen-set build and the decode follow the new frozen sets,
+so their lengths change with the code. For example the build of ``K`` = 33,
+``E`` = 108 takes 443 cycles against 452, and the longest codeword takes 1,482
+decoder cycles in ``RESULT`` against 1,476. Release 1.1 passes only codewords
+coded with its polarization-weight order and without CRC interleaving (the
+specification, Release 1.1).
+
 AHB-Lite
 --------
 
@@ -153,6 +187,11 @@ edges of the carrier that it uses.
 
 A COMMIT write with bit 0 clear has no effect. When no candidate passes, or
 after a framing error, ``RESULT.candidate`` and ``PAYLOAD0..3`` read 0.
+
+A ``DCI_SIZE`` of 0 or above 128 skips every candidate, as a candidate whose
+``K`` exceeds its ``E`` is skipped, and a skipped candidate counts as a CRC
+failure. No candidate is then decoded, ``dci_valid`` stays low, the mask
+comes from the outcome bits and the decoder cycles in ``RESULT`` read 0.
 
 Decoder cycles in ``RESULT`` are those of the last codeword that was decoded,
 saturating at 65,535, and 0 when none was.

@@ -1,25 +1,27 @@
 import argparse
 
-from gen_reliability_rom import reliability_order
-
-SUBBLOCK_PATTERN = (0, 1, 2, 4, 3, 5, 6, 7, 8, 16, 9, 17, 10, 18, 11, 19, 12, 20, 13, 21,
-                    14, 22, 15, 23, 24, 25, 26, 28, 27, 29, 30, 31)
+from gossamer_model import INTERLEAVER_PATTERN, INTERLEAVER_SIZE, pre_frozen_set, reliability_order
 
 # Cycles from a pair step's issue to the next op's earliest issue, and to the end of its last decision write
 PAIR_RELEASE = {(False, False): 10, (False, True): 6, (True, False): 7}
 PAIR_END = {(False, False): 13, (False, True): 9, (True, False): 10}
+# Cycles from a pair step's issue to the survivor copy (stage D) of each information leaf
+PAIR_COPIES = {(False, False): (8, 12), (False, True): (8,), (True, False): (9,)}
+
+# Frozen-set build: start and clearing, scan pipeline, drain, and per mask word a fetch, its wait and a last find
+BUILD_CLEAR = 9
+BUILD_SCAN_DEPTH = 3
+BUILD_DRAIN = 4
+BUILD_WORD = 6
+# From the build's last cycle to the first tree step: two list reads, their latency and the entry cycle
+BUILD_TO_STEP = 8
+
+WALKER_DEPTH = 9
+WALKER_LATENCY = 2
 
 
 def information_set(K, E, N):
-    block = N // 32
-    J = [SUBBLOCK_PATTERN[(32 * n) // N] * block + n % block for n in range(N)]
-    if E >= N:
-        excluded = set()
-    elif 16 * K <= 7 * E:
-        T = -((2 * E - 3 * N) // 4) if 4 * E >= 3 * N else -((4 * E - 9 * N) // 16)
-        excluded = {J[n] for n in range(N - E)} | set(range(T))
-    else:
-        excluded = {J[n] for n in range(E, N)}
+    excluded = pre_frozen_set(K, E, N)
     chosen = [p for p in reliability_order() if p < N and p not in excluded][:K]
     return set(chosen)
 
@@ -64,6 +66,7 @@ def schedule(info, N, P=8):
     drain = 0
     bottom = 0
     counts = {"steps": 0, "fetches": 0, "port stalls": 0, "pair waits": 0}
+    copies = []
 
     def issue_read(issue):
         while (issue - 4) in write_steps:
@@ -76,6 +79,7 @@ def schedule(info, N, P=8):
         counts["pair waits"] += start - cycle
         if kind == "pair":
             first = start if first is None else first
+            copies.extend(start + offset for offset in PAIR_COPIES[leaves])
             release = start + PAIR_RELEASE[leaves]
             drain = max(drain, start + PAIR_END[leaves])
             counts["steps"] += 1
@@ -119,11 +123,61 @@ def schedule(info, N, P=8):
             bottom = level
     verdict = max(drain, cycle) + 1
     counts["total"] = verdict - first + 1
+    counts["copies"] = [copy - first for copy in copies]
     return counts
 
 
 def decode_cycles(K, E, N, P=8):
     return schedule(information_set(K, E, N), N, P)["total"]
+
+
+def build_cycles(K, E, N):
+    """Cycles of the frozen-set build, from the cycle that starts it to the cycle that signals done."""
+    excluded = pre_frozen_set(K, E, N)
+    found = 0
+    for rank, position in enumerate(reliability_order()):
+        if position < N and position not in excluded:
+            found += 1
+            if found == K:
+                break
+    scan = min(rank + BUILD_SCAN_DEPTH, 511) + 1
+    return BUILD_CLEAR + scan + BUILD_DRAIN + BUILD_WORD * max(1, N // 64) + 2 * K + 1
+
+
+# CRC WALKER
+
+def walker_entries(K):
+    return [j for j, p in enumerate(INTERLEAVER_PATTERN) if INTERLEAVER_SIZE - 1 - p < K]
+
+
+def walker_slack(K, copies, depth=WALKER_DEPTH):
+    """Least number of spare cycles between a leaf's column and that leaf's survivor copy.
+
+    copies holds the cycle of each information leaf's copy stage, counted from the build's first cycle. The
+    walker reads entry j in cycle j + 1 and pushes it a cycle later, and holds a kept entry while the queue is
+    full. A column pushed in cycle c can be used by a copy in cycle c + WALKER_LATENCY.
+    """
+    entries = walker_entries(K)
+    pushes = []
+    for k, entry in enumerate(entries):
+        push = entry + 2 if k == 0 else pushes[-1] + entry - entries[k - 1]
+        if k >= depth:
+            push = max(push, copies[k - depth])
+        pushes.append(push)
+    return min(copy - push - WALKER_LATENCY for copy, push in zip(copies, pushes))
+
+
+def walker_bound(K, E, N, depth=WALKER_DEPTH):
+    """Slack when the first copy comes in the build's last cycle and every later one four cycles after the last."""
+    last = build_cycles(K, E, N) - 1
+    return walker_slack(K, [last + 4 * k for k in range(K)], depth)
+
+
+def walker_schedule(K, E, N, P=8, depth=WALKER_DEPTH):
+    """Slack with the copy cycles of the decoder schedule."""
+    first_step = build_cycles(K, E, N) - 1 + BUILD_TO_STEP
+    copies = schedule(information_set(K, E, N), N, P)["copies"]
+    return walker_slack(K, [first_step + copy for copy in copies], depth)
 
 
 def main():
@@ -136,6 +190,8 @@ def main():
     counts = schedule(information_set(args.k, args.e, args.n), args.n, args.pe)
     for name in ("steps", "fetches", "port stalls", "pair waits", "total"):
         print("%-12s %5d" % (name, counts[name]))
+    print("%-12s %5d" % ("build", build_cycles(args.k, args.e, args.n)))
+    print("%-12s %5d" % ("walker slack", walker_schedule(args.k, args.e, args.n, args.pe)))
 
 
 if __name__ == "__main__":

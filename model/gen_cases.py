@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import math
 import os
 import random
 import shutil
 import sys
 import tempfile
+
+import numpy
+from py3gpp import nrCRCEncode, nrPolarEncode, nrPRBS, nrRateMatchPolar
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import decoder_schedule
@@ -24,12 +28,14 @@ WARMUP_CYCLES = 400
 # STIMULUS
 
 class Send:
-    def __init__(self, subband, first_cce, al_code, payload=None, rnti=None):
+    def __init__(self, subband, first_cce, al_code, payload=None, rnti=None, size=None, coder=None):
         self.subband = subband
         self.first_cce = first_cce
         self.al_code = al_code
         self.payload = payload
         self.rnti = rnti
+        self.size = size
+        self.coder = coder or gm.dci_encode
 
 
 class Occasion:
@@ -70,12 +76,12 @@ def stimulus(occasion):
     placements = []
     sent = []
     for send in occasion.sends:
-        size = config.dci_size
+        size = config.dci_size if send.size is None else send.size
         payload = send.payload
         if payload is None:
             payload = random_payload(noise, size, occasion.payload_bits)
         rnti = config.dci_rnti if send.rnti is None else send.rnti
-        coded = gm.dci_encode(payload, size, rnti, send.al_code, scramble)
+        coded = send.coder(payload, size, rnti, send.al_code, scramble)
         placements.append((send.subband, send.first_cce, coded))
         sent.append(payload)
     if occasion.symbol is not None:
@@ -85,6 +91,20 @@ def stimulus(occasion):
     if occasion.framing is not None:
         beats = occasion.framing(beats)
     return beats, sent
+
+
+# py3gpp's own chain from the CRC to the scrambling. Its encoder knows no pre-frozen positions and its rate
+# matching stops the interpreter when E < N, so it codes only repetition.
+def package_encode(payload_bits, A, rnti, al_code, scramble_cinit):
+    params = gm.code_params(A, al_code)
+    K, E, N = params["K"], params["E"], params["N"]
+    if E < N:
+        raise ValueError("py3gpp codes only E >= N, not K %d E %d N %d" % (K, E, N))
+    parity = nrCRCEncode(numpy.array([1] * 24 + list(payload_bits)), "24C", rnti)[-24:, 0]
+    message = numpy.array(list(payload_bits) + [int(bit) for bit in parity])
+    codeword = nrPolarEncode(message, E, nmax=N.bit_length() - 1, iil=True)
+    rate_matched = nrRateMatchPolar(codeword, K, E)
+    return [int(bit) ^ int(c) for bit, c in zip(rate_matched, nrPRBS(scramble_cinit, E))]
 
 
 def early_last(index):
@@ -147,6 +167,8 @@ def check(occasion, result, sent):
         problems.append("framing %s" % result["framing_error"])
     if "decoded" in expect and len(result["decoded"]) != expect["decoded"]:
         problems.append("decoded %d" % len(result["decoded"]))
+    if "wrong_signs" in expect and wrong_signs(occasion, result, sent) < expect["wrong_signs"]:
+        problems.append("only %d channel LLRs of the wrong sign" % wrong_signs(occasion, result, sent))
     if expect.get("list_choice"):
         winner = result["decoded"][-1]
         if not winner["passed"] or winner["metrics"][winner["slot"]] == min(winner["metrics"]):
@@ -155,6 +177,18 @@ def check(occasion, result, sent):
             problems.append("first path passes")
     if problems:
         raise AssertionError("%s: %s" % (occasion.title, ", ".join(problems)))
+
+
+# Channel LLRs of the candidate that passes whose sign contradicts the codeword sent in it
+def wrong_signs(occasion, result, sent):
+    send_index = occasion.expect.get("send", 0)
+    send = occasion.sends[send_index]
+    config = occasion.config
+    params = gm.code_params(config.dci_size, send.al_code)
+    rnti = config.dci_rnti if send.rnti is None else send.rnti
+    codeword = gm.polar_encode(sent[send_index], config.dci_size, rnti, params["K"], params["E"], params["N"])
+    channel = result["channels"][occasion.expect["candidate"]]
+    return sum(1 for llr, bit in zip(channel, codeword) if llr != 0 and (llr < 0) != (bit == 1))
 
 
 # CYCLES
@@ -320,12 +354,12 @@ def case_phases():
     return vector
 
 
-# Seed and noise found by a search so that the CRC passes on a path behind the best metric.
-LIST_SEED = 302
+# Seed and noise found by list_search() so that the CRC passes on a path behind the best metric.
+LIST_SEED = 301
 LIST_SIGMA = 9000.0
 
 
-def worst_occasions():
+def worst_occasions(list_seed=LIST_SEED):
     config = base_config(slot=7, dci_size=128, avail_pos=40, candidates=[Candidate(1, 0, 3)])
     clean = Occasion("worst case codeword N 512 K 152 E 864", config, flat(sigma=300.0),
                      [Send(1, 0, 3)], seed=300, note="worst_decode 1",
@@ -333,50 +367,53 @@ def worst_occasions():
     noisy_config = base_config(slot=8, dci_size=128, avail_pos=40, re_shift=7, llr_shift=14, alpha=60,
                                candidates=[Candidate(1, 0, 3)])
     noisy = Occasion("moderate SNR, the CRC picks a path behind the best metric", noisy_config,
-                     flat(level=9000.0, sigma=LIST_SIGMA), [Send(1, 0, 3)], seed=LIST_SEED,
+                     flat(level=9000.0, sigma=LIST_SIGMA), [Send(1, 0, 3)], seed=list_seed,
                      expect={"candidate": 0, "list_choice": True})
     return clean, noisy
 
 
-# Seeds picked so that the outcome changes when the channel LLRs move by one step
+# Seeds found by marginal_search() so that the outcome changes when every channel LLR moves by one step
 MARGINAL = [
+    (60, 2, 9500.0, 1002, 0),
     (60, 2, 9500.0, 1014, 0),
-    (60, 2, 9500.0, 1013, 0),
-    (128, 3, 9000.0, 1000, None),
-    (40, 1, 11000.0, 1004, 0),
-    (40, 1, 9000.0, 1005, None),
-    (128, 3, 8500.0, 1028, 0),
-    (128, 3, 8500.0, 1024, None),
-    (60, 2, 9500.0, 1021, 0),
-    (60, 2, 9500.0, 1022, 0),
+    (128, 3, 9000.0, 1008, None),
+    (40, 1, 11000.0, 1102, 0),
+    (40, 1, 9000.0, 1001, None),
+    (128, 3, 8500.0, 1008, 0),
+    (128, 3, 8500.0, 1003, None),
+    (60, 2, 9500.0, 1024, 0),
+    (60, 2, 9500.0, 1028, 0),
 ]
 
 
+def marginal_occasion(size, al_code, sigma, seed, wanted):
+    config = base_config(slot=seed % 20, dci_size=size, avail_pos=0, re_shift=7, llr_shift=14, alpha=60,
+                         candidates=[Candidate(3, 0, al_code)])
+    params = gm.code_params(size, al_code)
+    title = "near the threshold, N %d K %d E %d in subband 3" % (params["N"], params["K"], params["E"])
+    return Occasion(title, config, flat(level=9000.0, sigma=sigma), [Send(3, 0, al_code)],
+                    seed=seed, expect={"candidate": wanted, "decoded": 1})
+
+
 def marginal_occasions():
-    occasions = []
-    for size, al_code, sigma, seed, wanted in MARGINAL:
-        config = base_config(slot=seed % 20, dci_size=size, avail_pos=0, re_shift=7, llr_shift=14, alpha=60,
-                             candidates=[Candidate(3, 0, al_code)])
-        params = gm.code_params(size, al_code)
-        title = "near the threshold, N %d K %d E %d in subband 3" % (params["N"], params["K"], params["E"])
-        occasions.append(Occasion(title, config, flat(level=9000.0, sigma=sigma), [Send(3, 0, al_code)],
-                                  seed=seed, expect={"candidate": wanted, "decoded": 1}))
-    return occasions
+    return [marginal_occasion(*row) for row in MARGINAL]
 
 
-# Seeds picked so that the decode changes when bit 1 of the scaled I values in the CCE's data REs is inverted
-WEAK = [(0, 1102), (0, 1112), (0, 1137), (1, 1124), (1, 1129)]
+# Seeds found by weak_search() so that the decode changes when bit 1 of the scaled I values in the CCE's
+# data REs is inverted
+WEAK = [(0, 1114), (0, 1122), (0, 1124), (1, 1107), (1, 1166)]
+
+
+def weak_occasion(first_cce, seed):
+    config = base_config(slot=seed % 20, bundles=2, re_shift=0, llr_shift=7,
+                         candidates=[Candidate(3, first_cce, 0)])
+    title = "weak signal at RE_SHIFT 0, AL 1 in CCE %d of subband 3" % first_cce
+    return Occasion(title, config, flat(level=10.0, sigma=8.0), [Send(3, first_cce, 0)],
+                    seed=seed, expect={"candidate": 0, "decoded": 1})
 
 
 def weak_occasions():
-    occasions = []
-    for first_cce, seed in WEAK:
-        config = base_config(slot=seed % 20, bundles=2, re_shift=0, llr_shift=7,
-                             candidates=[Candidate(3, first_cce, 0)])
-        title = "weak signal at RE_SHIFT 0, AL 1 in CCE %d of subband 3" % first_cce
-        occasions.append(Occasion(title, config, flat(level=10.0, sigma=8.0), [Send(3, first_cce, 0)],
-                                  seed=seed, expect={"candidate": 0, "decoded": 1}))
-    return occasions
+    return [weak_occasion(*row) for row in WEAK]
 
 
 def case_worst_decode():
@@ -402,6 +439,22 @@ def case_back_to_back():
         sends = [Send(target.subband, target.first_cce, target.al_code)]
         occasions.append(Occasion("back to back %d" % index, config, flat(phase=30.0 * index, sigma=300.0),
                                   sends, seed=400 + index, expect={"outcome": 0xF, "candidate": wanted}))
+
+    # Each build clears the walker and its queue, and the payload pass clears the payload register first
+    config = base_config(slot=2, dci_size=57, candidates=[Candidate(1, 0, 3), Candidate(2, 6, 1)])
+    sends = [Send(1, 0, 3, rnti=0xB5C4), Send(2, 6, 1)]
+    occasions.append(Occasion("candidate 0 fails at AL 8, candidate 1 passes at AL 2", config,
+                              flat(phase=150.0, sigma=300.0), sends, seed=405,
+                              expect={"outcome": 0xF, "candidate": 1, "send": 1, "decoded": 2}))
+    config = base_config(slot=3, dci_size=128, avail_pos=124, candidates=[Candidate(0, 0, 3)])
+    occasions.append(Occasion("A of 128, every payload bit 1", config, flat(phase=180.0, sigma=300.0),
+                              [Send(0, 0, 3, payload=[1] * 128)], seed=406,
+                              expect={"outcome": 0xF, "candidate": 0, "available": 0xF}))
+    config = base_config(slot=4, dci_size=20, avail_pos=18, candidates=[Candidate(3, 0, 2)])
+    occasions.append(Occasion("A of 20 after 128, payload bits 20 and up read 0", config,
+                              flat(phase=210.0, sigma=300.0), [Send(3, 0, 2, payload=[1] * 20)], seed=407,
+                              expect={"outcome": 0xF, "candidate": 0, "available": 0x3}))
+
     pipelined(vector, occasions)
     return vector
 
@@ -448,6 +501,30 @@ def case_crc_fail():
     config = base_config(slot=10, alpha=0, candidates=[Candidate(0, 0, 2)])
     occasions.append(Occasion("subbands of exact zeros at ALPHA 0", config, channels, [], seed=505,
                               expect={"candidate": None, "decoded": 1}))
+
+    # A DCI_SIZE outside 1 to 128 skips every candidate, even one that holds a codeword of that size or of the
+    # size that its low seven bits give.
+    config = base_config(slot=11, dci_size=0, candidates=[Candidate(s, 0, s) for s in range(4)])
+    occasions.append(Occasion("DCI_SIZE 0, codewords of no payload at every AL", config, flat(sigma=300.0),
+                              [Send(s, 0, s) for s in range(4)], seed=506,
+                              expect={"outcome": 0xF, "candidate": None, "decoded": 0}))
+    config = base_config(slot=12, dci_size=129,
+                         candidates=[Candidate(0, 0, 1), Candidate(1, 0, 2), Candidate(2, 0, 3), Candidate(3, 0, 0)])
+    sends = [Send(0, 0, 1), Send(1, 0, 2), Send(2, 0, 3), Send(3, 0, 0, size=1)]
+    occasions.append(Occasion("DCI_SIZE 129, codewords of 129 bits at AL 2, 4 and 8 and of 1 bit at AL 1", config,
+                              flat(sigma=300.0), sends, seed=507,
+                              expect={"outcome": 0xF, "candidate": None, "decoded": 0}))
+    config = base_config(slot=13, dci_size=140,
+                         candidates=[Candidate(1, 0, 1), Candidate(2, 0, 2), Candidate(3, 0, 3), Candidate(0, 0, 2)])
+    sends = [Send(1, 0, 1), Send(2, 0, 2), Send(3, 0, 3), Send(0, 0, 2, size=12)]
+    occasions.append(Occasion("DCI_SIZE 140, K of 164, codewords at AL 2, 4 and 8 and of 12 bits at AL 4", config,
+                              flat(sigma=300.0), sends, seed=508,
+                              expect={"outcome": 0xF, "candidate": None, "decoded": 0}))
+    config = base_config(slot=14, dci_size=255,
+                         candidates=[Candidate(0, 0, 3), Candidate(1, 0, 3), Candidate(2, 0, 2)])
+    sends = [Send(0, 0, 3, size=127), Send(1, 0, 3, size=128), Send(2, 0, 2, size=127)]
+    occasions.append(Occasion("DCI_SIZE 255, codewords of 127 and 128 bits", config, flat(sigma=300.0), sends,
+                              seed=509, expect={"outcome": 0xF, "candidate": None, "decoded": 0}))
 
     sequential(vector, occasions)
     return vector
@@ -810,6 +887,118 @@ def case_rate_match():
     return vector
 
 
+# DCI CODING
+
+# (A, AL code, DCI_RNTI, sigma of the noisy copy): every aggregation level with each rate matching that it
+# takes. A of 18 at AL 4 (K 42, E 432) leaves the walker its least margin, and A of 128 keeps every degree
+# of the CRC interleaver.
+STANDARD_CODES = [
+    (12, 0, 0x0000, 4000.0), (60, 0, 0xFFFF, 3000.0), (40, 1, 0x8001, 4000.0), (110, 1, 0x1234, 3000.0),
+    (7, 2, 0x5A5A, 5000.0), (18, 2, 0xC3C3, 5000.0), (128, 2, 0x0F0F, 5000.0), (2, 3, 0xF0F0, 5000.0),
+    (77, 3, 0x0001, 5000.0),
+]
+
+# (A, AL code, DCI_RNTI, SCRAMBLE_RNTI, SCRAMBLE_ID, a failing candidate first)
+PACKAGE_CODES = [
+    (1, 2, 0x4A3B, 0x4A3B, 0x0123, False),
+    (8, 2, 0x0000, 0xFFFF, 0x03FF, True),
+    (5, 3, 0x7E57, 0x1000, 0x0001, False),
+    (9, 3, 0xFFFF, 0x0000, 0xFFFF, True),
+    (64, 3, 0x8421, 0x8421, 0x5555, False),
+    (128, 3, 0x2B9C, 0xC0DE, 0x0000, False),
+]
+
+
+# Seeds found by coding_list_search() so that the CRC picks a path behind the best metric, at AL 1 and 2
+CODING_LIST = [(12, 0, 5000.0, 1617), (60, 0, 4000.0, 1608), (40, 1, 5000.0, 1668), (110, 1, 4000.0, 1601)]
+
+
+def code_title(A, al_code):
+    params = gm.code_params(A, al_code)
+    return "AL %d, %s N %d K %d E %d" % (1 << al_code, params["mode"], params["N"], params["K"], params["E"])
+
+
+def coding_list_occasion(size, al_code, sigma, seed):
+    config = base_config(slot=seed % 20, dci_size=size, llr_shift=14, candidates=[Candidate(2, 0, al_code)])
+    title = "%s, noisy, the CRC picks a path behind the best metric" % code_title(size, al_code)
+    return Occasion(title, config, flat(sigma=sigma), [Send(2, 0, al_code)], seed=seed,
+                    expect={"candidate": 0, "list_choice": True})
+
+
+def case_dci_coding():
+    vector = VectorFile("dci_coding", "DCI 2_0 coded as TS 38.212 codes downlink control, clean, noisy and from py3gpp")
+    occasions = []
+
+    for index, (size, al_code, rnti, sigma) in enumerate(STANDARD_CODES):
+        first_cce = 8 - (1 << al_code) if index % 2 else 0
+        subband = index % 4
+        config = base_config(slot=index, dci_size=size, dci_rnti=rnti,
+                             candidates=[Candidate(subband, first_cce, al_code)])
+        title = "%s, DCI_RNTI %04X" % (code_title(size, al_code), rnti)
+        occasions.append(Occasion(title, config, flat(sigma=300.0, phase=40.0 * index),
+                                  [Send(subband, first_cce, al_code)], seed=1400 + index,
+                                  expect={"outcome": 0xF, "candidate": 0}))
+        noisy = config.copy(slot=index + 10, llr_shift=14)
+        occasions.append(Occasion(title + ", noisy", noisy, flat(sigma=sigma, phase=40.0 * index),
+                                  [Send(subband, first_cce, al_code)], seed=1420 + index,
+                                  expect={"candidate": 0, "wrong_signs": 2}))
+    occasions += [coding_list_occasion(*row) for row in CODING_LIST]
+
+    for index, (size, al_code, rnti, scramble_rnti, scramble_id, failing) in enumerate(PACKAGE_CODES):
+        candidates = [Candidate(index % 4, 0, al_code)]
+        if failing:
+            candidates.insert(0, Candidate((index + 1) % 4, 4, 2))
+        wanted = len(candidates) - 1
+        config = base_config(slot=index, dci_size=size, dci_rnti=rnti, scramble_rnti=scramble_rnti,
+                             scramble_id=scramble_id, candidates=candidates)
+        title = "py3gpp's codeword, %s, DCI_RNTI %04X" % (code_title(size, al_code), rnti)
+        if failing:
+            title += ", after a candidate with no DCI"
+        occasions.append(Occasion(title, config, flat(sigma=1500.0, phase=-25.0 * index),
+                                  [Send(index % 4, 0, al_code, coder=package_encode)], seed=1440 + index,
+                                  expect={"candidate": wanted, "decoded": wanted + 1}))
+
+    sequential(vector, occasions)
+    return vector
+
+
+def case_rnti():
+    vector = VectorFile("rnti", "the CRC's RNTI mask: RNTIs that differ from DCI_RNTI in bits 2..0 pass, others fail")
+    occasions = []
+
+    # The last three decoded bits are parity bits 21 to 23, which the list holds in all eight values, so a
+    # mask that differs from DCI_RNTI only there passes with the payload sent.
+    near = [(20, 2, difference) for difference in range(1, 9)] + [(128, 3, 5), (30, 0, 3), (100, 1, 6), (128, 3, 8)]
+    for index, (size, al_code, difference) in enumerate(near):
+        subband = index % 4
+        config = base_config(slot=index, dci_size=size, dci_rnti=0x4A31,
+                             candidates=[Candidate(subband, 0, al_code)])
+        title = "%s masked with DCI_RNTI XOR %d" % (code_title(size, al_code), difference)
+        occasions.append(Occasion(title, config, flat(), [Send(subband, 0, al_code, rnti=0x4A31 ^ difference)],
+                                  seed=1500 + index,
+                                  expect={"candidate": 0 if difference < 8 else None, "decoded": 1}))
+
+    config = base_config(slot=12, candidates=[Candidate(s, 2 * s, 1) for s in range(4)])
+    differences = (0x8000, 0x0100, 0x0010, 0xFFFF)
+    sends = [Send(s, 2 * s, 1, rnti=0x4A3B ^ difference) for s, difference in enumerate(differences)]
+    occasions.append(Occasion("DCI_RNTI XOR 8000, 0100, 0010 and FFFF", config, flat(sigma=300.0), sends,
+                              seed=1520, expect={"outcome": 0xF, "candidate": None, "decoded": 4}))
+
+    config = base_config(slot=13, dci_size=57, candidates=[Candidate(1, 0, 3), Candidate(3, 0, 2)])
+    sends = [Send(1, 0, 3, rnti=0x3B4A), Send(3, 0, 2, rnti=0x4A3B)]
+    occasions.append(Occasion("DCI_RNTI with its bytes swapped fails, then DCI_RNTI passes", config,
+                              flat(sigma=300.0), sends, seed=1521,
+                              expect={"outcome": 0xF, "candidate": 1, "send": 1, "decoded": 2}))
+
+    config = base_config(slot=14, dci_rnti=0x1C2D, candidates=[Candidate(2, 0, 2), Candidate(0, 4, 2)])
+    sends = [Send(2, 0, 2, rnti=0x4A3B), Send(0, 4, 2)]
+    occasions.append(Occasion("masked with SCRAMBLE_RNTI fails, then DCI_RNTI passes", config, flat(sigma=300.0),
+                              sends, seed=1522, expect={"outcome": 0xF, "candidate": 1, "send": 1, "decoded": 2}))
+
+    sequential(vector, occasions)
+    return vector
+
+
 def case_framing():
     vector = VectorFile("framing", "symbols with framing errors are not decoded")
     occasions = []
@@ -942,6 +1131,115 @@ def case_registers():
     return vector
 
 
+# SEED SEARCHES
+
+def passes_check(occasion):
+    beats, sent = stimulus(occasion)
+    result = gm.model_occasion(occasion.config, beats)
+    try:
+        check(occasion, result, sent)
+    except AssertionError:
+        return None
+    return beats, result
+
+
+def outcome(decoded):
+    return tuple(decoded["payload"]) if decoded["passed"] else None
+
+
+def moved(channel, step):
+    # Each nonzero LLR's magnitude moves by step.
+    return [gm.sat8(x + step if x > 0 else x - step) if x else 0 for x in channel]
+
+
+def weak_decode(config, beats):
+    # The model's path for the one candidate, with bit 1 of each scaled I value in its CCE's data REs inverted.
+    received, _ = gm.receive_symbol(beats, config.n_rb)
+    scaled = gm.ingress(received, config.re_shift)
+    candidate = config.candidates[0]
+    lane_res = scaled[candidate.subband]
+    for j in range(candidate.first_cce, candidate.first_cce + candidate.aggregation):
+        for rb in range(6 * j, 6 * j + 6):
+            for subcarrier in gm.DATA_SUBCARRIERS:
+                i_value, q_value = lane_res[12 * rb + subcarrier]
+                lane_res[12 * rb + subcarrier] = (i_value ^ 2, q_value)
+    c_init = gm.dmrs_c_init(config.slot, config.symbol, config.dmrs_id)
+    lane = gm.dmrs_lane(lane_res, c_init, config.first_rb[candidate.subband], config.n_rb, config.alpha)
+    scramble = gm.scramble_c_init(config.scramble_rnti, config.scramble_id)
+    channel = gm.demap_candidate(lane_res, lane["bundle_sums"], candidate, config.dci_size, config.llr_shift,
+                                 scramble)
+    return gm.decode_candidate(channel, config.dci_size, candidate.al_code, config.dci_rnti)
+
+
+def list_search(first=300):
+    for seed in range(first, first + 500):
+        if passes_check(worst_occasions(seed)[1]) is not None:
+            return seed
+    raise AssertionError("no list seed from %d" % first)
+
+
+def marginal_search(size, al_code, sigma, wanted, count, first=1000):
+    seeds = []
+    for seed in range(first, first + 2000):
+        occasion = marginal_occasion(size, al_code, sigma, seed, wanted)
+        prepared = passes_check(occasion)
+        if prepared is None:
+            continue
+        decoded = prepared[1]["decoded"][-1]
+        channel = prepared[1]["channels"][decoded["candidate"]]
+        rnti = occasion.config.dci_rnti
+        if any(outcome(gm.decode_candidate(moved(channel, step), size, al_code, rnti)) != outcome(decoded)
+               for step in (-1, 1)):
+            seeds.append(seed)
+            if len(seeds) == count:
+                return seeds
+    raise AssertionError("too few marginal seeds for %d, %d" % (size, al_code))
+
+
+def weak_search(first_cce, count, first=1100):
+    seeds = []
+    for seed in range(first, first + 2000):
+        occasion = weak_occasion(first_cce, seed)
+        prepared = passes_check(occasion)
+        if prepared is None:
+            continue
+        if outcome(weak_decode(occasion.config, prepared[0])) != outcome(prepared[1]["decoded"][-1]):
+            seeds.append(seed)
+            if len(seeds) == count:
+                return seeds
+    raise AssertionError("too few weak seeds in CCE %d" % first_cce)
+
+
+def coding_list_search(size, al_code, sigma, first=1600):
+    for seed in range(first, first + 500):
+        if passes_check(coding_list_occasion(size, al_code, sigma, seed)) is not None:
+            return seed
+    raise AssertionError("no list seed for %d, %d" % (size, al_code))
+
+
+def searched_seeds():
+    marginal = {}
+    groups = collections.Counter((size, al_code, sigma, wanted) for size, al_code, sigma, _, wanted in MARGINAL)
+    for (size, al_code, sigma, wanted), count in groups.items():
+        marginal[(size, al_code, sigma, wanted)] = marginal_search(size, al_code, sigma, wanted, count)
+    cces = collections.Counter(first_cce for first_cce, _ in WEAK)
+    weak = {first_cce: weak_search(first_cce, count) for first_cce, count in cces.items()}
+    return list_search(), marginal, weak
+
+
+def search():
+    list_seed, marginal, weak = searched_seeds()
+    print("LIST_SEED = %d" % list_seed)
+    for (size, al_code, sigma, wanted), seeds in marginal.items():
+        for seed in seeds:
+            print("MARGINAL (%d, %d, %.1f, %d, %s)" % (size, al_code, sigma, seed, wanted))
+    for first_cce, seeds in weak.items():
+        for seed in seeds:
+            print("WEAK (%d, %d)" % (first_cce, seed))
+    for size, al_code, sigma, _ in CODING_LIST:
+        print("CODING_LIST (%d, %d, %.1f, %d)" % (size, al_code, sigma, coding_list_search(size, al_code, sigma)))
+
+
 CASES = [
     ("basic", case_basic),
     ("phases", case_phases),
@@ -952,6 +1250,8 @@ CASES = [
     ("saturation", case_saturation),
     ("threshold_edge", case_threshold_edge),
     ("rate_match", case_rate_match),
+    ("dci_coding", case_dci_coding),
+    ("rnti", case_rnti),
     ("framing", case_framing),
     ("workload", case_workload),
     ("registers", case_registers),
@@ -991,9 +1291,13 @@ def compare(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--search", action="store_true", help="find the seeds of the list, marginal and weak cases")
     parser.add_argument("--out", default=DEFAULT_FOLDER)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
+    if arguments.search:
+        search()
+        return 0
     if arguments.check:
         folder = tempfile.mkdtemp()
         try:

@@ -1,6 +1,7 @@
 import math
 import random
-from decimal import Decimal, localcontext
+
+from py3gpp.helper import frozen_pos_table, polar_precode_interleave
 
 # ARITHMETIC
 
@@ -345,21 +346,14 @@ def subblock_interleaver(N):
     return [SUBBLOCK_PATTERN[(32 * n) // N] * block + n % block for n in range(N)]
 
 
-_RELIABILITY = None
+# TS 38.212 Table 5.3.1.2-1 (least reliable first) and Table 5.3.1.1-1.
+POLAR_SEQUENCE = tuple(int(q) for q in frozen_pos_table)
+INTERLEAVER_PATTERN = tuple(int(p) for p in polar_precode_interleave(164))
+INTERLEAVER_SIZE = 164
 
 
-def polarization_weight(index):
-    with localcontext() as context:
-        context.prec = 40
-        return sum(Decimal(2) ** (Decimal(j) / 4) for j in range(9) if (index >> j) & 1)
-
-
-def reliability_order():
-    global _RELIABILITY
-    if _RELIABILITY is None:
-        weights = [polarization_weight(i) for i in range(512)]
-        _RELIABILITY = sorted(range(512), key=lambda i: weights[i], reverse=True)
-    return list(_RELIABILITY)
+def reliability_order(size=512):
+    return [q for q in reversed(POLAR_SEQUENCE) if q < size]
 
 
 def pre_frozen_set(K, E, N):
@@ -419,6 +413,80 @@ def crc_check(info_bits, A, rnti):
     return dci_crc(info_bits[:A], rnti) == list(info_bits[A:A + 24])
 
 
+# CRC INTERLEAVER
+
+def interleaver(K):
+    offset = INTERLEAVER_SIZE - K
+    return [p - offset for p in INTERLEAVER_PATTERN if p >= offset]
+
+
+def interleave(bits):
+    return [bits[index] for index in interleaver(len(bits))]
+
+
+def deinterleave(bits):
+    natural = [0] * len(bits)
+    for bit, index in zip(bits, interleaver(len(bits))):
+        natural[index] = bit
+    return natural
+
+
+# SYNDROME
+
+def times_power(register, degree):
+    for _ in range(degree):
+        register <<= 1
+        if register >> 24:
+            register ^= (1 << 24) | CRC24C_POLY
+    return register
+
+
+# K is at most 152, so no kept entry has a degree above 151 and the column ROM stops there.
+COLUMN_ROM_SIZE = 152
+CRC_COLUMNS = tuple(times_power(1, degree) for degree in range(COLUMN_ROM_SIZE))
+TRACEBACK_BITS = 140
+
+
+def column(degree):
+    return CRC_COLUMNS[degree] if degree < COLUMN_ROM_SIZE else 0
+
+
+def crc_table():
+    return [(INTERLEAVER_SIZE - 1 - p, column(INTERLEAVER_SIZE - 1 - p)) for p in INTERLEAVER_PATTERN]
+
+
+def leaf_columns(K):
+    return [column for degree, column in crc_table() if degree < K]
+
+
+def syndrome_start(A, rnti):
+    ones = int("".join(map(str, crc24c([1] * 24))), 2)
+    return times_power(ones, A) ^ (rnti & 0xFFFF)
+
+
+def syndrome(decoded_bits, A, rnti):
+    value = syndrome_start(A, rnti)
+    for bit, column in zip(decoded_bits, leaf_columns(len(decoded_bits))):
+        if bit:
+            value ^= column
+    return value
+
+
+def walker_payload(decoded_bits, A):
+    # The traceback word keeps bits 0 to 139 only; the walker's second pass takes the payload from it.
+    K = len(decoded_bits)
+    word = sum(bit << k for k, bit in enumerate(decoded_bits[:TRACEBACK_BITS]))
+
+    # payload register cleared before the pass
+    payload = [0] * A
+    for degree, _ in crc_table():
+        if degree < K:
+            if degree >= 24:
+                payload[K - 1 - degree] = word & 1
+            word >>= 1
+    return payload
+
+
 # POLAR ENCODER
 
 def polar_transform(u):
@@ -435,7 +503,7 @@ def polar_transform(u):
 
 def polar_encode(payload_bits, A, rnti, K, E, N):
     info = information_set(K, E, N)
-    message = list(payload_bits) + dci_crc(payload_bits, rnti)
+    message = interleave(list(payload_bits) + dci_crc(payload_bits, rnti))
     u = [0] * N
     for position, bit in zip(info, message):
         u[position] = bit
@@ -468,6 +536,8 @@ def qpsk_symbol(b0, b1):
 # DEMAPPER
 
 def candidate_skipped(candidate, bundles, A):
+    if not 1 <= A <= 128:
+        return True
     params = code_params(A, candidate.al_code)
     return candidate.first_cce + candidate.aggregation > bundles or not params["fits"]
 
@@ -592,7 +662,7 @@ def schedule_counts(frozen):
 
 
 class _Path:
-    __slots__ = ("metric", "alpha", "left", "bits", "result")
+    __slots__ = ("metric", "alpha", "left", "bits", "result", "syndrome")
 
     def clone(self):
         other = _Path()
@@ -601,6 +671,7 @@ class _Path:
         other.left = list(self.left)
         other.bits = list(self.bits)
         other.result = self.result
+        other.syndrome = self.syndrome
         return other
 
 
@@ -622,7 +693,9 @@ def scl_decode(channel_llrs, K, A, N, frozen, rnti):
     root.alpha[0] = [sat6(x) for x in channel_llrs]
     root.bits = []
     root.result = None
+    root.syndrome = syndrome_start(A, rnti)
     paths = [root]
+    columns = leaf_columns(K)
 
     def node(depth, index):
         nonlocal paths
@@ -646,6 +719,8 @@ def scl_decode(channel_llrs, K, A, N, frozen, rnti):
             for metric, _, slot, u in offers[:min(2 * len(paths), LIST_SIZE)]:
                 child = paths[slot].clone()
                 child.metric = metric
+                if u:
+                    child.syndrome ^= columns[len(child.bits)]
                 child.bits.append(u)
                 child.result = [u]
                 survivors.append(child)
@@ -669,13 +744,13 @@ def scl_decode(channel_llrs, K, A, N, frozen, rnti):
 
     node(0, 0)
 
-    crc_ok = [crc_check(path.bits, A, rnti) for path in paths]
+    crc_ok = [path.syndrome == 0 for path in paths]
     metrics = [path.metric for path in paths]
     chosen = select_path(metrics, crc_ok)
     return {
         "passed": chosen is not None,
         "slot": chosen,
-        "payload": list(paths[chosen].bits[:A]) if chosen is not None else None,
+        "payload": walker_payload(paths[chosen].bits, A) if chosen is not None else None,
         "metrics": metrics,
         "crc_ok": crc_ok,
         "paths": [list(path.bits) for path in paths],

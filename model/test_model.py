@@ -1,10 +1,16 @@
+import itertools
 import math
 import os
 import random
 import sys
 import traceback
 
+import numpy
+from py3gpp import nrCRCEncode, nrPolarEncode, nrRateMatchPolar
+from py3gpp.helper import generate_5g_ranking
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import decoder_schedule
 import gossamer_model as gm
 from gossamer_model import Candidate, Config, SubbandChannel
 
@@ -216,11 +222,19 @@ def test_subblock_interleaver():
 def test_reliability_order():
     order = gm.reliability_order()
     assert sorted(order) == list(range(512))
-    assert order[0] == 511 and order[-1] == 0
-    assert order[1:4] == [510, 509, 507]
-    weights = [sum(2.0 ** (j / 4.0) for j in range(9) if (i >> j) & 1) for i in order]
-    gaps = [weights[k] - weights[k + 1] for k in range(511)]
-    assert min(gaps) > 1e-6
+    assert order[:8] == [511, 510, 509, 507, 503, 495, 508, 479]
+    assert order[-4:] == [4, 2, 1, 0]
+    assert order == [q for q in reversed(gm.POLAR_SEQUENCE) if q < 512]
+
+
+def test_sequence_nested_for_every_size():
+    # The ROM's order restricted to positions below N gives py3gpp's information set for N, whatever K.
+    order = gm.reliability_order()
+    for N in (32, 64, 128, 256, 512):
+        below = [p for p in order if p < N]
+        for K in sorted({1, 25, N // 4, N // 2 + 3, N - 1}):
+            _, info = generate_5g_ranking(K, N)
+            assert sorted(below[:K]) == [int(p) for p in info], (N, K)
 
 
 def test_frozen_sets():
@@ -245,11 +259,34 @@ def test_frozen_sets():
 def test_schedule_of_worst_case():
     frozen = gm.frozen_set(152, 864, 512)
     counts = gm.schedule_counts(frozen)
-    assert counts["operations"] == 428
-    assert counts["skipped"] == 63
+    assert counts["operations"] == 432
+    assert counts["skipped"] == 65
     assert counts["information"] == 152
-    assert counts["steps"] == 670
-    assert counts["ops"] == {256: 2, 128: 4, 64: 8, 32: 14, 16: 22, 8: 36, 4: 62, 2: 104, 1: 176}
+    assert counts["steps"] == 674
+    assert counts["ops"] == {256: 2, 128: 4, 64: 8, 32: 14, 16: 22, 8: 36, 4: 62, 2: 106, 1: 178}
+
+
+def supported_codes():
+    for al_code in range(4):
+        for A in range(1, 129):
+            params = gm.code_params(A, al_code)
+            if params["fits"]:
+                yield A, al_code, params
+
+
+def test_decoder_cycles():
+    worst = max(decoder_schedule.decode_cycles(p["K"], p["E"], p["N"]) for _, _, p in supported_codes())
+    assert worst == decoder_schedule.decode_cycles(152, 864, 512) == 1482
+    assert decoder_schedule.decode_cycles(152, 864, 512, 4) == 2161
+    assert decoder_schedule.decode_cycles(152, 864, 512, 16) == 1182
+
+
+def test_build_cycles():
+    builds = {(p["K"], p["E"]): decoder_schedule.build_cycles(p["K"], p["E"], p["N"])
+              for _, _, p in supported_codes()}
+    assert max(builds.values()) == builds[(152, 216)] == 785
+    assert min(builds.values()) == builds[(33, 432)] == 164
+    assert builds[(152, 864)] == 521
 
 
 def test_crc_residue():
@@ -275,6 +312,108 @@ def test_crc_rnti_mismatch():
     corrupted = list(info)
     corrupted[3] ^= 1
     assert not gm.crc_check(corrupted, 40, 0x1234)
+
+
+def test_interleaver_pattern():
+    assert gm.interleaver(164) == list(gm.INTERLEAVER_PATTERN)
+    assert sorted(gm.INTERLEAVER_PATTERN) == list(range(164))
+    for K in range(25, 153):
+        order = gm.interleaver(K)
+        assert sorted(order) == list(range(K))
+        kept = [p for p in gm.INTERLEAVER_PATTERN if p >= 164 - K]
+        assert [K - 1 - index for index in order] == [163 - p for p in kept]
+        # The last 17 decoded bits are parity bits 7 to 23 in order, the RNTI's 16 among them.
+        assert order[-17:] == list(range(K - 17, K))
+    # K = 152 passes over entries below 12, in runs of 5, 5 and 2.
+    runs = [len(list(run)) for skipped, run in itertools.groupby(p < 12 for p in gm.INTERLEAVER_PATTERN) if skipped]
+    assert runs == [5, 5, 2]
+
+
+def test_column_rom_covers_every_kept_degree():
+    import gen_crc_rom
+    text = gen_crc_rom.column_text()
+    assert text.count("24'h") == gm.COLUMN_ROM_SIZE == 152
+    kept = {degree for K in range(25, 153) for degree, _ in gm.crc_table() if degree < K}
+    assert kept == set(range(152))
+    for degree in range(152):
+        assert gm.column(degree) == remainder([1] + [0] * degree, [int(t in CRC24C_TERMS) for t in range(24, -1, -1)])
+    assert gm.column(152) == gm.column(163) == 0
+
+
+def test_syndrome_is_the_crc_difference():
+    generator = random.Random(21)
+    for K in (25, 26, 47, 100, 151, 152):
+        A = K - 24
+        for _ in range(20):
+            rnti = generator.randrange(1 << 16)
+            word = [generator.randint(0, 1) for _ in range(K)]
+            natural = gm.deinterleave(word)
+            difference = gm.dci_crc(natural[:A], rnti)
+            expected = int("".join(str(a ^ b) for a, b in zip(difference, natural[A:])), 2)
+            assert gm.syndrome(word, A, rnti) == expected
+        payload = [generator.randint(0, 1) for _ in range(A)]
+        sent = gm.interleave(payload + gm.dci_crc(payload, 0x4A3B))
+        assert gm.syndrome(sent, A, 0x4A3B) == 0
+        assert gm.syndrome(sent, A, 0x4A3A) != 0
+
+
+def test_crc_against_py3gpp():
+    generator = random.Random(22)
+    for A in (1, 20, 57, 128):
+        payload = [generator.randint(0, 1) for _ in range(A)]
+        rnti = generator.randrange(1 << 16)
+        reference = nrCRCEncode(numpy.array([1] * 24 + payload), "24C", rnti)
+        assert [int(b) for b in reference[-24:, 0]] == gm.dci_crc(payload, rnti)
+
+
+def test_encoder_against_py3gpp():
+    # py3gpp's encoder knows no pre-frozen positions, so the two agree only without puncturing or shortening.
+    generator = random.Random(23)
+    compared = 0
+    for A, al_code, params in supported_codes():
+        K, E, N = params["K"], params["E"], params["N"]
+        if E < N:
+            continue
+        payload = [generator.randint(0, 1) for _ in range(A)]
+        rnti = generator.randrange(1 << 16)
+        message = numpy.array(payload + gm.dci_crc(payload, rnti))
+        reference = nrPolarEncode(message, E, nmax=N.bit_length() - 1, iil=True)
+        codeword = gm.polar_encode(payload, A, rnti, K, E, N)
+        assert [int(b) for b in reference] == codeword, (A, al_code)
+        assert [int(b) for b in nrRateMatchPolar(reference, K, E)] == gm.rate_match(codeword, K, E, N)
+        compared += 1
+    assert compared == 136
+
+
+def test_shortened_bits_depend_on_frozen_positions_only():
+    # Codeword bit j is the XOR of u(i) over every i whose index bits include j's, so a shortened bit is
+    # known to be 0 only when all those positions are frozen.
+    codes = 0
+    for _, _, params in supported_codes():
+        K, E, N = params["K"], params["E"], params["N"]
+        if params["mode"] != "shortening":
+            continue
+        frozen = gm.pre_frozen_set(K, E, N)
+        shortened = {gm.subblock_interleaver(N)[n] for n in range(E, N)}
+        for position in shortened:
+            assert all(q in frozen for q in range(N) if q & position == position), (K, E, position)
+        codes += 1
+    assert codes == 119
+
+
+def test_noise_free_decode_of_every_code():
+    generator = random.Random(26)
+    modes = {}
+    for A, al_code, params in supported_codes():
+        K, E, N = params["K"], params["E"], params["N"]
+        payload = [generator.randint(0, 1) for _ in range(A)]
+        rnti = generator.randrange(1 << 16)
+        coded = gm.rate_match(gm.polar_encode(payload, A, rnti, K, E, N), K, E, N)
+        channel = gm.rate_recover([20 * (1 - 2 * bit) for bit in coded], K, E, N)
+        result = gm.decode_candidate(channel, A, al_code, rnti)
+        assert result["passed"] and result["payload"] == payload, (A, al_code)
+        modes[params["mode"]] = modes.get(params["mode"], 0) + 1
+    assert modes == {"repetition": 136, "puncturing": 213, "shortening": 119}
 
 
 def test_polar_transform():
@@ -347,6 +486,102 @@ def test_round_trips_at_high_snr():
         assert result["payload"] == payload
 
 
+def standard_codeword(payload, A, rnti, al_code):
+    # Repetition is coded by py3gpp alone; puncturing and shortening by the model, whose encoder matches
+    # py3gpp's wherever py3gpp's frozen set is the standard's.
+    params = gm.code_params(A, al_code)
+    K, E, N = params["K"], params["E"], params["N"]
+    if E < N:
+        return gm.rate_match(gm.polar_encode(payload, A, rnti, K, E, N), K, E, N)
+    message = numpy.array(payload + [int(b) for b in nrCRCEncode(numpy.array([1] * 24 + payload), "24C",
+                                                                 rnti)[-24:, 0]])
+    codeword = nrPolarEncode(message, E, nmax=N.bit_length() - 1, iil=True)
+    return [int(b) for b in nrRateMatchPolar(codeword, K, E)]
+
+
+STANDARD_CODES = [(1, 0, "puncturing"), (23, 0, "puncturing"), (24, 0, "shortening"), (84, 0, "shortening"),
+                  (70, 1, "puncturing"), (71, 1, "shortening"), (128, 1, "shortening"), (8, 2, "repetition"),
+                  (9, 2, "puncturing"), (128, 2, "puncturing"), (1, 3, "repetition"), (8, 3, "repetition"),
+                  (57, 3, "repetition"), (128, 3, "repetition")]
+
+
+def test_standard_dci_decodes_at_every_aggregation_level():
+    generator = random.Random(24)
+    scramble = gm.scramble_c_init(0x4A3B, 0x0123)
+    modes = set()
+    for index, (A, al_code, mode) in enumerate(STANDARD_CODES):
+        params = gm.code_params(A, al_code)
+        assert params["mode"] == mode
+        modes.add((al_code, mode))
+        payload = [generator.randint(0, 1) for _ in range(A)]
+        rnti = generator.randrange(1 << 16)
+        coded = standard_codeword(payload, A, rnti, al_code)
+        sent = [bit ^ c for bit, c in zip(coded, gm.gold_sequence(scramble, len(coded)))]
+        llrs = gm.descramble(noisy_llrs(sent, 40, 12.0, 900 + index), scramble)
+        channel = gm.rate_recover(llrs, params["K"], params["E"], params["N"])
+        result = gm.decode_candidate(channel, A, al_code, rnti)
+        assert result["passed"] and result["payload"] == payload, (A, al_code)
+        assert not gm.decode_candidate(channel, A, al_code, rnti ^ 0x8421)["passed"], (A, al_code)
+    assert modes == {(0, "puncturing"), (0, "shortening"), (1, "puncturing"), (1, "shortening"),
+                     (2, "repetition"), (2, "puncturing"), (3, "repetition")}
+
+
+def test_walker_keeps_ahead():
+    bound = []
+    for _, _, params in supported_codes():
+        K, E, N = params["K"], params["E"], params["N"]
+        bound.append(decoder_schedule.walker_bound(K, E, N))
+        assert decoder_schedule.walker_schedule(K, E, N) >= 0
+    assert min(bound) == 2
+    assert min(decoder_schedule.walker_bound(p["K"], p["E"], p["N"], 8) for _, _, p in supported_codes()) < 0
+
+
+def test_walker_payload():
+    last = 0
+    generator = random.Random(25)
+    for K in range(25, 153):
+        order = gm.interleaver(K)
+        last = max(last, max(k for k, index in enumerate(order) if index < K - 24))
+        word = [generator.randint(0, 1) for _ in range(K)]
+        assert gm.walker_payload(word, K - 24) == gm.deinterleave(word)[:K - 24]
+    assert last == 134 < gm.TRACEBACK_BITS
+
+
+def near_miss_counts(scale, trials, seed):
+    generator = random.Random(seed)
+    params = gm.code_params(20, 2)
+    K, E, N = params["K"], params["E"], params["N"]
+    neighbours = own = 0
+    for _ in range(trials):
+        rnti = generator.randrange(1 << 16)
+        payload = [generator.randint(0, 1) for _ in range(20)]
+        coded = gm.rate_match(gm.polar_encode(payload, 20, rnti, K, E, N), K, E, N)
+        llrs = [gm.sat8(round(scale * (1 - 2 * bit + generator.gauss(0.0, 1.1)))) for bit in coded]
+        channel = gm.rate_recover(llrs, K, E, N)
+        result = gm.decode_candidate(channel, 20, 2, rnti ^ generator.randint(1, 7))
+        neighbours += result["passed"] and result["payload"] == payload
+        own += gm.decode_candidate(channel, 20, 2, rnti)["passed"]
+    return neighbours, own
+
+
+def test_rnti_differing_in_bits_2_to_0_passes():
+    # The last three decoded bits are parity bits 21 to 23, masked by RNTI bits 2 to 0, and the eight paths
+    # end holding all eight values of them.
+    params = gm.code_params(20, 2)
+    K, E, N = params["K"], params["E"], params["N"]
+    assert (K, E, N) == (44, 432, 512)
+    payload = [random.Random(27).randint(0, 1) for _ in range(20)]
+    coded = gm.rate_match(gm.polar_encode(payload, 20, 0x4A31, K, E, N), K, E, N)
+    channel = gm.rate_recover([31 * (1 - 2 * bit) for bit in coded], K, E, N)
+    for rnti in range(0x4A30, 0x4A38):
+        result = gm.decode_candidate(channel, 20, 2, rnti)
+        assert result["passed"] and result["payload"] == payload, hex(rnti)
+    assert not gm.decode_candidate(channel, 20, 2, 0x4A39)["passed"]
+    # Neighbour passes with the right payload and own-RNTI passes of 200 noisy codewords (sigma 1.1)
+    assert near_miss_counts(8, 200, 28) == (194, 200)
+    assert near_miss_counts(16, 200, 28) == (137, 194)
+
+
 def test_round_trip_wrong_rnti():
     for A, al_code in ((20, 2), (128, 3)):
         _, result = llr_round_trip(A, al_code, 40, rnti=0x1234, decode_rnti=0x4321)
@@ -377,8 +612,8 @@ def test_path_selection():
 def test_path_metric_saturates():
     generator = random.Random(12)
     channel = [generator.choice((-31, 31)) for _ in range(512)]
-    information = set(p for p in gm.reliability_order()[:25])
-    result = gm.scl_decode(channel, 25, 1, 512, [p not in information for p in range(512)], 0)
+    information = set(p for p in gm.reliability_order()[:16])
+    result = gm.scl_decode(channel, 16, 1, 512, [p not in information for p in range(512)], 0)
     assert result["metrics"] == [4095] * 8
 
 
@@ -391,6 +626,18 @@ def test_list_finds_path_behind_best_metric():
     assert decoded["passed"] and not decoded["crc_ok"][0]
     assert decoded["metrics"][decoded["slot"]] > min(decoded["metrics"])
     assert result["payload"] == gm.bits_to_int(sent[0])
+
+
+def test_case_seeds_come_from_their_searches():
+    import gen_cases
+    list_seed, marginal, weak = gen_cases.searched_seeds()
+    assert list_seed == gen_cases.LIST_SEED
+    for (size, al_code, sigma, wanted), seeds in marginal.items():
+        chosen = [seed for row_size, row_al_code, row_sigma, seed, row_wanted in gen_cases.MARGINAL
+                  if (row_size, row_al_code, row_sigma, row_wanted) == (size, al_code, sigma, wanted)]
+        assert sorted(chosen) == seeds
+    for first_cce, seeds in weak.items():
+        assert sorted(seed for cce, seed in gen_cases.WEAK if cce == first_cce) == seeds
 
 
 def occasion_with(config, channels, sends, seed):
@@ -419,6 +666,23 @@ def test_whole_block_round_trip():
     assert len(result["decoded"]) == 2 and not result["decoded"][0]["passed"]
 
 
+def test_back_to_back_occasions():
+    channels = [SubbandChannel(sigma=300.0) for _ in range(4)]
+    candidates = [Candidate(0, 0, 1), Candidate(1, 0, 2)]
+    scramble = gm.scramble_c_init(0, 0)
+    results = []
+    for size, payload in ((128, [1] * 128), (20, gm.Noise(9).bits(20))):
+        config = Config(dci_size=size, dci_rnti=0x51A, candidates=candidates)
+        coded = gm.dci_encode(payload, size, 0x51A, 2, scramble)
+        beats = gm.build_symbol(config, channels, [(1, 0, coded)], gm.Noise(10 + size))
+        result = gm.model_occasion(config, beats)
+        assert [decoded["passed"] for decoded in result["decoded"]] == [False, True]
+        assert result["candidate"] == 1 and result["payload"] == gm.bits_to_int(payload)
+        results.append(result)
+    assert results[0]["payload_words"] == [0xFFFFFFFF] * 4
+    assert results[1]["payload"] >> 20 == 0 and results[1]["payload_words"][1:] == [0, 0, 0]
+
+
 def test_skipped_candidates():
     config = Config(bundles=5, dci_size=100, candidates=[Candidate(0, 4, 1), Candidate(0, 0, 0),
                                                          Candidate(0, 0, 1, enable=False)])
@@ -429,6 +693,21 @@ def test_skipped_candidates():
     beats, _ = occasion_with(config, channels, [], 4)
     result = gm.model_occasion(config, beats)
     assert result["decoded"] == [] and not result["dci_valid"]
+
+
+def test_payload_size_out_of_range_skips_every_candidate():
+    config = Config(dci_size=20, dci_rnti=0x2C5, candidates=[Candidate(1, 0, 1), Candidate(1, 2, 3)])
+    channels = [SubbandChannel(sigma=300.0) for _ in range(4)]
+    beats, payloads = occasion_with(config, channels, [(1, 0, 1)], 6)
+    sent = gm.model_occasion(config, beats)
+    assert sent["dci_valid"] and sent["payload"] == gm.bits_to_int(payloads[0])
+    for size in (0, 129, 255):
+        assert all(gm.candidate_skipped(candidate, 8, size) for candidate in config.candidates)
+        result = gm.model_occasion(config.copy(dci_size=size), beats)
+        assert result["decoded"] == [] and not result["dci_valid"], size
+        assert result["payload"] == 0 and result["available"] == [int(b) for b in format(sent["outcome"], "04b")[::-1]]
+    for size in (1, 128):
+        assert not gm.candidate_skipped(Candidate(1, 0, 3), 8, size)
 
 
 # RB MASK

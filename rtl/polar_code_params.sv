@@ -8,7 +8,7 @@ module polar_code_params (
   output logic       repetition,    // E >= N
   output logic       puncturing,    // E < N and 16K <= 7E
   output logic       shortening,    // E < N and 16K > 7E
-  output logic       fits           // K <= E
+  output logic       fits           // A of 1 to 128 and K <= E
 );
 
   logic [3:0]  e_log;               // ceil(log2 E)
@@ -68,6 +68,6 @@ module polar_code_params (
   assign repetition = ({1'b0, e} >= n);
   assign puncturing = !repetition && (k_times_16 <= e_times_7);
   assign shortening = !repetition && !puncturing;
-  assign fits = ({2'b00, k} <= e);
+  assign fits = dci_size != 8'd0 && dci_size <= 8'd128 && {2'b00, k} <= e;
 
 endmodule

@@ -33,6 +33,7 @@ module polar_decoder #(
     VERDICT,
     CHOOSE,
     TRACE,
+    PAYLOAD,
     FINISH
   } state_t;
 
@@ -100,6 +101,31 @@ module polar_decoder #(
     .read_address     (build_read_address),
     .read_data        (decision_read_data),
     .done             (build_done)
+  );
+
+  // CRC WALKER
+  logic        payload_start;
+  logic [23:0] syndrome_start;
+  logic [23:0] leaf_column;
+  logic        column_taken;
+  logic [7:0]  walker_degree;
+  logic        walker_taken;
+  logic        walker_stopped;
+
+  polar_crc_walker u_walker (
+    .clk              (clk),
+    .reset            (reset),
+    .start            (build_start),
+    .payload_start    (payload_start),
+    .information_size (information_size),
+    .payload_size     (cfg_dci_size),
+    .rnti             (cfg_dci_rnti),
+    .column_taken     (column_taken),
+    .start_syndrome   (syndrome_start),
+    .column           (leaf_column),
+    .degree           (walker_degree),
+    .taken            (walker_taken),
+    .stopped          (walker_stopped)
   );
 
   // TREE WALK
@@ -283,9 +309,9 @@ module polar_decoder #(
     .clk              (clk),
     .reset            (reset),
     .initialise       (list_initialise),
-    .payload_size     (cfg_dci_size),
     .information_size (information_size),
-    .rnti             (cfg_dci_rnti),
+    .syndrome_start   (syndrome_start),
+    .column           (leaf_column),
     .pair_valid       (pair_valid),
     .first_frozen     (first_frozen),
     .second_frozen    (second_frozen),
@@ -304,6 +330,7 @@ module polar_decoder #(
     .active           (active),
     .words_written    (words_written),
     .busy             (list_busy),
+    .column_taken     (column_taken),
     .decision_write   (decision_write),
     .decision_address (decision_address),
     .decision_data    (decision_data)
@@ -438,19 +465,67 @@ module polar_decoder #(
   end
 
   // TRACEBACK OF THE CHOSEN PATH
+  // Bit k of the word is decoded bit k. Payload bits lie at k up to 134, so the word keeps bits 0 to 139,
+  // and bit 0 is held only by the six bottom copies below.
   logic [2:0]   trace_slot;
   logic [2:0]   trace_pending;
   logic         trace_issuing;
   logic [4:0]   trace_remaining;
-  logic [127:0] gathered;
-  logic [127:0] payload_mask;
+  logic [139:1] gathered;
   logic [7:0]   trace_byte;
 
   assign trace_read = state == TRACE && trace_issuing;
   assign trace_byte = decision_read_data[8*trace_slot +: 8];
+  assign payload_start = state == TRACE && trace_pending[2] && trace_remaining == 5'd1;
 
-  for (genvar i = 0; i < 128; i++) begin : g_payload_mask
-    assign payload_mask[i] = 8'(i) < cfg_dci_size;
+  // PAYLOAD PASS
+  logic [6:0]  payload_index;       // K - 1 - degree
+  logic        payload_write;
+  logic [15:0] payload_row;         // payload bits 8r to 8r + 7
+  logic [7:0]  payload_lane;        // payload bit 8r + c of the row
+  logic [5:0]  payload_shift;
+  logic [5:0]  gathered_bottom;
+
+  assign payload_index = information_size[6:0] + ~walker_degree[6:0];
+  assign payload_write = walker_taken && walker_degree >= 8'd24;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      payload_row <= '0;
+      payload_lane <= '0;
+    end else begin
+      for (int r = 0; r < 16; r++) begin
+        payload_row[r] <= payload_write && payload_index[6:3] == 4'(r);
+      end
+      for (int c = 0; c < 8; c++) begin
+        payload_lane[c] <= payload_index[2:0] == 3'(c);
+      end
+    end
+  end
+
+  // The shift and the word's bottom bit are kept six times, so that none of them drives more than 24
+  // sinks: each shift copy moves 23 bits of the word and its bottom copy, and each bottom copy feeds at
+  // most 22 payload bits.
+  for (genvar g = 0; g < 6; g++) begin : g_bottom
+    (* keep *) logic shift;
+    (* keep *) logic bottom;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        shift <= 1'b0;
+        bottom <= 1'b0;
+      end else begin
+        shift <= walker_taken;
+        if (state == TRACE && trace_pending[2]) begin
+          bottom <= trace_byte[0];
+        end else if (shift) begin
+          bottom <= gathered[1];
+        end
+      end
+    end
+
+    assign payload_shift[g] = shift;
+    assign gathered_bottom[g] = bottom;
   end
 
   // CANDIDATE SEQUENCE
@@ -479,7 +554,6 @@ module polar_decoder #(
             current <= '0;
             pass <= 1'b0;
             candidate <= '0;
-            payload <= '0;
           end
         end
         SELECT: begin
@@ -533,22 +607,36 @@ module polar_decoder #(
             end
           end
           if (trace_pending[2]) begin
-            gathered <= {gathered[122:0], trace_byte[4:0]};
+            gathered <= {gathered[134:1], gathered_bottom[5], trace_byte[4:1]};
             trace_slot <= trace_byte[7:5];
             trace_remaining <= trace_remaining - 5'd1;
             if (trace_remaining == 5'd1) begin
-              state <= FINISH;
+              state <= PAYLOAD;
+              payload <= '0;
             end
+          end
+        end
+        PAYLOAD: begin
+          if (walker_stopped) begin
+            state <= FINISH;
           end
         end
         default: begin
           state <= IDLE;
           done <= 1'b1;
-          if (pass) begin
-            payload <= gathered & payload_mask;
-          end
         end
       endcase
+
+      for (int i = 1; i < 139; i++) begin
+        if (payload_shift[(i - 1) / 23]) begin
+          gathered[i] <= gathered[i + 1];
+        end
+      end
+      for (int i = 0; i < 128; i++) begin
+        if (payload_row[i / 8] && payload_lane[i % 8]) begin
+          payload[i] <= gathered_bottom[i / 22];
+        end
+      end
     end
   end
 

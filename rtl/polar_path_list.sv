@@ -5,9 +5,9 @@ module polar_path_list #(
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      initialise,
-  input  logic [7:0]                payload_size,     // A
   input  logic [7:0]                information_size, // K
-  input  logic [15:0]               rnti,
+  input  logic [23:0]               syndrome_start,
+  input  logic [23:0]               column,           // CRC column of the leaf in stage D
 
   // leaf pair from the node engine
   input  logic                      pair_valid,
@@ -29,33 +29,13 @@ module polar_path_list #(
   output logic [3:0]                active,
   output logic [4:0]                words_written,
   output logic                      busy,
+  output logic                      column_taken,
 
   // decision words to the register file
   output logic                      decision_write,
   output logic [4:0]                decision_address,
   output logic [63:0]               decision_data
 );
-
-  localparam logic [23:0] CRC_POLYNOMIAL = 24'hB2B117;
-
-  function automatic logic [23:0] crc_step(input logic [23:0] state, input logic bit_in);
-    logic feedback;
-    feedback = state[23] ^ bit_in;
-    crc_step = {state[22:0], 1'b0} ^ (feedback ? CRC_POLYNOMIAL : 24'd0);
-  endfunction
-
-  function automatic logic [23:0] crc_of_ones();
-    logic [23:0] state;
-    state = '0;
-    for (int i = 0; i < 24; i++) begin
-      state = crc_step(state, 1'b1);
-    end
-    crc_of_ones = state;
-  endfunction
-
-  // Each path's register starts as if the 24 leading ones had been fed. The last 16 parity bits are fed
-  // with the RNTI removed, so a path passes when its register ends at zero.
-  localparam logic [23:0] CRC_START = crc_of_ones();
 
   function automatic logic [4:0] negative_part(input logic [5:0] llr);
     negative_part = llr[5] ? llr[4:0] : 5'd0;
@@ -76,7 +56,7 @@ module polar_path_list #(
 
   // PATH STATE
   logic [11:0] metric [8];
-  logic [23:0] crc [8];
+  logic [23:0] syndrome [8];
   logic [4:0]  decisions [8];
   logic [2:0]  origin [8];
   logic [5:0]  second_llr [8];
@@ -154,19 +134,15 @@ module polar_path_list #(
   // D: COPY FROM PARENTS
   logic       copy_stage;
   logic [3:0] next_active;
-  logic       mask_bit;
-  logic [8:0] rnti_offset;
 
   assign copy_stage = stage == COPY;
   assign next_active = (active == 4'd8) ? 4'd8 : {active[2:0], 1'b0};
-  assign rnti_offset = {1'b0, information_index} - {1'b0, payload_size} - 9'd8;
-  assign mask_bit = !rnti_offset[8] && rnti[4'd15 - rnti_offset[3:0]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int l = 0; l < 8; l++) begin
         metric[l] <= '0;
-        crc[l] <= '0;
+        syndrome[l] <= '0;
         decisions[l] <= '0;
         origin[l] <= '0;
         second_llr[l] <= '0;
@@ -179,7 +155,7 @@ module polar_path_list #(
     end else if (initialise) begin
       for (int l = 0; l < 8; l++) begin
         metric[l] <= '0;
-        crc[l] <= CRC_START;
+        syndrome[l] <= syndrome_start;
         decisions[l] <= '0;
         origin[l] <= 3'(l);
         second_llr[l] <= '0;
@@ -199,7 +175,7 @@ module polar_path_list #(
         decision = chosen[0];
         if (4'(r) < next_active) begin
           metric[r] <= (decision == path_hard[parent]) ? path_base[12*parent +: 12] : path_flipped[12*parent +: 12];
-          crc[r] <= crc_step(crc[parent], decision ^ mask_bit);
+          syndrome[r] <= syndrome[parent] ^ (decision ? column : 24'd0);
           decisions[r] <= decisions[parent];
           decisions[r][chunk_position] <= decision;
           origin[r] <= origin[parent];
@@ -273,6 +249,15 @@ module polar_path_list #(
     end
   end
 
+  // Stage D is told to the walker by a flop of its own, so that the copy decode takes no more loads.
+  always_ff @(posedge clk) begin
+    if (reset || initialise) begin
+      column_taken <= 1'b0;
+    end else begin
+      column_taken <= stage == RANK;
+    end
+  end
+
   // DECISION WORDS
   always_ff @(posedge clk) begin
     if (reset || initialise) begin
@@ -301,7 +286,7 @@ module polar_path_list #(
     assign decision_data[8*l +: 8] = {origin[l], decisions[l]};
     assign pointers[24*l +: 24] = pointer_row[l];
     assign metrics[12*l +: 12] = metric[l];
-    assign crc_clear[l] = crc[l] == 24'd0;
+    assign crc_clear[l] = syndrome[l] == 24'd0;
   end
 
   assign busy = stage != IDLE || write_pending;

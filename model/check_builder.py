@@ -5,14 +5,14 @@ import sys
 import tempfile
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import decoder_schedule
 import gen_reliability_rom
 import gossamer_model as gm
 
-HARNESS = Path(__file__).resolve().parent / "builder_harness.sv"
+HARNESS = ROOT / "tb" / "builder_harness.sv"
 BUILDER = ROOT / "rtl" / "polar_frozen_builder.sv"
 TIME_LIMIT = 900
 
