@@ -53,6 +53,18 @@ give 27 of 30 and 16 of 20. The same mutant, applied by hand to a copy of the
 lane, fails threshold_edge.vec on the ALPHA 128 symbol whose lane 0 is decided
 at bit 13 (outcome 6 against 7).
 
+Commit test
+-----------
+
+commit_pair.vec (in the framing_registers run) writes two COMMITs on
+consecutive ``fab_clk`` cycles and reads ``STATUS`` in the data phase of the
+second, once with the core idle and once while it decodes the longest
+codeword. Each pair must read ``STATUS`` as 5 (``commit_busy`` and
+``commit_overrun``) and admit one symbol, whose strobes and result registers
+match the model; the bench then waits 1,500 cycles, in which ``re_ready`` must
+stay low. With the ``cdc_config`` of commit 338016d, which takes the second
+COMMIT as a new snapshot, both bursts read 1.
+
 Simulator fault
 ---------------
 

@@ -24,6 +24,9 @@ SET_STARTS = [0, 56, 111, 166]
 AHB_CYCLES = 6
 WARMUP_CYCLES = 400
 
+COMMIT_BUSY = 0x1
+COMMIT_OVERRUN = 0x4
+
 
 # STIMULUS
 
@@ -228,11 +231,22 @@ class VectorFile:
     def read(self, address, data):
         self.lines.append("R %03X %08X" % (address, data & 0xFFFFFFFF))
 
-    def configure(self, config):
+    def configure(self, config, commit=True):
         registers = config.registers()
         for address in gm.CONFIG_ADDRESSES:
             self.write(address, registers[address])
+        if commit:
+            self.write(0x008, 1)
+
+    # The bench runs a burst's lines back to back, each address phase in the data phase of the line before.
+    def commit_pair(self, status):
+        self.lines.append("C burst 3")
         self.write(0x008, 1)
+        self.write(0x008, 1)
+        self.read(0x00C, status)
+
+    def wait(self, cycles):
+        self.lines.append("C wait %d" % cycles)
 
     def symbol(self, beats, note=None):
         if note is not None:
@@ -1131,6 +1145,84 @@ def case_registers():
     return vector
 
 
+# COMMIT PAIR
+
+PAIR_WAIT_CYCLES = 1500
+
+
+def pair_occasions():
+    config = base_config(slot=15, candidates=[Candidate(2, 0, 2)])
+    earlier = Occasion("an earlier commit, its handshake done", config, flat(sigma=300.0), [Send(2, 0, 2)],
+                       seed=1800, expect={"outcome": 0xF, "candidate": 0})
+    config = base_config(slot=16, dmrs_id=0x0321, candidates=[Candidate(1, 4, 2)])
+    idle = Occasion("core idle", config, flat(sigma=300.0, phase=70.0), [Send(1, 4, 2)], seed=1801,
+                    expect={"outcome": 0xF, "candidate": 0})
+    config = base_config(slot=17, dci_size=128, avail_pos=40, candidates=[Candidate(1, 0, 3)])
+    decoding = Occasion("longest codeword, decoded while the pair is written", config, flat(sigma=300.0),
+                        [Send(1, 0, 3)], seed=1802, expect={"outcome": 0xF, "candidate": 0})
+    config = base_config(slot=18, scramble_id=0x02A5, candidates=[Candidate(3, 0, 2)])
+    busy = Occasion("core busy", config, flat(sigma=300.0, phase=-40.0), [Send(3, 0, 2)], seed=1803,
+                    expect={"outcome": 0xF, "candidate": 0})
+    return earlier, idle, decoding, busy
+
+
+# The refused COMMIT would be taken once the result is handed over, so the wait covers a warm-up.
+def after_pair(vector):
+    vector.wait(PAIR_WAIT_CYCLES)
+    vector.read(0x00C, COMMIT_OVERRUN)
+    vector.write(0x00C, COMMIT_OVERRUN)
+    vector.read(0x00C, 0)
+    vector.cycles += PAIR_WAIT_CYCLES
+
+
+def case_commit_pair():
+    vector = VectorFile("commit_pair", "two COMMITs on consecutive fab_clk cycles admit one symbol and set "
+                                       "commit_overrun")
+    earlier, idle, decoding, busy = pair_occasions()
+
+    beats, result = prepare(earlier)
+    vector.comment(describe(earlier, result))
+    vector.configure(earlier.config)
+    vector.symbol(beats)
+    vector.strobes(result)
+    vector.readback(result)
+    vector.cycles += occasion_cycles(earlier.config, beats, result)
+    vector.occasions += 1
+
+    beats, result = prepare(idle)
+    vector.comment(describe(idle, result))
+    vector.configure(idle.config, commit=False)
+    vector.read(0x00C, 0)
+    vector.commit_pair(COMMIT_BUSY | COMMIT_OVERRUN)
+    vector.symbol(beats)
+    vector.strobes(result)
+    vector.readback(result)
+    after_pair(vector)
+    vector.cycles += occasion_cycles(idle.config, beats, result)
+    vector.occasions += 1
+
+    # The pair is written while the longest codeword decodes, long before its result_ready.
+    decoding_beats, decoding_result = prepare(decoding)
+    beats, result = prepare(busy)
+    vector.comment(describe(decoding, decoding_result))
+    vector.configure(decoding.config)
+    vector.symbol(decoding_beats)
+    vector.comment(describe(busy, result))
+    vector.configure(busy.config, commit=False)
+    vector.read(0x00C, 0)
+    vector.commit_pair(COMMIT_BUSY | COMMIT_OVERRUN)
+    vector.strobes(decoding_result)
+    vector.readback(decoding_result)
+    vector.symbol(beats)
+    vector.strobes(result)
+    vector.readback(result)
+    after_pair(vector)
+    vector.cycles += occasion_cycles(decoding.config, decoding_beats, decoding_result)
+    vector.cycles += occasion_cycles(busy.config, beats, result)
+    vector.occasions += 2
+    return vector
+
+
 # SEED SEARCHES
 
 def passes_check(occasion):
@@ -1255,6 +1347,7 @@ CASES = [
     ("framing", case_framing),
     ("workload", case_workload),
     ("registers", case_registers),
+    ("commit_pair", case_commit_pair),
 ]
 
 

@@ -45,6 +45,7 @@ module cdc_config (
   logic         request;
   logic         returning;           // request dropped, acknowledge not yet low
   logic         acknowledge_sync;
+  logic         held_back;           // pending, and the request may not rise yet
   logic         accept;
   logic         raise;
 
@@ -62,13 +63,17 @@ module cdc_config (
     .sync_out (acknowledge_sync)
   );
 
-  assign accept         = commit && !request && !returning;
-  assign commit_refused = commit && (request || returning);
+  // A COMMIT replaces a waiting snapshot only while its request is held back
+  // after a fabric reset (not yet settled, or the acknowledge still high).
+  // Otherwise a COMMIT while a commit is in progress is refused.
+  assign held_back      = pending && (!settled || acknowledge_sync);
+  assign accept         = commit && !request && !returning && (!pending || held_back);
+  assign commit_refused = commit && !accept;
   assign commit_busy    = pending || request || returning;
 
   // The request rises one cycle after the last snapshot write, so the data
-  // is settled before the core can see it.
-  assign raise = pending && settled && !acknowledge_sync && !commit;
+  // is settled before the core can see it. accept and raise never coincide.
+  assign raise = pending && !held_back;
 
   // After a fabric reset the snapshot is first written two cycles after the
   // request fell, later than the core can still see it high. The 16-cycle

@@ -1286,11 +1286,65 @@ module gossamer_lbt_tb;
     end
   endtask
 
+  function automatic bit is_commit(vec_line_t line);
+    return line.kind == "W" && line.address == ADDR_COMMIT && line.data[0];
+  endfunction
+
+  task automatic queue_after_commit(input int commit_line, input int last, inout int queued_line);
+    for (int j = commit_line + 1; j <= last; j++) begin
+      if (vec_lines[j].kind == "S") begin
+        queue_symbol(j);
+        queued_line = j;
+        break;
+      end
+      if (vec_lines[j].kind == "W" && vec_lines[j].address == ADDR_COMMIT) begin
+        break;
+      end
+    end
+  endtask
+
+  // BURSTS
+  // Lines first to last run back to back, each address phase in the data phase of the line before.
+  task automatic vec_burst(input int first, input int last);
+    vec_line_t line;
+    int        k;
+
+    ahb_lock();
+    ahb_requests.delete();
+    for (int i = first; i <= last; i++) begin
+      line = vec_lines[i];
+      if (line.kind != "W" && line.kind != "R") begin
+        fail($sformatf("%s: only W and R lines go in a burst", vec_where(i)));
+      end
+      ahb_requests.push_back(ahb_transfer(line.kind == "W", line.address, line.data));
+    end
+    ahb_execute(1'b0);
+    ahb_unlock();
+
+    for (int i = first; i <= last; i++) begin
+      k = i - first;
+      line = vec_lines[i];
+      if (ahb_errors[k]) begin
+        fail($sformatf("%s: %s %h in a burst: expected OKAY, seen ERROR", vec_where(i),
+                       (line.kind == "W") ? "write to" : "read", line.address));
+      end else if (line.kind == "R" && ahb_read_data[k] != line.data) begin
+        fail($sformatf("%s: read %h in a burst: expected %h, seen %h", vec_where(i), line.address, line.data,
+                       ahb_read_data[k]));
+      end
+
+      // A COMMIT in the data phase of another finds commit_busy set and is refused, so it admits nothing
+      if (k > 0 && is_commit(line) && is_commit(vec_lines[i - 1]) && !ahb_errors[k] && !ahb_errors[k - 1]) begin
+        commit_credit--;
+      end
+    end
+  endtask
+
   // After a COMMIT the symbol that it admits is offered at once, so that occasions run back to back
   task automatic vec_exec(input int first, input int last);
     vec_line_t   line;
     string       where;
     int          queued_line;
+    int          burst_last;
     queued_line = -1;
     for (int i = first; i <= last && !vec_abort; i++) begin
       line = vec_lines[i];
@@ -1299,16 +1353,7 @@ module gossamer_lbt_tb;
         "W": begin
           write_checked(line.address, line.data, where);
           if (line.address == ADDR_COMMIT && line.data[0]) begin
-            for (int j = i + 1; j <= last; j++) begin
-              if (vec_lines[j].kind == "S") begin
-                queue_symbol(j);
-                queued_line = j;
-                break;
-              end
-              if (vec_lines[j].kind == "W" && vec_lines[j].address == ADDR_COMMIT) begin
-                break;
-              end
-            end
+            queue_after_commit(i, last, queued_line);
           end
         end
         "R": begin
@@ -1332,6 +1377,21 @@ module gossamer_lbt_tb;
         "C": begin
           if (vec_note_names[line.data] == "worst_decode" && vec_note_values[line.data] != "0") begin
             worst_marked = 1'b1;
+          end
+          if (vec_note_names[line.data] == "burst") begin
+            burst_last = i + vec_note_values[line.data].atoi();
+            if (burst_last > last) begin
+              fail($sformatf("%s: burst runs past the last line", where));
+              burst_last = last;
+            end
+            vec_burst(i + 1, burst_last);
+            if (is_commit(vec_lines[burst_last])) begin
+              queue_after_commit(burst_last, last, queued_line);
+            end
+            i = burst_last;
+          end
+          if (vec_note_names[line.data] == "wait") begin
+            idle_core(vec_note_values[line.data].atoi());
           end
         end
         default: ;
@@ -2304,7 +2364,11 @@ module gossamer_lbt_tb;
         run_file("rate_match.vec");
         run_file("dci_coding.vec");
       end
-      "framing_registers": test_framing_registers();
+      "framing_registers": begin
+        test_framing_registers();
+        run_file("commit_pair.vec");
+      end
+      "commit_pair":       run_file("commit_pair.vec");
       "workload":          test_workload();
       "reset_core":        test_reset_core();
       "reset_fabric":      test_reset_fabric();
