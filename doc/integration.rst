@@ -180,14 +180,16 @@ fab_clk    400 MHz      2.5 ns    75 ps                 10 ps
 =========  ===========  ========  ====================  ===================
 
 The two clocks are asynchronous to each other. Every crossing between them
-is a four-phase handshake with two-flop synchronisers inside the block
-(Gossamer-LBT specification, section Crossings), so the chip needs no
-relation between them.
+is a four-phase handshake with two-flop synchronisers inside the block. The
+crossings need the ``core_clk`` period to lie between one eighth and two
+thirds of the ``fab_clk`` period, 0.36 at the rated clocks (Gossamer-LBT
+specification, section Crossings). The chip needs no other relation between
+them.
 
 - ``core_rst_n`` may be asserted and released at any time. It is taken into a
   two-flop synchroniser, and the core is in reset from the third ``core_clk``
-  edge after it falls until the third edge after it rises. ``core_clk`` must
-  run for the reset to take effect.
+  edge after it falls until the fourth edge after it rises, however short the
+  pulse. ``core_clk`` must run for the reset to take effect.
 - ``fab_rst_n`` is the AHB HRESETn. It must be released synchronously to
   ``fab_clk``, because it is timed as an ordinary ``fab_clk`` input with the
   AHB budget below.
@@ -366,10 +368,11 @@ the macros, are pins too, but the block does not need them to be fed.
 Static drop adds through the hierarchy. The block's limit is 3% of the supply
 from its M9 pins to any cell or macro, so the chip must keep its own drop to
 those pins within what remains of the modem's budget after that 3%. In
-full-6's sign-off the block used 1.01% on VDD (7.0 mV) and 0.97% on VSS, with
-all 56 M9 pin shapes as the source, since the register file has a grid of its
-own; full-3 had 4.03% on VDD at the register file. The chip should budget for
-the 1.01%, which rests on the macros' estimated power (section Estimates).
+release 1.1's sign-off the block used 1.05% on VDD (7.36 mV) and 0.97% on
+VSS, with all 56 M9 pin shapes as the source, since the register file has a
+grid of its own; full-3 had 4.03% on VDD at the register file. The chip
+should budget for the 1.05%, which rests on the macros' estimated power
+(section Estimates).
 
 Test
 ----

@@ -3,8 +3,7 @@ Gossamer-LBT interface
 
 These notes give what is seen at the ports and registers of ``gossamer_lbt``,
 fully enough to verify the block from them. The arithmetic behind each result
-is in the specification. They describe the block with ECO 1 applied to the
-database of release 1.1, and the DCI coding section gives what differs from
+is in the specification. The DCI coding section gives what differs from
 release 1.1 at the ports.
 
 Ports
@@ -56,11 +55,12 @@ RE stream
 ---------
 
 A beat moves on a ``core_clk`` edge where ``re_valid`` and ``re_ready`` are
-both high. ``re_ready`` is low except while the core is admitting a symbol: it
-rises at most 400 cycles after the core adopts a commit (the sequence
-generators' warm-up) and falls after the edge that takes the symbol's last
-beat. ``re_ready`` does not depend on ``re_valid``. The sender may leave gaps
-between beats.
+both high. ``re_ready`` is low except while the core is admitting a symbol. It
+rises at most 400 ``core_clk`` cycles after the core adopts a commit (the
+sequence generators' warm-up), and falls after the edge that takes the
+symbol's last beat. Section Commit gives when the core adopts a commit.
+``re_ready`` does not depend on ``re_valid``. The sender may leave gaps between
+beats.
 
 A symbol has exactly ``12 · N_RB`` beats. ``re_first`` must be high on its first
 beat only and ``re_last`` on its last beat only. The symbol ends at the first
@@ -74,15 +74,16 @@ outcome bits.
 Results
 -------
 
-For each symbol, in this order:
+For each symbol:
 
 1. ``mask_outcome_valid`` is high for one cycle with ``mask_outcome``, at most
    12 cycles after the edge that took the last beat.
-2. When a candidate passes its CRC, ``dci_valid``, ``dci_candidate`` and
-   ``dci_payload`` are set in the same cycle as ``mask_valid``.
-3. ``mask_valid`` is high for one cycle with ``mask_from_dci`` and
-   ``mask_rb``. When no candidate is enabled or every one fails, ``dci_valid``
-   stays low and the mask comes from the outcome bits.
+2. ``mask_valid`` is high for one cycle with ``mask_from_dci`` and
+   ``mask_rb``. ``mask_valid`` comes at least one cycle after
+   ``mask_outcome_valid``. When a candidate passes its CRC, ``dci_valid``,
+   ``dci_candidate`` and ``dci_payload`` are set in the same cycle as
+   ``mask_valid``. When no candidate is enabled or every one fails,
+   ``dci_valid`` stays low and the mask comes from the outcome bits.
 
 The result is then offered to ``cdc_status``, and ``RESULT``, ``METRIC``,
 ``ENERGY`` and ``PAYLOAD`` are updated together in the fabric domain.
@@ -185,6 +186,10 @@ The defaults give ``RE_SHIFT`` 6, ``LLR_SHIFT`` 10, ``ALPHA`` 128 (0.5),
 106, 111 to 161 and 166 to 216 of a nominal 80 MHz carrier. Software writes the
 edges of the carrier that it uses.
 
+Fields read back as written, also with values outside the ranges in the map.
+A COMMIT with ``BUNDLES`` outside 1 to 8 or ``SYMBOL`` above 13 is not
+allowed.
+
 A COMMIT write with bit 0 clear has no effect. When no candidate passes, or
 after a framing error, ``RESULT.candidate`` and ``PAYLOAD0..3`` read 0.
 
@@ -201,30 +206,47 @@ Commit
 
 A write with bit 0 of ``COMMIT`` set copies every configuration register into the
 snapshot of ``cdc_config`` and starts a transfer. The registers may be written
-again at once; the snapshot does not change until the transfer is done. A
-commit adopted by the core configures exactly one symbol.
+again at once, because the snapshot does not change until the transfer is
+done. A commit adopted by the core configures exactly one symbol.
 
 - ``STATUS.commit_busy`` is 1 from the COMMIT write until the core has taken
   the snapshot and the handshake has returned to idle.
-- A COMMIT written while the request is already raised is ignored and sets
-  ``STATUS.commit_overrun``. A COMMIT written while an earlier one waits for the
-  handshake to start (after a reset) replaces the waiting snapshot.
-- The core takes a commit only between occasions: with no symbol in flight and
-  its last result handed to ``cdc_status``. A commit written while a symbol is
-  in flight is therefore taken after that symbol's result.
-- A COMMIT in the first cycle after ``fab_rst_n`` rises is accepted; its
-  request is raised once the 16-cycle settling time after the reset has passed.
+- A COMMIT written while ``STATUS.commit_busy`` is 1 is ignored and sets
+  ``STATUS.commit_overrun``, unless the earlier one is held back after a
+  fabric reset (the 16 settling cycles and a low acknowledge). Then it
+  replaces the waiting snapshot.
+- A COMMIT written in the first cycle after ``fab_rst_n`` rises is accepted.
+  Its request is raised once the 16 settling cycles after the reset have
+  passed and the acknowledge of any request that the reset cut is low.
+
+The core adopts a commit, taking the snapshot at a ``core_clk`` edge, only
+between occasions: with no symbol in flight, the previous result's handshake
+back to idle and the core out of reset. A commit written while a symbol is in
+flight is therefore taken after that symbol's result. The core adopts a
+waiting commit at the first ``core_clk`` edge at which all of this holds, and
+no later than the latest of these times:
+
+- 1 ``fab_clk`` cycle plus 3 ``core_clk`` cycles after the edge that ends the
+  COMMIT write's data phase, or after the 16th ``fab_clk`` edge after
+  ``fab_rst_n`` rises if that is later;
+- 6 ``fab_clk`` cycles plus 8 ``core_clk`` cycles after the edge at which the
+  previous symbol's ``mask_valid`` is high, or after ``fab_rst_n`` rises if
+  that is later;
+- the 21st ``core_clk`` edge after ``core_rst_n`` rises;
+- when that reset cut a result's handshake, 3 ``fab_clk`` cycles plus 6
+  ``core_clk`` cycles after ``core_rst_n`` rises, which at the rated clocks
+  comes before the 21st edge.
 
 Where requests meet
 -------------------
 
-- AHB write and core result on one register: the result registers are
-  read-only, so a write never meets an update. ``STATUS.result_ready`` set by a
-  result and cleared by a W1C write in the same cycle ends set (the new result
-  wins).
-- AHB read of ``RESULT``, ``METRIC``, ``ENERGY`` or ``PAYLOAD`` in the cycle
-  they are updated returns the old values; all of them change on one edge, so
-  a read sequence that starts after ``result_ready`` sees one result.
+- An AHB write never meets a result update, because the result registers are
+  read-only. A W1C whose data phase ends at the edge at which a result arrives
+  leaves ``result_ready`` set.
+- A read whose address phase ends at the edge that updates the results
+  returns the old values. ``RESULT``, ``METRIC``, ``ENERGY`` and ``PAYLOAD``
+  all change on that edge, so a read sequence that starts after
+  ``result_ready`` is set sees one result.
 - RE buffer banks: the ingress writes a bank only while a symbol is received,
   and the demapper reads only after the symbol's last beat, so the two never
   meet on one bank.
@@ -249,10 +271,11 @@ event                         behaviour at the ports
                               valids and all ``mask_`` and ``dci_`` outputs
                               are 0.
 core in reset                 Outputs as above. No beat is taken.
-``core_rst_n`` rises          The core leaves reset at the third edge. A
-                              commit waiting in ``cdc_config`` is taken, and
-                              ``re_ready`` rises after its warm-up. With no
-                              commit waiting, ``re_ready`` stays low.
+``core_rst_n`` rises          The core leaves reset after the fourth edge.
+                              A commit waiting in ``cdc_config`` is taken
+                              (section Commit), and ``re_ready`` rises after
+                              its warm-up. With no commit waiting,
+                              ``re_ready`` stays low.
 ``fab_rst_n`` low at an edge  Registers take their reset values;
                               ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0,
                               ``ahb_hrdata`` 0. The core keeps running.

@@ -10,13 +10,11 @@ copies, one per carrier. The block is hardened flat on ASAP7 at 1105.92 MHz
 (nine times the 122.88 MHz sample rate), with about 148,000 logic cells after
 routing and eight SRAM macros (see the size section below).
 
-This document gives the function of ECO 1, a functional ECO applied to the
-database of release 1.1. With it the decoder takes its frozen set from the
-polar sequence of the NR standard and undoes the standard's CRC interleaving, so
-that it decodes DCI format 2_0 as a gNB codes it. Release 1.1 itself orders
-reliability by the polarization weight and has no CRC interleaver, and it
-decodes only codewords coded that way (see the note on release 1.1 near the
-end).
+The decoder takes its frozen set from the polar sequence of the NR standard
+and undoes the standard's CRC interleaving, so that it decodes DCI format 2_0
+as a gNB codes it. Release 1.1 ordered reliability by the polarization weight
+and had no CRC interleaver, so it decodes only codewords coded that way (see
+the note on release 1.1 near the end).
 
 Ports, registers and the behaviour seen at them are in the interface notes
 (interface.rst). This document gives the function, the arithmetic, the units,
@@ -292,7 +290,7 @@ Encoding, for reference
 
 Table source
    The model takes the sequence and the pattern from py3gpp 0.6.0 (AGPL-3.0),
-   and eco/eco1/check_tables.py checks both (the CRC interleaver section
+   and model/check_tables.py checks both (the CRC interleaver section
    below). Where py3gpp differs from the standard as this document states it,
    the standard decides:
 
@@ -361,7 +359,7 @@ Near misses
    holding all eight values of the last three bits, and the CRC accepts the
    one that the RNTI's low bits match. List decoding thus spends three bits of
    the CRC on the choice among eight paths, and the RNTI check is that much
-   weaker than 24 bits. ECO 1 keeps this limit (see the open items).
+   weaker than 24 bits (see the open items).
 
 Cycle budget
    A codeword of ``N`` = 512 must take at most 1,750 core cycles at
@@ -542,7 +540,7 @@ Frozen set build
    ``N`` = 256 with shortening (``r`` = 439), and the worst-case codeword of the
    bound takes 521. The first tree step comes 8 cycles after the build's last
    cycle. model/decoder_schedule.py gives the count of every code
-   (``build_cycles``). eco/eco1/check_builder.py simulates the released
+   (``build_cycles``). model/check_builder.py simulates the released
    builder with the generated ROM over all 468 codes and fails unless each
    build takes that count and lists the model's information set. Its
    ``--bad`` run swaps two ranks of the ROM, which must fail it.
@@ -554,9 +552,8 @@ Frozen set build
 Cycle count
    model/decoder_schedule.py walks the tree with the stage and port rules
    above and counts from the first step to the verdict, the cycle after the
-   last survivor stage, decision write or penalty. In release 1.1 the RTL's
-   ``cycles`` output gave the same count for every codeword simulated. ECO 1
-   changes the frozen set, not these rules.
+   last survivor stage, decision write or penalty. The RTL's ``cycles``
+   output gives the same count for every codeword simulated.
 
    ===============  ======  =======  ========
    ``P``            4       8        16
@@ -691,8 +688,7 @@ Payload
    only, and is outside the bound. ``dci_payload`` keeps its bit order.
 
    Bit 0 of the word reaches all 128 payload bits, far over the 24 sinks that
-   a register may drive, and ECO 1 does not run the cloning stage again. The
-   word therefore holds bit 0 in six flops. Each copy loads what bit 0 would
+   a register may drive, so the word holds bit 0 in six flops. Each copy loads what bit 0 would
    load, which at each shift of the pass is bit 1, and each feeds at most 22
    payload bits.
 
@@ -713,7 +709,7 @@ Storage
    ====================================  ======================================
 
 Table check
-   eco/eco1/check_tables.py fails unless every item below holds, and
+   model/check_tables.py fails unless every item below holds, and
    ``--bad`` runs it on three altered tables (two neighbouring entries of the
    sequence swapped, a pattern entry changed, two neighbouring pattern entries
    swapped), each of which must fail.
@@ -769,10 +765,10 @@ Clocks, resets and modes
   each of the five clock-gate enables. All copies change on the same edge, so
   the reset timing below holds for every unit; the copies keep any one
   register from driving the whole core, and keep each gate's enable path to
-  one register and one OR gate. The core is in reset from
-  the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge
-  after it rises. In ``test_mode`` the port drives the core reset directly,
-  through a multiplexer beside each copy.
+  one register and one OR gate. The core is in reset from the third
+  ``core_clk`` edge after ``core_rst_n`` falls until the fourth edge after it
+  rises, however short the pulse. In ``test_mode`` the port drives the core
+  reset directly, through a multiplexer beside each copy.
 - ``fab_rst_n`` is the AHB HRESETn. The system releases it synchronously to
   ``fab_clk``, so it is a synchronous reset timed as a ``fab_clk`` input, and
   the slave takes a transfer in the first cycle after release.
@@ -826,8 +822,7 @@ synchronised request and raises an acknowledge, the source drops the request
 when it sees the acknowledge, and the destination drops the acknowledge when
 it sees the request low. Request and acknowledge each pass a two-flop
 synchroniser. The idle state, request and acknowledge both low, is the reset
-state of both halves, so a reset of either domain alone cannot create a
-transfer.
+state of both halves.
 
 The source payload registers have no reset, and a source changes them only
 when its handshake is idle and has been idle since the destination could have
@@ -840,13 +835,43 @@ Each reset alone:
 
 - A core reset clears the datapath and drops the symbol in flight, with no
   result. The core then has no configuration. A commit still in its handshake
-  is taken once the reset ends, and a commit that the core had already taken
-  is lost with the symbol. A result that the core had offered and the fabric
-  had not yet taken may still be taken by the fabric, and is a complete result.
+  is taken once the reset ends. A commit that the core had already taken is
+  lost with the symbol, or taken again once the reset ends when the reset
+  came before the fabric saw the core's acknowledge. A result that the core
+  had offered and the fabric had not yet taken may still be taken by the
+  fabric, and is a complete result.
 - A fabric reset returns the registers to their defaults and drops a commit
   that the core has not taken. The core finishes the symbol in flight with the
   configuration that it holds. A result that completes while the fabric is in
   reset waits in the core and is taken once the fabric is out of reset.
+
+The crossings need a ``core_clk`` period below two thirds of the ``fab_clk``
+period, and the rule for a commit under a core reset needs it above one
+eighth. The rated clocks give 0.36.
+
+- The upper limit comes from a fabric reset just after the fabric took a
+  result. The fabric raises its acknowledge at the edge that takes the result.
+  The core's synchroniser catches it within one ``core_clk`` cycle and passes
+  it on one cycle later, and the core drops its request at the next edge, at
+  most three ``core_clk`` cycles after the take. The fabric half of
+  ``cdc_status`` has no settling time. A fabric reset at the next ``fab_clk``
+  edge, held for one cycle, clears the acknowledge and the request
+  synchroniser, which samples the request again two ``fab_clk`` cycles after
+  the take. A request still high then is taken a second time, so three
+  ``core_clk`` cycles must be shorter than two ``fab_clk`` cycles.
+- Under a fabric reset the commit crossing needs less. The fabric writes a
+  new snapshot two ``fab_clk`` cycles after its request fell at the earliest,
+  and the core can take the request until two ``core_clk`` cycles after it
+  fell, so a ``core_clk`` period below the ``fab_clk`` period is enough.
+- The lower limit comes from a core reset just after the core took a commit.
+  The reset clears the core's acknowledge and lasts at least two edges, and
+  with the 16 settling cycles of ``cdc_status`` the core samples the request
+  for its next take 16 ``core_clk`` cycles after the reset's first edge at
+  the earliest. The fabric drops its request at most two ``fab_clk`` cycles
+  after its synchroniser caught the acknowledge. Two ``fab_clk`` cycles must
+  therefore be shorter than 16 ``core_clk`` cycles, or the core can also take
+  the commit again when the reset came just after the fabric saw the
+  acknowledge.
 
 Floorplan
 ---------
@@ -879,9 +904,10 @@ freeze.
   buffers.
 - Signals are routed on M1 to M7. Power uses M1 and M2 rails and M8 and M9
   straps, joined by via stacks, with M4 connections to the macros. A rail
-  stack has one cut a level (five columns over the macros) at the 114 nm
+  stack has one cut a level (four columns over the macros) at the 114 nm
   pitch that V8 needs, so that its pads on M3 to M8 block few signal tracks
-  and stay under M7's 640 nm width limit.
+  and stay under M7's 640 nm width limit. Five columns would give 480 nm M5
+  pads, which M5.W.3 forbids.
 - Each macro stands where its first signal pin lies on an M4 track, so the
   router reaches every pin without an off-grid jog.
 - Every cell keeps one site free on each side, for the M2 line ends of pin
@@ -899,9 +925,9 @@ has a grid of its own without M8 straps. A bar's stack cannot pass an M8
 strap of either net, and the bars have no M8 connection, so under the SRAMs'
 grid only 4 of its 18 VDD bars reached M9, and the drop sat on the thin M4
 between the two straps that cross the macro and its centre (VDD 4.03% in
-full-3's sign-off). With a grid of its own, every bar has a five-column stack
+full-3's sign-off). With a grid of its own, every bar has a four-column stack
 under each M9 strap that crosses it (36 VDD and 38 VSS stacks). With it,
-full-6's sign-off read 1.01% on VDD and 0.97% on VSS over the whole block.
+release 1.1's sign-off read 1.05% on VDD and 0.97% on VSS over the whole block.
 
 Size
 ----
@@ -1054,8 +1080,8 @@ utilization of cells and macros.
 Release 1.1
 -----------
 
-Release 1.1 is the database that ECO 1 changes. Its decoder differs from this
-document in three ways, and it decodes only codewords coded as its own
+Release 1.1 is the previous release. Its decoder differs from this document in
+three ways, and it decodes only codewords coded as its own
 reference model codes them, not DCI from a gNB:
 
 - Reliability follows the polarization weight ``W(i) = sum over bits j of i of
@@ -1093,7 +1119,7 @@ Open items
   The tables still need a check against a source written independently of
   py3gpp.
 - An RNTI that differs from ``DCI_RNTI`` only in bits 2 to 0 passes almost
-  always (Near misses), and ECO 1 does not change that. With ``A`` = 20,
+  always (Near misses). With ``A`` = 20,
   ``K`` = 44 and ``E`` = 432, a noise-free codeword masked with 0x4A31 passes
   with its payload under every ``DCI_RNTI`` from 0x4A30 to 0x4A37 and fails
   under 0x4A39. With noise of sigma 1.1 against a unit amplitude, 194 of 200

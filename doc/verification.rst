@@ -63,7 +63,10 @@ codeword. Each pair must read ``STATUS`` as 5 (``commit_busy`` and
 ``commit_overrun``) and admit one symbol, whose strobes and result registers
 match the model; the bench then waits 1,500 cycles, in which ``re_ready`` must
 stay low. With the ``cdc_config`` of commit 338016d, which takes the second
-COMMIT as a new snapshot, both bursts read 1.
+COMMIT as a new snapshot, both bursts read 1. A copy of ``cdc_config`` that
+flags a refused COMMIT and carries it out later fails the wait. The older
+overrun check in framing_registers does not catch that copy, because it
+counts commits against symbols only after both symbols.
 
 Simulator fault
 ---------------
@@ -74,6 +77,14 @@ came out 32 h short in simulation. Three near-threshold codewords of
 worst_decode then gave no DCI. The multipliers now zero-extend through a local
 variable, which both Verilator and Yosys read alike. The netlist was never
 affected.
+
+Under Verilator the kit's model of ``DFFASRHQNx1`` lets ``u_stage2`` of
+``reset_sync`` take ``u_stage1``'s new value on the same edge. The bench
+therefore sees the core leave reset one edge early, after the third
+``core_clk`` edge, and a short pulse reset the units for one edge only.
+Icarus with the kit's model, and Verilator with a behavioural model of the
+flop, give the fourth edge that the specification states. No bench item
+counts these edges, so no run fails on it.
 
 Surviving mutants
 -----------------
@@ -102,6 +113,11 @@ why no short test reaches them, as far as we have worked it out:
 - Control draw, two mutants in the sequencer (``second_frozen`` during fetch
   steps, ``bottom`` when ``go`` arrives outside IDLE or DONE): we believe
   neither case can occur, but this has not been proved.
+- Control draw, ``4'(r) < next_active`` stuck at 1 in the path list's
+  ``decisions``, which lets a slot outside the list copy its parent's
+  decision bits. A slot takes its parent's bits again on the step that makes
+  it active, and only the chosen path, always an active one, is traced back,
+  so we believe that no output can see it. This has not been proved.
 
 The five weak-signal codewords that catch a data bit inverted into an RE bank
 were chosen by seed so that their decode turns on bit 1 of the scaled data.
@@ -110,69 +126,32 @@ meaningless. The search that found them (the model run with that bit
 inverted, keeping the seeds whose decode changes) is not in the repository,
 so it would have to be written again.
 
-ECO 1
------
+Polar sequence and CRC interleaving
+-----------------------------------
 
-ECO 1's function is verified on the patched copy of the sources that ``make
-eco1-src`` writes (eco/eco1), with the vectors that its model writes there.
-``make eco1-function`` ran on commit 00e25aa, with four jobs, and again on
-commit 6c002a3 on a new machine, where ``make eco1-src`` first installed the
-two PyPI packages (scripts/eco1_packages.sh); both runs gave the figures
-below, survivor for survivor:
+The decoder's ROMs hold the NR polar sequence and the CRC interleaver pattern
+(the specification, CRC interleaver section). Beside the model's tests and the
+vector check, ``make model`` runs two checks on them, each with a bad-input
+run that must fail:
 
-- the model's 53 tests, the vector check (14 files), the table check (8 of 8,
-  and its ``--bad`` run caught a swapped sequence pair, a changed and a
-  swapped pattern entry) and the builder check (the released frozen-set
-  builder with the new ROM gives the model's information set and build count
-  for all 468 codes; its ``--bad`` run, two ranks swapped, fails on two codes);
-- sign-off's lock, design, bench, coverage and mutants on the patched RTL:
-  all pass. The bench's twelve runs pass (16 items), with the worst codeword
-  at 1,482 cycles. Coverage is 99.49% of lines and 98.73% of branches.
-  Mutants: 27 of 30 caught in the all-modules draw and 15 of 20 in the
-  control draw, against bars of 85% and 70%.
+- the table check (model/check_tables.py), 8 items, whose ``--bad`` run swaps
+  two neighbouring sequence entries, changes a pattern entry and swaps two
+  neighbouring pattern entries;
+- the builder check (model/check_builder.py), in which the frozen-set builder
+  with the generated ROM must give the model's information set and build
+  count for all 468 codes, and whose ``--bad`` run, with ranks 100 and 101
+  swapped, fails on two codes.
 
-The new vectors cover standard-coded DCI at every aggregation level with
+Both need py3gpp 0.6.0 and sionna-no-rt 2.2.0, which
+scripts/python_packages.sh installs.
+
+The vectors cover standard-coded DCI at every aggregation level with
 repetition, puncturing and shortening, clean and noisy (dci_coding.vec, in
 ``test=saturation_threshold_rate``), six codewords made by py3gpp's own
 encoder and rate matching where E >= N, RNTIs that differ from ``DCI_RNTI``
 in bits 2 to 0 (which pass, as the specification's open item says) and above
 them (which fail), DCI_SIZE of 0, 129, 140 and 255 (rnti.vec and crc_fail.vec,
 in ``test=crc_fail_guard``), and two occasions back to back in which the
-payload pass must clear bits above A (back_to_back.vec). Release 1.1's RTL
-fails the DCI_SIZE rule five times and every run that decodes a DCI.
-
-The survivors are those of release 1.1 above, plus one in the control draw:
-``4'(r) < next_active`` stuck at 1 in the path list's ``decisions``, which
-lets a slot outside the list copy its parent's decision bits. A slot takes
-its parent's bits again on the step that makes it active, and only the chosen
-path, always an active one, is traced back, so we believe that no output can
-see it. This has not been proved.
-
-On run eco1-2's database after the apply stage (patched.odb: the cone patch
-in place, before its timing repair), sign-off's equiv and gatesim ran alone
-(``signoff run --only equiv,gatesim`` with a copy of
-signoff/gossamer_lbt_eco1.toml whose odb is that database, sign-off 1.6d):
-equiv passes 6 of 6 items against the patched RTL's synthesis (692 s;
-compared with scan_en = 0, the scan outputs not compared, as its notes say),
-and gatesim passes 24 of 24 items on the database's netlist (2,407 s), the
-standard-coded vectors among them. The repair after it adds buffers and
-sizes cells only; the final netlist is judged again by the ECO's sign-off.
-
-On run eco1-7's final database (runs/eco1.rst), the third repair's, ``make
-eco1-signoff`` (sign-off 1.6d, the ECO's configuration, THREADS=15) ran
-every check of the sign-off and the twelve own checks. equiv passes 6 of 6
-items against the patched RTL's synthesis, gatesim 24 of 24 on the final
-netlist, frozen 5 of 5 (pins, pin order, outline, the placement of every
-released cell, and the listed removals), routing, DRC and LVS pass, and the
-bench, coverage and mutants pass again on the patched RTL. The own checks
-pass on the ECO database, each of them and each bad-input run: the
-four-state reset, utilization (54.7% at the start on release 1.1's
-floorplan, 61.6% at the end), the SLVT share (14.3% of 154,105 cells),
-stage balance, fanout with the clone list, and scan shift through all eight
-chains. Sign-off ends SIGNOFF FAIL: setup at SS (-9.8 ps on 1 endpoint),
-slew (6 pins of one net at SS), grid and ir (six new scan-enable leaves
-with their supply pins on no net) and record (no row for the ECO in
-runs/signoff.csv); frozen's nets rerouted, 39,272, misses the ECO's own
-target of 26,000. Run eco1-3's sign-off (runs/eco1.rst) had failed setup
-(-43.3 ps), slew (116 pins) and routing (9 end-of-line faults). See the
-README and runs/eco1.rst.
+payload pass must clear bits above A (back_to_back.vec). Release 1.1's RTL,
+which used the polarization-weight order without interleaving, fails the
+DCI_SIZE rule five times and every run that decodes a DCI.
