@@ -7,7 +7,7 @@ control symbol of one unlicensed carrier of up to 80 MHz (four 20 MHz RB sets at
 format 2_0 with a CRC-aided polar list decoder, and drives a 217-bit RB mask
 that tells the downlink front end which RB sets the gNB won. The modem holds two
 copies, one per carrier. The block is hardened flat on ASAP7 at 1105.92 MHz
-(nine times the 122.88 MHz sample rate), with about 148,000 logic cells after
+(nine times the 122.88 MHz sample rate), with about 151,000 logic cells after
 routing and eight SRAM macros (see the size section below).
 
 The decoder takes its frozen set from the polar sequence of the NR standard
@@ -934,9 +934,9 @@ Size
 
 The requirements estimate about 50,000 placed cells plus the eight macros. The
 block is about three times that. We count cells by unit with ``make
-cells-by-unit`` (scripts/cells_by_unit.py), on full-4's synthesized netlist
-and on its routed netlist (commit 495729e, the frozen RTL at ``PE_PER_PATH`` =
-8). Synthesis flattens the design, so a register, macro or named wire carries
+cells-by-unit`` (scripts/cells_by_unit.py), on full-15's synthesized netlist
+and on its routed netlist (commit 7773bfc, ``PE_PER_PATH`` = 8). Synthesis
+flattens the design, so a register, macro or named wire carries
 its unit in its name, and a wire one level up is traced to the instance that
 drives it in the RTL. Every other cell is counted with the unit whose
 registers its output reaches (the majority where it reaches several), and a
@@ -946,29 +946,30 @@ driver.
 ====================================  ===========  ===========
 unit                                  synthesized  routed
 ====================================  ===========  ===========
-``u_ingress``                         2,067        2,297
-``u_lane0``                           7,282        7,640
-``u_lane1``                           7,195        7,648
-``u_lane2``                           7,259        7,648
-``u_lane3``                           7,197        7,645
-``u_re_buffer``                       1,459        1,946
-``u_demapper``                        12,817       13,702
-``u_polar_decoder``, of which         79,565       84,733
-``u_polar_decoder.u_node``            49,427       52,860
-``u_polar_decoder.u_paths``           22,347       22,676
-``u_polar_decoder.u_builder``         2,883        2,987
-``u_polar_decoder.u_sequencer``       1,426        1,470
-LLR and decision macro wrappers       128          987
-decoder's own logic                   3,354        3,753
-``u_rb_mapper``                       4,064        4,042
-``u_core_control``                    2,073        2,908
-``u_ahb_regs``                        4,216        4,589
-``u_cdc_config``                      2,087        2,349
-``u_cdc_status``                      1,013        1,146
-``u_reset_sync``                      35           54
-five clock gates                      18           34
-top level (ties)                      16           34
-logic cells                           138,363      148,415
+``u_ingress``                         2,059        2,269
+``u_lane0``                           7,895        8,194
+``u_lane1``                           7,805        8,174
+``u_lane2``                           7,838        8,174
+``u_lane3``                           7,796        8,063
+``u_re_buffer``                       1,471        1,635
+``u_demapper``                        12,986       13,465
+``u_polar_decoder``, of which         81,822       86,148
+``u_polar_decoder.u_node``            49,164       52,557
+``u_polar_decoder.u_paths``           22,696       23,050
+``u_polar_decoder.u_builder``         3,055        3,113
+``u_polar_decoder.u_sequencer``       1,394        1,445
+``u_polar_decoder.u_walker``          1,869        1,866
+LLR and decision macro wrappers       128          189
+decoder's own logic                   3,516        3,928
+``u_rb_mapper``                       4,031        3,987
+``u_core_control``                    2,090        2,944
+``u_ahb_regs``                        4,057        4,318
+``u_cdc_config``                      2,088        2,256
+``u_cdc_status``                      1,050        1,150
+``u_reset_sync``                      35           40
+five clock gates                      17           34
+top level (ties)                      16           42
+logic cells                           143,056      150,893
 ====================================  ===========  ===========
 
 The units grow with these parts of the RTL:
@@ -992,7 +993,7 @@ The units grow with these parts of the RTL:
 - ``u_paths`` holds the eight 12-bit metrics, the survivor sort's 120
   comparisons, and the copy of each slot's pointers, metric, CRC state,
   decision bits and back pointer from any of the eight parents.
-- ``u_builder`` holds the reliability ROM of 256 ranks, the mask words and the
+- ``u_builder`` holds the reliability ROM of 512 ranks, the mask words and the
   sorted list of information positions.
 - ``u_sequencer`` walks the tree with the stage and port rules.
 - The macro wrappers hold 32 cells each in synthesis, and after routing also
@@ -1012,20 +1013,19 @@ The units grow with these parts of the RTL:
 - ``u_reset_sync``, the clock gates and the top level are thirteen reset
   copies, five ICG cells and tie cells.
 
-These are release 1.1's figures. ECO 1 gives ``u_builder`` a ROM of 512 ranks
-and adds the CRC walker, its two ROMs and the start value to the decoder, with
-the storage given in the CRC interleaver section.
+``u_walker`` is the CRC walker with its two ROMs and the start value, and
+``u_builder`` holds the reliability ROM of 512 ranks (the CRC interleaver
+section).
 
-The routed netlist keeps 134,968 of the synthesized cells and adds 4,418 hold
-buffers, 4,123 clock-tree cells, 3,154 repair buffers, 1,177 register copies
-and 575 port buffers. Its 193,348 physical-only cells (97,753 decaps, 91,584
-fillers and 4,011 taps) are not counted above.
+The routed netlist keeps 139,429 of the synthesized cells and adds 4,177
+repair buffers, 3,801 hold buffers, 1,268 register copies, 960 clock-tree
+cells, 578 port buffers and 680 other cells. Its 256,565 physical-only cells
+(107,309 decaps, 145,245 fillers and 4,011 taps) are not counted above.
 
 ``PE_PER_PATH`` stays at 8, the planned value, at which the RTL and the
-outline are frozen. It gives 1,482 cycles with ECO 1 (1,476 in release 1.1)
-against the bound of 1,750. At 4 the decoder takes 2,161 cycles with ECO 1, 11
-more than the about 2,150 that the requirements accept there (2,155 in release
-1.1), and the decoder synthesized alone has about 18,000 fewer cells
+outline are frozen. It gives 1,482 cycles (1,476 in release 1.1) against the
+bound of 1,750. At 4 the decoder takes 2,161 cycles, 11 more than the about
+2,150 that the requirements accept there (2,155 in release 1.1), and the decoder synthesized alone has about 18,000 fewer cells
 (42,011 against 60,011, runs/trial_placement.rst). The block would then still be about 2.5 times the estimate,
 so no accepted setting brings it near 50,000 cells.
 

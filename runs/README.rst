@@ -288,6 +288,17 @@ eco1-7     eco1-3's swapped        mended      +10.8      0            +10.0 ps 
 eco1-8     as eco1-7, commit       swapped     -9.8       -0.01        +7.5 ps   n/a       0    every stage figure as
            af29bea                                                                              eco1-7's; sign-off's grid
                                                                                                 check alone: 7 of 7 pass
+full-15    commit 7773bfc's        placed      -91.4      -17.98       +32.1 ps  n/a       n/a  polar sequence, CRC
+           stage inputs, empty     tree        -46.0      -3.19        +9.4 ps                  interleaving and the COMMIT
+           build, ``make gds``,    repaired    -39.8      -1.33        +10.0 ps  0              mend in the RTL; 143,056
+           the Makefile's threads  routed      -61.9      -4.92        -2.0 ps   n/a       0    synthesized, 150,893 after
+           (8, routers on 12)      ECO         -44.1      -0.51        +6.6 ps   n/a       0    routing; 440 cells to SLVT;
+                                   swapped     +8.5       0            +5.3 ps   n/a       0    router peaks 41.5 and 43.0
+                                                                                                GB
+                                   sign-off    +8.5       0            +5.3 ps   n/a       0    SIGNOFF PASS (28 checks,
+                                                                       at FF                    record written); own checks
+                                                                                                14 of 15 (utilization at
+                                                                                                the start); see full15.rst
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -452,10 +463,12 @@ paths and are not a record of a committed state. The records:
   release bars.
 - router_memory.rst: what the detailed router holds, and the trials on its
   memory.
+- full15.rst: full-15, the first layout of the polar sequence, CRC
+  interleaving and the COMMIT mend from the RTL, with its sign-off.
 
-The layout picture layout.png is full-10's final database (final.odb, after
-full-8's ECO stage, the swap stage of commit 44438a3 and fill), drawn by
-``make picture`` (scripts/layout_picture.py). Each standard
+The layout picture layout.png is full-15's final database, drawn by ``make
+picture`` (scripts/layout_picture.py); layout_eco1.png is ECO 1's on run
+eco1-7. Each standard
 cell is coloured by the unit that it is counted with in the specification's
 size section, the macros are outlined and named, and the north and west pin
 edges are marked. The seven SRAMs stand on the south edge and the register
