@@ -299,6 +299,9 @@ full-15    commit 7773bfc's        placed      -91.4      -17.98       +32.1 ps 
                                                                        at FF                    record written); own checks
                                                                                                 14 of 15 (utilization at
                                                                                                 the start); see full15.rst
+ci-14      commit df0201b, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 664 s
+           clone, .ci/run, empty                                                                beside make handoff
+           HOME
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

@@ -127,4 +127,19 @@ balance spreads 171.7 ps against 180.8 ps, the worst register drives 24
 sinks, the scan shift passes through all eight chains, and the four-state
 reset shows no unknown output.
 
-Not run on full-15: ``make handoff`` and ``signoff run --release``.
+Hand-off
+--------
+
+``make -j3 handoff THREADS=4`` then ran on the same build (about 8 minutes,
+beside ci-14). The SDC read-back in plain OpenSTA gives sign-off's worst
+slacks::
+
+    read-back func SS setup +8.51 ps, u_reset_sync.g_copy[7].delay2$_DFF_P_/QN to u_polar_decoder.u_node.g_path[4].g_lane[0].u_pe.a[2]$_SDFF_PP0_/D
+    read-back func SS hold +13.69 ps, scan_in[1] to u_demapper.channel_i[5]$_SDFFE_PP0N_/SI
+    read-back func FF hold +5.30 ps, u_polar_decoder.pointers[118]$_SDFFE_PP0P_/QN to u_polar_decoder.pointers[22]$_SDFFCE_PN0P_/SI
+
+The bad-input targets then failed as they must: ``make handoff-bad`` on a
+Liberty view cut in half (``unterminated string constant``) and ``make
+handoff-sdc-bad`` on an SDC that sources the helper.
+
+Not run on full-15 at the time of this record: ``signoff run --release``.

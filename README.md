@@ -35,7 +35,9 @@ runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
 over its slew or capacitance limit at any corner. Of the own checks beside
 it, 14 of 15 pass: the start utilization is 55.2% against the requirements'
 54%, which check-utilization holds to within one point (signoff/pending).
-`make handoff` and `signoff run --release` were not run on full-15.
+`make handoff` built every view on full-15, and the hand-off SDC read back in
+plain OpenSTA gives sign-off's worst slacks (+8.51 ps setup at SS, +5.30 ps
+hold at FF).
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
@@ -74,7 +76,7 @@ interleaving. No release has been cut from the current sources.
 | routing | routed, clean | 0 router violations after the route stage and after the ECO stage's route; the swaps change no wire; sign-off's routing check passes | sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.06%, VSS 0.99% (estimates: the SRAM views) | sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | CI_TIME | CI_SOURCE |
+| CI time | aim 20 to 30 minutes | 11.1 minutes (664 s) on the whole machine, both jobs passed, beside `make handoff` on four threads | ci-14, `.ci/run` on a clean clone of commit df0201b with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff THREADS=15 SIGNOFF_ARGS=--record` on commit ec08208 (sign-off 4,065 s) |
 | router memory | a session at most 40 GB resident (the project's bound) | 41.5 GB in the route stage, 43.0 GB in the ECO stage's route (missed); no swap used | reports/router_memory_*.txt |
 
@@ -89,7 +91,7 @@ stage that repairs and routes again and a second round of threshold swaps;
 sign-off of full-15 (SIGNOFF PASS): setup and hold, slew and capacitance,
 the stage balance, clock slew, routing, DRC, LVS and static IR drop; the
 scan chains after cloning; register fanout; the hand-off flow (`make
-handoff`, last built on release 1.1's full-12) and doc/integration.rst;
+handoff`, built on full-15) and doc/integration.rst;
 release 1.1 (tag `v1.1`, doc/release_notes.rst).
 
 Open, each with its figure and cause in signoff/pending: the cell count
@@ -98,8 +100,8 @@ against 54%, on the outline frozen for release 1.1's RTL, with the die at
 its area goal's bound), the router sessions' memory (41.5 and 43.0 GB
 against 40 GB) and setup after placement (-91.4 ps against the plan's -45 ps
 bound for the trial netlist, which the requirements do not set). The setup
-margin at sign-off is 8.5 ps. Not run on full-15: the hand-off views and
-`signoff run --release`; no release has been cut from these sources.
+margin at sign-off is 8.5 ps. Not run on full-15: `signoff run --release`;
+no release has been cut from these sources.
 
 ## Layout of the repository
 
