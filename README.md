@@ -29,9 +29,9 @@ thread counts, then `make signoff THREADS=15 SIGNOFF_ARGS=--record` on the
 same build. Every figure below is full-15's unless it names another run.
 
 The block as the sources build it is **signed off** on full-15: the sign-off
-command ends **SIGNOFF PASS** (28 checks pass, 6 not applicable, record
-among them because `--record` wrote full-15's figures into
-runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
+command, run on commit ec08208, ends **SIGNOFF PASS** (28 checks pass; 6
+are not applicable, record among them, since `--record` wrote full-15's
+figures into runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
 over its slew or capacitance limit at any corner. Of the own checks beside
 it, 14 of 15 pass: the start utilization is 55.2% against the requirements'
 54%, which check-utilization holds to within one point (signoff/pending).
@@ -45,9 +45,10 @@ missed setup by 9.8 ps on one endpoint and the slew limit on 6 pins of one
 net, and the frozen check's count of rerouted nets could not meet the ECO's
 own target. The new run does not need the ECO's scripts and patches. They
 stay in the tree, outside the build and CI: flow/eco/, eco/eco1 (the
-patches), signoff/gossamer_lbt_eco1.toml with its frozen list, and
-flow/eco_keep_*, scripts/eco_source.sh and scripts/spoil_eco_keep.tcl. They run at commit 338016d, where `make eco1` builds the
-ECO on release 1.1's database and `make eco1-signoff` signs it off.
+patches), signoff/gossamer_lbt_eco1.toml with its frozen list,
+flow/eco_keep_*, scripts/eco_source.sh and scripts/spoil_eco_keep.tcl. They
+run at commit 338016d, where `make eco1` builds the ECO on release 1.1's
+database and `make eco1-signoff` signs it off.
 
 Release 1.1 is signed off on run full-12 (runs/release_1_1.rst,
 doc/release_notes.rst): `make signoff` from an empty build folder on a
