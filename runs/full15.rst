@@ -142,4 +142,14 @@ The bad-input targets then failed as they must: ``make handoff-bad`` on a
 Liberty view cut in half (``unterminated string constant``) and ``make
 handoff-sdc-bad`` on an SDC that sources the helper.
 
-Not run on full-15 at the time of this record: ``signoff run --release``.
+Release bars
+------------
+
+``signoff run --release --out build/signoff_release -j 15`` then ran on the
+same build (3,607 s, beside the hand-off for its first minutes) and ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gossamer_lbt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compares the run with runs/signoff.csv as the sign-off run
+wrote it, and every figure lies within 2%.

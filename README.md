@@ -37,7 +37,8 @@ it, 14 of 15 pass: the start utilization is 55.2% against the requirements'
 54%, which check-utilization holds to within one point (signoff/pending).
 `make handoff` built every view on full-15, and the hand-off SDC read back in
 plain OpenSTA gives sign-off's worst slacks (+8.51 ps setup at SS, +5.30 ps
-hold at FF).
+hold at FF). `signoff run --release` on the same build ends SIGNOFF PASS
+(29 checks pass, record among them, within 2% of runs/signoff.csv).
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
@@ -101,8 +102,8 @@ against 54%, on the outline frozen for release 1.1's RTL, with the die at
 its area goal's bound), the router sessions' memory (41.5 and 43.0 GB
 against 40 GB) and setup after placement (-91.4 ps against the plan's -45 ps
 bound for the trial netlist, which the requirements do not set). The setup
-margin at sign-off is 8.5 ps. Not run on full-15: `signoff run --release`;
-no release has been cut from these sources.
+margin at sign-off is 8.5 ps. No release has been cut from these sources:
+they have no tag and no rebuild from a clean checkout.
 
 ## Layout of the repository
 
