@@ -30,17 +30,22 @@ module rb_mapper (
   logic [1:0]   run_valid;
   logic [7:0]   low [2];         // first and last RB of each run
   logic [7:0]   high [2];
-  logic [216:0] covered;
 
   // PAYLOAD BITS
 
   // Bits past a(127) read as 0, like the payload above A.
   assign payload_extended = {3'b000, payload};
 
+  // The four bits from a(pos) on, by a right shift in seven steps of 64 down
+  // to 1, so that the four picks share one shifter.
+  logic [130:0] shifted [8];
+
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      dci_available[s] = payload_extended[s + int'(cfg_avail_pos)];
+    shifted[0] = payload_extended;
+    for (int k = 6; k >= 0; k--) begin
+      shifted[7 - k] = cfg_avail_pos[k] ? (shifted[6 - k] >> (1 << k)) : shifted[6 - k];
     end
+    dci_available = shifted[7][3:0];
   end
 
   // The payload is steady from the cycle before start, so its four bits are
@@ -89,14 +94,12 @@ module rb_mapper (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      mapping   <= 1'b0;
       run_valid <= '0;
       low[0]    <= '0;
       high[0]   <= '0;
       low[1]    <= '0;
       high[1]   <= '0;
     end else begin
-      mapping <= start;
       if (start) begin
         run_valid <= {second_valid, first_valid};
         low[0]    <= cfg_set_start[8*first_low +: 8];
@@ -108,23 +111,52 @@ module rb_mapper (
   end
 
   // STAGE 2: MASK
+  // RB r = 16h + l is in a run [low, high] when row h lies strictly inside the
+  // run's rows, or is its first row and l >= the low nibble, or its last row
+  // and l <= the high nibble, or both. The 14 row terms and 16 column terms of
+  // each run are shared by all 217 bits.
+  // The mask is not registered here: the runs hold until the next start, and
+  // core_control's mask_rb register takes the mask in the cycle of done.
+  logic [13:0] row_inside [2];
+  logic [13:0] row_first [2];
+  logic [13:0] row_last [2];
+  logic [13:0] row_single [2];
+  logic [15:0] column_from [2];
+  logic [15:0] column_to [2];
+  logic [15:0] column_between [2];
 
   always_comb begin
+    for (int run = 0; run < 2; run++) begin
+      for (int h = 0; h < 14; h++) begin
+        row_inside[run][h] = run_valid[run] && 4'(h) > low[run][7:4] && 4'(h) < high[run][7:4];
+        row_first[run][h]  = run_valid[run] && 4'(h) == low[run][7:4] && 4'(h) < high[run][7:4];
+        row_last[run][h]   = run_valid[run] && 4'(h) > low[run][7:4] && 4'(h) == high[run][7:4];
+        row_single[run][h] = run_valid[run] && 4'(h) == low[run][7:4] && 4'(h) == high[run][7:4];
+      end
+      for (int l = 0; l < 16; l++) begin
+        column_from[run][l]    = 4'(l) >= low[run][3:0];
+        column_to[run][l]      = 4'(l) <= high[run][3:0];
+        column_between[run][l] = column_from[run][l] && column_to[run][l];
+      end
+    end
     for (int rb = 0; rb < RB_COUNT; rb++) begin
-      covered[rb] = (run_valid[0] && 8'(rb) >= low[0] && 8'(rb) <= high[0])
-                 || (run_valid[1] && 8'(rb) >= low[1] && 8'(rb) <= high[1]);
+      mask[rb] = 1'b0;
+      for (int run = 0; run < 2; run++) begin
+        mask[rb] = mask[rb] || row_inside[run][rb / 16]
+                || (row_first[run][rb / 16] && column_from[run][rb % 16])
+                || (row_last[run][rb / 16] && column_to[run][rb % 16])
+                || (row_single[run][rb / 16] && column_between[run][rb % 16]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      mapping <= 1'b0;
       done <= 1'b0;
-      mask <= '0;
     end else begin
+      mapping <= start;
       done <= mapping;
-      if (mapping) begin
-        mask <= covered;
-      end
     end
   end
 
