@@ -8,11 +8,14 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The block is signed off on run full-15 (SIGNOFF PASS, runs/full15.rst), a run
-from an empty build folder of the sources with the NR polar sequence and CRC
-interleaving, and the views below are built from its final database. Release
-1.1 (tag ``v1.1``, run full-12) is the previous release. Every figure names
-the run that made it.
+The views below are built from the final database of run full-15
+(runs/full15.rst), a run from an empty build folder of the sources with the
+NR polar sequence and CRC interleaving. Its sign-off command ends SIGNOFF
+PASS, but the block is not signed off: the start utilization of 55.2% misses
+the requirements' 54%, which the project's check-utilization holds to within
+one point. Later sources register the RB mask once (the README's status) and
+have not been laid out yet. Release 1.1 (tag ``v1.1``, run full-12) is the
+previous release. Every figure names the run that made it.
 
 Views
 -----

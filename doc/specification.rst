@@ -1001,8 +1001,10 @@ The units grow with these parts of the RTL:
 - The decoder's own logic holds the code parameters, the macro request
   registers and their multiplexers, the verdict, the traceback and the cycle
   count.
-- ``u_rb_mapper`` forms the 217-bit mask, where every bit is compared with the
-  8-bit bounds of up to two runs of available sets.
+- ``u_rb_mapper`` forms the 217-bit mask from up to two runs of available
+  sets. Each run gives 14 row terms and 16 column terms of its 8-bit bounds,
+  which all 217 bits share, and the mask is registered only in
+  ``u_core_control``'s ``mask_rb``.
 - ``u_core_control`` holds the registers next to the output pins (the 217-bit
   mask, the 128-bit payload and the outcome bits) besides the occasion
   sequencer.

@@ -28,17 +28,26 @@ build folder on stage inputs equal to commit 7773bfc's, at the Makefile's
 thread counts, then `make signoff THREADS=15 SIGNOFF_ARGS=--record` on the
 same build. Every figure below is full-15's unless it names another run.
 
-The block as the sources build it is **signed off** on full-15: the sign-off
-command, run on commit ec08208, ends **SIGNOFF PASS** (28 checks pass; 6
-are not applicable, record among them, since `--record` wrote full-15's
-figures into runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
-over its slew or capacitance limit at any corner. Of the own checks beside
-it, 14 of 15 pass: the start utilization is 55.2% against the requirements'
-54%, which check-utilization holds to within one point (signoff/pending).
-`make handoff` built every view on full-15, and the hand-off SDC read back in
-plain OpenSTA gives sign-off's worst slacks (+8.51 ps setup at SS, +5.30 ps
-hold at FF). `signoff run --release` on the same build ends SIGNOFF PASS
-(29 checks pass, record among them, within 2% of runs/signoff.csv).
+The block is **not signed off**. On full-15 the sign-off command, run on
+commit ec08208, ends **SIGNOFF PASS** (28 checks pass; 6 are not applicable,
+record among them, since `--record` wrote full-15's figures into
+runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
+over its slew or capacitance limit at any corner. But of the own checks
+beside it, 14 of 15 pass: the start utilization is 55.2% against the
+requirements' 54%, which check-utilization holds to within one point
+(signoff/pending). `make handoff` built every view on full-15, and the
+hand-off SDC read back in plain OpenSTA gives sign-off's worst slacks (+8.51
+ps setup at SS, +5.30 ps hold at FF). `signoff run --release` on the same
+build ends SIGNOFF PASS (29 checks pass, record among them, within 2% of
+runs/signoff.csv).
+
+Commit b3be44f mends the utilization in rb_mapper with the same function:
+the RB mask is registered once, in `mask_rb`, where it was registered in
+rb_mapper and copied into `mask_rb` a cycle later, and the mask bits and the
+four available-set bits share their terms. Its synthesis has 16,905.8 um2
+of cells against full-15's 17,129.1, which is 54.7% at the start in the
+same outline. These sources have not been laid out yet: full-15's figures
+are those of the sources before that commit.
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
