@@ -68,6 +68,22 @@ flags a refused COMMIT and carries it out later fails the wait. The older
 overrun check in framing_registers does not catch that copy, because it
 counts commits against symbols only after both symbols.
 
+RB mask test
+------------
+
+guard_bands.vec (in ``test=crc_fail_guard``) gives every pattern of
+available sets, from the DCI and from the outcome bits, on four layouts of
+wide sets. rb_mapper forms each mask bit from terms of its row of 16 RBs and
+of its place in that row, so the vector also holds runs that begin and end
+in one row: four patterns on sets of at most 11 RBs, and fifteen occasions
+with sets 0 and 2 available, which put the first run in each of rows 0 to 13
+and the second in each of rows 0 to 13. Without these occasions, the
+all-modules draw of ``signoff run --only lock,design,bench,coverage,mutants``
+on commit b3be44f's RTL left ``4'(h) == low[run][7:4]`` stuck at 0 in
+``row_single`` alive, for the first run in row 13. With them,
+``test=crc_fail_guard`` fails on that mutant (``mask_rb`` bits 208 and 209
+missing) and passes with no mutant on.
+
 Simulator fault
 ---------------
 

@@ -579,6 +579,28 @@ def case_guard_bands():
         occasions.append(Occasion("pattern %X from the outcome bits" % pattern, config, channels, [],
                                   seed=620 + index, expect={"outcome": pattern, "candidate": None,
                                                             "available": pattern}))
+    # Runs that begin and end in one row of 16 RBs (RBs 16h to 16h + 15), and one over two rows.
+    narrow_start, narrow_end = [2, 20, 36, 90], [9, 30, 44, 100]
+    for index, pattern in enumerate((0x1, 0x5, 0xA, 0x3)):
+        channels = [SubbandChannel(sigma=300.0) if (pattern >> s) & 1 else silent() for s in range(4)]
+        config = base_config(slot=5 + index, bundles=2, set_start=narrow_start, set_end=narrow_end,
+                             first_rb=[3, 60, 115, 170])
+        occasions.append(Occasion("pattern %X from the outcome bits, sets of at most 11 RBs" % pattern, config,
+                                  channels, [], seed=630 + index,
+                                  expect={"outcome": pattern, "candidate": None, "available": pattern}))
+    # Sets 0 and 2 available, so that the mapper's first run lies in row h and its second in row h + 1,
+    # for h = 0 to 12; then both runs in row 13, and both in row 0.
+    layouts = [([16 * h + 2, 16 * h + 8, 16 * h + 17, 16 * h + 30], [16 * h + 6, 16 * h + 10, 16 * h + 28, 16 * h + 31])
+               for h in range(13)]
+    layouts[12] = ([194, 200, 209, 214], [198, 202, 212, 216])
+    layouts += [([208, 210, 212, 215], [209, 211, 213, 216]), ([0, 4, 8, 12], [2, 6, 10, 15])]
+    for index, (set_start, set_end) in enumerate(layouts):
+        channels = [SubbandChannel(sigma=300.0) if (0x5 >> s) & 1 else silent() for s in range(4)]
+        config = base_config(slot=index % 20, bundles=2, set_start=set_start, set_end=set_end,
+                             first_rb=[3, 60, 115, 170])
+        occasions.append(Occasion("pattern 5 from the outcome bits, runs in RBs %d to %d and %d to %d"
+                                  % (set_start[0], set_end[0], set_start[2], set_end[2]), config, channels, [],
+                                  seed=640 + index, expect={"outcome": 0x5, "candidate": None, "available": 0x5}))
     sequential(vector, occasions)
     return vector
 
