@@ -934,8 +934,8 @@ Size
 
 The requirements estimate about 50,000 placed cells plus the eight macros. The
 block is about three times that. We count cells by unit with ``make
-cells-by-unit`` (scripts/cells_by_unit.py), on full-15's synthesized netlist
-and on its routed netlist (commit 7773bfc, ``PE_PER_PATH`` = 8). Synthesis
+cells-by-unit`` (scripts/cells_by_unit.py), on full-16's synthesized netlist
+and on its routed netlist (commit b3be44f, ``PE_PER_PATH`` = 8). Synthesis
 flattens the design, so a register, macro or named wire carries
 its unit in its name, and a wire one level up is traced to the instance that
 drives it in the RTL. Every other cell is counted with the unit whose
@@ -946,30 +946,30 @@ driver.
 ====================================  ===========  ===========
 unit                                  synthesized  routed
 ====================================  ===========  ===========
-``u_ingress``                         2,059        2,269
-``u_lane0``                           7,895        8,194
-``u_lane1``                           7,805        8,174
-``u_lane2``                           7,838        8,174
-``u_lane3``                           7,796        8,063
-``u_re_buffer``                       1,471        1,635
-``u_demapper``                        12,986       13,465
-``u_polar_decoder``, of which         81,822       86,148
-``u_polar_decoder.u_node``            49,164       52,557
-``u_polar_decoder.u_paths``           22,696       23,050
-``u_polar_decoder.u_builder``         3,055        3,113
-``u_polar_decoder.u_sequencer``       1,394        1,445
-``u_polar_decoder.u_walker``          1,869        1,866
-LLR and decision macro wrappers       128          189
-decoder's own logic                   3,516        3,928
-``u_rb_mapper``                       4,031        3,987
-``u_core_control``                    2,090        2,944
-``u_ahb_regs``                        4,057        4,318
-``u_cdc_config``                      2,088        2,256
-``u_cdc_status``                      1,050        1,150
-``u_reset_sync``                      35           40
-five clock gates                      17           34
-top level (ties)                      16           42
-logic cells                           143,056      150,893
+``u_ingress``                         2,094        2,349
+``u_lane0``                           7,904        8,190
+``u_lane1``                           7,808        8,087
+``u_lane2``                           7,720        7,989
+``u_lane3``                           7,790        8,078
+``u_re_buffer``                       1,473        1,654
+``u_demapper``                        13,135       13,599
+``u_polar_decoder``, of which         81,881       85,867
+``u_polar_decoder.u_node``            49,144       52,259
+``u_polar_decoder.u_paths``           22,625       22,961
+``u_polar_decoder.u_builder``         3,064        3,107
+``u_polar_decoder.u_sequencer``       1,425        1,485
+``u_polar_decoder.u_walker``          1,881        1,855
+LLR and decision macro wrappers       128          161
+decoder's own logic                   3,614        4,039
+``u_rb_mapper``                       583          592
+``u_core_control``                    3,384        4,181
+``u_ahb_regs``                        4,087        4,342
+``u_cdc_config``                      2,088        2,237
+``u_cdc_status``                      1,103        1,198
+``u_reset_sync``                      35           41
+five clock gates                      18           33
+top level (ties)                      16           50
+logic cells                           141,119      148,487
 ====================================  ===========  ===========
 
 The units grow with these parts of the RTL:
