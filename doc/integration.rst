@@ -8,14 +8,12 @@ notes give what the chip needs to place, connect, time and test it. What a
 port does is in the interface notes (Gossamer-LBT interface, section Ports),
 and how the block computes its results is in the specification.
 
-The views below are built from the final database of run full-15
-(runs/full15.rst), a run from an empty build folder of the sources with the
-NR polar sequence and CRC interleaving. Its sign-off command ends SIGNOFF
-PASS, but the block is not signed off: the start utilization of 55.2% misses
-the requirements' 54%, which the project's check-utilization holds to within
-one point. Later sources register the RB mask once (the README's status) and
-have not been laid out yet. Release 1.1 (tag ``v1.1``, run full-12) is the
-previous release. Every figure names the run that made it.
+The block is signed off on run full-16 (SIGNOFF PASS with every own check
+passing, runs/full16.rst), a run from an empty build folder of the sources
+with the NR polar sequence, CRC interleaving and the RB mask registered once,
+and the views below are built from its final database. Release 1.1 (tag
+``v1.1``, run full-12) is the previous release. Every figure names the run
+that made it.
 
 Views
 -----
@@ -56,7 +54,7 @@ seven minutes; on full-7, three jobs beside the sign-off run, about six; on
 full-10, three jobs of four threads alone, about five; on full-12, with the
 stand-alone SDC and three jobs of four threads beside a sign-off run of four
 jobs, 10 min 34 s; on full-15, three jobs of four threads beside a CI run,
-about 8 minutes. The extraction (123 s
+about 8 minutes; on full-16, the same, about 10 minutes. The extraction (123 s
 on full-10) and the three models (104 to 107 s, in parallel) are most of it.
 The SDC stage runs two OpenROAD and two OpenSTA sessions a corner. On
 full-10's views it took about six and a half minutes, with the three corners
@@ -332,32 +330,35 @@ drives), and a pin that the mode's constants keep from every path. The
 target ``make handoff-sdc-bad`` shows it failing on an SDC that still
 sources the sign-off command's SDC helper.
 
-The figures below are full-15's. The read-back ran on full-15's hand-off
-netlist and SPEF, and sign-off on its own extraction of the same database,
-which matches the hand-off SPEF line for line apart from its date. Sign-off's
-figures are the items of its slack check on full-15 (runs/full15.rst). Each is the worst of the setup and output
-setup items, or of the hold and output hold items. At TT and FF in ``func``
-the worst setup path ends at ``scan_out[6]``, so the figure there is the
-output setup item (the setup item at FF is +223.3 ps, on a register).
+The figures below are full-16's. The read-back ran on full-16's hand-off
+netlist and SPEF, and sign-off on its own extraction of the same database.
+Sign-off's figures are the items of its slack check on full-16
+(runs/full16.rst). Each is the worst of the setup and output setup items, or
+of the hold and output hold items. At TT and FF in ``func`` the worst setup
+path ends at ``scan_out[6]``, so the figure there is the output setup item
+(the setup item at FF is +203.4 ps, on a register).
 
 =====  ======  ========  ==========  ==========
 mode   corner  check     read-back   sign-off
 =====  ======  ========  ==========  ==========
-func   SS      setup     +8.51 ps    +8.51 ps
-func   SS      hold      +13.69 ps   +13.68 ps
-func   FF      setup     +178.46 ps  +178.46 ps
-func   FF      hold      +5.30 ps    +5.31 ps
-shift  SS      setup     +546.84 ps  +546.84 ps
-shift  SS      hold      +13.69 ps   +13.68 ps
-shift  FF      setup     +735.79 ps  +735.79 ps
-shift  FF      hold      +5.30 ps    +5.31 ps
+func   SS      setup     +11.11 ps   +11.11 ps
+func   SS      hold      +7.35 ps    +7.35 ps
+func   FF      setup     +194.77 ps  +194.77 ps
+func   FF      hold      +5.59 ps    +5.59 ps
+shift  SS      setup     +567.42 ps  +567.42 ps
+shift  SS      hold      +7.35 ps    +7.35 ps
+shift  FF      setup     +740.32 ps  +740.32 ps
+shift  FF      hold      +5.59 ps    +5.59 ps
 =====  ======  ========  ==========  ==========
 
-Every worst path is the one that sign-off reports. The two agree to
-0.01 ps (sign-off's figures are rounded from 13.683 and 5.305 ps), since the SDC's numbers are the reference pin's own early and late
-arrivals. This is a read-back of a view, and not a second timing sign-off.
-It shows that the hand-off SDC times the block as sign-off did on full-15,
-and checks nothing beyond that.
+Every worst path is the one that sign-off reports, and the two agree to the
+0.01 ps shown, since the SDC's numbers are the reference pin's own early and
+late arrivals. The worst hold path at FF runs from ``ram_write_data[922]``
+into the write data of ``u_llr_ram3``. This is a read-back of a view, and
+not a second timing sign-off. It shows that the hand-off SDC times the block
+as sign-off did on full-16, and checks nothing beyond that. ``make
+handoff-bad`` and ``make handoff-sdc-bad`` failed on full-16's views as they
+must.
 
 Supply
 ------
@@ -372,7 +373,7 @@ the macros, are pins too, but the block does not need them to be fed.
 Static drop adds through the hierarchy. The block's limit is 3% of the supply
 from its M9 pins to any cell or macro, so the chip must keep its own drop to
 those pins within what remains of the modem's budget after that 3%. In
-full-15's sign-off the block used 1.06% on VDD (7.43 mV) and 0.99% on
+full-16's sign-off the block used 1.06% on VDD (7.43 mV) and 0.99% on
 VSS, with all 56 M9 pin shapes as the source, since the register file has a
 grid of its own; full-3 had 4.03% on VDD at the register file. The chip
 should budget for the 1.06%, which rests on the macros' estimated power
@@ -433,11 +434,11 @@ These figures rest on it and are estimates:
   as full-6's hold miss of -12.5 ps at FF at the ``wd_in`` pins of
   ``u_llr_ram0`` (met in full-7, +6.4 ps at worst, once each SRAM clock pin
   had a buffer of its own);
-- the block's power, 75.0 mW in full-15's sign-off (74.3 mW in release
+- the block's power, 74.5 mW in full-16's sign-off (74.3 mW in release
   1.1's), in which each macro
   instance counts at a fixed figure of the sign-off configuration (5.0 mW for
   a RE bank, 4.0 mW for a 64x256 SRAM, 2.0 mW for the register file);
-- the static drop, 1.06% on VDD in full-15 (1.05% in release 1.1), which
+- the static drop, 1.06% on VDD in full-16 (1.05% in release 1.1), which
   follows
   from that power;
 - the SS and FF models' clock insertion delay, which includes the macros'
@@ -447,31 +448,27 @@ Open items
 ----------
 
 Every item below is on the pending list, with the run that gave its figure;
-none of them is a check of the sign-off command, whose run on full-15 passed.
-The specification's own open items (Gossamer-LBT specification, section Open
+none of them is a check of the sign-off command, whose run on full-16 passed,
+nor of the project's own checks, which all pass on full-16. The
+specification's own open items (Gossamer-LBT specification, section Open
 items) apply as well.
 
 ==================  ===========================================================
 item                figure
 ==================  ===========================================================
-setup after         -91.4 ps after placement against the plan's bound of -45 ps
-placement           for the trial netlist, which the requirements do not set
-                    (full-15)
-cell count          150,893 logic cells after routing against about 50,000
-                    planned (full-15)
-start utilization   55.2% against 54% on the outline frozen for release 1.1's
-                    RTL (full-15)
-router memory       41.5 GB resident in the route stage's router and 43.0 GB
-                    in the ECO stage's against 40 GB (full-15); both fit a
+cell count          148,487 logic cells after routing against about 50,000
+                    planned (full-16)
+router memory       41.1 GB resident in the route stage's router and 42.5 GB
+                    in the ECO stage's against 40 GB (full-16); both fit a
                     48 GB machine without swap
 ==================  ===========================================================
 
-Setup (+8.5 ps at SS), hold (+5.3 ps at FF), slew and capacitance (no pin
-over at any corner), routing (0 violations), clock slew (42.9 ps at TT at
-worst), DRC, LVS and the static drop pass in full-15's sign-off, and the
-stage balance (spread 171.7 ps against 180.8 ps) in its own checks. The
-block's setup margin at SS is 8.5 ps: a chip that times it flat on other
-parasitics has little room.
+Setup (+11.1 ps at SS), hold (+5.6 ps at FF), slew and capacitance (no pin
+over at any corner), routing (0 violations), clock slew (55.7 ps at TT at
+worst, against 60 ps), DRC, LVS and the static drop pass in full-16's
+sign-off, and the start utilization (54.7%) and stage balance (spread 157.7
+ps against 180.8 ps) in its own checks. The block's setup margin at SS is
+11.1 ps: a chip that times it flat on other parasitics has little room.
 The flow's four-cycle multicycle on ``test_mode`` rests on the rule in
 section Test, which the testbench checks; the handed-off SDC does not contain
 it.

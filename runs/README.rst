@@ -302,6 +302,18 @@ full-15    commit 7773bfc's        placed      -91.4      -17.98       +32.1 ps 
 ci-14      commit df0201b, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 664 s
            clone, .ci/run, empty                                                                beside make handoff
            HOME
+full-16    commit cb82a79 (RTL     placed      -32.4      -1.27        +30.1 ps  n/a       n/a  the RB mask registered once;
+           b3be44f), empty build,  tree        -32.2      -1.57        +9.1 ps                  141,119 synthesized at 54.7%
+           ``make gds``, the       repaired    -26.4      -0.64        +8.6 ps   0              of the core, 148,487 after
+           Makefile's threads (8,  routed      -50.8      -2.81        -2.7 ps   n/a       0    routing; 162 cells to SLVT;
+           routers on 12)          ECO         -41.2      -0.11        +5.6 ps   n/a       0    router peaks 41.1 and 42.5
+                                   swapped     +11.1      0            +5.6 ps   n/a       0    GB
+                                   sign-off    +11.1      0            +5.6 ps   n/a       0    SIGNOFF PASS (28 checks,
+                                                                       at FF                    record written); own checks
+                                                                                                15 of 15; see full16.rst
+ci-15      commit dd23f2a, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 674 s
+           clone, .ci/run, empty                                                                beside make handoff
+           HOME
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
@@ -468,8 +480,10 @@ paths and are not a record of a committed state. The records:
   memory.
 - full15.rst: full-15, the first layout of the polar sequence, CRC
   interleaving and the COMMIT mend from the RTL, with its sign-off.
+- full16.rst: full-16, the layout of the RB mask registered once, with the
+  reason for that RTL change, its sign-off and the own checks.
 
-The layout picture layout.png is full-15's final database, drawn by ``make
+The layout picture layout.png is full-16's final database, drawn by ``make
 picture`` (scripts/layout_picture.py); layout_eco1.png is ECO 1's on run
 eco1-7. Each standard
 cell is coloured by the unit that it is counted with in the specification's

@@ -130,8 +130,8 @@ wire length                      1,188,213 um                  1,210,430 um
 
 The worst setup path runs from a PE's ``beta`` register in ``g_path[3]`` to
 ``ram_write_data[381]``, the row register of the LLR macros (+11.1 ps). The
-worst hold path is a scan shift from ``scan_in[2]`` into the demapper at FF
-(+5.6 ps). The worst clock pin's slew, 55.7 ps on a pointer register at TT,
+worst hold path at FF runs from ``ram_write_data[922]`` into the write data
+of ``u_llr_ram3`` (+5.6 ps). The worst clock pin's slew, 55.7 ps on a pointer register at TT,
 is 12.8 ps above full-15's and 4.3 ps inside the limit. gatesim passes all
 twelve runs on the synthesized and final netlists, equivalence proves every
 output, register and macro input equal to the synthesized netlist, and the
@@ -147,3 +147,20 @@ and the end 60.3%, SLVT is 14.5% of 148,487 cells, the stage balance spreads
 shift passes through all eight chains (seven of 2,331 or 2,332 flops on
 ``core_clk``, 917 on ``fab_clk``), and the four-state reset shows no unknown
 output.
+
+Hand-off
+--------
+
+``make -j3 handoff THREADS=4`` then ran on the same build (about 10 minutes,
+beside ci-15). The SDC read-back in plain OpenSTA gives sign-off's worst
+slacks::
+
+    read-back func SS setup +11.11 ps, u_polar_decoder.u_node.g_path[3].g_lane[2].u_pe.beta$_SDFF_PP0_/QN to u_polar_decoder.ram_write_data[381]$_SDFFCE_PN0P_/D
+    read-back func SS hold +7.35 ps, scan_in[2] to u_demapper.collect_data[21]$_SDFFE_PP0P_/SI
+    read-back func FF hold +5.59 ps, u_polar_decoder.ram_write_data[922]$_SDFFCE_PN0P_/QN to u_polar_decoder.u_llr_ram3.u_macro/wd_in[154]
+
+The bad-input targets then failed as they must: ``make handoff-bad`` on a
+Liberty view cut in half (``unterminated string constant``) and ``make
+handoff-sdc-bad`` on an SDC that sources the helper.
+
+``signoff run --release`` was not run on full-16.

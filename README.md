@@ -10,50 +10,42 @@ per carrier.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run full-15, each cell coloured by its
+The picture is the final database of run full-16, each cell coloured by its
 unit, drawn by `make picture` (scripts/layout_picture.py); see
 runs/README.rst. runs/layout_eco1.png is ECO 1's final database on run eco1-7.
 
 ## Status
 
-The sources differ from release 1.1 (tag `v1.1`) in two ways. The decoder
+The sources differ from release 1.1 (tag `v1.1`) in three ways. The decoder
 takes DCI 2_0 as the NR standard codes it: the polar sequence of 3GPP TS
 38.212, Table 5.3.1.2-1, and CRC interleaving with I_IL = 1, Table
-5.3.1.1-1 (the specification, CRC interleaver section). And a COMMIT
-written in the fabric cycle after another is now refused and sets
-`STATUS.commit_overrun`, where it used to replace the snapshot unflagged
-(the interface notes, section Commit). Both go through the layout in one
-new run from the RTL, full-15 (runs/full15.rst): `make gds` from an empty
-build folder on stage inputs equal to commit 7773bfc's, at the Makefile's
-thread counts, then `make signoff THREADS=15 SIGNOFF_ARGS=--record` on the
-same build. Every figure below is full-15's unless it names another run.
+5.3.1.1-1 (the specification, CRC interleaver section). A COMMIT written in
+the fabric cycle after another is refused and sets `STATUS.commit_overrun`,
+where it used to replace the snapshot unflagged (the interface notes,
+section Commit). And the RB mask is registered once, in `mask_rb`, with the
+mask bits and the four available-set bits formed from shared terms, which
+puts the start utilization at 54.7% in the frozen outline (commit b3be44f;
+runs/full16.rst). All of it goes through the layout in one new run
+from the RTL, full-16: `make gds` from an empty build folder on commit
+cb82a79, at the Makefile's thread counts, then `make signoff THREADS=15
+SIGNOFF_ARGS=--record` on the same build. Every figure below is full-16's
+unless it names another run.
 
-The block is **not signed off**. On full-15 the sign-off command, run on
-commit ec08208, ends **SIGNOFF PASS** (28 checks pass; 6 are not applicable,
-record among them, since `--record` wrote full-15's figures into
-runs/signoff.csv), with setup +8.5 ps at SS, hold +5.3 ps at FF, and no pin
-over its slew or capacitance limit at any corner. But of the own checks
-beside it, 14 of 15 pass: the start utilization is 55.2% against the
-requirements' 54%, which check-utilization holds to within one point
-(signoff/pending). `make handoff` built every view on full-15, and the
-hand-off SDC read back in plain OpenSTA gives sign-off's worst slacks (+8.51
-ps setup at SS, +5.30 ps hold at FF). `signoff run --release` on the same
-build ends SIGNOFF PASS (29 checks pass, record among them, within 2% of
-runs/signoff.csv).
-
-Commit b3be44f mends the utilization in rb_mapper with the same function:
-the RB mask is registered once, in `mask_rb`, where it was registered in
-rb_mapper and copied into `mask_rb` a cycle later, and the mask bits and the
-four available-set bits share their terms. Its synthesis has 16,905.8 um2
-of cells against full-15's 17,129.1, which is 54.7% at the start in the
-same outline. These sources have not been laid out yet: full-15's figures
-are those of the sources before that commit.
+The block as the sources build it is **signed off** on full-16: the sign-off
+command, run on commit cb82a79, ends **SIGNOFF PASS** (28 checks pass; 6 are
+not applicable, record among them, since `--record` wrote full-16's figures
+into runs/signoff.csv), with setup +11.1 ps at SS, hold +5.6 ps at FF, and no
+pin over its slew or capacitance limit at any corner, and all 15 own checks
+beside it pass, check-utilization at 54.7% among them. `make handoff`
+built every view on full-16, and the hand-off SDC read back in plain
+OpenSTA gives sign-off's worst slacks (+11.11 ps setup at SS, +5.59 ps hold
+at FF). `signoff run --release` has not been run on full-16.
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
 missed setup by 9.8 ps on one endpoint and the slew limit on 6 pins of one
 net, and the frozen check's count of rerouted nets could not meet the ECO's
-own target. The new run does not need the ECO's scripts and patches. They
+own target. The new runs do not need the ECO's scripts and patches. They
 stay in the tree, outside the build and CI: flow/eco/, eco/eco1 (the
 patches), signoff/gossamer_lbt_eco1.toml with its frozen list,
 flow/eco_keep_*, scripts/eco_source.sh and scripts/spoil_eco_keep.tcl. They
@@ -66,52 +58,50 @@ clean checkout of commit 36212f2 ended SIGNOFF PASS. Its block decodes only
 codewords built with the polarization-weight order and without CRC
 interleaving. No release has been cut from the current sources.
 
-| target | requirement | measured (full-15 unless named) | source |
+| target | requirement | measured (full-16 unless named) | source |
 |---|---|---|---|
 | outcome latency | at most 12 cycles | 10 cycles | bench `test=workload`; sign-off (goals) |
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,482 cycles (release 1.1: 1,476) | bench `test=worst_decode` and `test=workload`; sign-off (goals) |
 | bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | sign-off (bench, gatesim) |
-| RTL coverage | 90% of lines and branches | 99.49% of lines, 98.73% of branches | `signoff run --only coverage,mutants` on commit 7773bfc's sources |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 control; the survivors are listed in doc/verification.rst | the same run |
-| core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -91.4 ps, TNS -17.98 ns (missed; release 1.1: -47.4 ps) | flow report after placement |
-| core_clk setup at sign-off | 0 | +8.5 ps at SS, worst `u_reset_sync.g_copy[7].delay2` to a PE register of `g_path[4]`; +171.1 ps at TT, +223.3 ps at FF | sign-off (slack) |
-| hold at sign-off | 0 | met at every corner in both modes, +5.3 ps at FF on a scan shift path between pointer registers | sign-off (slack) |
-| slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.3025 ns at SS against 0.32 ns | sign-off (electrical) |
-| clock slew | at most 60 ps at TT | 42.9 ps at worst, none of 17,518 clock pins over | sign-off (clocks) |
-| cells | about 50,000 placed | 150,893 logic cells after routing, 143,056 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit`, `make check-slvt` |
-| utilization | 54% at the start | 55.2% at the start (missed; the check allows 53% to 55%), 60.9% at the end | `make check-utilization` |
-| SLVT share | at most 25% of cells | 12.4% of 150,893 cells | `make check-slvt` |
-| stage balance, re_last to outcome | within 20% of the period after routing | 487.2 to 658.9 ps, spread 171.7 ps against 180.8 ps | `make check-stage-balance` (extracted) |
-| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,518 registers over, 1,268 copies of 493 registers in clone_list.txt | `make check-fanout` |
-| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,370 or 2,371 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` |
+| RTL coverage | 90% of lines and branches | 99.49% of lines, 98.73% of branches | sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 control; the survivors are listed in doc/verification.rst | sign-off (mutants) |
+| core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -32.4 ps, TNS -1.27 ns (full-15: -91.4 ps) | flow report after placement |
+| core_clk setup at sign-off | 0 | +11.1 ps at SS, worst a PE's `beta` register of `g_path[3]` to `ram_write_data[381]`; +154.6 ps at TT, +194.8 ps at FF | sign-off (slack) |
+| hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF from `ram_write_data[922]` into the write data of `u_llr_ram3` | sign-off (slack) |
+| slew, capacitance | Liberty limits at every corner | no pin over at any corner in either mode, worst slew 0.2909 ns at SS against 0.32 ns | sign-off (electrical) |
+| clock slew | at most 60 ps at TT | 55.7 ps at worst, none of 17,246 clock pins over (full-15: 42.9 ps) | sign-off (clocks) |
+| cells | about 50,000 placed | 148,487 logic cells after routing, 141,119 from synthesis (missed); `PE_PER_PATH` = 4 would leave about 2.5 times the estimate | `make cells-by-unit`, `make check-slvt` |
+| utilization | 54% at the start | 54.7% at the start (the check allows 53% to 55%; full-15: 55.2%), 60.3% at the end | `make check-utilization` |
+| SLVT share | at most 25% of cells | 14.5% of 148,487 cells | `make check-slvt` |
+| stage balance, re_last to outcome | within 20% of the period after routing | 483.3 to 640.9 ps, spread 157.7 ps against 180.8 ps | `make check-stage-balance` (extracted) |
+| register fanout | at most 24 sinks after routing | worst 24 sinks, none of 17,246 registers over, 1,213 copies of 462 registers in clone_list.txt | `make check-fanout` |
+| scan | 8 chains, balanced per domain, shift through every chain | 7 chains of 2,331 or 2,332 flops on core_clk, 917 on fab_clk; shift passes through all eight | floorplan check and `make scan-shift` |
 | routing | routed, clean | 0 router violations after the route stage and after the ECO stage's route; the swaps change no wire; sign-off's routing check passes | sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.06%, VSS 0.99% (estimates: the SRAM views) | sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | 11.1 minutes (664 s) on the whole machine, both jobs passed, beside `make handoff` on four threads | ci-14, `.ci/run` on a clean clone of commit df0201b with an empty HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff THREADS=15 SIGNOFF_ARGS=--record` on commit ec08208 (sign-off 4,065 s) |
-| router memory | a session at most 40 GB resident (the project's bound) | 41.5 GB in the route stage, 43.0 GB in the ECO stage's route (missed); no swap used | reports/router_memory_*.txt |
+| CI time | aim 20 to 30 minutes | 11.2 minutes (674 s) on the whole machine, both jobs passed, beside `make handoff` on four threads | ci-15, `.ci/run` on a clean clone of commit dd23f2a with an empty HOME |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff THREADS=15 SIGNOFF_ARGS=--record` on commit cb82a79 (sign-off 4,517 s) |
+| router memory | a session at most 40 GB resident (the project's bound) | 41.1 GB in the route stage, 42.5 GB in the ECO stage's route (missed); no swap used | reports/router_memory_*.txt |
 
 Closed: the specification, interface notes, integration notes, review table
 and verification note; the bit-exact model with the NR polar sequence and
 CRC interleaving, its vectors and its table checks; the full RTL at
-`PE_PER_PATH` = 8, with the consecutive-COMMIT rule; the testbench, with the
-`test_mode` protocol check behind the flow's four-cycle multicycle on
-`test_mode` and the consecutive-COMMIT test; coverage; mutants; the
-constraints for both modes; the flow from synthesis to GDS, with an ECO
+`PE_PER_PATH` = 8, with the consecutive-COMMIT rule and the RB mask
+registered once; the testbench, with the `test_mode` protocol check behind
+the flow's four-cycle multicycle on `test_mode`, the consecutive-COMMIT test
+and runs inside one 16-RB row in the guard-band vector; coverage; mutants;
+the constraints for both modes; the flow from synthesis to GDS, with an ECO
 stage that repairs and routes again and a second round of threshold swaps;
-sign-off of full-15 (SIGNOFF PASS): setup and hold, slew and capacitance,
-the stage balance, clock slew, routing, DRC, LVS and static IR drop; the
-scan chains after cloning; register fanout; the hand-off flow (`make
-handoff`, built on full-15) and doc/integration.rst;
+sign-off of full-16 (SIGNOFF PASS) with every own check: setup and hold,
+slew and capacitance, the start utilization, the stage balance, clock slew,
+routing, DRC, LVS and static IR drop; the scan chains after cloning;
+register fanout; the hand-off flow (`make handoff`) and doc/integration.rst;
 release 1.1 (tag `v1.1`, doc/release_notes.rst).
 
 Open, each with its figure and cause in signoff/pending: the cell count
-(about three times the estimate of 50,000), the start utilization (55.2%
-against 54%, on the outline frozen for release 1.1's RTL, with the die at
-its area goal's bound), the router sessions' memory (41.5 and 43.0 GB
-against 40 GB) and setup after placement (-91.4 ps against the plan's -45 ps
-bound for the trial netlist, which the requirements do not set). The setup
-margin at sign-off is 8.5 ps. No release has been cut from these sources:
+(about three times the estimate of 50,000) and the router sessions' memory
+(41.1 and 42.5 GB against 40 GB). The setup margin at sign-off is 11.1 ps
+and the clock slew's 4.3 ps. No release has been cut from these sources:
 they have no tag and no rebuild from a clean checkout.
 
 ## Layout of the repository
@@ -179,7 +169,8 @@ synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6; full-6 ran every stage to global route on 8, the router on 12,
 and the ECO and finish stages on 14; full-7 and full-8 ran every stage on 8
 and both routers on 12, full-10 the swap and finish stages on 8, and full-12
-(release 1.1) every stage at the Makefile's counts (8, routers on 12).
+(release 1.1), full-15 and full-16 every stage at the Makefile's counts (8,
+routers on 12).
 
 CI runs synthesis and the floorplan on one thread beside the function job,
 which takes the other threads, and gives placement and its checks every
