@@ -39,7 +39,9 @@ one shifter for the available-set bits      16,905.8        54.7%
 
 Both combinational rewrites were proven equal to the expressions they
 replace, for all inputs, by a SAT miter in Yosys, which fails on a copy with
-one compare changed. The bench passes 16 of 16 runs on the new RTL. Its
+one compare changed. The miter was written for this change and is not in
+the repository; the bench, which compares ``mask_rb`` with the model, stands for
+the function from then on. The bench passes 16 of 16 runs on the new RTL. Its
 mutants left one survivor in the new row terms (the first run inside row
 13), which the guard-band vector now catches (commit cb82a79, the
 verification note's RB mask test).
