@@ -165,4 +165,4 @@ The bad-input targets then failed as they must: ``make handoff-bad`` on a
 Liberty view cut in half (``unterminated string constant``) and ``make
 handoff-sdc-bad`` on an SDC that sources the helper.
 
-``signoff run --release`` was not run on full-16.
+A run of ``signoff run --release`` on full-16 was started after the hand-off and had not ended when these records were written.

@@ -39,7 +39,7 @@ pin over its slew or capacitance limit at any corner, and all 15 own checks
 beside it pass, check-utilization at 54.7% among them. `make handoff`
 built every view on full-16, and the hand-off SDC read back in plain
 OpenSTA gives sign-off's worst slacks (+11.11 ps setup at SS, +5.59 ps hold
-at FF). `signoff run --release` has not been run on full-16.
+at FF). No run of `signoff run --release` on full-16 has ended.
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
