@@ -175,8 +175,8 @@ held. The rows below are what failed.
        are parity bits 21 to 23, and the eight paths hold all their values.
      - medium
      - Not changed in ECO 1. The specification and the interface notes state
-       the limit, and it is an open item (RNTIs on one carrier should differ
-       above bit 2).
+       the limit, and it is an open item. At aggregation levels 1 and 2 some
+       differences above bit 2 pass too (the interface notes, DCI coding).
      - model test ``test_rnti_differing_in_bits_2_to_0_passes``; ``rnti.vec``
        in ``test=crc_fail_guard`` (XOR 1 to 7 pass, XOR 8 fails)
    * - E2

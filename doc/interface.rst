@@ -104,12 +104,76 @@ for downlink control, and scrambled as the specification gives:
 ``a(i)``, bit ``i`` of the DCI payload as section 7.3.1 maps the format's
 fields, before the CRC is attached and the bits are interleaved.
 
-A candidate also passes when its CRC was masked with an RNTI that differs
-from ``DCI_RNTI`` only in bits 2 to 0, almost always and with the right
-payload. List decoding spends three bits of the CRC on the choice among its
-eight paths, and those are the bits that RNTI bits 2 to 0 mask (the
-specification, Near misses). RNTIs that one carrier uses should differ above
-bit 2.
+A candidate can also pass on a codeword whose CRC was masked with another
+RNTI, and it then reports that codeword's payload. The CRC accepts any of the
+eight paths that the list ends with, so the RNTI check holds only as far as
+the list cannot reach the other RNTI's codeword (the specification, Near
+misses). Two cases are known:
+
+- The RNTIs differ only in bits 2 to 0. Flipping any of the last three
+  decoded bits, which RNTI bits 2 to 0 mask, costs a path at most 31 in
+  metric, so with large channel LLRs the list ends holding all eight values
+  of them and the candidate passes. With small channel LLRs, codewords a few
+  coded bits away cost less and fill the list instead.
+- At aggregation levels 1 and 2, the same payload masked with ``DCI_RNTI``
+  gives a codeword only a few coded bits from the one sent, and the list ends
+  holding it. Which RNTI differences do this depends on the code and the LLR
+  level, and they include differences above bit 2.
+
+Noise-free, every channel LLR at one magnitude, random payloads and RNTIs,
+counted as passes with the other codeword's payload (ad hoc runs of the
+specification's bit-exact model, model/gossamer_model.py, on commit caf12fa;
+the script is not in the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``E``
+     - ``K``
+     - RNTI difference
+     - channel LLRs: passes
+   * - 108
+     - 44 to 98
+     - random in bits 2 to 0
+     - 1, 2, 3: 0 of 20; 4, 6: 11 of 20; 8, 16, 31: 20 of 20
+   * - 216
+     - 44 to 152
+     - random in bits 2 to 0
+     - 1, 2: 0 of 20; 3: 9 of 20; 4, 6, 8, 16, 31: 20 of 20
+   * - 432
+     - 44 to 152
+     - random in bits 2 to 0
+     - 1: 1 of 20; 2: 14 of 20; 3, 4, 6, 8, 16, 31: 20 of 20
+   * - 864
+     - 44 to 152
+     - random in bits 2 to 0
+     - 1: 15 of 20; 2, 3, 4, 6, 8, 16, 31: 20 of 20
+   * - 108
+     - 48 to 66
+     - 0x0008 (bit 3 alone)
+     - 3: 40 of 40; 6: 0 of 40
+   * - 108
+     - 68 to 98
+     - 0x0800 (bit 11 alone)
+     - 3: 21 of 40; 6: 27 of 40
+   * - 108
+     - 68 to 98
+     - 0x0F00; 0x0808
+     - 4: 21 of 40; 4: 18 of 40
+   * - 216
+     - 100 to 148
+     - 0x0080 (bit 7 alone)
+     - 1: 35 of 40; 2: 37 of 40; 3: 35 of 40
+   * - 432 and 864
+     - 44 to 152
+     - each of bits 3 to 15 alone
+     - 1, 2, 3, 4, 6, 8, 16, 31: 0 of 10 each
+
+Giving a carrier's RNTIs different bits above bit 2 avoids the first case
+only. At aggregation levels 4 and 8 no difference above bit 2 was found to
+pass, though only single bits were tried. At levels 1 and 2 no choice of
+RNTIs is known to avoid the second case, and small channel LLRs, which
+keeping ``LLR_SHIFT`` well below 31 gives, make it more likely.
 
 Compared with release 1.1, the payload pass adds 165 core cycles after the
 verdict of a passing candidate, the time the decoder takes to de-interleave

@@ -350,16 +350,21 @@ Candidate order
    that passes.
 
 Near misses
-   A codeword whose CRC was masked with an RNTI that differs from ``DCI_RNTI``
-   only in bits 2 to 0 passes almost always, and with its payload. The pattern
-   puts parity bits 7 to 23 last and in order for every ``K``, so the 16
-   masked bits are the last 16 decoded bits and RNTI bit ``b`` masks decoded
-   bit ``K - 1 - b``. Each of the last three leaves costs the path that takes
-   the other value at most 31 in metric with 6-bit LLRs, so the eight paths end
-   holding all eight values of the last three bits, and the CRC accepts the
-   one that the RNTI's low bits match. List decoding thus spends three bits of
-   the CRC on the choice among eight paths, and the RNTI check is that much
-   weaker than 24 bits (see the open items).
+   The CRC accepts any of the eight final paths, so a codeword whose CRC was
+   masked with another RNTI passes, with its payload, whenever the list ends
+   holding it. The pattern puts parity bits 7 to 23 last and in order for
+   every ``K``, so the 16 masked bits are the last 16 decoded bits and RNTI
+   bit ``b`` masks decoded bit ``K - 1 - b``. Each of the last three leaves
+   costs the path that takes the other value at most 31 in metric with 6-bit
+   LLRs. Where the codewords nearest the sent one cost more than that, the
+   eight paths end holding all eight values of the last three bits, and an
+   RNTI that differs from ``DCI_RNTI`` only in bits 2 to 0 passes. Where
+   they cost less, as at aggregation levels 1 and 2 with small channel
+   LLRs, they fill the list instead. When one of them is the same payload
+   masked with ``DCI_RNTI``, which happens for some RNTI differences above
+   bit 2, the candidate passes. The RNTI check is thus weaker than 24 bits
+   by an amount that depends on the code and the LLRs (the interface notes,
+   DCI coding, give cases).
 
 Cycle budget
    A codeword of ``N`` = 512 must take at most 1,750 core cycles at
@@ -1120,16 +1125,14 @@ Open items
 
   The tables still need a check against a source written independently of
   py3gpp.
-- An RNTI that differs from ``DCI_RNTI`` only in bits 2 to 0 passes almost
-  always (Near misses). With ``A`` = 20,
-  ``K`` = 44 and ``E`` = 432, a noise-free codeword masked with 0x4A31 passes
-  with its payload under every ``DCI_RNTI`` from 0x4A30 to 0x4A37 and fails
-  under 0x4A39. With noise of sigma 1.1 against a unit amplitude, 194 of 200
-  codewords pass with their payload under an RNTI that differs at random in
-  bits 2 to 0, at 8 LLR units a unit amplitude. At 16 units, where the
-  decoder's 6-bit LLRs saturate more often, 137 of 200 do, and 194 of 200 pass
-  under their own RNTI (model/test_model.py). RNTIs that one carrier uses
-  should therefore differ above bit 2.
+- The RNTI check is weaker than 24 bits (Near misses). With ``A`` = 20,
+  ``K`` = 44 and ``E`` = 432, a noise-free codeword masked with 0x4A31 passes with its payload under
+  every ``DCI_RNTI`` from 0x4A30 to 0x4A37 and fails under 0x4A39. With noise
+  of sigma 1.1 against a unit amplitude, 194 of 200 codewords pass with their
+  payload under an RNTI that differs at random in bits 2 to 0, at 8 LLR units
+  a unit amplitude. At 16 units, where the decoder's 6-bit LLRs saturate more
+  often, 137 of 200 do, and 194 of 200 pass under their own RNTI
+  (model/test_model.py).
 - With 6-bit decoder LLRs, channel LLRs that often saturate at 31 can make the
   list lose the right path where a single path would keep it (17 of 60
   worst-case codewords at one noisy setting in the decoder's unit tests).

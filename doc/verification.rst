@@ -165,9 +165,10 @@ The vectors cover standard-coded DCI at every aggregation level with
 repetition, puncturing and shortening, clean and noisy (dci_coding.vec, in
 ``test=saturation_threshold_rate``), six codewords made by py3gpp's own
 encoder and rate matching where E >= N, RNTIs that differ from ``DCI_RNTI``
-in bits 2 to 0 (which pass, as the specification's open item says) and above
-them (which fail), DCI_SIZE of 0, 129, 140 and 255 (rnti.vec and crc_fail.vec,
-in ``test=crc_fail_guard``), and two occasions back to back in which the
+in bits 2 to 0 (which pass at these clean, strong LLRs, as the
+specification's Near misses says) and above them (which fail there),
+DCI_SIZE of 0, 129, 140 and 255 (rnti.vec and crc_fail.vec, in
+``test=crc_fail_guard``), and two occasions back to back in which the
 payload pass must clear bits above A (back_to_back.vec). Release 1.1's RTL,
 which used the polarization-weight order without interleaving, fails the
 DCI_SIZE rule five times and every run that decodes a DCI.

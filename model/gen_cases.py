@@ -1002,8 +1002,8 @@ def case_rnti():
     vector = VectorFile("rnti", "the CRC's RNTI mask: RNTIs that differ from DCI_RNTI in bits 2..0 pass, others fail")
     occasions = []
 
-    # The last three decoded bits are parity bits 21 to 23, which the list holds in all eight values, so a
-    # mask that differs from DCI_RNTI only there passes with the payload sent.
+    # The last three decoded bits are parity bits 21 to 23. At these clean, strong LLRs the list ends holding
+    # all eight values of them, so a mask that differs from DCI_RNTI only there passes with the payload sent.
     near = [(20, 2, difference) for difference in range(1, 9)] + [(128, 3, 5), (30, 0, 3), (100, 1, 6), (128, 3, 8)]
     for index, (size, al_code, difference) in enumerate(near):
         subband = index % 4

@@ -565,8 +565,8 @@ def near_miss_counts(scale, trials, seed):
 
 
 def test_rnti_differing_in_bits_2_to_0_passes():
-    # The last three decoded bits are parity bits 21 to 23, masked by RNTI bits 2 to 0, and the eight paths
-    # end holding all eight values of them.
+    # The last three decoded bits are parity bits 21 to 23, masked by RNTI bits 2 to 0. At full-scale LLRs the
+    # eight paths end holding all eight values of them.
     params = gm.code_params(20, 2)
     K, E, N = params["K"], params["E"], params["N"]
     assert (K, E, N) == (44, 432, 512)
