@@ -245,7 +245,7 @@ Constraints
 The hand-off holds one SDC for each mode and corner, from ``func_SS.sdc`` to
 ``shift_FF.sdc``. Each stands alone. It sources nothing, and a plain OpenSTA
 session with the hand-off netlist, the SPEF and the kit's cell and SRAM
-Liberty reads it. We write one file a corner rather than one file with a
+Liberty reads it. There is one file a corner rather than one file with a
 corner variable, because the port delays differ by corner and a file of plain
 numbers reads the same in any timer.
 

@@ -675,7 +675,7 @@ Why the walker keeps ahead
    build's last cycle and one every four cycles after it) and with the
    schedule's leaf cycles (``walker_schedule``). The least margin is 2 cycles at the bound
    (``K`` = 42, ``E`` = 432) and 30 cycles with the schedule, where a queue of 5
-   would do. We size the queue for the bound, so that no change to the
+   would do. The queue is sized for the bound, so that no change to the
    schedule can make the walker late, and the decoder's start does not wait
    for the walker.
 
@@ -938,7 +938,7 @@ Size
 ----
 
 The requirements estimate about 50,000 placed cells plus the eight macros. The
-block is about three times that. We count cells by unit with ``make
+block is about three times that. Cells are counted by unit with ``make
 cells-by-unit`` (scripts/cells_by_unit.py), on full-16's synthesized netlist
 and on its routed netlist (commit b3be44f, ``PE_PER_PATH`` = 8). Synthesis
 flattens the design, so a register, macro or named wire carries
@@ -1107,9 +1107,9 @@ Open items
 
 - The tables' second source, sionna-no-rt, is not independent of py3gpp, and
   the table check's other items do not replace it (the CRC interleaver
-  section, Table check). We looked among the published Python packages for a
-  copy of both tables written independently of py3gpp and found none that we
-  can use:
+  section, Table check). A search of the published Python packages for a
+  copy of both tables written independently of py3gpp found none that the
+  project can use:
 
   - neoradium 0.5.3 carries both tables, but its licence allows
     non-commercial research only.

@@ -9,19 +9,18 @@ bench,coverage,mutants`` builds in Verilator and runs from the project's root.
 Results
 -------
 
-Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit 905ddcb (the frozen RTL of commit 2c6a95e with the vectors of commit
-1bea60c).
+Figures from the sign-off run of run full-16 (``make signoff THREADS=15
+SIGNOFF_ARGS=--record`` on commit cb82a79, runs/full16.rst).
 
 =================================  ==========================  ==============
 item                               limit                       result
 =================================  ==========================  ==============
 bench runs                         all pass                    12 of 12
-RTL lines                          90%                         99.46%
-RTL branches                       90%                         98.40%
+RTL lines                          90%                         99.49%
+RTL branches                       90%                         98.73%
 mutants, all modules               26 of 30                    27 of 30
-mutants, control logic             14 of 20                    16 of 20
-worst-case decode (N = 512)        at most 1,750 cycles        1,476 cycles
+mutants, control logic             14 of 20                    15 of 20
+worst-case decode (N = 512)        at most 1,750 cycles        1,482 cycles
 outcome latency                    at most 12 cycles           10 cycles
 =================================  ==========================  ==============
 
@@ -106,7 +105,7 @@ Surviving mutants
 -----------------
 
 The all-modules draw passes by one mutant. The survivors of both draws, and
-why no short test reaches them, as far as we have worked it out:
+why no short test reaches them, as far as has been worked out:
 
 - rb_mapper, bit 5 of the select in ``cfg_set_end[8*second_high +: 8]``: the
   mutant only moves the index out of range, and Verilator keeps the low five
@@ -127,13 +126,13 @@ why no short test reaches them, as far as we have worked it out:
   waiting configuration a few cycles earlier in the first 30 cycles after a
   core reset. The interface sets no earliest adoption time.
 - Control draw, two mutants in the sequencer (``second_frozen`` during fetch
-  steps, ``bottom`` when ``go`` arrives outside IDLE or DONE): we believe
-  neither case can occur, but this has not been proved.
+  steps, ``bottom`` when ``go`` arrives outside IDLE or DONE): neither case
+  is thought to occur, but this has not been proved.
 - Control draw, ``4'(r) < next_active`` stuck at 1 in the path list's
   ``decisions``, which lets a slot outside the list copy its parent's
   decision bits. A slot takes its parent's bits again on the step that makes
   it active, and only the chosen path, always an active one, is traced back,
-  so we believe that no output can see it. This has not been proved.
+  so no output is thought to see it. This has not been proved.
 
 The five weak-signal codewords that catch a data bit inverted into an RE bank
 were chosen by seed so that their decode turns on bit 1 of the scaled data.

@@ -47,7 +47,7 @@ route        41.3 GB (43,277,572 kB)  0           3,141 s  46.4 GB available, 44
 eco_route    42.7 GB (44,801,808 kB)  0           3,361 s  45.9 GB available, 44.0 GB needed
 ===========  =======================  ==========  =======  =================================
 
-Both stay above the 40 GB bound that we set for a router session, by 1.3 and
+Both stay above the project's 40 GB bound for a router session, by 1.3 and
 2.7 GB, and below what a 48 GB machine without swap gives (about 45.9 GB
 available), so the run no longer depends on swap. full-7's route and ECO
 sessions peaked at 46.5 and 47.6 GB by the router's count with glibc's

@@ -5,8 +5,8 @@ A clean build on a machine of the project's kind (15 cores, 48 GB, no swap)
 lost the ECO's detailed router twice to the kernel's out-of-memory killer, 90%
 through the router's second pass, at about 46.7 GB resident. The route
 stage's own router had peaked at 46.5 GB by its own count on full-7 (45.4 GB
-as the kernel counts, 1 GB = 2^30 bytes here and below). We measured what the
-router holds before changing anything.
+as the kernel counts, 1 GB = 2^30 bytes here and below). What the router
+holds was measured before anything was changed.
 
 All trials below ran on full-7's global-route checkpoint (the route stage's
 input, 141,318 synthesized cells, 147,842 routed nets), with the route stage's
