@@ -151,7 +151,7 @@ clean:
 # FUNCTION
 SIGNOFF_CI_OUT ?= build/signoff_ci
 
-.PHONY: model ci ci-function xcheck xcheck-bad bench-test-mode-bad
+.PHONY: model ci ci-function xcheck xcheck-bad bench-test-mode-bad formal formal-bad
 
 # The polar sequence and the CRC interleaver pattern are checked against a second source.
 model:
@@ -167,7 +167,14 @@ model:
 bench-test-mode-bad:
 	THREADS=$(THREADS) scripts/bench_test_mode_bad.sh $(BUILD_DIR)
 
-ci-function: model bench-test-mode-bad
+# Two properties of the polar sequencer, proved on the decoder's control; the bad run spoils the RTL.
+formal:
+	scripts/formal.sh $(BUILD_DIR)
+
+formal-bad:
+	scripts/formal.sh $(BUILD_DIR) --bad
+
+ci-function: model bench-test-mode-bad formal formal-bad
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_CI_OUT)
 

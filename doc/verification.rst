@@ -125,14 +125,51 @@ why no short test reaches them, as far as has been worked out:
 - Control draw, ``settled`` inverted in cdc_status: the core may adopt a
   waiting configuration a few cycles earlier in the first 30 cycles after a
   core reset. The interface sets no earliest adoption time.
-- Control draw, two mutants in the sequencer (``second_frozen`` during fetch
-  steps, ``bottom`` when ``go`` arrives outside IDLE or DONE): neither case
-  is thought to occur, but this has not been proved.
+- Control draw, the case match of ``if (issue_valid && fetching)`` stuck at
+  0 in the logic of ``second_frozen``: on a fetch step the mutant takes the
+  branch of the other steps, which changes ``second_frozen`` only on the
+  last step of a pair op. Property ``fetch_kind`` (Formal properties, below)
+  proves that no fetch step belongs to a pair op, so the mutant cannot
+  change the block's behaviour.
+- Control draw, one select of ``bottom``'s case multiplexer held off, which
+  the draw names after the COMPLETE arm's ``if (!climb_found)``. The arms of
+  LOAD, ENTER and COMPLETE all hold ``bottom``. With their select off, the
+  multiplexer gives the default arm's value instead, which clears ``bottom``
+  when ``go`` is high and holds it otherwise, so the mutant differs from the
+  design only when ``go`` is high outside IDLE, RUN and DONE. Property
+  ``go_idle`` proves that ``go`` is high only in IDLE or DONE, so the mutant
+  cannot change the block's behaviour.
 - Control draw, ``4'(r) < next_active`` stuck at 1 in the path list's
   ``decisions``, which lets a slot outside the list copy its parent's
   decision bits. A slot takes its parent's bits again on the step that makes
   it active, and only the chosen path, always an active one, is traced back,
   so no output is thought to see it. This has not been proved.
+
+Formal properties
+-----------------
+
+``make formal`` (scripts/formal.sh) proves two properties of the polar
+sequencer, written in formal/polar_sequencer_check.sv and bound into it,
+with SymbiYosys's ``abc pdr`` engine. The model is the decoder with its
+sequencer, its candidate sequence and the code parameters. The frozen-set
+builder, the CRC walker, the node engine, the path list and the memories are
+cut out, and their outputs are free inputs to the proof, so the properties
+hold whatever those units do. The first cycle resets the decoder, and reset
+may come again at any time.
+
+- ``go_idle``: the decoder starts the walk only while the sequencer is in
+  IDLE or DONE. The decoder raises ``go`` only in its BUILD state and leaves
+  DECODE only once the walk is done.
+- ``fetch_kind``: no fetch step belongs to a pair op.
+
+Both are proved in about 10 seconds. ``make formal-bad`` runs each property
+on a spoiled copy of the RTL and requires it to fail: ``go_idle`` with the
+decoder also raising ``go`` in DECODE, and ``fetch_kind`` with the first
+step of a pair op fetching. Both run in ``make ci``.
+
+The properties say nothing about what the cut-out units compute; they only
+rule out the two sequencer states in which the mutants above differ from the
+design.
 
 The five weak-signal codewords that catch a data bit inverted into an RE bank
 were chosen by seed so that their decode turns on bit 1 of the scaled data.
