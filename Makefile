@@ -167,7 +167,7 @@ model:
 bench-test-mode-bad:
 	THREADS=$(THREADS) scripts/bench_test_mode_bad.sh $(BUILD_DIR)
 
-# Two properties of the polar sequencer, proved on the decoder's control; the bad run spoils the RTL.
+# Proofs that three surviving mutants cannot change the block (scripts/formal.sh); the bad run spoils each input.
 formal:
 	scripts/formal.sh $(BUILD_DIR)
 

@@ -111,9 +111,13 @@ why no short test reaches them, as far as has been worked out:
   mutant only moves the index out of range, and Verilator keeps the low five
   bits of such an index, so it reads what the design reads. A four-state
   simulator would catch it with the existing guard-band patterns.
-- re_ingress, reset value of ``port_last``: every reader is gated by
-  ``port_valid``, and the first beat taken overwrites the register on the edge
-  that sets ``port_valid``. No output sees the reset value.
+- re_ingress, reset value of ``port_last`` inverted: the first beat taken
+  overwrites the register on the edge that sets ``port_valid``. Until then
+  only ``beat_last`` shows the reset value, while ``beat_valid`` is low, and
+  its one reader, dmrs_lane, takes it only as ``beat_valid && beat_last``.
+  The miter of the Formal properties section, below, proves that every other
+  output of the mutant equals the design's, and ``beat_last`` too while
+  ``beat_valid`` is high, so the mutant cannot change the block's behaviour.
 - polar_code_params, the constant in ``16 K + 4 <= 7 E``: the mutated test
   differs only where 7E - 16K is 0 to 3. At aggregation levels 1 and 2 the
   difference is never below 4, and at 4 and 8 it needs K = 189 or 378, beyond
@@ -148,28 +152,41 @@ why no short test reaches them, as far as has been worked out:
 Formal properties
 -----------------
 
-``make formal`` (scripts/formal.sh) proves two properties of the polar
-sequencer, written in formal/polar_sequencer_check.sv and bound into it,
-with SymbiYosys's ``abc pdr`` engine. The model is the decoder with its
-sequencer, its candidate sequence and the code parameters. The frozen-set
-builder, the CRC walker, the node engine, the path list and the memories are
-cut out, and their outputs are free inputs to the proof, so the properties
-hold whatever those units do. The first cycle resets the decoder, and reset
-may come again at any time.
+``make formal`` (scripts/formal.sh) proves, with SymbiYosys's ``abc pdr``
+engine, that three of the survivors above cannot change the block's
+behaviour. In each proof the first cycle applies reset, and reset may come
+again at any time.
+
+Two properties of the polar sequencer, written in
+formal/polar_sequencer_check.sv and bound into it. The model is the decoder
+with its sequencer, its candidate sequence and the code parameters. The
+frozen-set builder, the CRC walker, the node engine, the path list and the
+memories are cut out, and their outputs are free inputs to the proof, so the
+properties hold whatever those units do.
 
 - ``go_idle``: the decoder starts the walk only while the sequencer is in
   IDLE or DONE. The decoder raises ``go`` only in its BUILD state and leaves
   DECODE only once the walk is done.
 - ``fetch_kind``: no fetch step belongs to a pair op.
 
-Both are proved in about 10 seconds. ``make formal-bad`` runs each property
-on a spoiled copy of the RTL and requires it to fail: ``go_idle`` with the
-decoder also raising ``go`` in DECODE, and ``fetch_kind`` with the first
-step of a pair op fetching. Both run in ``make ci``.
+A miter, formal/re_ingress_miter.sv, of re_ingress against a copy whose
+``port_last`` resets to 1, which the script writes from rtl/re_ingress.sv:
 
-The properties say nothing about what the cut-out units compute; they only
-rule out the two sequencer states in which the mutants above differ from the
-design.
+- ``same_outputs``: every output but ``beat_last`` is equal in both, in every
+  cycle.
+- ``same_last``: ``beat_last`` is equal while ``beat_valid`` is high.
+
+The proofs take about 10 seconds together. ``make formal-bad`` runs each
+property on a spoiled input and requires it to fail: ``go_idle`` with the
+decoder also raising ``go`` in DECODE, ``fetch_kind`` with the first step of
+a pair op fetching, ``same_outputs`` with the copy's ``port_valid`` also
+resetting to 1, and ``same_last`` with the copy taking ``re_first`` for
+``re_last``. Both targets run in ``make ci``.
+
+The sequencer's properties say nothing about what the cut-out units compute;
+they only rule out the two sequencer states in which the mutants differ from
+the design. That a mutant can change nothing follows from each property
+together with the reading of the mutant given in its entry above.
 
 The five weak-signal codewords that catch a data bit inverted into an RE bank
 were chosen by seed so that their decode turns on bit 1 of the scaled data.

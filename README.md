@@ -64,7 +64,7 @@ interleaving. No release has been cut from the current sources.
 | decoder cycles, N = 512, K = 152, E = 864 | at most 1,750 | 1,482 cycles (release 1.1: 1,476) | bench `test=worst_decode` and `test=workload`; sign-off (goals) |
 | bench on the RTL and both netlists | every run passes | 16 of 16 bench items, gatesim 24 of 24 | sign-off (bench, gatesim) |
 | RTL coverage | 90% of lines and branches | 99.49% of lines, 98.73% of branches | sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 control; the survivors are listed in doc/verification.rst, and `make formal` proves that two of the control survivors cannot change the block's behaviour | sign-off (mutants); `make formal` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 control; the survivors are listed in doc/verification.rst, and `make formal` proves that three of them (one of all modules, two of control) cannot change the block's behaviour | sign-off (mutants); `make formal` |
 | core_clk setup after placement (SS, 5% OCV, 27 ps); the plan's bound for the trial netlist, not a target of the requirements | WNS no worse than -45 ps (5% of the period) | -32.4 ps, TNS -1.27 ns (full-15: -91.4 ps) | flow report after placement |
 | core_clk setup at sign-off | 0 | +11.1 ps at SS, worst a PE's `beta` register of `g_path[3]` to `ram_write_data[381]`; +154.6 ps at TT, +194.8 ps at FF | sign-off (slack) |
 | hold at sign-off | 0 | met at every corner in both modes, +5.6 ps at FF from `ram_write_data[922]` into the write data of `u_llr_ram3` | sign-off (slack) |
@@ -90,7 +90,7 @@ CRC interleaving, its vectors and its table checks; the full RTL at
 registered once; the testbench, with the `test_mode` protocol check behind
 the flow's four-cycle multicycle on `test_mode`, the consecutive-COMMIT test
 and runs inside one 16-RB row in the guard-band vector; coverage; mutants,
-with a proof that two control survivors cannot change the block's behaviour;
+with a proof that three survivors cannot change the block's behaviour;
 the constraints for both modes; the flow from synthesis to GDS, with an ECO
 stage that repairs and routes again and a second round of threshold swaps;
 sign-off of full-16 (SIGNOFF PASS) with every own check: setup and hold,
@@ -114,7 +114,7 @@ they have no tag and no rebuild from a clean checkout.
 | model/ | bit-exact Python reference model, vector generator, model self-checks, decoder schedule count, reliability ROM generator |
 | tests/cases/ | vectors written by model/gen_cases.py |
 | tb/ | the top-level testbench and the benches of the own checks |
-| formal/ | properties of the polar sequencer for `make formal` |
+| formal/ | properties of the polar sequencer and the re_ingress miter for `make formal` |
 | constraints/ | SDC for the `func` and `shift` modes, and the north pin order |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | own checks (floorplan, scan shift, SLVT share, stage balance, fanout, utilization, four-state reset) and the sign-off summary |
@@ -153,8 +153,8 @@ specification.
 | `make signoff` | everything to GDS, then `signoff run` and every own check beside it, with one summary; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make bench-test-mode-bad` | the testbench's `test_mode` protocol check run once with `test_mode` changed while the core runs, which must fail |
 | `make model` | the model's self-checks, the vector check, and the table and builder checks with their bad-input runs |
-| `make formal` | proves two properties of the polar sequencer (formal/polar_sequencer_check.sv) with SymbiYosys, which show that two surviving control mutants cannot change the block's behaviour (doc/verification.rst, Formal properties) |
-| `make formal-bad` | each of those properties on a spoiled copy of the RTL, which must fail |
+| `make formal` | proves with SymbiYosys two properties of the polar sequencer (formal/polar_sequencer_check.sv) and a miter of re_ingress against one of its mutants (formal/re_ingress_miter.sv), which show that three surviving mutants cannot change the block's behaviour (doc/verification.rst, Formal properties) |
+| `make formal-bad` | each of those properties on a spoiled input, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus on the synthesized netlist |
 | `make picture` | runs/layout.png from build/gossamer_lbt/final.odb, cells coloured by unit |
 | `make cells-by-unit` | cells by top-level unit in the synthesized and routed netlists (build/gossamer_lbt/reports/cells_by_unit.txt) |
