@@ -110,7 +110,8 @@ why no short test reaches them, as far as has been worked out:
 - rb_mapper, bit 5 of the select in ``cfg_set_end[8*second_high +: 8]``: the
   mutant only moves the index out of range, and Verilator keeps the low five
   bits of such an index, so it reads what the design reads. A four-state
-  simulator would catch it with the existing guard-band patterns.
+  simulator reads x there, and the guard-band patterns would then show x on
+  ``mask_rb``; no four-state run of the bench has been tried.
 - re_ingress, reset value of ``port_last`` inverted: the first beat taken
   overwrites the register on the edge that sets ``port_valid``. Until then
   only ``beat_last`` shows the reset value, while ``beat_valid`` is low, and
