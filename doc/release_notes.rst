@@ -1,8 +1,9 @@
 Gossamer-LBT release 1.1
 ========================
 
-Release 1.1 (tag ``v1.1``) is the block as the flow builds it from that tag,
-signed off. Later sources differ from it (the README's status).
+Release 1.1 (commit 36212f2; the repository holds no tag for it) is the
+block as the flow builds it from that commit, signed off. Later sources
+differ from it (the README's status).
 Its figures come from one run, full-12: ``make signoff`` from an empty build
 folder on a clean checkout of commit 36212f2, then ``make handoff`` on the
 same build and ``signoff run --release`` (runs/release_1_1.rst). Later

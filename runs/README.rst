@@ -310,10 +310,17 @@ full-16    commit cb82a79 (RTL     placed      -32.4      -1.27        +30.1 ps 
                                    swapped     +11.1      0            +5.6 ps   n/a       0    GB
                                    sign-off    +11.1      0            +5.6 ps   n/a       0    SIGNOFF PASS (28 checks,
                                                                        at FF                    record written); own checks
-                                                                                                15 of 15; see full16.rst
+                                                                                                15 of 15; see full16.rst;
+                                   release     +11.1      0            +5.6 ps   n/a       0    --release: SIGNOFF PASS
+                                                                       at FF                    (29 checks, record
+                                                                                                compared)
 ci-15      commit dd23f2a, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 674 s
            clone, .ci/run, empty                                                                beside make handoff
            HOME
+ci-16      commit dc33e28, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 860 s,
+           clone, .ci/run, empty                                                                the formal proofs in the
+           HOME, CI_THREADS=10                                                                  function job; beside the
+                                                                                                release-bar run on full-16
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

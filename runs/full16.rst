@@ -165,4 +165,18 @@ The bad-input targets then failed as they must: ``make handoff-bad`` on a
 Liberty view cut in half (``unterminated string constant``) and ``make
 handoff-sdc-bad`` on an SDC that sources the helper.
 
-A run of ``signoff run --release`` on full-16 was started after the hand-off and had not ended when these records were written.
+Release bars
+------------
+
+``signoff run signoff/gossamer_lbt.toml -D build=build/gossamer_lbt
+--release --out build/signoff_release -j 15`` ran on the same build, started
+on commit caf12fa (a run begun after the hand-off was cut off by the end of
+a session and is not counted). It took 4,594 s and ends::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gossamer_lbt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares every figure with runs/signoff.csv, which holds
+full-16's own, and finds each equal. The slack, electrical, IR and mutant
+figures are the sign-off run's above.

@@ -16,7 +16,7 @@ runs/README.rst. runs/layout_eco1.png is ECO 1's final database on run eco1-7.
 
 ## Status
 
-The sources differ from release 1.1 (tag `v1.1`) in three ways. The decoder
+The sources differ from release 1.1 (commit 36212f2; this repository holds no tag for it) in three ways. The decoder
 takes DCI 2_0 as the NR standard codes it: the polar sequence of 3GPP TS
 38.212, Table 5.3.1.2-1, and CRC interleaving with I_IL = 1, Table
 5.3.1.1-1 (the specification, CRC interleaver section). A COMMIT written in
@@ -39,7 +39,9 @@ pin over its slew or capacitance limit at any corner, and all 15 own checks
 beside it pass, check-utilization at 54.7% among them. `make handoff`
 built every view on full-16, and the hand-off SDC read back in plain
 OpenSTA gives sign-off's worst slacks (+11.11 ps setup at SS, +5.59 ps hold
-at FF). No run of `signoff run --release` on full-16 has ended.
+at FF). `signoff run --release` on the same build, with its own output
+folder, ends **SIGNOFF PASS** on the release bars (29 checks pass, record
+among them; 5 not applicable), started on commit caf12fa (runs/full16.rst).
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
@@ -97,13 +99,15 @@ sign-off of full-16 (SIGNOFF PASS) with every own check: setup and hold,
 slew and capacitance, the start utilization, the stage balance, clock slew,
 routing, DRC, LVS and static IR drop; the scan chains after cloning;
 register fanout; the hand-off flow (`make handoff`) and doc/integration.rst;
-release 1.1 (tag `v1.1`, doc/release_notes.rst).
+release 1.1 (commit 36212f2, doc/release_notes.rst).
 
 Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000) and the router sessions' memory
 (41.1 and 42.5 GB against 40 GB). The setup margin at sign-off is 11.1 ps
 and the clock slew's 4.3 ps. No release has been cut from these sources:
-they have no tag and no rebuild from a clean checkout.
+they pass the release bars on full-16's build, but no rebuild from a clean
+checkout has ended. The repository holds no tags; releases are named by
+commit.
 
 ## Layout of the repository
 
