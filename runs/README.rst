@@ -321,6 +321,10 @@ ci-16      commit dc33e28, clean   quick       (1)        (1)          n/a      
            clone, .ci/run, empty                                                                the formal proofs in the
            HOME, CI_THREADS=10                                                                  function job; beside the
                                                                                                 release-bar run on full-16
+ci-17      commit cb0e643, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,058 s,
+           clone, .ci/run, empty                                                                with the re_ingress miter;
+           HOME, CI_THREADS=7                                                                   beside full-17's first
+                                                                                                stages
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and
