@@ -177,7 +177,8 @@ A miter, formal/re_ingress_miter.sv, of re_ingress against a copy whose
   cycle.
 - ``same_last``: ``beat_last`` is equal while ``beat_valid`` is high.
 
-The proofs take about 10 seconds together. ``make formal-bad`` runs each
+In one run of ``make formal`` on commit df2ce8b, the sequencer's proof took
+7 s and the miter's 38 s. ``make formal-bad`` runs each
 property on a spoiled input and requires it to fail: ``go_idle`` with the
 decoder also raising ``go`` in DECODE, ``fetch_kind`` with the first step of
 a pair op fetching, ``same_outputs`` with the copy's ``port_valid`` also
