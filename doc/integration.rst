@@ -11,9 +11,10 @@ and how the block computes its results is in the specification.
 The block is signed off on run full-16 (SIGNOFF PASS with every own check
 passing, runs/full16.rst), a run from an empty build folder of the sources
 with the NR polar sequence, CRC interleaving and the RB mask registered once,
-and the views below are built from its final database. Release 1.1 (commit
-36212f2, run full-12) is the previous release. Every figure names the run
-that made it.
+and the views below are built from its final database. These sources are
+release 1.2 (the release notes); full-17 builds the same layout from a clean
+clone (runs/full17.rst). Release 1.1 (commit 36212f2, run full-12) is the
+previous release. Every figure names the run that made it.
 
 Views
 -----

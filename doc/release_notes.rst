@@ -1,3 +1,72 @@
+Gossamer-LBT release 1.2
+========================
+
+Release 1.2 is the block as the flow builds it from the commit that adds
+this section (the repository holds no tags; releases are named by commit).
+It differs from release 1.1 in three ways, each in the README's status: the
+decoder takes DCI 2_0 as the NR standard codes it (the polar sequence and CRC
+interleaving), a COMMIT in the fabric cycle after another is refused and
+flagged, and the RB mask is registered once.
+
+Its figures come from two runs of the same sources:
+
+- full-16 (runs/full16.rst): ``make gds`` from an empty build folder on
+  commit cb82a79, then ``make signoff THREADS=15 SIGNOFF_ARGS=--record``,
+  ``make handoff`` and ``signoff run --release`` on the same build.
+- full-17 (runs/full17.rst): ``make gds`` from an empty build folder on a
+  clean clone of commit cb0e643. Its ``final.def`` and ``final.v`` equal
+  full-16's byte for byte, its ``final.gds`` equals full-16's in every record
+  but the dates, and every stage report equals full-16's line for line.
+
+No sign-off run has been made on full-17's own build. The sign-off runs of
+full-16 judge the layout that both runs build. Later commits than cb82a79
+changed no input of any stage up to GDS, nor the RTL, testbench, vectors,
+constraints or sign-off configuration. They changed the documents, the run
+records, runs/signoff.csv (full-16's figures) and signoff/pending (two rows
+met), and they added the formal proofs.
+
+Verdict
+-------
+
+The block is **signed off**. full-16's sign-off run ends SIGNOFF PASS (28
+checks pass, 6 not applicable, record among them since ``--record`` wrote
+the figures), and all 15 own checks pass. ``signoff run --release`` on the
+same build ends SIGNOFF PASS on the release bars (29 checks pass, record
+among them; 5 not applicable). Setup is +11.1 ps at SS and hold +5.6 ps at
+FF, no pin is over its slew or capacitance limit at any corner, clock slew
+is 55.7 ps at TT against 60 ps, and the static drop is 1.06% on VDD and
+0.99% on VSS. The start utilization is 54.7%.
+
+Views
+-----
+
+``make handoff`` builds the views listed for release 1.1 below, from the
+finish stage's database, each read back once (the integration notes,
+section Views). They were built on full-16, and the SDC read-back in plain
+OpenSTA gives sign-off's worst slacks (+11.11 ps setup at SS, +5.59 ps hold
+at FF).
+
+Open items
+----------
+
+Each of the first three has its figure and cause in signoff/pending.
+
+- Cell count: 148,487 logic cells after routing, against the requirements'
+  estimate of about 50,000.
+- Router memory: the route stage's router peaked at 41.1 GB resident and the
+  ECO's at 42.5 GB on full-16 (41.2 and 42.6 GB on full-17), against 40 GB.
+  Both fit a 48 GB machine without swap.
+- The flow's own SDC gives ``test_mode`` a four-cycle multicycle, which the
+  testbench's protocol check stands behind.
+- The specification's open items: the RNTI check is weaker than 24 bits
+  (the interface notes, DCI coding, give the cases), and the polar sequence
+  and interleaving tables have no second source written independently of
+  py3gpp.
+- Survivors of the mutant draws that no proof covers: the path list's
+  ``decisions`` guard, the code parameters' constant and the rb_mapper
+  select (the verification note, Surviving mutants).
+- The setup margin at sign-off is 11.1 ps and the clock slew's 4.3 ps.
+
 Gossamer-LBT release 1.1
 ========================
 

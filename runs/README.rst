@@ -321,6 +321,13 @@ ci-16      commit dc33e28, clean   quick       (1)        (1)          n/a      
            clone, .ci/run, empty                                                                the formal proofs in the
            HOME, CI_THREADS=10                                                                  function job; beside the
                                                                                                 release-bar run on full-16
+full-17    commit cb0e643, clean   placed      -32.4      -1.27        +30.1 ps  n/a       n/a  full-16 rebuilt: every stage
+           clone, empty build,     routed      -50.8      -2.81        -2.7 ps   n/a       0    report equal line for line,
+           ``make gds``, the       swapped     +11.1      0            +5.6 ps   n/a       0    final.def and final.v byte
+           Makefile's threads                                                                   for byte, final.gds but its
+                                                                                                dates; router peaks 41.2
+                                                                                                and 42.6 GB; no sign-off
+                                                                                                run; see full17.rst
 ci-17      commit cb0e643, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 1,058 s,
            clone, .ci/run, empty                                                                with the re_ingress miter;
            HOME, CI_THREADS=7                                                                   beside full-17's first
@@ -493,6 +500,8 @@ paths and are not a record of a committed state. The records:
   interleaving and the COMMIT mend from the RTL, with its sign-off.
 - full16.rst: full-16, the layout of the RB mask registered once, with the
   reason for that RTL change, its sign-off and the own checks.
+- full17.rst: full-17, full-16's sources rebuilt from a clean clone, stage
+  by stage against full-16.
 
 The layout picture layout.png is full-16's final database, drawn by ``make
 picture`` (scripts/layout_picture.py); layout_eco1.png is ECO 1's on run

@@ -42,6 +42,13 @@ OpenSTA gives sign-off's worst slacks (+11.11 ps setup at SS, +5.59 ps hold
 at FF). `signoff run --release` on the same build, with its own output
 folder, ends **SIGNOFF PASS** on the release bars (29 checks pass, record
 among them; 5 not applicable), started on commit caf12fa (runs/full16.rst).
+full-17 rebuilt the same sources from a clean clone of commit cb0e643 in an
+empty build folder: every stage's report equals full-16's line for line,
+`final.def` and `final.v` equal full-16's byte for byte, and `final.gds`
+equals it in every record but the dates (runs/full17.rst). No sign-off run
+has been made on full-17's own build. These sources are **release 1.2**
+(doc/release_notes.rst), named by the commit that adds its notes, since the
+repository holds no tags.
 
 The decoder's function was first built as ECO 1 on release 1.1's database
 (runs eco1-1 to eco1-8, runs/eco1.rst), which never signed off: eco1-7
@@ -58,7 +65,7 @@ Release 1.1 is signed off on run full-12 (runs/release_1_1.rst,
 doc/release_notes.rst): `make signoff` from an empty build folder on a
 clean checkout of commit 36212f2 ended SIGNOFF PASS. Its block decodes only
 codewords built with the polarization-weight order and without CRC
-interleaving. No release has been cut from the current sources.
+interleaving.
 
 | target | requirement | measured (full-16 unless named) | source |
 |---|---|---|---|
@@ -99,15 +106,14 @@ sign-off of full-16 (SIGNOFF PASS) with every own check: setup and hold,
 slew and capacitance, the start utilization, the stage balance, clock slew,
 routing, DRC, LVS and static IR drop; the scan chains after cloning;
 register fanout; the hand-off flow (`make handoff`) and doc/integration.rst;
-release 1.1 (commit 36212f2, doc/release_notes.rst).
+release 1.1 (commit 36212f2) and release 1.2 (doc/release_notes.rst).
 
 Open, each with its figure and cause in signoff/pending: the cell count
 (about three times the estimate of 50,000) and the router sessions' memory
 (41.1 and 42.5 GB against 40 GB). The setup margin at sign-off is 11.1 ps
-and the clock slew's 4.3 ps. No release has been cut from these sources:
-they pass the release bars on full-16's build, but no rebuild from a clean
-checkout has ended. The repository holds no tags; releases are named by
-commit.
+and the clock slew's 4.3 ps. Release 1.2 rests on full-16's sign-off runs
+and on full-17, which builds full-16's layout from a clean clone; full-17's
+own build has no sign-off run.
 
 ## Layout of the repository
 
@@ -177,7 +183,7 @@ synthesis, placement and the tree on 4 threads (full-4's cloning too) and
 routing on 6; full-6 ran every stage to global route on 8, the router on 12,
 and the ECO and finish stages on 14; full-7 and full-8 ran every stage on 8
 and both routers on 12, full-10 the swap and finish stages on 8, and full-12
-(release 1.1), full-15 and full-16 every stage at the Makefile's counts (8,
+(release 1.1), full-15, full-16 and full-17 every stage at the Makefile's counts (8,
 routers on 12).
 
 CI runs synthesis and the floorplan on one thread beside the function job,
