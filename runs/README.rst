@@ -332,6 +332,9 @@ ci-17      commit cb0e643, clean   quick       (1)        (1)          n/a      
            clone, .ci/run, empty                                                                with the re_ingress miter;
            HOME, CI_THREADS=7                                                                   beside full-17's first
                                                                                                 stages
+ci-18      commit 686845f, clean   quick       (1)        (1)          n/a       n/a       n/a  both jobs passed in 814 s
+           clone, .ci/run, empty                                                                on the idle machine
+           HOME, 15 threads
 =========  ======================  ==========  =========  ===========  ========  ========  ===  =============================
 
 (1) The CI job places quickly (global placement, repair_design and

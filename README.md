@@ -88,7 +88,7 @@ interleaving.
 | routing | routed, clean | 0 router violations after the route stage and after the ECO stage's route; the swaps change no wire; sign-off's routing check passes | sign-off (routing) |
 | DRC, LVS | no class of error beyond a stock block's | no rule beyond a stock block's in 109 of 544 windows; LVS passes | sign-off (drc, lvs) |
 | static IR drop | at most 3% | VDD 1.06%, VSS 0.99% (estimates: the SRAM views) | sign-off (power, ir) |
-| CI time | aim 20 to 30 minutes | 11.2 minutes (674 s) on the whole machine, both jobs passed, beside `make handoff` on four threads | ci-15, `.ci/run` on a clean clone of commit dd23f2a with an empty HOME |
+| CI time | aim 20 to 30 minutes | 13.6 minutes (814 s) on the whole machine, both jobs passed, the formal proofs in the function job | ci-18, `.ci/run` on a clean clone of commit 686845f with an empty HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff THREADS=15 SIGNOFF_ARGS=--record` on commit cb82a79 (sign-off 4,517 s) |
 | router memory | a session at most 40 GB resident (the project's bound) | 41.1 GB in the route stage, 42.5 GB in the ECO stage's route (missed); no swap used | reports/router_memory_*.txt |
 
