@@ -57,7 +57,8 @@ Sign-off
 --------
 
 No sign-off run has been made on full-17's build: one takes about 75 minutes
-on full-16's day, and the session that ran full-17 ended first. The layout
+on full-16's day, longer on full-17's, and it could not end before these
+records were written. The layout
 is full-16's, whose sign-off run ends SIGNOFF PASS and whose release-bar run
 ends SIGNOFF PASS too (runs/full16.rst). Release 1.2 rests on the two runs
 (doc/release_notes.rst).
